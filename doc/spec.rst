@@ -1,0 +1,207 @@
+Kestrel-DBF specification
+=========================
+
+Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. Each instance takes subband samples from the analysis bank, delays each beam by a whole number of frames (0 to 3) in an SRAM buffer, rotates every subband by a linear phase ramp, and passes the result to the synthesis bank. The block is one flat hard macro, ``kestrel_dbf``, in IHP SG13G2 at 120 MHz. The modulator places four instances in a column, so 32 beams are served.
+
+This page gives the function, the pipeline, the arithmetic and the clocks and resets. Ports, registers and ordering rules are in the interface description (``doc/interface.rst``). The floorplan, power grid and clock tree are in the physical plan (``doc/floorplan.rst``).
+
+Data format
+-----------
+
+A beat is one cycle with ``s_axis_tvalid`` high. It carries four complex samples of one beam, one in each lane. Lane ``l`` holds I in ``tdata[24l+11:24l]`` and Q in ``tdata[24l+23:24l+12]``, both 12-bit two's complement. The user field says where the beat belongs:
+
+========== ======= ===========================================
+tuser bits field   meaning
+========== ======= ===========================================
+[3:0]      group   subband group ``g``, 0 to 15
+[6:4]      beam    beam ``b``, 0 to 7
+[7]        sof     first beat of a frame
+========== ======= ===========================================
+
+Lane ``l`` of a beat in group ``g`` carries subband ``s = 4g + l``, so a beam has 64 subbands. A frame is 8 beams of 16 groups, 128 beats. There is no ``tready``. Beats may come in any order and with gaps, because the buffer is addressed by the beam and group fields. The output ``m_axis_*`` uses the same format and bit order.
+
+We use the rotator array at four lanes (``LANES`` = 4). The architects allow 2 to 4 lanes, with a throughput of ``LANES`` x 120 Msamples/s. The specification's throughput goal is 480 Msamples/s, which only four lanes reach at 120 MHz, so two and three lanes were not built. A beat therefore enters and leaves in a single cycle, and the input may carry a beat in every cycle.
+
+Operation
+---------
+
+Every accepted beat is written into the alignment buffer, and at the same clock edge the buffer is read at the same beam and group ``d`` frames back, where ``d`` is the beam's programmed delay. The samples read (or, for ``d = 0``, the beat's own samples) are multiplied by a unit phasor whose angle depends on the beam, the subband and the frame, and leave on the east port exactly 8 cycles after the beat entered. The output beat keeps the input beat's ``tuser``.
+
+Alignment buffer
+~~~~~~~~~~~~~~~~
+
+Each lane has a 512 x 32 two-port SRAM holding four frames (slots). The word address is ``{slot[1:0], beam[2:0], group[3:0]}``. Bits 11 to 0 of a word hold I, bits 23 to 12 hold Q, and bits 31 to 24 are written as zero.
+
+The write slot ``ws`` is a two-bit counter. It advances by one at every accepted sof beat, and the sof beat itself is written into the new slot. A beat with delay ``d`` reads slot ``ws - d`` modulo 4.
+
+A slot is *valid* when every one of its 128 words (all beams and groups) has been written since the slot was last opened. The block keeps a 128-bit written mask for the open slot. When a sof beat opens the next slot, the slot being closed becomes valid if its mask is full, and the slot being opened becomes invalid. Reset and BIST make all four slots invalid. A read from a slot that is not valid gives zero samples. A missing beat therefore blanks its whole slot, for every beam, while that slot is read.
+
+A beat with ``d = 0`` does not read port B. It is written on port A as a write-through, and port A's read data, which is the beat's own samples, is used. Both ports act at the beat's own E2 edge, and within one beat the two slots differ by ``d``, so the two ports of a buffer SRAM never address one word at one edge.
+
+Stream synchronization
+~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset and after BIST, beats are ignored until the first sof beat. An ignored beat is neither written nor passed to the output. STATUS.STREAM_SYNC shows that the first sof has been seen.
+
+A beat is also ignored while the core is in reset and during the BIST window (see BIST below).
+
+Phase
+~~~~~
+
+Each beam has three 20-bit settings: slope, offset and drift, and a phase accumulator ``acc[b]``. Angles are in units of 2^-20 turns.
+
+At every accepted sof beat each accumulator steps once, as follows.
+
+* On a commit (see Configuration and commit), a beam whose OFFSET register was written since the previous commit loads its new offset, ``acc[b] = offset[b]``.
+* Every other beam adds its drift, ``acc[b] = acc[b] + drift[b]`` modulo 2^20, using the drift that is active after this sof (the new one on a commit).
+
+The sof beat itself already uses the stepped value. Beats after it in the same frame use the same value.
+
+For a beat of beam ``b`` in group ``g``, lane ``l`` gets the angle
+
+  ``phi = acc[b] + slope[b] x (4g + l) + trim x 16`` modulo 2^20
+
+where ``trim`` is the lane's 16-bit trim entry for (beam, group) in the active trim table, taken as unsigned, or zero before the first trim flip (see Trim tables). Because the product and sum are taken modulo 2^20, signed and unsigned readings of slope, offset, drift and trim give the same angle.
+
+The angle is rounded half up to one of 1024 table phases:
+
+  ``a = ((phi + 512) mod 2^20) >> 10``
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The table holds a quarter wave of 257 entries, ``Q[i] = round(2047 x sin(2 pi i / 1024))`` for ``i`` = 0 to 256, rounded to nearest (no value falls on a half). ``Q[0]`` is 0 and ``Q[256]`` is 2047. With ``a = {q[1:0], i[7:0]}``:
+
+=== ============ =============
+q   S(a)         note
+=== ============ =============
+0   ``Q[i]``
+1   ``Q[256-i]`` 2047 at i = 0
+2   ``-Q[i]``
+3   ``-Q[256-i]``
+=== ============ =============
+
+Sine is ``S(a)`` and cosine is ``C(a) = S((a + 256) mod 1024)``. Both are 12-bit two's complement, from -2047 to 2047. For example ``a = 0`` gives ``C = 2047``, ``S = 0``, and ``a = 128`` gives ``C = S = 1448``.
+
+Rotation
+~~~~~~~~
+
+Each lane multiplies its sample ``x = I + jQ`` by ``C + jS``. The angle turns counter-clockwise, so a positive phase advances the sample:
+
+  ``I' = sat(rnd(I x C - Q x S))``
+
+  ``Q' = sat(rnd(I x S + Q x C))``
+
+``rnd(v) = floor((v + 1024) / 2048)`` rounds half up, and ``sat`` clips to -2048 and 2047. The sums are exact (25 bits). For example ``I = 1000``, ``Q = 0`` at ``a = 0`` gives ``I' = rnd(2047000) = 999``, and ``I = Q = -2048`` at ``a = 128`` gives ``I' = 0``, ``Q' = sat(-2896) = -2048``.
+
+A disabled beam, a read from an invalid slot and zero input all give zero samples, since ``rnd(0) = 0``.
+
+Trim tables
+~~~~~~~~~~~
+
+Each lane has a 256 x 16 two-port SRAM holding two trim tables of 128 entries, one entry per (beam, group). The word address is ``{half, beam[2:0], group[3:0]}``. One half is active and read by the data path on port B. The other half is the shadow, which APB reads and writes on port A.
+
+A commit flips the active half only when a trim has been written since the last flip (STATUS.TRIM_WRITTEN). After a flip the shadow half holds the previous active table, so software rewrites all 128 entries of each lane it changes before the next commit that flips. Until the first flip after a core reset or after BIST, the data path uses zero trims (STATUS.TRIM_VALID is 0), because the SRAM contents are unknown or hold BIST patterns. BIST also clears TRIM_WRITTEN, so a pending commit cannot flip to a table that BIST overwrote.
+
+A trim write is executed on the clk_core edge at which its port A operation takes place. A write on the edge at which the tables flip goes to the new shadow half and counts toward the next flip. Port A and port B therefore never address the same half.
+
+Configuration and commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slope, offset, drift, delay and enable exist twice: the shadow registers that APB writes and the active registers that the data path uses. A commit copies all shadow values to the active registers at one sof beat, together with the accumulator step and the trim flip above.
+
+A commit is armed by writing CTRL.ARM, or by a ``frame_sync`` pulse while CTRL.SYNC_READY is set. ``frame_sync`` is ignored while SYNC_READY is clear. The armed commit is taken by the first accepted sof beat that is on the port in the same cycle as the arming ``frame_sync`` pulse or later. For an APB arm, it is the first sof beat after the write has executed. A second arm before then merges with the first. Taking a commit clears STATUS.COMMIT_PENDING and CTRL.SYNC_READY.
+
+SYNC_READY lets software hold off a chip-wide ``frame_sync`` until its update is complete. The sequence is: write the shadow registers and trims, set SYNC_READY, and wait until SYNC_READY reads back clear before starting the next update.
+
+The sof beat that takes a commit uses the new settings on every path: the new delay and enable, the new slot, the stepped accumulator with the new drift or offset, the new slope and the new trim half.
+
+Four instances share ``frame_sync``. An update lands in frame ``n`` of every instance when the pulse comes after the last sof beat of frame ``n-1`` and no later than the first sof beat of frame ``n``, over all four instances. With the sofs of the instances spread over ``k`` cycles, that window is ``128 - k`` cycles wide at full rate.
+
+Beam enables
+~~~~~~~~~~~~
+
+A disabled beam's beats keep ``tvalid`` and ``tuser`` and carry zero samples. Enables are committed like the other beam settings.
+
+Pipeline and latency
+--------------------
+
+Stage Ek is the register loaded at the k-th clk_core edge after the beat was on the input port. A beat on ``s_axis`` in cycle ``c`` is on ``m_axis`` in cycle ``c + 8``, with ``m_axis_tvalid`` high for exactly that one cycle. The data it carries were written ``d`` frames earlier, so the port-to-port latency is 8 cycles plus the programmed delay in frames, one cycle under the limit of 9. The latency does not depend on the instance or on its history, so beams stay aligned across the array.
+
+===== ============================================================ ==================================================
+edge  data path                                                    phase path
+===== ============================================================ ==================================================
+E1    input registers at the west edge, loaded when tvalid is high beam, group, sof, valid
+E2    buffer port A writes (write-through at d = 0), port B reads  trim port B reads; per-lane copies of slope and
+                                                                   the beam's accumulator value
+E3    port A and port B read data captured beside the SRAM pins    trim data captured; ``ramp = acc + slope x s``
+E4    transport register: port A data (d = 0), port B data, or     ``phi + 512`` formed and the 10-bit address kept
+      zero (invalid slot or disabled beam)
+E5    rotator input register                                       cosine and sine from the table
+E6    four products per lane
+E7    two sums per lane
+E8    round, saturate, output register at the east edge
+===== ============================================================ ==================================================
+
+When E1 holds a sof beat, the values that E2 loads are next-state values: the next slot and its validity, the stepped accumulators and, on a commit, the shadow settings and the new trim half.
+
+Clocks, resets and modes
+------------------------
+
+======== =============== =============== ==========================================
+clock    func            shift           domain
+======== =============== =============== ==========================================
+clk_core 8.33 ns         40 ns           data path, beam registers, SRAMs, BIST bus
+pclk     20 ns           40 ns           APB front end
+======== =============== =============== ==========================================
+
+The two clocks are asynchronous. Every crossing is a two-flop synchronizer or held data under a synchronized four-phase request and acknowledge.
+
+``core_rst_n`` and ``presetn`` are asserted asynchronously and released through a two-flop reset synchronizer in their own domain. Each resets only its own domain.
+
+================== ======================================================== =========================================================
+reset alone        what the domain does                                     what the other side sees
+================== ======================================================== =========================================================
+``core_rst_n``     all core registers return to their reset values: settings APB accesses end with ``apb_pslverr`` from the second pclk
+                   and accumulators zero, beams disabled, slots invalid,    edge after assertion until the second pclk edge after
+                   stream and trims unsynchronized. SRAM contents are kept  release. An open transfer ends at once with pslverr and its
+                   but unused until rewritten.                              write is executed once or not at all.
+``presetn``        the APB front end goes idle with ``apb_pready`` low and  The core finishes an access whose request it has already
+                   its request dropped. Held address and data registers     seen, exactly once, at the held address. The stream is
+                   have no reset.                                           not disturbed.
+================== ======================================================== =========================================================
+
+The core leaves reset at the second clk_core rising edge after ``core_rst_n`` rises. Beats on the port in the two cycles that end at those two edges are ignored, and a sof beat in the next cycle is accepted. The APB front end leaves reset at the second pclk rising edge after ``presetn`` rises and accepts an access from then on.
+
+Each reset must be held low for at least 4 pclk cycles (80 ns, about 10 clk_core cycles), with both clocks running. That covers the front end seeing the core reset and dropping its request, and the core finishing any access already under way, so neither domain sees a stale request after its reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and ``test_mode`` are 1, every clock gate is open and both reset synchronizers are bypassed. Scan is full, with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), each within one clock domain and stitched by placement. No chain ends on the first stage of a synchronizer. The RTL ties ``scan_out`` low, and scan insertion connects it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Two clock gates sit near the clk_core root.
+
+========== ======================================================= ==============================================
+gate       clocks                                                  open while
+========== ======================================================= ==============================================
+path gate  stages E2 to E8, the read capture registers and the     a valid beat is in any of E1 to E8
+           phase accumulators
+bank gate  shadow and active beam registers, enables, trim control an APB request in the core, a sof beat in E1,
+           and APB read data                                       a pending commit, or BIST
+========== ======================================================= ==============================================
+
+The E1 registers, the ``frame_sync`` register, the commit arm, the BIST input registers, the synchronizers and the SRAM clock pins run on the free-running clock. Load enables there become register-level gates in synthesis. With no beats and pclk running, only those registers and the APB handshake are clocked, and the SRAMs hold ``MEN`` low.
+
+BIST
+----
+
+The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. ``bist_sel`` picks one memory: 0 to 3 are the alignment buffers of lanes 0 to 3, 4 to 7 the trim SRAMs of lanes 0 to 3. Port A writes and reads, port B reads. A trim SRAM uses address bits [7:0] and data bits [15:0], and reads back zero in bits [31:16].
+
+Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once more and drives the BIST_EN pins of all eight SRAMs. Every SRAM holds ``MEN`` and ``BIST_MEN`` low at the last edge before and the first edge after its BIST_EN pin changes, as the datasheet requires. In port terms, with ``bist_en`` first high in cycle ``k``:
+
+* A BIST access on the port in cycle ``m`` reaches the SRAM at the end of cycle ``m + 1``, so accesses in cycles ``k`` and ``k + 1`` are dropped and the first one that takes effect is in cycle ``k + 2``.
+* Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect.
+* With ``bist_en`` first low in cycle ``x``, BIST accesses in cycle ``x - 1`` and earlier take effect.
+
+Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored. A beat in cycle ``k - 1`` is still written and read normally. BIST makes every buffer slot invalid, clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN, and keeps a pending commit. A trim access over APB while BIST is active (STATUS.BIST_ACTIVE) ends with ``apb_pslverr`` and has no effect.
