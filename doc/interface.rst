@@ -105,7 +105,7 @@ address         name         access fields
 0x800 + 4n      TRIM         RW     [15:0] shadow trim entry n = 128 x lane + 16 x beam + group
 =============== ============ ====== ==================================================================
 
-Beam registers and BEAM_ENABLE read back the shadow value. A TRIM read returns the entry in the shadow half. Every register resets to zero on ``core_rst_n``. STATUS.BIST_ACTIVE is set from the first cycle of ``bist_en`` until the end of the BIST window.
+A write to CTRL sets SYNC_READY to the written bit 1, so writing ARM alone (0x1) clears SYNC_READY. Beam registers and BEAM_ENABLE read back the shadow value. A TRIM read returns the entry in the shadow half. Every register resets to zero on ``core_rst_n``. STATUS.BIST_ACTIVE is set from the first cycle of ``bist_en`` until the end of the BIST window.
 
 Ordering and collisions
 -----------------------

@@ -34,7 +34,7 @@ Each lane has a 512 x 32 two-port SRAM holding four frames (slots). The word add
 
 The write slot ``ws`` is a two-bit counter. It advances by one at every accepted sof beat, and the sof beat itself is written into the new slot. A beat with delay ``d`` reads slot ``ws - d`` modulo 4.
 
-A slot is *valid* when every one of its 128 words (all beams and groups) has been written since the slot was last opened. The block keeps a 128-bit written mask for the open slot. When a sof beat opens the next slot, the slot being closed becomes valid if its mask is full, and the slot being opened becomes invalid. Reset and BIST make all four slots invalid. A read from a slot that is not valid gives zero samples. A missing beat therefore blanks its whole slot, for every beam, while that slot is read.
+A slot is *valid* when every one of its 128 words (all beams and groups) has been written since the slot was last opened. The block keeps a 128-bit written mask for the open slot. When a sof beat opens the next slot, the slot being closed becomes valid if its mask is full, and the slot being opened becomes invalid. Reset and BIST make all four slots invalid and clear the written mask. Reset sets the write slot to 0, and BIST leaves it as it is. A read from a slot that is not valid gives zero samples. A missing beat therefore blanks its whole slot, for every beam, while that slot is read.
 
 A beat with ``d = 0`` does not read port B. It is written on port A as a write-through, and port A's read data, which is the beat's own samples, is used. Both ports act at the beat's own E2 edge, and within one beat the two slots differ by ``d``, so the two ports of a buffer SRAM never address one word at one edge.
 
@@ -81,7 +81,7 @@ q   S(a)         note
 3   ``-Q[256-i]``
 === ============ =============
 
-Sine is ``S(a)`` and cosine is ``C(a) = S((a + 256) mod 1024)``. Both are 12-bit two's complement, from -2047 to 2047. For example ``a = 0`` gives ``C = 2047``, ``S = 0``, and ``a = 128`` gives ``C = S = 1448``.
+Sine is ``S(a)`` and cosine is ``C(a) = S((a + 256) mod 1024)``. Both are 12-bit two's complement, from -2047 to 2047. For example ``a = 0`` gives ``C = 2047``, ``S = 0``, and ``a = 128`` gives ``C = S = 1447``. Note that ``Q[36]`` is 448.50024 before rounding, so the table must be computed in double precision.
 
 Rotation
 ~~~~~~~~
@@ -92,7 +92,7 @@ Each lane multiplies its sample ``x = I + jQ`` by ``C + jS``. The angle turns co
 
   ``Q' = sat(rnd(I x S + Q x C))``
 
-``rnd(v) = floor((v + 1024) / 2048)`` rounds half up, and ``sat`` clips to -2048 and 2047. The sums are exact (25 bits). For example ``I = 1000``, ``Q = 0`` at ``a = 0`` gives ``I' = rnd(2047000) = 999``, and ``I = Q = -2048`` at ``a = 128`` gives ``I' = 0``, ``Q' = sat(-2896) = -2048``.
+``rnd(v) = floor((v + 1024) / 2048)`` rounds half up, and ``sat`` clips to -2048 and 2047. The sums are exact (25 bits). For example ``I = 1000``, ``Q = 0`` at ``a = 0`` gives ``I' = rnd(2047000) = 1000``, and ``I = Q = -2048`` at ``a = 128`` gives ``I' = 0``, ``Q' = sat(rnd(-5926912)) = sat(-2894) = -2048``.
 
 A disabled beam, a read from an invalid slot and zero input all give zero samples, since ``rnd(0) = 0``.
 
@@ -101,7 +101,7 @@ Trim tables
 
 Each lane has a 256 x 16 two-port SRAM holding two trim tables of 128 entries, one entry per (beam, group). The word address is ``{half, beam[2:0], group[3:0]}``. One half is active and read by the data path on port B. The other half is the shadow, which APB reads and writes on port A.
 
-A commit flips the active half only when a trim has been written since the last flip (STATUS.TRIM_WRITTEN). After a flip the shadow half holds the previous active table, so software rewrites all 128 entries of each lane it changes before the next commit that flips. Until the first flip after a core reset or after BIST, the data path uses zero trims (STATUS.TRIM_VALID is 0), because the SRAM contents are unknown or hold BIST patterns. BIST also clears TRIM_WRITTEN, so a pending commit cannot flip to a table that BIST overwrote.
+A commit flips the active half only when a trim has been written since the last flip (STATUS.TRIM_WRITTEN). After a flip the shadow half holds the previous active table, so a trim update writes all 128 entries of every lane before the commit that flips. After a core reset or BIST both halves hold unknown data, which is why the rule has no exception. Until the first flip after a core reset or after BIST, the data path uses zero trims (STATUS.TRIM_VALID is 0), because the SRAM contents are unknown or hold BIST patterns. BIST also clears TRIM_WRITTEN, so a pending commit cannot flip to a table that BIST overwrote.
 
 A trim write is executed on the clk_core edge at which its port A operation takes place. A write on the edge at which the tables flip goes to the new shadow half and counts toward the next flip. Port A and port B therefore never address the same half.
 
