@@ -74,7 +74,7 @@ There are no pins on the south edge, so instances stack.
 APB transfers
 -------------
 
-The front end is an APB3 slave on pclk. An access waits with ``apb_pready`` low while it is carried into clk_core by a four-phase request and acknowledge and executed there. A transfer normally takes 8 to 14 pclk cycles, and the bench does not rely on a particular count. Accesses execute in clk_core in the order in which they complete on APB.
+The front end is an APB3 slave on pclk. An access waits with ``apb_pready`` low while it is carried into clk_core by a four-phase request and acknowledge and executed there. A transfer normally takes 4 to 10 pclk cycles after the setup phase, and software must not rely on a particular count. Accesses execute in clk_core in the order in which they complete on APB.
 
 A transfer ends with ``apb_pslverr`` high, no effect and read data zero when:
 
@@ -105,7 +105,7 @@ address         name         access fields
 0x800 + 4n      TRIM         RW     [15:0] shadow trim entry n = 128 x lane + 16 x beam + group
 =============== ============ ====== ==================================================================
 
-A write to CTRL sets SYNC_READY to the written bit 1, so writing ARM alone (0x1) clears SYNC_READY. Beam registers and BEAM_ENABLE read back the shadow value. A TRIM read returns the entry in the shadow half. Every register resets to zero on ``core_rst_n``. STATUS.BIST_ACTIVE is set from the first cycle of ``bist_en`` until the end of the BIST window.
+A write to CTRL sets SYNC_READY to the written bit 1, so writing ARM alone (0x1) clears SYNC_READY. Beam registers and BEAM_ENABLE read back the shadow value. A TRIM read returns the entry in the shadow half. Every register resets to zero on ``core_rst_n``. STATUS.BIST_ACTIVE is set while the registered ``bist_en`` or either of its two delayed copies is set, which is exactly the window in which beats are ignored and trim accesses fail.
 
 Ordering and collisions
 -----------------------
@@ -124,6 +124,8 @@ trim write while a commit is pending            Accepted, never blocked. It join
                                                 the commit's sof edge.
 APB ARM and ``frame_sync`` before one sof       They merge into one commit, which flips the trims at most once.
 ``frame_sync`` while SYNC_READY is clear        Ignored.
+CTRL write on the edge that takes a commit      ARM merges into that commit. A SYNC_READY write wins over the
+                                                commit's clear. Shadow writes on that edge join the next commit.
 ``frame_sync`` in the same cycle as a sof beat  The commit is taken by that sof beat.
 APB access and ``core_rst_n``                   Ends with pslverr. A write under way is executed once or not at
                                                 all, never at another address.

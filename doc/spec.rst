@@ -185,8 +185,8 @@ Two clock gates sit near the clk_core root.
 ========== ======================================================= ==============================================
 gate       clocks                                                  open while
 ========== ======================================================= ==============================================
-path gate  stages E2 to E8, the read capture registers and the     a valid beat is in any of E1 to E8
-           phase accumulators
+path gate  stages E2 to E8, the read capture registers and the     a valid beat is in any of E1 to E8, or BIST
+           phase accumulators                                      is active
 bank gate  shadow and active beam registers, enables, trim control an APB request in the core, a sof beat in E1,
            and APB read data                                       a pending commit, or BIST
 ========== ======================================================= ==============================================

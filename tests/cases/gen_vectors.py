@@ -1,5 +1,6 @@
 """Builds vectors_stim.mem and vectors_expect.mem from the reference model."""
 
+import argparse
 import os
 import random
 import sys
@@ -247,9 +248,12 @@ def build(script):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=HERE, help="folder for the two .mem files")
+    folder = parser.parse_args().out
     script = Script(SEED)
     build(script)
-    script.save(HERE)
+    script.save(folder)
 
     outputs = [(record >> 96) & 0xFF for record in script.expected]
     nonzero = sum(1 for record in script.expected if record & ((1 << 96) - 1))
