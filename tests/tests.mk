@@ -9,7 +9,7 @@ CELL_MODELS := $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TEST_BUILD := build/tests
 
-.PHONY: model-test vectors-check four-state array-sim own-tests
+.PHONY: model-test vectors-check rom-check four-state array-sim own-tests
 
 model-test:
 	python3 tests/test_model.py
@@ -43,4 +43,10 @@ array-sim:
 	grep -q "^ARRAY FAIL" $(TEST_BUILD)/array/bad_window.log
 	@echo "array-sim: passes with frame_sync in the window, fails outside it"
 
-own-tests: model-test vectors-check four-state array-sim
+own-tests: model-test vectors-check rom-check four-state array-sim
+
+# The committed table must be what its generator writes now
+rom-check:
+	mkdir -p $(TEST_BUILD)/rom
+	python3 scripts/gen_sincos_rom.py $(TEST_BUILD)/rom/dbf_sincos_rom.v
+	cmp $(TEST_BUILD)/rom/dbf_sincos_rom.v rtl/dbf_sincos_rom.v
