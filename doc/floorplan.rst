@@ -1,0 +1,125 @@
+Kestrel-DBF physical plan
+=========================
+
+``kestrel_dbf`` is one flat hard macro in IHP SG13G2. Eight two-port SRAMs take two thirds of its area, and they block Metal1 to Metal4, so the floorplan is built around them: each lane's data runs east-west along a channel between two SRAMs, and north-south wiring uses a spine gap beside the SRAM rows. Signals use Metal2 to Metal5, the power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
+
+The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script per stage, run by make (``make synth floorplan scan pdn place``). Every stage reads the previous stage's database from ``build/kestrel_dbf/`` and writes its own. ``flow/config.tcl`` holds the settings by stage.
+
+Outline
+-------
+
+The core is sized so that the synthesized standard-cell area plus the SRAM area fills 53% of it, at 1.3:1 wide to tall. The floorplan script computes this from the netlist, and once the outline is frozen at RTL freeze the core size is written into ``core_size`` in the settings.
+
+========================================= =================
+item                                      value
+========================================= =================
+synthesized standard cells (slow corner)  389,392 um2
+SRAMs (4 x 685.49 x 219.77, 4 x 419.95 x 136.97) 832,683 um2
+core at 53%                               2,305,802 um2
+core, rounded to sites and rows           1,731.36 x 1,334.34 um
+die (6.24 um and 7.56 um margins)         1,743.84 x 1,349.46 um
+utilization at the floorplan stage        52.9%
+========================================= =================
+
+For example, 389,392 + 832,683 = 1,222,075 um2, and 1,222,075 / 0.53 = 2,305,802 um2. The height is the square root of that over 1.3 (1,331.8 um) and the width 1.3 times the height (1,731.3 um), both rounded up to whole sites (0.48 um) and rows (3.78 um). The margins put the core origin on the row and track grid, so the macro offsets below stay on it too.
+
+The architecture estimated 480,000 um2 of cells. The first synthesis came out lower, so the die is smaller than the 1,795 x 1,380 um of that estimate, and the strips between the decks are about 100 um high instead of 130. Scan flops (49 to 64 um2 each), port buffers, electrical repair, the clock tree and SRAM hold cells all come on top of the 53%.
+
+Decks and strips
+----------------
+
+From south to north the core holds the lower deck (lanes 0 and 1), the central strip, the upper deck (lanes 2 and 3) and the north strip. All heights are whole rows.
+
+============== ============= ===============================================================
+region         height (um)   contents
+============== ============= ===============================================================
+lower deck     567.00        lane 0 buffer and trim (MX), channel, lane 1 buffer and trim (R0)
+central strip  102.06        input metadata, slot counters, commit logic, beam register bank,
+                             the two root clock gates
+upper deck     567.00        lane 2 buffer and trim (MX), channel, lane 3 buffer and trim (R0)
+north strip    98.28         APB front end, BIST registers, ``frame_sync`` register
+============== ============= ===============================================================
+
+A deck is a buffer SRAM row of 223.02 um (59 rows for 219.77 um), a channel of 120.96 um (32 rows) and a second buffer SRAM row. The SRAM pins all lie on one long edge, so lanes 0 and 2 are mirrored (MX) with their pins up and lanes 1 and 3 are placed R0 with their pins down. Both buffer SRAMs of a deck then face the channel, which is 124.2 um from SRAM edge to SRAM edge. The trim SRAMs sit east of an 80.1 um spine gap and face the same channel, with their pin edge level with the buffer SRAM's.
+
+The buffer SRAMs are flush with the core's west edge. The region east of the trim SRAMs is 545.8 um wide and holds each lane's phase logic, sine and cosine table and rotator at its channel's height, with the output registers along the east edge.
+
+The SRAMs are placed by query. The floorplan script finds each one by its master name and by the lane number in its instance name (``u_align_buffer.g_lane[L].u_sram.u_mem`` and ``u_trim_table.g_lane[L].u_sram.u_mem``) and stops if one is missing.
+
+Keep-outs and blockages
+-----------------------
+
+Every SRAM has a hard placement blockage of 20 um on its pin side and 5 um on the other sides, so the channel keeps 84 um of rows for the write fan-out, address registers, read capture registers and hold delay cells. The spine gap beside the SRAM rows carries the clock trunk and the control wiring between the strips and the channels. It has a soft blockage, which keeps global placement out and still lets repair buffers in. The two root clock gates (``u_path_gate`` and ``u_bank_gate``) are fixed in the central strip beside the spine.
+
+Pins
+----
+
+West and east pins use Metal3 and the north pins Metal2. The east pins have exactly the same offsets and bit order as the west pins, so four instances stack in a column between the analysis and synthesis banks. No pin is on the south edge.
+
+================================== ====== ===============================================
+ports                              edge   place
+================================== ====== ===============================================
+``s_axis_tdata[23:0]`` (lane 0)    west   lower half of the lower deck channel
+``s_axis_tdata[47:24]`` (lane 1)   west   upper half of the lower deck channel
+``s_axis_tdata[71:48]`` (lane 2)   west   lower half of the upper deck channel
+``s_axis_tdata[95:72]`` (lane 3)   west   upper half of the upper deck channel
+``s_axis_tvalid``, ``s_axis_tuser`` west  central strip
+``m_axis_*``                       east   same offsets as the matching ``s_axis_*`` pin
+``clk_core``                       north  above the spine
+``core_rst_n``, ``frame_sync``     north  just east of the spine
+``bist_*``                         north  over the buffer SRAMs
+``pclk``, ``presetn``, ``apb_*``   north  east of the spine
+``scan_*``, ``test_mode``          north  east of the APB pins
+================================== ====== ===============================================
+
+Within a half channel the lane's 24 pins are spread over the middle 80% of the rows between the halos, on every track pair or wider. Bit ``24l + k`` always comes before bit ``24l + k + 1`` going north.
+
+Power grid
+----------
+
+Standard cells take their supply from Metal1 rails (0.44 um) along every row. TopMetal1 stripes (4 um wide, a VDD and VSS pair every 60 um) run north-south across the whole block and are joined to the rails by stacked vias. The TopMetal1 stripes are the block's supply pins, and the chip joins them from its TopMetal2.
+
+The SRAM supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are upright Metal4 bars, and the periphery ``VDD!`` bars cover only the 47 um next to the pin edge. A macro grid therefore lays Metal5 stripes (2 um, a pair every 15 um) east-west across each SRAM, which cross every bar and join the TopMetal1 stripes above. ``VDD!`` and ``VDDARRAY!`` both go to VDD. Metal5 is kept out of the standard-cell area, where it stays free for east-west signals.
+
+Clocks
+------
+
+``clk_core`` enters above the spine, and its trunk runs down the spine to the two root gates in the central strip. The path gate clocks stages E2 to E8, and the bank gate the beam register bank. Synthesis adds register-level gates (``sg13g2_slgcp_1``) for the other enabled banks, and every gate's SCE pin is tied to ``scan_en`` so shift mode opens it. The insertion delay budget is 2.7 ns at the slow corner, and the skew budget 0.6 ns over every clk_core sink, SRAM clock pins included. ``pclk`` stays in the north strip.
+
+Scan
+----
+
+Synthesis maps to plain flops, and the scan stage swaps each one for its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``) before the power grid is built. After global placement eight chains are stitched by location in horizontal bands of 40 um. Chain 7 holds the pclk flops and chains 0 to 6 share the clk_core flops equally, so no chain mixes clocks. A chain that would end on a synchronizer's first stage starts with it instead. Each chain's last flop drives ``scan_out`` through the buffer that held the port low in the RTL.
+
+Placement
+---------
+
+Global placement is timing-driven, at a target density of 0.62 with one site of padding on each side of a cell. The chains are stitched next, and the tie cells are then split so that each one sits near its loads, since a single tie cell otherwise drives every constant pin of the SRAMs and every flop without a reset. Port buffers and electrical repair follow, then legalization, a short setup repair and a second legalization.
+
+The flow reads ``constraints/func.sdc`` but leaves ``scan_en`` free. Under case analysis the scan enable net is a constant, and repair would leave its 3,000 loads on one driver. Left free, it is buffered like any other net, and timing also sees the shift paths. Sign-off still holds ``scan_en`` by case analysis in each mode.
+
+The placed design is timed at the slow corner with ideal clocks, 5% derates, the clock uncertainty, the scan flops and every clock gate. Hold is reported at the fast corner, but it is repaired only after the clock tree is built.
+
+Budgets
+-------
+
+The port budgets are the specification's and count from the mean clock arrival at the registers (``at_mean_arrival``).
+
+============================ ========= ======================= ==============================
+path                         outside   inside at 8.33 ns       note
+============================ ========= ======================= ==============================
+``s_axis_*`` to E1           3.3 ns    4.78 ns                 less 0.25 ns setup uncertainty
+E8 to ``m_axis_*``           3.75 ns   4.33 ns                 less 0.25 ns setup uncertainty
+``frame_sync``               4.2 ns    3.88 ns
+BIST and the other ports     4.15 ns   3.93 ns
+APB (pclk, 20 ns)            10 ns     9.75 ns
+============================ ========= ======================= ==============================
+
+Every internal path also carries 5% derate, early and late, on cells and nets. The buffer SRAM's read data comes 6.56 to 6.70 ns after its clock at the slow corner, so the capture registers must sit right beside the DOUT pins in the channel.
+
+The two clocks are asynchronous. Each crossing has a ``set_max_delay -ignore_clock_latency`` of one destination period and a hold false path, and the asynchronous resets the same kind of bound. The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the placed design and the settings to this plan and exits non-zero on a miss: utilization at the floorplan stage, core aspect, SRAM orientation, grid, overlap and core containment, deck channels and spine gap, keep-outs, pin edges and equal west and east offsets, lane pins within their channel, TopMetal1 supply pins and no TopMetal2, every SRAM supply pin reaching the Metal5 straps, signal layers up to Metal5, and eight complete scan chains of one clock each. ``make check-floorplan-bad`` runs it on two known bad inputs (a settings file with a signal layer above Metal5, and the lane 0 buffer SRAM turned to R0) and requires it to fail on both.

@@ -1,0 +1,94 @@
+# Flow settings for kestrel_dbf, by stage
+
+# design
+set design kestrel_dbf
+set build_dir build/kestrel_dbf
+set design_json design.json
+set threads 8
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set buffer_sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set trim_sram RM_IHPSG13_2P_256x16_c2_bm_bist
+set sram_masters [list $buffer_sram $trim_sram]
+set sram_lefs [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
+set site CoreSite
+
+# corners
+set corners {slow fast}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+set sram_corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(fast) fast_1p32V_m55C
+foreach corner $corners {
+    set liberty($corner) [list $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib]
+    foreach master $sram_masters {
+        lappend liberty($corner) $sram_dir/lib/${master}_$sram_corner_suffix($corner).lib
+    }
+}
+
+# constraints
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+
+# synthesis
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 4
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_script flow/abc_delay.script
+set abc_period_ps 8330
+# Delay, antenna and decap cells stay out of synthesis and setup repair, and clock gates come only
+# from the RTL and clockgate. The platform also keeps sg13g2_dfrbp_2 out, so the scan swap needs no
+# entry for it.
+set dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8
+}
+
+# floorplan
+# The core size in um once the outline is frozen; empty derives it from the synthesized area.
+set core_size {}
+set target_utilization 0.53
+set aspect_ratio 1.3
+set die_margin 6.0
+set deck_channel 120.0
+set spine_gap 80.0
+set pin_halo 20.0
+set side_halo 5.0
+set central_strip_min 90.0
+set north_strip_min 90.0
+set pin_layer_west_east Metal3
+set pin_layer_north Metal2
+set pin_pitch_tracks 2
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal2 Metal5}
+
+# scan
+set scan_chains 8
+set scan_pclk_chain 7
+set scan_band 40.0
+set scan_flop_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+
+# power grid
+set rail_width 0.44
+set tm1_width 4.0
+set tm1_pitch 60.0
+set tm1_offset 20.0
+set macro_m5_width 2.0
+set macro_m5_pitch 15.0
+set macro_m5_offset 5.0
+
+# placement
+set place_density 0.62
+set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set derate 0.05
