@@ -61,3 +61,17 @@ check-constraints-bad: $(BUILD)/place/place.odb
 
 ci-flow: check-floorplan check-constraints
 	signoff run signoff/kestrel_dbf.toml --early $(BUILD)/place/place.odb --out $(BUILD)/early -j 8
+
+include tests/tests.mk
+
+# Sign-off groups that need only the sources
+SIGNOFF := signoff run signoff/kestrel_dbf.toml
+.PHONY: bench ci test
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 8
+
+# The test command: what CI runs on every landing
+test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+
+-include scripts/checks.mk
