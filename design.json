@@ -33,7 +33,7 @@
     "data": ["tests/cases/vectors_stim.mem", "tests/cases/vectors_expect.mem"],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=delays", "+test=commits", "+test=apb", "+test=resets", "+test=bist", "+test=malformed", "+test=bursts", "+test=vectors", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/kestrel_dbf.py",
