@@ -25,7 +25,7 @@ We use the rotator array at four lanes (``LANES`` = 4). The architects allow 2 t
 Operation
 ---------
 
-Every accepted beat is written into the alignment buffer, and at the same clock edge the buffer is read at the same beam and group ``d`` frames back, where ``d`` is the beam's programmed delay. The samples read (or, for ``d = 0``, the beat's own samples) are multiplied by a unit phasor whose angle depends on the beam, the subband and the frame, and leave on the east port exactly 8 cycles after the beat entered. The output beat keeps the input beat's ``tuser``.
+Every accepted beat is written into the alignment buffer, whether its beam is enabled or not, and at the same clock edge the buffer is read at the same beam and group ``d`` frames back, where ``d`` is the beam's programmed delay. The samples read (or, for ``d = 0``, the beat's own samples) are multiplied by a unit phasor whose angle depends on the beam, the subband and the frame, and leave on the east port exactly 8 cycles after the beat entered. The output beat keeps the input beat's ``tuser``.
 
 Alignment buffer
 ~~~~~~~~~~~~~~~~
@@ -204,4 +204,4 @@ Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once
 * Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect.
 * With ``bist_en`` first low in cycle ``x``, BIST accesses in cycle ``x - 1`` and earlier take effect.
 
-Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored. A beat in cycle ``k - 1`` is still written and read normally. BIST makes every buffer slot invalid, clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN, and keeps a pending commit. A trim access over APB while BIST is active (STATUS.BIST_ACTIVE) ends with ``apb_pslverr`` and has no effect.
+Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored. STREAM_SYNC, TRIM_VALID, TRIM_WRITTEN and SLOT_VALID read zero from the first cycle of that window on, and stay zero until a sof beat, a flip or a trim write sets them again. A beat in cycle ``k - 1`` is still written and read normally. BIST makes every buffer slot invalid, clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN, and keeps a pending commit. A trim access over APB while BIST is active (STATUS.BIST_ACTIVE) ends with ``apb_pslverr`` and has no effect.
