@@ -72,6 +72,6 @@ bench:
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 -include scripts/checks.mk

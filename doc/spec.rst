@@ -72,14 +72,14 @@ Sine and cosine
 
 The table holds a quarter wave of 257 entries, ``Q[i] = round(2047 x sin(2 pi i / 1024))`` for ``i`` = 0 to 256, rounded to nearest (no value falls on a half). ``Q[0]`` is 0 and ``Q[256]`` is 2047. With ``a = {q[1:0], i[7:0]}``:
 
-=== ============ =============
-q   S(a)         note
-=== ============ =============
+=== ============= ==============
+q   S(a)          note
+=== ============= ==============
 0   ``Q[i]``
-1   ``Q[256-i]`` 2047 at i = 0
+1   ``Q[256-i]``  2047 at i = 0
 2   ``-Q[i]``
 3   ``-Q[256-i]``
-=== ============ =============
+=== ============= ==============
 
 Sine is ``S(a)`` and cosine is ``C(a) = S((a + 256) mod 1024)``. Both are 12-bit two's complement, from -2047 to 2047. For example ``a = 0`` gives ``C = 2047``, ``S = 0``, and ``a = 128`` gives ``C = S = 1447``. Note that ``Q[36]`` is 448.50024 before rounding, so the table must be computed in double precision.
 
@@ -159,17 +159,19 @@ The two clocks are asynchronous. Every crossing is a two-flop synchronizer or he
 
 ``core_rst_n`` and ``presetn`` are asserted asynchronously and released through a two-flop reset synchronizer in their own domain. Each resets only its own domain.
 
-================== ======================================================== =========================================================
-reset alone        what the domain does                                     what the other side sees
-================== ======================================================== =========================================================
-``core_rst_n``     all core registers return to their reset values: settings APB accesses end with ``apb_pslverr`` from the second pclk
-                   and accumulators zero, beams disabled, slots invalid,    edge after assertion until the second pclk edge after
-                   stream and trims unsynchronized. SRAM contents are kept  release. An open transfer ends at once with pslverr and its
-                   but unused until rewritten.                              write is executed once or not at all.
-``presetn``        the APB front end goes idle with ``apb_pready`` low and  The core finishes an access whose request it has already
-                   its request dropped. Held address and data registers     seen, exactly once, at the held address. The stream is
-                   have no reset.                                           not disturbed.
-================== ======================================================== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset alone
+     - what the domain does
+     - what the other side sees
+   * - ``core_rst_n``
+     - Every core register returns to its reset value. Settings and accumulators are zero, beams are disabled, slots are invalid, and the stream and trims are unsynchronized. SRAM contents are kept but unused until rewritten.
+     - APB accesses end with ``apb_pslverr`` from the second pclk edge after assertion until the second pclk edge after release. An open transfer ends at once with pslverr, and its write is executed once or not at all.
+   * - ``presetn``
+     - The APB front end goes idle with ``apb_pready`` low and its request dropped. Held address and data registers have no reset.
+     - The core finishes an access whose request it has already seen, exactly once, at the held address. The stream is not disturbed.
 
 The core leaves reset at the second clk_core rising edge after ``core_rst_n`` rises. Beats on the port in the two cycles that end at those two edges are ignored, and a sof beat in the next cycle is accepted. The APB front end leaves reset at the second pclk rising edge after ``presetn`` rises and accepts an access from then on.
 
