@@ -4,41 +4,88 @@ export FLOW_CONFIG ?= flow/config.tcl
 BUILD := build/kestrel_dbf
 OPENROAD := openroad -no_init -no_splash -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
-.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-bad check-constraints check-constraints-bad ci-flow
+# A fresh checkout gives every source a new date while build/ is kept, so each stage depends on a
+# stamp holding the hash of its own inputs and the settings. The stamp is rewritten only when that
+# hash changes.
+stamp = $(shell mkdir -p $(BUILD)/$1 && cat $2 $(FLOW_CONFIG) | sha256sum > $(BUILD)/$1/inputs.new \
+	&& (cmp -s $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs || mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs); \
+	rm -f $(BUILD)/$1/inputs.new; echo $(BUILD)/$1/inputs)
+
+.PHONY: synth floorplan scan pdn place cts route final views check-floorplan check-floorplan-bad \
+	check-constraints check-constraints-bad ci-flow
 
 synth: $(BUILD)/synth/synth.v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.gds
+views: $(BUILD)/views/kestrel_dbf_pins.txt
 
-$(BUILD)/synth/synth.v: $(RTL) design.json flow/synth.tcl flow/config.tcl flow/abc_delay.script
+$(BUILD)/synth/synth.v: $(call stamp,synth,$(RTL) design.json flow/synth.tcl flow/abc_delay.script)
 	mkdir -p $(@D)
 	yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E " cells$$|Chip area|sequential" $(@D)/stat.rpt
 
-$(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/synth.v flow/floorplan.tcl flow/libraries.tcl flow/config.tcl
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/synth/synth.v $(call stamp,floorplan,flow/floorplan.tcl flow/libraries.tcl)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 	grep "^floorplan:" $(@D)/floorplan.log
 
-$(BUILD)/scan/scan.odb: $(BUILD)/floorplan/floorplan.odb flow/scan.tcl
+$(BUILD)/scan/scan.odb: $(BUILD)/floorplan/floorplan.odb $(call stamp,scan,flow/scan.tcl)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
 	grep "^scan:" $(@D)/scan.log
 
-$(BUILD)/pdn/pdn.odb: $(BUILD)/scan/scan.odb flow/pdn.tcl
+$(BUILD)/pdn/pdn.odb: $(BUILD)/scan/scan.odb $(call stamp,pdn,flow/pdn.tcl)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
 
-$(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; exit 1)
 	cat $(@D)/summary.rpt
 	PICTURE_DB=$@ PICTURE_PNG=$(@D)/place.png PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/picture.tcl \
 		> $(@D)/picture.log 2>&1
+
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call stamp,cts,flow/cts.tcl constraints/func.sdc)
+	mkdir -p $(@D)
+	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
+	grep "^cts:" $(@D)/cts.log
+
+# The router must end with no marker, since sign-off allows none.
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl constraints/func.sdc)
+	mkdir -p $(@D)
+	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
+	grep -q "Total number of violations = 0$$" $(@D)/route.log || (grep "number of violations" $(@D)/route.log; rm $@; exit 1)
+
+$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call stamp,final,flow/finish.tcl flow/gds.py)
+	mkdir -p $(@D)
+	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -30 $(@D)/finish.log; exit 1)
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+	klayout -b -r flow/gds.py -rd design=kestrel_dbf -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)" \
+		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" \
+		-rd def_file=$(BUILD)/final/final.def -rd gds_out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	PICTURE_DB=$< PICTURE_PNG=$(@D)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
+		> $(@D)/picture.log 2>&1
+
+# One session a corner, since a view written with several corners loaded takes the slow clock-to-output.
+$(BUILD)/views/kestrel_dbf_pins.txt: $(BUILD)/final/final.odb $(call stamp,views,flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+			|| (tail -20 $(@D)/views_$$corner.log; exit 1); \
+	done
 
 check-floorplan: $(BUILD)/place/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

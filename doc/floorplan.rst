@@ -3,7 +3,7 @@ Kestrel-DBF physical plan
 
 ``kestrel_dbf`` is one flat hard macro in IHP SG13G2. Eight two-port SRAMs take two thirds of its area, and they block Metal1 to Metal4, so the floorplan is built around them: each lane's data runs east-west along a channel between two SRAMs, and north-south wiring uses a spine gap beside the SRAM rows. Signals use Metal2 to Metal5, the power grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
-The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script per stage, run by make (``make synth floorplan scan pdn place``). Every stage reads the previous stage's database from ``build/kestrel_dbf/`` and writes its own. ``flow/config.tcl`` holds the settings by stage.
+The flow is our own Yosys and OpenROAD Tcl in ``flow/``, one script per stage, run by make (``make synth floorplan scan pdn place cts route final views``). Every stage reads the previous stage's database from ``build/kestrel_dbf/`` and writes its own. ``flow/config.tcl`` holds the settings by stage.
 
 Outline
 -------
@@ -40,16 +40,16 @@ upper deck     567.00        lane 2 buffer and trim (MX), channel, lane 3 buffer
 north strip    98.28         APB front end, BIST registers, ``frame_sync`` register
 ============== ============= ===============================================================
 
-A deck is a buffer SRAM row of 223.02 um (59 rows for 219.77 um), a channel of 120.96 um (32 rows) and a second buffer SRAM row. The SRAM pins all lie on one long edge, so lanes 0 and 2 are mirrored (MX) with their pins up and lanes 1 and 3 are placed R0 with their pins down. Both buffer SRAMs of a deck then face the channel, which is 124.2 um from SRAM edge to SRAM edge. The trim SRAMs sit east of an 80.1 um spine gap and face the same channel, with their pin edge level with the buffer SRAM's.
+A deck is a buffer SRAM row of 223.02 um (59 rows for 219.77 um), a channel of 120.96 um (32 rows) and a second buffer SRAM row. The SRAM pins all lie on one long edge, so lanes 0 and 2 are mirrored (MX) with their pins up and lanes 1 and 3 are placed R0 with their pins down. Both buffer SRAMs of a deck then face the channel, which is 124.2 um from SRAM edge to SRAM edge. The trim SRAMs sit east of a 170.4 um spine gap and face the same channel, with their pin edge level with the buffer SRAM's.
 
-The buffer SRAMs are flush with the core's west edge. The region east of the trim SRAMs is 545.8 um wide and holds each lane's phase logic, sine and cosine table and rotator at its channel's height, with the output registers along the east edge.
+The buffer SRAMs are flush with the core's west edge. The region east of the trim SRAMs is 455.6 um wide and holds each lane's phase logic, sine and cosine table and rotator at its channel's height, with the output registers along the east edge.
 
 The SRAMs are placed by query. The floorplan script finds each one by its master name and by the lane number in its instance name (``u_align_buffer.g_lane[L].u_sram.u_mem`` and ``u_trim_table.g_lane[L].u_sram.u_mem``) and stops if one is missing.
 
 Keep-outs and blockages
 -----------------------
 
-Every SRAM has a hard placement blockage of 20 um on its pin side and 5 um on the other sides, so the channel keeps 84 um of rows for the write fan-out, address registers, read capture registers and hold delay cells. The spine gap beside the SRAM rows carries the clock trunk and the control wiring between the strips and the channels. It has a soft blockage, which keeps global placement out and still lets repair buffers in. The two root clock gates (``u_path_gate`` and ``u_bank_gate``) are fixed in the central strip beside the spine.
+Every SRAM has a hard placement blockage of 20 um on its pin side and 5 um on the other sides, so the channel keeps 84 um of rows for the write fan-out, address registers, read capture registers and hold delay cells. The spine gap beside the SRAM rows carries the clock trunk and the control wiring between the strips and the channels. It is the only way across a deck north to south west of the east region, and each deck band is crossed by about 270 nets: the BIST write bus on its way to the lower decks, the BIST read-back, the SRAM addresses and controls from the central strip, and the clocks and resets. At 80 um the spine had about 170 usable vertical tracks on Metal2 and Metal4 after the routing adjustments, and global routing overflowed there, so it was widened to 170 um. It has a soft blockage, which keeps global placement out and still lets repair buffers in. The two root clock gates (``u_path_gate`` and ``u_bank_gate``) are fixed in the central strip beside the spine.
 
 Pins
 ----
@@ -99,6 +99,27 @@ Global placement is timing-driven, at a target density of 0.62 with one site of 
 The flow reads ``constraints/func.sdc`` but leaves ``scan_en`` free. Under case analysis the scan enable net is a constant, and repair would leave its 3,000 loads on one driver. Left free, it is buffered like any other net, and timing also sees the shift paths. Sign-off still holds ``scan_en`` by case analysis in each mode.
 
 The placed design is timed at the slow corner with ideal clocks, 5% derates, the clock uncertainty, the scan flops and every clock gate. Hold is reported at the fast corner, but it is repaired only after the clock tree is built.
+
+Clock tree
+----------
+
+The tree is built by OpenROAD's tree builder from the placed design (``flow/cts.tcl``). Liberty's fanout limit of 8 binds the clock nets too, so the leaves are clustered by eight within 100 um, and the SRAM clock pins in pairs. The builder can still leave a first buffer under a register-level gate with 16 loads, and the script splits those loads between two new buffers. The SRAM clock pins stay on the free-running clock, as the specification requires.
+
+After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners together with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.
+
+Routing
+-------
+
+Signals use Metal2 to Metal5. The global router copies a macro's obstructions on the layer below its top routing layer onto the top layer itself, so with Metal5 as the top layer it saw the SRAMs' Metal4 obstruction on Metal5 too and had no east-west capacity over any SRAM. The global router is therefore given TopMetal1 as its top layer with its capacity reduced to zero, which leaves Metal5 over the SRAMs to the east-west buses, and the detailed router stops at Metal5. The global routing adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access.
+
+Antenna diodes (``sg13g2_antennanp``) are added after global routing, and the rows are filled with plain fill cells before detailed routing. Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
+
+The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gds.py`` streams the DEF to GDS with the platform's KLayout technology, taking the standard cells and SRAMs from the kit's GDS.
+
+Hand-off views
+--------------
+
+``make views`` writes the LEF abstract, the netlist, both modes' SDCs, a pin-order file and, for each of the slow, typical and fast corners, a Liberty model and a SPEF file. Each corner runs in its own OpenROAD session with only that corner loaded, because with several corners loaded the model takes the slow clock-to-output at every corner. The models are written from the functional constraints without the driving cell on the clock ports, which would otherwise count into every arc. Parasitics come from the platform's single extraction rule set, scaled by 11% up at the slow corner and down at the fast one. The pin-order file gives each pin's edge, its place along that edge (west and east from south to north, north from west to east), its layer and its offset.
 
 Budgets
 -------

@@ -57,7 +57,7 @@ set target_utilization 0.53
 set aspect_ratio 1.3
 set die_margin 6.0
 set deck_channel 120.0
-set spine_gap 80.0
+set spine_gap 170.0
 set pin_halo 20.0
 set side_halo 5.0
 set central_strip_min 90.0
@@ -92,3 +92,26 @@ set macro_m5_offset 5.0
 set place_density 0.62
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set derate 0.05
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+# The global router copies an SRAM's Metal4 obstructions onto the top routing layer, which took all of
+# Metal5 over the SRAMs. It therefore gets TopMetal1 as its top layer at zero capacity, and the detailed
+# router stops at Metal5.
+set route_layers {Metal2 TopMetal1}
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 1.0}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# views
+set typical_liberty [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters { lappend typical_liberty $sram_dir/lib/${master}_typ_1p20V_25C.lib }
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules

@@ -1,0 +1,80 @@
+# Hand-off views of one corner: Liberty model and SPEF, and with the typical corner also the LEF
+# abstract, SDCs and pin order
+source $::env(FLOW_CONFIG)
+set corner $::env(VIEW_CORNER)
+set out $build_dir/views
+file mkdir $out
+set_thread_count $threads
+
+# Only this corner is loaded, since with several the fast model takes the slow clock-to-output.
+set view_liberty(slow) $liberty(slow)
+set view_liberty(fast) $liberty(fast)
+set view_liberty(typical) $typical_liberty
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs { read_lef $lef }
+define_corners $corner
+foreach lib $view_liberty($corner) { read_liberty $lib }
+read_db $build_dir/final/final.odb
+
+# The model is written from the functional constraints without a driving cell on the clock ports,
+# which would otherwise count into every arc.
+set sdc [open $func_sdc]
+set text [read $sdc]
+close $sdc
+set count [regsub {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
+if {$count != 1} { error "views: no driving cell line in $func_sdc" }
+set view_sdc $out/${design}_view.sdc
+set sdc [open $view_sdc w]
+puts $sdc "# Written by flow/views.tcl from $func_sdc, with no driving cell on the clock ports"
+puts -nonewline $sdc $text
+close $sdc
+set ::clock_tree_built 1
+read_sdc $view_sdc
+
+# Parasitics are extracted with the platform's single rule set and scaled by 11% toward the corner,
+# as the sign-off extraction does.
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $rcx_rules
+set scale(slow) 1.11
+set scale(typical) 1.0
+set scale(fast) 0.89
+adjust_rc -res_factor $scale($corner) -cc_factor $scale($corner) -gndc_factor $scale($corner)
+write_spef $out/${design}_$corner.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+if {$corner ne "typical"} { exit }
+
+# abstract, constraints and netlist
+write_abstract_lef -bloat_occupied_layers $out/$design.lef
+write_verilog $out/$design.v
+foreach mode {func shift} { file copy -force [set ${mode}_sdc] $out/${design}_$mode.sdc }
+
+# Pin order: every pin's edge and its place along that edge, west and east from south to north,
+# north from west to east.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+    set along [expr {$edge in {west east} ? $y : $x}]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    lappend pins [list $edge $along [$bterm getName] $layer]
+}
+set file [open $out/${design}_pins.txt w]
+puts $file "# Written by flow/views.tcl from the final database: edge, order, pin, layer, offset in um"
+foreach edge {west north east south} {
+    set order 0
+    foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+        lassign $pin edge along name layer
+        puts $file [format "%-5s %4d %-24s %-9s %9.3f" $edge $order $name $layer [ord::dbu_to_microns $along]]
+        incr order
+    }
+}
+close $file
