@@ -113,18 +113,28 @@ module dbf_bist_if (
         select_2 <= select_1;
     end
 
-    reg [31:0] a_data;
-    reg [31:0] b_data;
+    // Read-back is folded deck by deck, so only one word per port runs north across each deck.
+    // Lanes 0 and 1 share the lower deck, lanes 2 and 3 the upper one.
+    wire        lane_odd = select_2[0];
+    wire        upper_deck = select_2[1];
+    wire        trim_memory = select_2[2];
 
-    always @(*) begin
-        if (select_2[2]) begin
-            a_data = {16'd0, trim_a_capture[16*select_2[1:0] +: 16]};
-            b_data = {16'd0, trim_b_capture[16*select_2[1:0] +: 16]};
-        end else begin
-            a_data = buffer_a_capture[32*select_2[1:0] +: 32];
-            b_data = buffer_b_capture[32*select_2[1:0] +: 32];
-        end
-    end
+    wire [31:0] lower_a_buffer = lane_odd ? buffer_a_capture[63:32] : buffer_a_capture[31:0];
+    wire [31:0] lower_b_buffer = lane_odd ? buffer_b_capture[63:32] : buffer_b_capture[31:0];
+    wire [15:0] lower_a_trim = lane_odd ? trim_a_capture[31:16] : trim_a_capture[15:0];
+    wire [15:0] lower_b_trim = lane_odd ? trim_b_capture[31:16] : trim_b_capture[15:0];
+    wire [31:0] lower_a = trim_memory ? {16'd0, lower_a_trim} : lower_a_buffer;
+    wire [31:0] lower_b = trim_memory ? {16'd0, lower_b_trim} : lower_b_buffer;
+
+    wire [31:0] upper_a_buffer = lane_odd ? buffer_a_capture[127:96] : buffer_a_capture[95:64];
+    wire [31:0] upper_b_buffer = lane_odd ? buffer_b_capture[127:96] : buffer_b_capture[95:64];
+    wire [15:0] upper_a_trim = lane_odd ? trim_a_capture[63:48] : trim_a_capture[47:32];
+    wire [15:0] upper_b_trim = lane_odd ? trim_b_capture[63:48] : trim_b_capture[47:32];
+    wire [31:0] upper_a = trim_memory ? {16'd0, upper_a_trim} : upper_a_buffer;
+    wire [31:0] upper_b = trim_memory ? {16'd0, upper_b_trim} : upper_b_buffer;
+
+    wire [31:0] a_data = upper_deck ? upper_a : lower_a;
+    wire [31:0] b_data = upper_deck ? upper_b : lower_b;
 
     always @(posedge bank_clk or negedge reset_n) begin
         if (!reset_n) begin
