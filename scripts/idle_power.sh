@@ -1,0 +1,63 @@
+#!/bin/bash
+# Idle against full-load standard-cell power, from the testbench's idle and workload runs on a netlist
+set -euo pipefail
+
+database=${1:?usage: scripts/idle_power.sh DATABASE [typical SPEF, else estimated from placement]}
+spef=${2:-}
+out=build/checks/power
+cells=build/checks/cells/sg13g2_stdcell.v
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p $out
+test -f $database
+test -f $cells
+
+# netlist
+echo "read_db $database
+write_verilog $out/netlist.v" > $out/netlist.tcl
+openroad -no_init -no_splash -exit $out/netlist.tcl > $out/netlist.log 2>&1 || {
+    tail -20 $out/netlist.log
+    echo "idle-power: FAIL, no netlist from $database"
+    exit 1
+}
+
+# bench and dump module on the netlist
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+verilator --binary --timing --trace --trace-underscore -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFUNCTIONAL \
+    --timescale 1ns/1ps -Itb --Mdir $out/obj -o sim $bench scripts/idle_power.sv $out/netlist.v \
+    $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+    $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells \
+    > $out/build.log 2>&1 || {
+    tail -20 $out/build.log
+    echo "idle-power: FAIL, building the bench on the netlist"
+    exit 1
+}
+
+# Each run goes twice: once whole for its window and its verdict, then again up to the window's end with
+# the dump on. The bench is deterministic for a given seed, so both runs see the same window.
+for run in idle workload; do
+    $out/obj/sim +test=$run > $out/$run.log 2>&1 || true
+    if ! grep -q "^BENCH PASS" $out/$run.log; then
+        grep "BENCH FAIL" $out/$run.log | head -5 || true
+        echo "idle-power: FAIL, the bench's $run run does not pass on the netlist"
+        exit 1
+    fi
+    from=$(awk -v key=${run}_start_ns '$1 == "FIGURE" && $2 == key { print $3 }' $out/$run.log)
+    to=$(awk -v key=${run}_end_ns '$1 == "FIGURE" && $2 == key { print $3 }' $out/$run.log)
+    if [ -z "$from" ] || [ -z "$to" ]; then
+        echo "idle-power: FAIL, the $run run prints no ${run}_start_ns and ${run}_end_ns"
+        exit 1
+    fi
+    echo "idle-power: $run window $from ns to $to ns"
+    $out/obj/sim +test=$run +dump_file=$out/$run.vcd +dump_from_ns=$from +dump_to_ns=$to \
+        > $out/${run}_dump.log 2>&1 || true
+    grep -q "^DUMP" $out/${run}_dump.log || {
+        tail -5 $out/${run}_dump.log
+        echo "idle-power: FAIL, no activity dump of the $run window"
+        exit 1
+    }
+done
+
+# power at the typical corner
+POWER_DB=$database POWER_SPEF=$spef POWER_IDLE_VCD=$out/idle.vcd POWER_WORKLOAD_VCD=$out/workload.vcd \
+    openroad -no_init -no_splash -exit scripts/idle_power.tcl 2>&1 | tee $out/power.log | grep "^idle-power"
+exit ${PIPESTATUS[0]}

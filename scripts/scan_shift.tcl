@@ -1,0 +1,138 @@
+# Scan chain lengths traced in a database, its netlist, and two broken copies of it
+set db [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/kestrel_dbf/final/final.odb"}]
+set out [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "build/checks/scan"}]
+set chain_count 8
+file mkdir $out
+
+if {![file exists $db]} {
+    puts "scan-shift: FAIL, no database $db"
+    exit 1
+}
+read_db $db
+set block [ord::get_db_block]
+
+# netlist as placed
+write_verilog $out/netlist.v
+
+# chain tracing
+# A scan path may pass through port, repair and hold buffers, and an inverter flips the data, so the
+# trace follows every single-input cell and counts the inversions.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        switch [$mterm getIoType] {
+            INPUT { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# Every scan input or output reached from a net through repeaters, as {kind object inversions}
+proc scan_loads {net inversions} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm $inversions]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [list flop $inst $inversions]
+        } elseif {[is_repeater $inst]} {
+            set flip [string match *_inv_* [[$inst getMaster] getName]]
+            lappend found {*}[scan_loads [output_net $inst] [expr {$inversions + $flip}]]
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+}
+
+set failures 0
+set on_chains 0
+set chains [open $out/chains.txt w]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL"} {
+        puts "scan-shift: FAIL, no port scan_in\[$index\]"
+        incr failures
+        continue
+    }
+    set net [$port getNet]
+    set inversions 0
+    set members {}
+    set visited [dict create]
+    set ending ""
+    while {1} {
+        set loads [scan_loads $net $inversions]
+        if {[llength $loads] != 1} {
+            set ending "[llength $loads] scan loads after [llength $members] flops"
+            break
+        }
+        lassign [lindex $loads 0] kind object inversions
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$index\]"} { set ending "reaches [$object getName]" }
+            break
+        }
+        if {[dict exists $visited $object]} {
+            set ending "loops at [$object getName]"
+            break
+        }
+        dict set visited $object 1
+        lappend members $object
+        set net [[$object findITerm Q] getNet]
+    }
+    if {$ending ne "" || [llength $members] == 0} {
+        puts "scan-shift: FAIL, chain $index $ending"
+        incr failures
+        continue
+    }
+    set length [llength $members]
+    incr on_chains $length
+    puts [format "scan-shift: chain %d, %d flops, %d inversions, %s to %s" $index $length $inversions \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts $chains "$index $length [expr {$inversions % 2}]"
+    set chain_members($index) $members
+}
+close $chains
+puts "scan-shift: $on_chains of $scan_flops scan flops on chains"
+if {$on_chains != $scan_flops} {
+    puts "scan-shift: FAIL, [expr {$scan_flops - $on_chains}] scan flops on no chain"
+    incr failures
+}
+if {$failures} { exit 1 }
+
+# broken copies
+# The simulation must fail on these. The first swaps the scan inputs of a flop in chain 1 and one in
+# chain 2, which changes both lengths, and the second cuts chain 3 by holding one scan input at scan_en.
+set first [lindex $chain_members(1) 100]
+set second [lindex $chain_members(2) 200]
+set first_net [[$first findITerm SCD] getNet]
+set second_net [[$second findITerm SCD] getNet]
+[$first findITerm SCD] connect $second_net
+[$second findITerm SCD] connect $first_net
+write_verilog $out/swapped.v
+[$first findITerm SCD] connect $first_net
+[$second findITerm SCD] connect $second_net
+
+[[lindex $chain_members(3) 150] findITerm SCD] connect [$block findNet scan_en]
+write_verilog $out/cut.v
+puts "scan-shift: netlists written to $out"
