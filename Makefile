@@ -117,6 +117,11 @@ SIGNOFF := signoff run signoff/kestrel_dbf.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 8
 
+# Every stage from the sources to GDS and the views, the whole sign-off run, then the own scripts
+.PHONY: signoff
+signoff: final views
+	status=0; $(SIGNOFF) --out build/signoff/full -j 8 || status=1; $(MAKE) own-signoff || status=1; exit $$status
+
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
