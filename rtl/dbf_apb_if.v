@@ -135,25 +135,47 @@ module dbf_apb_if (
         .data_out (request_sync)
     );
 
-    reg ack_flag;
-    reg trim_read_1;
-    reg trim_read_2;
+    // The held address, data and direction are copied into clk_core once the request is seen, and
+    // the access runs from the copies a cycle later. Only flop-to-flop paths then cross the domains.
+    reg        captured;
+    reg [9:0]  core_address;
+    reg [31:0] core_wdata;
+    reg        core_write;
+    reg        ack_flag;
+    reg        trim_read_1;
+    reg        trim_read_2;
 
-    wire is_trim = held_address[9];
-    wire is_beam = held_address[9:5] == 5'b00010;
-    wire is_low = held_address[9:2] == 8'd0 && held_address[1:0] != 2'd3;
+    wire capture = request_sync && !captured && !ack_flag;
+
+    always @(posedge clk) begin
+        if (capture) begin
+            core_address <= held_address;
+            core_wdata <= held_wdata;
+            core_write <= held_write;
+        end
+    end
+
+    wire is_trim = core_address[9];
+    wire is_beam = core_address[9:5] == 5'b00010;
+    wire is_low = core_address[9:2] == 8'd0 && core_address[1:0] != 2'd3;
     wire error = !(is_trim || is_beam || is_low) || (is_trim && bist_active);
-    wire trim_read = is_trim && !error && !held_write;
-    wire execute = request_sync && !ack_flag && !trim_read_1 && !trim_read_2;
+    wire trim_read = is_trim && !error && !core_write;
+    wire execute = captured && !ack_flag && !trim_read_1 && !trim_read_2;
 
     always @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
+            captured <= 1'b0;
             ack_flag <= 1'b0;
             trim_read_1 <= 1'b0;
             trim_read_2 <= 1'b0;
         end else begin
             trim_read_1 <= execute && trim_read;
             trim_read_2 <= trim_read_1;
+            if (capture) begin
+                captured <= 1'b1;
+            end else if (!request_sync) begin
+                captured <= 1'b0;
+            end
             if (trim_read_2 || (execute && !trim_read)) begin
                 ack_flag <= 1'b1;
             end else if (!request_sync) begin
@@ -165,7 +187,7 @@ module dbf_apb_if (
     assign acknowledge = ack_flag;
 
     // read data, held while the acknowledge is high
-    wire [15:0] trim_data = trim_capture[16*held_address[8:7] +: 16];
+    wire [15:0] trim_data = trim_capture[16*core_address[8:7] +: 16];
 
     always @(posedge bank_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -175,15 +197,15 @@ module dbf_apb_if (
             core_rdata <= {16'd0, trim_data};
         end else if (execute) begin
             core_error <= error;
-            core_rdata <= (error || held_write) ? 32'd0 : reg_rdata;
+            core_rdata <= (error || core_write) ? 32'd0 : reg_rdata;
         end
     end
 
-    assign access_reg_write = execute && held_write && !error && !is_trim;
+    assign access_reg_write = execute && core_write && !error && !is_trim;
     assign access_trim = execute && is_trim && !error;
-    assign access_write = held_write;
-    assign access_address = held_address;
-    assign access_wdata = held_wdata;
-    assign core_busy = request_sync || ack_flag || trim_read_1 || trim_read_2;
+    assign access_write = core_write;
+    assign access_address = core_address;
+    assign access_wdata = core_wdata;
+    assign core_busy = request_sync || captured || ack_flag || trim_read_1 || trim_read_2;
 
 endmodule
