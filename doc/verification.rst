@@ -73,4 +73,18 @@ script                         checks
 ``make model-test``            the reference model against the specification's examples
 ``make vectors-check``,        the committed vectors and sine table equal their generators' output
 ``make rom-check``
+``make scan-shift``            shift mode on the netlist: a distinct pattern through each of the eight
+                               chains, every bit at scan_out after exactly the chain's length. Fails on
+                               two crossed chains and on a cut one.
+``make clock-tree``            clk_core insertion delay (at most 2.7 ns at slow) and skew (at most
+                               0.6 ns, SRAM clock pins included) per mode and corner. Fails at a 0.1 ns
+                               limit and on a database without a tree.
+``make idle-power``            standard-cell power of the idle window over the workload window, from the
+                               bench's runs on the netlist (at most 15%). SRAM power is left out. Fails
+                               when the workload's activity is read as idle.
+``make liberty-check``         each hand-off Liberty view's port arcs against the macro's own STA at that
+                               corner, within 2% of the period. Fails on a view with one setup arc
+                               moved by 3% of the period.
 ============================== ========================================================================
+
+``make own-signoff`` runs the last four on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. On the databases of runs 01 and 02 they gave: every chain shifted correctly (7 chains of 422 flops and one of 63), insertion 3.786 ns at slow with 0.536 ns of skew on the first tree (a miss), idle power 1.7% of full load on the placed netlist (an estimate, since that netlist has no clock tree), and Liberty arcs within 35 ps of 167 ps on views written from the placed database. None of them has run on the routed layout of run 03 yet. Flat timing across a hierarchy does not apply, because the macro is one level.
