@@ -64,7 +64,8 @@ $(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call stamp,cts,flow/cts.tcl con
 $(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl constraints/func.sdc)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
-	grep -q "Total number of violations = 0$$" $(@D)/route.log || (grep "number of violations" $(@D)/route.log; rm $@; exit 1)
+	test "$$(grep 'Number of violations' $(@D)/route.log | tail -1 | grep -o '[0-9]*')" = 0 \
+		|| (grep 'Number of violations' $(@D)/route.log | tail -1; rm $@; exit 1)
 
 $(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call stamp,final,flow/finish.tcl flow/gds.py)
 	mkdir -p $(@D)
@@ -76,7 +77,7 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 		-rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)" \
 		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" \
 		-rd def_file=$(BUILD)/final/final.def -rd gds_out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
-	PICTURE_DB=$< PICTURE_PNG=$(@D)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
+	PICTURE_DB=$< PICTURE_PNG=$(@D)/final.png PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
 		> $(@D)/picture.log 2>&1
 
 # One session a corner, since a view written with several corners loaded takes the slow clock-to-output.
@@ -90,10 +91,12 @@ $(BUILD)/views/kestrel_dbf_pins.txt: $(BUILD)/final/final.odb $(call stamp,views
 check-floorplan: $(BUILD)/place/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a settings file with a signal layer above Metal5 and on a turned SRAM.
+# The check must fail on a settings file with a signal layer above Metal5, on a turned SRAM and on a
+# Metal1 rail across an SRAM.
 check-floorplan-bad: $(BUILD)/place/place.odb
 	! CHECK_CONFIG=tests/cases/signal_layer_too_high.tcl $(OPENROAD) scripts/check_floorplan.tcl
 	! CHECK_TURN=1 $(OPENROAD) scripts/check_floorplan.tcl
+	! CHECK_RAIL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 check-constraints: $(BUILD)/place/place.odb
 	CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl > $(BUILD)/place/check_func.log 2>&1 \

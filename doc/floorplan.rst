@@ -51,6 +51,8 @@ Keep-outs and blockages
 
 Every SRAM has a hard placement blockage of 20 um on its pin side and 5 um on the other sides, so the channel keeps 84 um of rows for the write fan-out, address registers, read capture registers and hold delay cells. The spine gap beside the SRAM rows carries the clock trunk and the control wiring between the strips and the channels. It is the only way across a deck north to south west of the east region, and each deck band is crossed by about 270 nets: the BIST write bus on its way to the lower decks, the BIST read-back, the SRAM addresses and controls from the central strip, and the clocks and resets. At 80 um the spine had about 170 usable vertical tracks on Metal2 and Metal4 after the routing adjustments, and global routing overflowed there, so it was widened to 170 um. It has a soft blockage, which keeps global placement out and still lets repair buffers in. The two root clock gates (``u_path_gate`` and ``u_bank_gate``) are fixed in the central strip beside the spine.
 
+The central and north strips west of the spine hold no cells (hard blockages). Over an SRAM row there is no vertical track at all, so a cell placed there that talks to the other deck, or to the north strip, gets a net straight across the SRAM in placement and a detour through the spine in routing. The placer put the BIST read-back multiplexers, the BIST write fan-out and the address logic of both decks there, under the BIST pins and the SRAM address pins, which sit about 350 um west of the spine. Global routing then overflowed over the upper deck (1,852 after the tree, 1,521 of it vertical on Metal4). With the blockages and the BIST pins moved next to the spine, the nets that cross the lane 3 SRAM row west of the spine fell from 129 to 5, and the overflow at 50 iterations from 1,852 to 56.
+
 Pins
 ----
 
@@ -67,7 +69,7 @@ ports                              edge   place
 ``m_axis_*``                       east   same offsets as the matching ``s_axis_*`` pin
 ``clk_core``                       north  above the spine
 ``core_rst_n``, ``frame_sync``     north  just east of the spine
-``bist_*``                         north  over the buffer SRAMs
+``bist_*``                         north  west half of the spine and the 80 um west of it
 ``pclk``, ``presetn``, ``apb_*``   north  east of the spine
 ``scan_*``, ``test_mode``          north  east of the APB pins
 ================================== ====== ===============================================
@@ -77,7 +79,7 @@ Within a half channel the lane's 24 pins are spread over the middle 80% of the r
 Power grid
 ----------
 
-Standard cells take their supply from Metal1 rails (0.44 um) along every row. TopMetal1 stripes (4 um wide, a VDD and VSS pair every 60 um) run north-south across the whole block and are joined to the rails by stacked vias. The TopMetal1 stripes are the block's supply pins, and the chip joins them from its TopMetal2.
+Standard cells take their supply from Metal1 rails (0.44 um) along every row. The rows under each SRAM and its 5 um side halo are cut away, so the rails stop short of the SRAMs. Without that the rails ran straight across them, which LVS reported as 260,000 faults at the SRAM edges. TopMetal1 stripes (4 um wide, a VDD and VSS pair every 60 um) run north-south across the whole block and are joined to the rails by stacked vias. The TopMetal1 stripes are the block's supply pins, and the chip joins them from its TopMetal2.
 
 The SRAM supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) are upright Metal4 bars, and the periphery ``VDD!`` bars cover only the 47 um next to the pin edge. A macro grid therefore lays Metal5 stripes (2 um, a pair every 15 um) east-west across each SRAM, which cross every bar and join the TopMetal1 stripes above. ``VDD!`` and ``VDDARRAY!`` both go to VDD. Metal5 is kept out of the standard-cell area, where it stays free for east-west signals.
 
@@ -103,16 +105,26 @@ The placed design is timed at the slow corner with ideal clocks, 5% derates, the
 Clock tree
 ----------
 
-The tree is built by OpenROAD's tree builder from the placed design (``flow/cts.tcl``). Liberty's fanout limit of 8 binds the clock nets too, so the leaves are clustered by eight within 100 um, and the SRAM clock pins in pairs. The builder can still leave a first buffer under a register-level gate with 16 loads, and the script splits those loads between two new buffers. The SRAM clock pins stay on the free-running clock, as the specification requires.
+The top of the clk_core tree is built by the script (``flow/cts.tcl``), and OpenROAD's tree builder adds the trees below it. A ``sg13g2_buf_16`` sits right under the clk_core pin and drives one wire down the spine to the root point in the central strip. There the trunk ends on four pins side by side: the path gate, the bank gate, a buffer for the free-running sinks and a buffer for the register-level gates that hang on the free-running clock (the E1 input registers' gate). Each root gate drives a single buffer beside it, because ``sg13g2_slgcp_1`` comes only in size 1 and took 0.5 to 0.7 ns to drive the wire to the first buffer of its tree. The tree builder then builds one tree for each net below the trunk, with the leaves clustered by eight within 100 um (Liberty's fanout limit of 8 binds the clock nets too) and the SRAM clock pins in pairs. A first buffer left with 16 loads under a register-level gate gets its loads split between two new buffers.
+
+Left to itself, the builder put its root buffer at the middle of all sinks, 730 um from the pin, and balanced the free-running branch against the gated ones with chains of 20 to 30 buffers, which gave 3.1 to 3.8 ns of insertion delay. We balance by hand instead. The gated branches are the deepest, since a register-level gate under a root gate adds a second gate and a second tree. The shallow branches get a few buffers at their root (``cts_branch_delay`` in the settings): five on the free-running branch, three ahead of the register-level gates on the free-running clock and two on the bank gate's own registers. The SRAM clock pins end up at the early edge of the window, which helps hold at their inputs.
+
+Clock wires are timed with the Metal4 and Metal5 resistance and capacitance (``set_wire_rc -clock -layers``), and the global router keeps every clock net on those two layers, so the estimate holds after routing. The platform's default clock estimate is 2.5 ohm/um, close to Metal2, against 0.63 and 0.68 ohm/um on Metal4 and Metal5.
 
 After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners together with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.
 
 Routing
 -------
 
-Signals use Metal2 to Metal5. The global router copies a macro's obstructions on the layer below its top routing layer onto the top layer itself, so with Metal5 as the top layer it saw the SRAMs' Metal4 obstruction on Metal5 too and had no east-west capacity over any SRAM. The global router is therefore given TopMetal1 as its top layer with its capacity reduced to zero, which leaves Metal5 over the SRAMs to the east-west buses, and the detailed router stops at Metal5. The global routing adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access.
+Signals use Metal2 to Metal5. The global router copies a macro's obstructions on the layer below its top routing layer onto the top layer itself, so with Metal5 as the top layer it saw the SRAMs' Metal4 obstruction on Metal5 too and had no east-west capacity over any SRAM. The global router is therefore given TopMetal1 as its top layer with its capacity reduced to zero, which leaves Metal5 over the SRAMs to the east-west buses, and the detailed router stops at Metal5. The global routing adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access. Clock nets are kept on Metal4 and Metal5, the layers that the tree was timed with.
 
-Antenna diodes (``sg13g2_antennanp``) are added after global routing, and the rows are filled with plain fill cells before detailed routing. Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
+Placement sees only straight wires, so the nets that detour through the spine come out longer after global routing than the placer and the repair steps assumed. Right after global routing, the design is therefore buffered again, setup and hold are repaired on the routed parasitics, and each change is routed incrementally.
+
+Global routing still leaves about 50 GCells one to three tracks over capacity, all at the east end of the upper deck channel where its nets turn into the spine, or at SRAM pin edges next to it. More iterations (50 and 100) did not clear them, and the detailed router takes them. They have a cost, though: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
+
+A net that the global router sent across an SRAM through one of those GCells ends in a Metal5 short, because over an SRAM the only way onto a free Metal5 track crosses one of the macro grid's straps, the first of which lies 4 to 5 um inside the pin edge. Nets still marked after detailed routing are therefore given a new global route and routed again. Two nets, both leaving the upper deck channel for the spine, kept three shorts each after that. The cure is more horizontal room at the east end of the upper channel, or the first strap moved further from the pin edge, and it is still open.
+
+Hold at the SRAM inputs is repaired on placement and global-route parasitics, and some of those inputs come out short again on extracted parasitics. A repair on extracted parasitics inside the routing session does not work, because ``extract_parasitics`` rewrites the router's patches into wires that the detailed router then refuses (DRT-1010, a non-orthogonal wire), so any such repair has to be an ECO that reads the routed database and its SPEF files.
 
 The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gds.py`` streams the DEF to GDS with the platform's KLayout technology, taking the standard cells and SRAMs from the kit's GDS.
 
@@ -143,4 +155,4 @@ The two clocks are asynchronous. Each crossing has a ``set_max_delay -ignore_clo
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` holds the placed design and the settings to this plan and exits non-zero on a miss: utilization at the floorplan stage, core aspect, SRAM orientation, grid, overlap and core containment, deck channels and spine gap, keep-outs, pin edges and equal west and east offsets, lane pins within their channel, TopMetal1 supply pins and no TopMetal2, every SRAM supply pin reaching the Metal5 straps, signal layers up to Metal5, and eight complete scan chains of one clock each. ``make check-floorplan-bad`` runs it on two known bad inputs (a settings file with a signal layer above Metal5, and the lane 0 buffer SRAM turned to R0) and requires it to fail on both.
+``scripts/check_floorplan.tcl`` holds the placed design and the settings to this plan and exits non-zero on a miss: utilization at the floorplan stage, core aspect, SRAM orientation, grid, overlap and core containment, deck channels and spine gap, keep-outs, pin edges and equal west and east offsets, lane pins within their channel, TopMetal1 supply pins and no TopMetal2, no Metal1 rail over an SRAM, every SRAM supply pin reaching the Metal5 straps, signal layers up to Metal5, and eight complete scan chains of one clock each. ``make check-floorplan-bad`` runs it on three known bad inputs (a settings file with a signal layer above Metal5, the lane 0 buffer SRAM turned to R0, and a Metal1 rail drawn across that SRAM) and requires it to fail on each.

@@ -94,10 +94,12 @@ set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set derate 0.05
 
 # clock tree
+set clock_layers {Metal4 Metal5}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
+set cts_branch_delay {clk_core_free 5 clk_core_gates 3 bank_clock_regs 2}
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set setup_margin 0.05
 set hold_margin 0.05
@@ -108,6 +110,7 @@ set hold_margin 0.05
 # router stops at Metal5.
 set route_layers {Metal2 TopMetal1}
 set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 1.0}
+set route_iterations 20
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair on the propagated clocks
+# Clock trunk and tree, then setup and hold repair on the propagated clocks
 source $::env(FLOW_CONFIG)
 source flow/libraries.tcl
 set out $build_dir/cts
@@ -9,21 +9,117 @@ read_db $build_dir/place/place.odb
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $route_layers -]
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The tree builder times clock wires with this estimate, and the router keeps clock nets on the same layers.
+set_wire_rc -clock -layers $clock_layers
+
+# clock trunk
+# A buffer sits at the clk_core pin and drives one wire down the spine to the root point between the two
+# root gates. Left to itself, the tree builder put its root buffer at the middle of all sinks, so the
+# port drove 730 um of wire, and it balanced the free-running branch with chains of 20 to 30 buffers.
+proc location_um {inst} {
+    return [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "cts: [$inst getName] drives no net"
+}
+# insert_buffer appends a number to the name it is given.
+proc inserted {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${name}\\d*\$" [$inst getName]]} { return $inst }
+    }
+    error "cts: no buffer $name"
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(path|bank)_gate\.} [$inst getName] -> gate]} { set root_gate($gate) $inst }
+}
+foreach gate {path bank} {
+    if {![info exists root_gate($gate)]} { error "cts: no $gate gate" }
+}
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 10}]
+lassign [location_um $root_gate(path)] path_x gate_y
+lassign [location_um $root_gate(bank)] bank_x
+set root_x [expr {($path_x + $bank_x) / 2}]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set root_y [expr {$gate_y + 2 * $row_height}]
+
+insert_buffer -buffer_cell $cts_root_buffer -net clk_core -buffer_name clk_core_pin_buffer \
+    -net_name clk_core_trunk -location [list $pin_x $pin_y]
+set trunk [output_net [inserted clk_core_pin_buffer]]
+
+# The free-running sinks (SRAM clock pins, synchronizers, BIST and frame-sync inputs) hang on their own
+# buffer at the root point, and so do the register-level gates on the free-running clock (the E1 input
+# registers' gate), whose trees are deeper. The trunk then ends on four pins side by side.
+set gate_insts [list [$root_gate(path) getName] [$root_gate(bank) getName]]
+set free_loads {}
+set gate_loads {}
+foreach pin [get_pins -of_objects [get_nets [$trunk getName]] -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst getName] in $gate_insts} continue
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        lappend gate_loads $pin
+    } else {
+        lappend free_loads $pin
+    }
+}
+insert_buffer -buffer_cell $cts_root_buffer -net [$trunk getName] -load_pins $free_loads \
+    -buffer_name clk_core_free_buffer -location [list $root_x $root_y]
+insert_buffer -buffer_cell $cts_root_buffer -net [$trunk getName] -load_pins $gate_loads \
+    -buffer_name clk_core_gate_buffer -location [list [expr {$root_x + 10}] $root_y]
+
+# Each root gate drives a single buffer beside it, since the gate cell (size 1 only) took 0.5 to 0.7 ns
+# to drive the wire to the first buffer of its tree.
+foreach gate {path bank} {
+    lassign [location_um $root_gate($gate)] x y
+    insert_buffer -buffer_cell $cts_root_buffer -net [[output_net $root_gate($gate)] getName] \
+        -buffer_name ${gate}_clock_buffer -location [list $x [expr {$y + $row_height}]]
+}
+detailed_placement
+# The trunk buffers are marked as netlist cells, since the tree builder skips a net whose driver is a
+# buffer of its own list inserted by timing repair.
+foreach name {clk_core_pin_buffer clk_core_free_buffer clk_core_gate_buffer path_clock_buffer bank_clock_buffer} {
+    [inserted $name] setPlacementStatus FIRM
+    [inserted $name] setSourceType NETLIST
+}
+
+# The tree builder looks nets up by name and misses escaped ones such as the path gate's output, so the
+# nets below the trunk get plain names.
+foreach {name net_name} {clk_core_free_buffer clk_core_free clk_core_gate_buffer clk_core_gates
+    path_clock_buffer path_clock bank_clock_buffer bank_clock} {
+    [output_net [inserted $name]] rename $net_name
+}
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree too, so the leaves are clustered by eight at most. The
-# SRAM clock pins are clustered in pairs, since the builder otherwise joins SRAMs 1,300 um apart.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# Trees are built below the trunk only, one for each gated or free-running net. Liberty's fanout limit
+# of 8 binds the tree too, so the leaves are clustered by eight at most, and the SRAM clock pins in pairs.
+set tree_nets {}
+foreach name {clk_core_free_buffer path_clock_buffer bank_clock_buffer} {
+    lappend tree_nets [[output_net [inserted $name]] getName]
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && $inst ni [list $root_gate(path) $root_gate(bank)]} {
+        lappend tree_nets [[output_net $inst] getName]
+    }
+}
+puts "cts: [llength $tree_nets] clock nets below the trunk: $tree_nets"
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size 2 -macro_clustering_max_diameter $cts_cluster_diameter \
-    -apply_ndr none -repair_clock_nets
+    -obstruction_aware -apply_ndr none -repair_clock_nets
 
 # The builder's first buffer under a register-level gate can drive 16 sinks, over Liberty's limit of
 # 8, so its loads are split between two new buffers beside it.
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
     if {[llength $loads] <= $cts_cluster_size} continue
@@ -35,6 +131,23 @@ foreach net [[ord::get_db_block] getNets] {
             -load_pins $part
     }
     puts "cts: [$net getName] with [llength $loads] loads split in two"
+}
+
+# branch balancing
+# The free-running branch and the bank gate's own registers have shallow trees, so a few buffers at the
+# root of each bring them within the skew target of the deepest branches, the register-level gates.
+foreach {net_name count} $cts_branch_delay {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "cts: no clock net $net_name to delay" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set location [location_um $driver]
+    for {set index 1} {$index <= $count} {incr index} {
+        insert_buffer -buffer_cell $cts_root_buffer -net $net_name -buffer_name ${net_name}_delay_$index \
+            -location $location
+        set net_name [[output_net [inserted ${net_name}_delay_$index]] getName]
+    }
 }
 detailed_placement
 

@@ -133,6 +133,10 @@ foreach inst [$block getInsts] {
     set gate_x [expr {$gate_x + 20}]
 }
 
+# Rows under the SRAMs and their side halos are removed, so that the Metal1 rails of the power grid stop
+# short of each SRAM instead of crossing it.
+cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
+
 # halos as hard blockages
 foreach key [array names sram] {
     set box [$sram($key) getBBox]
@@ -166,6 +170,16 @@ foreach deck {0 1} {
     }
 }
 
+# The strips west of the spine hold no cells. A cell there would join the two decks, or a deck and the
+# north strip, straight across an SRAM row, which has no vertical tracks, and the router would either
+# overflow there or detour through the spine anyway.
+set spine_left [expr {$core_x + $buffer_width + $side_halo}]
+foreach {bottom top} [list [expr {$core_y + $deck_height}] [expr {$core_y + $deck_height + $central_strip}] \
+    [expr {$core_y + 2 * $deck_height + $central_strip}] [expr {$core_y + $core_height}]] {
+    odb::dbBlockage_create $block [ord::microns_to_dbu $core_x] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $spine_left] [ord::microns_to_dbu $top]
+}
+
 # pins
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -177,7 +191,9 @@ proc bus_bits {pattern} {
     return [lsort -dictionary $bits]
 }
 
-# Spread pins evenly between two offsets on one edge, snapped to that layer's tracks.
+# Spread pins evenly between two offsets on one edge, snapped to that layer's tracks. Each pin is 0.8 um
+# long, so that it meets the minimum metal area of 0.144 um2 (M2.d, M3.d) even where the wire that
+# reaches it is short.
 proc place_group {names edge layer low high} {
     upvar die_width die_width die_height die_height track_pitch_x track_pitch_x track_pitch_y track_pitch_y
     set count [llength $names]
@@ -189,11 +205,11 @@ proc place_group {names edge layer low high} {
         if {$edge in {west east}} {
             set offset [expr {round($offset / $track_pitch_y) * $track_pitch_y}]
             set x [expr {$edge eq "west" ? 0 : $die_width}]
-            place_pin -pin_name $name -layer $layer -location [list $x $offset] -pin_size {0.4 0.2} \
+            place_pin -pin_name $name -layer $layer -location [list $x $offset] -pin_size {0.8 0.2} \
                 -force_to_die_boundary
         } else {
             set offset [expr {round($offset / $track_pitch_x) * $track_pitch_x}]
-            place_pin -pin_name $name -layer $layer -location [list $offset $die_height] -pin_size {0.2 0.4} \
+            place_pin -pin_name $name -layer $layer -location [list $offset $die_height] -pin_size {0.2 0.8} \
                 -force_to_die_boundary
         }
         incr index
@@ -218,12 +234,13 @@ set high [expr {$strip_low + 0.75 * $central_strip}]
 place_group [concat s_axis_tvalid [bus_bits {s_axis_tuser*}]] west $pin_layer_west_east $low $high
 place_group [concat m_axis_tvalid [bus_bits {m_axis_tuser*}]] east $pin_layer_west_east $low $high
 
-# North edge: BIST over the buffers, clocks and resets over the spine, APB and scan further east
+# North edge: BIST at the west side of the spine, clocks and resets over it, APB and scan further east.
+# The BIST bus reaches all eight SRAMs through the spine, so its registers belong at the spine's top.
 place_group clk_core north $pin_layer_north $spine_centre $spine_centre
 set bist [concat bist_en [bus_bits {bist_sel*}] bist_a_men bist_a_wen bist_a_ren [bus_bits {bist_a_addr*}] \
     [bus_bits {bist_a_din*}] bist_b_men bist_b_ren [bus_bits {bist_b_addr*}] [bus_bits {bist_a_dout*}] \
     [bus_bits {bist_b_dout*}]]
-place_group $bist north $pin_layer_north [expr {$core_x + 40}] [expr {$spine_centre - 40}]
+place_group $bist north $pin_layer_north [expr {$spine_left - 80}] [expr {$spine_centre - 8}]
 place_group {core_rst_n frame_sync} north $pin_layer_north [expr {$spine_centre + 10}] [expr {$spine_centre + 20}]
 set apb [concat pclk presetn apb_psel apb_penable apb_pwrite [bus_bits {apb_paddr*}] [bus_bits {apb_pwdata*}] \
     [bus_bits {apb_prdata*}] apb_pready apb_pslverr]

@@ -21,6 +21,7 @@ if {[info exists ::env(PICTURE_HIDE)]} {
     foreach control $::env(PICTURE_HIDE) { gui::set_display_controls $control visible false }
 }
 
-# about 2000 pixels across the die
+# about 2000 pixels across the die unless PICTURE_PIXELS says otherwise
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 2000}]
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 2000.0}] $::env(PICTURE_PNG)
+save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)

@@ -1,4 +1,4 @@
-# Global route, antenna repair, fill and detailed route
+# Global route, repair on routed parasitics, antenna repair, fill and detailed route
 source $::env(FLOW_CONFIG)
 source flow/libraries.tcl
 set out $build_dir/route
@@ -9,39 +9,107 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal [join $route_layers -]
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layers $clock_layers
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use
 
 # global route
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+# A few dozen GCells at the east end of the upper deck channel, where its nets turn into the spine, stay
+# one or two tracks over. More iterations or a higher Metal3 capacity there did not clear them, so the
+# detailed router takes them.
+global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file $out/congestion.rpt \
+    -verbose
 estimate_parasitics -global_routing
 foreach corner $corners {
     report_checks -path_delay min_max -scenes $corner -format slack_only > $out/global_route_$corner.rpt
 }
 
-# antennas
-repair_antennas $diode_cell -iterations 5 -ratio_margin 20
-check_placement
+# Nets that detour through the spine are longer than placement saw, so they are buffered again and
+# timing is repaired on the routed parasitics. Each change is routed incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -max_passes 6
+unset_dont_use $hold_cells
+repair_timing -hold -setup_margin 0.0 -hold_margin $hold_margin -allow_setup_violations
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_timing.rpt
+estimate_parasitics -global_routing
+file delete $out/repaired.rpt
+foreach corner $corners {
+    report_checks -path_delay min_max -scenes $corner -format slack_only >> $out/repaired.rpt
+}
+report_tns -max -digits 3 >> $out/repaired.rpt
+report_tns -min -digits 3 >> $out/repaired.rpt
+
+write_db $out/global_route.odb
 
 # Fill goes in ahead of the detailed router, so it routes around the fill cells' rails. No decap
 # cells, since they break M1.b next to the grid.
 filler_placement $fill_cells
 global_connect
 
-# detailed route
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log \
-    -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -droute_end_iter 64 -verbose 1
+# detailed route, up to Metal5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -droute_end_iter 64 -verbose 1
 
-# A rerouted net can break the antenna rule again, so one more round of diodes and routing.
+# Antenna diodes go in after detailed routing. Ahead of it, the diode step's incremental global route
+# kept ripping up nets around the few GCells that stay over capacity and had not ended after 12 minutes.
 if {[check_antennas]} {
+    remove_fillers
     repair_antennas $diode_cell -iterations 5 -ratio_margin 20
-    detailed_route -output_drc $out/drc.rpt \
-        -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $signal_layers end] \
-        -droute_end_iter 64 -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+}
+# Nets still marked after detailed routing are routed again from a new global route. The markers seen
+# were Metal5 shorts to the SRAM straps right inside an SRAM pin edge, on nets whose global route had
+# crossed the SRAM through one of the GCells left over capacity.
+set marked {}
+set report [open $out/drc.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {srcs: (.*)} $line -> sources]} continue
+    foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} { lappend marked $name }
+    }
+}
+close $report
+if {[llength $marked]} {
+    puts "route: routing again [join $marked]"
+    remove_fillers
+    set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+    global_route -start_incremental
+    foreach name $marked {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        # A pin connected again marks the net for the incremental global route.
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+    if {[check_antennas]} {
+        remove_fillers
+        repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+    }
 }
 check_antennas -report_file $out/antenna.rpt
 

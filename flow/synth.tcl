@@ -14,7 +14,9 @@ read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # generic synthesis
-synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# Registers stay out of the ROM read ports (-nordff), so that the sine and cosine output registers keep
+# their RTL names and places and the netlist compares register by register with the RTL.
+synth -top $design -flatten -booth -noabc -nordff -extra-map +/choices/kogge-stone.v
 chformal -remove
 yosys rename -wire
 opt -purge

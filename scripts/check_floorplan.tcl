@@ -1,6 +1,7 @@
 # Floorplan, pin, grid and scan targets of kestrel_dbf, held against the placed database
 # Run with openroad -exit from the project root. CHECK_CONFIG names the settings (default flow/config.tcl)
 # and CHECK_TURN=1 turns the lane 0 buffer SRAM in memory before checking, as a known bad input.
+# CHECK_RAIL=1 draws a Metal1 rail across it instead.
 if {[info exists ::env(CHECK_CONFIG)]} {
     set ::env(FLOW_CONFIG) $::env(CHECK_CONFIG)
 } elseif {![info exists ::env(FLOW_CONFIG)]} {
@@ -207,6 +208,34 @@ foreach net [$block getNets] {
     }
 }
 if {$supply_pins == 0} { fail "the block has no supply pins" }
+
+# Metal1 rails end short of every SRAM. CHECK_RAIL=1 draws one rail across the lane 0 buffer SRAM in
+# memory first, as a known bad input.
+if {[info exists ::env(CHECK_RAIL)] && $::env(CHECK_RAIL)} {
+    puts "drawing a Metal1 rail across the lane 0 buffer SRAM as a bad input"
+    set box [$sram($buffer_sram,0) getBBox]
+    set rail [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    odb::dbSBox_create $rail [$tech findLayer Metal1] [$box xMin] [expr {[$box yMin] + 5000}] [$box xMax] \
+        [expr {[$box yMin] + 5440}] STRIPE
+}
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal1"} continue
+            foreach key $keys {
+                set box [$sram($key) getBBox]
+                if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] && [$shape yMax] > [$box yMin]
+                    && [$shape yMin] < [$box yMax]} {
+                    incr crossing
+                    break
+                }
+            }
+        }
+    }
+}
+if {$crossing} { fail "$crossing Metal1 supply shapes overlap an SRAM" }
 set floating 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
