@@ -10,16 +10,16 @@ Outline
 
 The core is sized so that the synthesized standard-cell area plus the SRAM area fills 53% of it, at 1.3:1 wide to tall. The floorplan script computes this from the netlist, and once the outline is frozen at RTL freeze the core size is written into ``core_size`` in the settings.
 
-========================================= =================
-item                                      value
-========================================= =================
-synthesized standard cells (slow corner)  389,392 um2
-SRAMs (4 x 685.49 x 219.77, 4 x 419.95 x 136.97) 832,683 um2
-core at 53%                               2,305,802 um2
-core, rounded to sites and rows           1,731.36 x 1,334.34 um
-die (6.24 um and 7.56 um margins)         1,743.84 x 1,349.46 um
-utilization at the floorplan stage        52.9%
-========================================= =================
+================================================== ======================
+item                                               value
+================================================== ======================
+synthesized standard cells (slow corner, run 01)   389,392 um2
+SRAMs (4 x 685.49 x 219.77, 4 x 419.95 x 136.97)   832,683 um2
+core at 53%                                        2,305,802 um2
+core, rounded to sites and rows                    1,731.36 x 1,334.34 um
+die (6.24 um and 7.56 um margins)                  1,743.84 x 1,349.46 um
+utilization at the floorplan stage                 52.9%
+================================================== ======================
 
 For example, 389,392 + 832,683 = 1,222,075 um2, and 1,222,075 / 0.53 = 2,305,802 um2. The height is the square root of that over 1.3 (1,331.8 um) and the width 1.3 times the height (1,731.3 um), both rounded up to whole sites (0.48 um) and rows (3.78 um). The margins put the core origin on the row and track grid, so the macro offsets below stay on it too.
 
@@ -58,21 +58,21 @@ Pins
 
 West and east pins use Metal3 and the north pins Metal2. The east pins have exactly the same offsets and bit order as the west pins, so four instances stack in a column between the analysis and synthesis banks. No pin is on the south edge.
 
-================================== ====== ===============================================
-ports                              edge   place
-================================== ====== ===============================================
-``s_axis_tdata[23:0]`` (lane 0)    west   lower half of the lower deck channel
-``s_axis_tdata[47:24]`` (lane 1)   west   upper half of the lower deck channel
-``s_axis_tdata[71:48]`` (lane 2)   west   lower half of the upper deck channel
-``s_axis_tdata[95:72]`` (lane 3)   west   upper half of the upper deck channel
-``s_axis_tvalid``, ``s_axis_tuser`` west  central strip
-``m_axis_*``                       east   same offsets as the matching ``s_axis_*`` pin
-``clk_core``                       north  above the spine
-``core_rst_n``, ``frame_sync``     north  just east of the spine
-``bist_*``                         north  west half of the spine and the 80 um west of it
-``pclk``, ``presetn``, ``apb_*``   north  east of the spine
-``scan_*``, ``test_mode``          north  east of the APB pins
-================================== ====== ===============================================
+===================================== ====== ===============================================
+ports                                 edge   place
+===================================== ====== ===============================================
+``s_axis_tdata[23:0]`` (lane 0)       west   lower half of the lower deck channel
+``s_axis_tdata[47:24]`` (lane 1)      west   upper half of the lower deck channel
+``s_axis_tdata[71:48]`` (lane 2)      west   lower half of the upper deck channel
+``s_axis_tdata[95:72]`` (lane 3)      west   upper half of the upper deck channel
+``s_axis_tvalid``, ``s_axis_tuser``   west   central strip
+``m_axis_*``                          east   same offsets as the matching ``s_axis_*`` pin
+``clk_core``                          north  above the spine
+``core_rst_n``, ``frame_sync``        north  just east of the spine
+``bist_*``                            north  west half of the spine and the 80 um west of it
+``pclk``, ``presetn``, ``apb_*``      north  east of the spine
+``scan_*``, ``test_mode``             north  east of the APB pins
+===================================== ====== ===============================================
 
 Within a half channel the lane's 24 pins are spread over the middle 80% of the rows between the halos, on every track pair or wider. Bit ``24l + k`` always comes before bit ``24l + k + 1`` going north.
 

@@ -87,4 +87,4 @@ script                         checks
                                moved by 3% of the period.
 ============================== ========================================================================
 
-``make own-signoff`` runs the last four on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. On the databases of runs 01 and 02 they gave: every chain shifted correctly (7 chains of 422 flops and one of 63), insertion 3.786 ns at slow with 0.536 ns of skew on the first tree (a miss), idle power 1.7% of full load on the placed netlist (an estimate, since that netlist has no clock tree), and Liberty arcs within 35 ps of 167 ps on views written from the placed database. None of them has run on the routed layout of run 03 yet. Flat timing across a hierarchy does not apply, because the macro is one level.
+``make own-signoff`` runs the last four on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. On the routed layout of run 03 with extracted parasitics they gave: every chain shifted correctly (7 chains of 422 flops and one of 63), insertion 2.221 ns at slow with 0.714 ns of skew (a miss of the skew target), idle power 5.0% of full load, and a failed Liberty comparison (520 of 614 arcs over the bound at slow). Flat timing across a hierarchy does not apply, because the macro is one level.

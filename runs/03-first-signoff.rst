@@ -10,7 +10,7 @@ Flow figures
 item                               figure
 ================================== =========================================================
 global route overflow              52 (682 before the BIST fold, run 02)
-clock tree, flow estimate at slow  clk_core registers 0.44 to 1.56 ns; pclk 0.31 to 0.82 ns
+clock tree at slow (own script)    clk_core insertion 2.221 ns, skew 0.714 ns; pclk 1.161 ns, 0.147 ns
 hold cells                         422 at the tree, 501 in the final netlist (R8)
 detailed route                     2,220,130 um, 252,006 vias, 3 Metal5 shorts left
 cell area after repair             1,358,743 um2 with SRAMs, 59%
@@ -54,4 +54,6 @@ The static drop passed at 0.10% (VDD) and 0.08% (VSS), but with the grid fed ove
 
 The kit's DRC deck found M1.b (139,598 markers) and M1.e (16,622) in the main rules, and M2.d (42) and M3.d (12) in the extra rules. Of the first 20,000 M1.b markers, 4,132 lie inside the buffer SRAMs' outlines, where the rails cross them. The rest were not located, so whether the rails explain all of them is open.
 
-Not run on this layout: the own clock-tree, scan-shift, idle-power and Liberty scripts, and the comparison of the hand-off views. The sign-off run read the RTL as it was when each check started, and the APB change of commit 065f2e2 was made while it ran, so the ``rtl`` check may have seen either version. Its failing registers all lie in the sine and cosine tables, which that change does not touch.
+The own scripts ran on this layout with the extracted parasitics of the hand-off views. Scan shift passed on all eight chains (7 of 422 flops on clk_core, 63 on pclk, none ending on a synchronizer's first stage). The clock tree met insertion (2.221 ns at slow) and missed skew (0.714 ns at slow, 0.475 ns typical, 0.324 ns fast), with the 344 flops of ``u_beam_regs.active_*`` behind a register-level gate under the bank gate arriving last. Idle power was 5.0% of full load (2.034 mW against 41.084 mW of standard cells at typical, SRAMs left out). The Liberty comparison failed: 520, 427 and 326 of 614 arcs at slow, typical and fast differ from the macro's own STA by more than 2% of the period, worst 1.60 ns at ``scan_out[6]``, and the cause is not yet found.
+
+The sign-off run read the RTL as it was when each check started, and the APB change of commit 065f2e2 was made while it ran, so the ``rtl`` check may have seen either version. Its failing registers all lie in the sine and cosine tables, which that change does not touch.

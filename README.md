@@ -14,16 +14,16 @@ Figures name the run that made them (records in `runs/`). Run 03 is the layout o
 |---|---|---|---|
 | 120 MHz, setup met at slow in every mode | -2.68 ns, 79 endpoints (APB read path through the crossing bound) | run 03, sign-off slack | open: RTL fixed since, layout not rerun |
 | hold met at slow and fast in every mode | -0.19 ns slow, -0.12 ns fast, 24 to 35 SRAM data inputs | run 03, sign-off slack | open |
-| clk_core insertion delay at most 2.7 ns at slow | 3.786 ns (first tree); 1.56 ns registers only on the final layout, in-flow estimate | run 02 own script; run 03 flow report | open |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.536 ns (first tree) | run 02 own script | met on the first tree, not yet measured on run 03 |
+| clk_core insertion delay at most 2.7 ns at slow | 2.221 ns (3.786 ns on the first tree, run 02) | run 03, `make clock-tree` with extracted parasitics | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.714 ns at slow, 0.475 typical, 0.324 fast | run 03, `make clock-tree` | open: the active bank behind one register-level gate arrives last |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | bench `test=workload` | met |
-| idle standard-cell power at most 15% of full load | 1.7% (placed netlist, no clock tree: an estimate) | own script on run 01 placement | estimate only |
+| idle standard-cell power at most 15% of full load | 5.0% (2.03 mW idle, 41.08 mW full load, typical) | run 03, `make idle-power` with extracted parasitics | met |
 | static IR drop within 3% per rail | 0.10% VDD, 0.08% VSS, fed over all TopMetal1 stripes | run 03, sign-off ir | passes, but not yet fed at the chip's TopMetal2 crossings |
-| Liberty views within 2% of the period of the macro's STA | 35 ps worst of 167 ps (views written from the placed database) | own script, development views | not yet run on the hand-off views |
+| Liberty views within 2% of the period of the macro's STA | 520, 427 and 326 of 614 arcs over 167 ps at slow, typical and fast; worst 1.60 ns | run 03, `make liberty-check` | open, cause not yet found |
 | 53% starting utilization, 1.3:1 | 52.9%, core 1731.36 x 1334.34 um | run 01 floorplan | met |
 | about 32,000 cells (size check 96,000) | 29,117 synthesized | run 03, sign-off size | met |
-| DRC and LVS clean | LVS fails (rails across SRAMs, one short); DRC see run 03 | run 03 | open |
+| DRC and LVS clean | DRC: M1.b 139,598, M1.e 16,622, M2.d 42, M3.d 12; LVS: rails across the SRAMs, one short | run 03 | open: rows now cut and pins lengthened, not yet rerun |
 
 ## Using the repository
 
