@@ -1,7 +1,7 @@
 Kestrel-DBF design review
 =========================
 
-The plan was reviewed twice before design work, each time by readers who had only the requirements and the plan and worked concrete cases through it. The table keeps every fault they could show, the fix that is now in the specification, and the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs (``test=...``). Assertions named "SRAM wrapper" sit in ``dbf_sram_2p_512x32`` and ``dbf_sram_2p_256x16`` and fail any bench run in which they fire.
+The plan was reviewed twice by readers who had only the requirements and the plan and worked concrete cases through it. The table keeps every fault they could show, the fix that is now in the specification, and the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs (``test=...``). Assertions named "SRAM wrapper" sit in ``dbf_sram_2p_512x32`` and ``dbf_sram_2p_256x16`` and fail any bench run in which they fire.
 
 First review
 ------------
