@@ -21,7 +21,7 @@ cell area after repair             1,358,743 um2 with SRAMs, 59%
 Sign-off verdict
 ----------------
 
-SIGNOFF FAIL. Passed: lock, design, size, bench, coverage, mutants (29 of 30, 19 of 20), gatesim (24 runs on both netlists), equiv, crossings, placement, macros, grid, antenna, parasitics, corners, power, ir, constrained, exceptions, sdc. Failed, with the causes found:
+SIGNOFF FAIL (21 checks passed; rtl, structure, routing, drc, lvs, slack, clocks, electrical and record failed). Passed: lock, goals, design, size, bench, coverage, mutants (29 of 30, 19 of 20), gatesim (24 runs on both netlists), equiv, crossings, placement, macros, grid, antenna, parasitics, corners, power, ir, constrained, exceptions, sdc. Failed, with the causes found:
 
 ================= ========================================================= =====================================================
 check             the tool's line                                           cause and fix
@@ -52,7 +52,7 @@ structure         12 constant outputs ``apb_prdata[31:20]``                 Rese
 
 The static drop passed at 0.10% (VDD) and 0.08% (VSS), but with the grid fed over every TopMetal1 stripe. The requirements call for feed points where the chip's TopMetal2 crosses the stripes, so ``[power] sources`` must be added before the figure means much.
 
-The kit's DRC deck found M1.b (139,598 markers) and M1.e (16,622) in the main rules, and M2.d (42) and M3.d (12) in the extra rules. Of the first 20,000 M1.b markers, 4,132 lie inside the buffer SRAMs' outlines, where the rails cross them. The rest were not located, so whether the rails explain all of them is open.
+The kit's DRC deck found M1.b (139,082 markers) and M1.e (12,500) in the main rules, and M2.d (42) and M3.d (12) in the extra rules. Of the first 20,000 M1.b markers, 4,132 lie inside the buffer SRAMs' outlines, where the rails cross them. The rest were not located, so whether the rails explain all of them is open.
 
 The own scripts ran on this layout with the extracted parasitics of the hand-off views. Scan shift passed on all eight chains (7 of 422 flops on clk_core, 63 on pclk, none ending on a synchronizer's first stage). The clock tree met insertion (2.221 ns at slow) and missed skew (0.714 ns at slow, 0.475 ns typical, 0.324 ns fast), with the 344 flops of ``u_beam_regs.active_*`` behind a register-level gate under the bank gate arriving last. Idle power was 5.0% of full load (2.034 mW against 41.084 mW of standard cells at typical, SRAMs left out). The Liberty comparison failed: 520, 427 and 326 of 614 arcs at slow, typical and fast differ from the macro's own STA by more than 2% of the period, worst 1.60 ns at ``scan_out[6]``, and the cause is not yet found.
 

@@ -23,7 +23,7 @@ Figures name the run that made them (records in `runs/`). Run 03 is the layout o
 | Liberty views within 2% of the period of the macro's STA | 520, 427 and 326 of 614 arcs over 167 ps at slow, typical and fast; worst 1.60 ns | run 03, `make liberty-check` | open, cause not yet found |
 | 53% starting utilization, 1.3:1 | 52.9%, core 1731.36 x 1334.34 um | run 01 floorplan | met |
 | about 32,000 cells (size check 96,000) | 29,117 synthesized | run 03, sign-off size | met |
-| DRC and LVS clean | DRC: M1.b 139,598, M1.e 16,622, M2.d 42, M3.d 12; LVS: rails across the SRAMs, one short | run 03 | open: rows now cut and pins lengthened, not yet rerun |
+| DRC and LVS clean | DRC: M1.b 139,082, M1.e 12,500, M2.d 42, M3.d 12; LVS: rails across the SRAMs, one short | run 03 | open: rows now cut and pins lengthened, not yet rerun |
 
 ## Using the repository
 
