@@ -88,6 +88,11 @@ $(BUILD)/views/kestrel_dbf_pins.txt: $(BUILD)/final/final.odb $(call stamp,views
 			|| (tail -20 $(@D)/views_$$corner.log; exit 1); \
 	done
 
+# Feed points for the sign-off's drop analysis, committed with this generator
+.PHONY: power-sources
+power-sources: $(BUILD)/pdn/pdn.odb
+	$(OPENROAD) scripts/power_sources.tcl
+
 check-floorplan: $(BUILD)/place/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 

@@ -40,6 +40,8 @@ Power
 
 The macro's supply pins are its TopMetal1 stripes (VDD and VSS). The chip joins them from TopMetal2, which the macro leaves free, and the static drop inside the macro is counted against the chip's budget for the macro level. TopMetal2 spacing over the macro follows the kit's TM2.bR rule like any other TopMetal2 on the chip.
 
+The static drop is analysed with the macro fed only where we expect the chip's TopMetal2 to cross the stripes. We assume east-west TopMetal2 lines over the macro, a VDD and a VSS line every 100 um, with VDD at y = 50 + 100k um and VSS at y = 100 + 100k um in macro coordinates. That gives 364 VDD and 377 VSS feed points on the 28 VDD and 29 VSS stripes. ``make power-sources`` writes them into ``signoff/kestrel_dbf.power.toml`` from the power grid database. A chip grid with a wider line pitch than 100 um must be checked again with its own feed points.
+
 Hand-off views
 --------------
 

@@ -51,8 +51,9 @@ set dont_use {
 }
 
 # floorplan
-# The core size in um once the outline is frozen; empty derives it from the synthesized area.
-set core_size {}
+# Core size in um, frozen with the RTL. Empty derives it from the synthesized area, which gave this size
+# at 53% (doc/floorplan.rst, section Outline).
+set core_size {1728.96 1330.56}
 set target_utilization 0.53
 set aspect_ratio 1.3
 set die_margin 6.0
@@ -86,7 +87,11 @@ set tm1_pitch 60.0
 set tm1_offset 20.0
 set macro_m5_width 2.0
 set macro_m5_pitch 15.0
-set macro_m5_offset 5.0
+# The first and last straps stay 11 um and more inside an SRAM's edges, so that a signal wire on Metal5
+# over the SRAM's pin edge can turn off it without crossing a strap. With the first strap 4 um inside
+# the pin edge, run 03 left three Metal5 shorts there.
+set macro_m5_offset 12.0
+set macro_m5_pairs 13
 
 # placement
 set place_density 0.62

@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The SRAM supply pins are upright Metal4 bars, which only Metal5 straps across the macro can reach.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains Core -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer Metal5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_m5_width -pitch $macro_m5_pitch -offset $macro_m5_offset \
+    -number_of_straps $macro_m5_pairs
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

@@ -1,4 +1,4 @@
-include = "signoff/kestrel_dbf.limits.toml"
+include = ["signoff/kestrel_dbf.limits.toml", "signoff/kestrel_dbf.power.toml"]
 design = "design.json"
 
 [files]
