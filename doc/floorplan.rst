@@ -131,7 +131,7 @@ The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gd
 Hand-off views
 --------------
 
-``make views`` writes the LEF abstract, the netlist, both modes' SDCs, a pin-order file and, for each of the slow, typical and fast corners, a Liberty model and a SPEF file. Each corner runs in its own OpenROAD session with only that corner loaded, because with several corners loaded the model takes the slow clock-to-output at every corner. The models are written from the functional constraints without the driving cell on the clock ports, which would otherwise count into every arc. Parasitics come from the platform's single extraction rule set, scaled by 11% up at the slow corner and down at the fast one. The pin-order file gives each pin's edge, its place along that edge (west and east from south to north, north from west to east), its layer and its offset.
+``make views`` writes the LEF abstract, the netlist, both modes' SDCs, a pin-order file and, for each of the slow, typical and fast corners, a Liberty model and a SPEF file. Each corner runs in its own OpenROAD session with only that corner loaded, because with several corners loaded the model takes the slow clock-to-output at every corner. The models are written from the functional constraints without the driving cell on the clock ports, which would otherwise count into every arc. Parasitics come from the platform's single extraction rule set, with the capacitance scaled by 12% up at the slow corner and down at the fast one, as in the sign-off extraction, and the SPEF is read back before the model is written. Extraction alone does not annotate the timer, so without that read the models were timed with pin loads only and their clock-to-output arcs came out up to 1.6 ns early at slow. The pin-order file gives each pin's edge, its place along that edge (west and east from south to north, north from west to east), its layer and its offset.
 
 Budgets
 -------

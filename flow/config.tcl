@@ -105,6 +105,8 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_branch_delay {clk_core_free 5 clk_core_gates 3 bank_clock_regs 2}
+set cts_early_gate_sinks 200
+set cts_leaf_move_um 150
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set setup_margin 0.05
 set hold_margin 0.05

@@ -97,6 +97,38 @@ foreach {name net_name} {clk_core_free_buffer clk_core_free clk_core_gate_buffer
     [output_net [inserted $name]] rename $net_name
 }
 
+# early taps
+# A register-level gate under a root gate sits at the leaves of the root gate's tree, and a large bank
+# behind it gets a second tree three levels deep, so its registers came last (the 344-flop active
+# bank, 0.3 ns after the rest). Such a gate is moved onto the root gate's own output, beside the root
+# buffer, through a buffer of its own that no tree is built on.
+set taps {}
+foreach gate {path bank} {
+    set gate_net [output_net $root_gate($gate)]
+    set root_net [output_net [inserted ${gate}_clock_buffer]]
+    lassign [location_um [inserted ${gate}_clock_buffer]] x y
+    set tap 0
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_gate_cell} continue
+        set sinks [llength [get_pins -of_objects [get_nets [[output_net $inst] getName]] -filter "direction == input"]]
+        if {$sinks < $cts_early_gate_sinks} continue
+        $iterm disconnect
+        $iterm connect $gate_net
+        set name ${gate}_early_tap_[incr tap]_
+        insert_buffer -buffer_cell $cts_root_buffer -net [$gate_net getName] \
+            -load_pins [get_pins [$iterm getName]] -buffer_name $name -net_name $name \
+            -location [list [expr {$x + 10 * $tap}] $y]
+        lappend taps $name
+        puts "cts: [$inst getName] with $sinks sinks tapped from [$gate_net getName]"
+    }
+}
+detailed_placement
+foreach name $taps {
+    [inserted $name] setPlacementStatus FIRM
+    [inserted $name] setSourceType NETLIST
+}
+
 # clock tree
 # Trees are built below the trunk only, one for each gated or free-running net. Liberty's fanout limit
 # of 8 binds the tree too, so the leaves are clustered by eight at most, and the SRAM clock pins in pairs.
@@ -132,6 +164,115 @@ foreach net [$block getNets] {
     }
     puts "cts: [$net getName] with [llength $loads] loads split in two"
 }
+
+# leaf placement
+# The tree builder found no room for the leaves of the west-channel registers over the SRAMs and the
+# blocked strips, so it left them in the spine, up to 1 mm from their registers, and their clock pins
+# broke the slew limit. Such a leaf buffer moves to the median point of its loads, which puts the long
+# wire ahead of the leaf. A sink that the builder took from another region then moves to the nearest
+# leaf of the same tree with room for it, or gets a leaf of its own under the nearest buffer that
+# drives leaves.
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc pin_um {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { return [location_um [$iterm getInst]] }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+proc distance_um {first second} {
+    return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+proc tree_buffer {inst} {
+    return [regexp {^(clkbuf|clksplit|clkleaf)_} [$inst getName]]
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc tree_root {inst} {
+    while {[tree_buffer $inst]} {
+        set net [input_net $inst]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstDriverInst]
+        if {$driver eq "NULL" || ![tree_buffer $driver]} break
+        set inst $driver
+    }
+    return [$inst getName]
+}
+proc load_count {net} {
+    return [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+}
+
+set buffers {}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![tree_buffer $inst]} continue
+    lappend buffers $inst
+    set leaf 1
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} { set leaf 0 }
+    }
+    if {$leaf} { lappend leaves $inst }
+}
+set moved 0
+foreach inst $leaves {
+    if {[tree_root $inst] eq [$inst getName]} continue
+    set points [lmap iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        pin_um $iterm
+    }]
+    set target [list [median [lmap point $points { lindex $point 0 }]] [median [lmap point $points { lindex $point 1 }]]]
+    if {[distance_um $target [location_um $inst]] < $cts_leaf_move_um} continue
+    $inst setLocation [ord::microns_to_dbu [lindex $target 0]] [ord::microns_to_dbu [lindex $target 1]]
+    incr moved
+}
+detailed_placement
+
+set reattached 0
+set own_leaves 0
+foreach inst $buffers {
+    set root [tree_root $inst]
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal] || [tree_buffer [$iterm getInst]]} continue
+        set point [pin_um $iterm]
+        if {[distance_um $point [location_um $inst]] <= 2 * $cts_cluster_diameter} continue
+        set best ""
+        set best_distance [expr {2 * $cts_cluster_diameter}]
+        foreach other $leaves {
+            if {$other eq $inst || [tree_root $other] ne $root} continue
+            if {[load_count [output_net $other]] >= $cts_cluster_size} continue
+            set distance [distance_um $point [location_um $other]]
+            if {$distance < $best_distance} { set best $other; set best_distance $distance }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect [output_net $best]
+            incr reattached
+            continue
+        }
+        set best ""
+        set best_distance 1e9
+        foreach other $leaves {
+            if {[tree_root $other] ne $root} continue
+            set parent [input_net $other]
+            if {$parent eq "NULL" || [load_count $parent] >= $cts_cluster_size} continue
+            set distance [distance_um $point [location_um [$parent getFirstDriverInst]]]
+            if {$distance < $best_distance} { set best $parent; set best_distance $distance }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect $best
+        set name clkleaf_[incr own_leaves]_
+        insert_buffer -buffer_cell $cts_root_buffer -net [$best getName] -load_pins [get_pins [$iterm getName]] \
+            -buffer_name $name -net_name $name -location $point
+    }
+}
+detailed_placement
+puts "cts: $moved leaf buffers moved to their loads, $reattached far sinks moved to a nearer leaf, $own_leaves given a leaf of their own"
 
 # branch balancing
 # The free-running branch and the bank gate's own registers have shallow trees, so a few buffers at the

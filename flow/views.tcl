@@ -2,7 +2,8 @@
 # abstract, SDCs and pin order
 source $::env(FLOW_CONFIG)
 set corner $::env(VIEW_CORNER)
-set out $build_dir/views
+set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/final/final.odb"}]
+set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$build_dir/views"}]
 file mkdir $out
 set_thread_count $threads
 
@@ -15,7 +16,7 @@ read_lef $cell_lef
 foreach lef $sram_lefs { read_lef $lef }
 define_corners $corner
 foreach lib $view_liberty($corner) { read_liberty $lib }
-read_db $build_dir/final/final.odb
+read_db $database
 
 # The model is written from the functional constraints without a driving cell on the clock ports,
 # which would otherwise count into every arc.
@@ -32,15 +33,20 @@ close $sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-# Parasitics are extracted with the platform's single rule set and scaled by 11% toward the corner,
-# as the sign-off extraction does.
+# Parasitics are extracted with the platform's single rule set. As in the sign-off extraction, only
+# the capacitance is scaled toward the corner, by 12%.
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $rcx_rules
-set scale(slow) 1.11
+set scale(slow) 1.12
 set scale(typical) 1.0
-set scale(fast) 0.89
-adjust_rc -res_factor $scale($corner) -cc_factor $scale($corner) -gndc_factor $scale($corner)
-write_spef $out/${design}_$corner.spef
+set scale(fast) 0.88
+adjust_rc -res_factor 1.0 -cc_factor $scale($corner) -gndc_factor $scale($corner)
+set spef $out/${design}_$corner.spef
+write_spef $spef
+
+# Extraction fills the database but does not annotate the timer. Without this read the model is timed
+# with pin loads alone, and its clock-to-output arcs come out up to 1.6 ns early at slow.
+read_spef $spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner ne "typical"} { exit }
