@@ -15,7 +15,7 @@ stamp = $(shell mkdir -p $(BUILD)/$1 && cat $2 $(FLOW_CONFIG) | sha256sum > $(BU
 	&& (cmp -s $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs || mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs); \
 	rm -f $(BUILD)/$1/inputs.new; echo $(BUILD)/$1/inputs)
 
-.PHONY: synth floorplan scan pdn place cts route final views check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan scan pdn place cts route extract eco final views check-floorplan check-floorplan-bad \
 	check-constraints check-constraints-bad ci-flow
 
 synth: $(BUILD)/synth/synth.v
@@ -25,6 +25,8 @@ pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
+extract: $(BUILD)/extract/extract.rpt
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.gds
 views: $(BUILD)/views/kestrel_dbf_pins.txt
 
@@ -61,13 +63,46 @@ $(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call stamp,cts,flow/cts.tcl con
 	grep "^cts:" $(@D)/cts.log
 
 # The router must end with no marker, since sign-off allows none.
-$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl constraints/func.sdc)
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl flow/route_antenna.tcl constraints/func.sdc)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
-	test "$$(grep 'Number of violations' $(@D)/route.log | tail -1 | grep -o '[0-9]*')" = 0 \
-		|| (grep 'Number of violations' $(@D)/route.log | tail -1; rm $@; exit 1)
+	$(OPENROAD) flow/route_antenna.tcl > $(@D)/route_antenna.log 2>&1 || (tail -30 $(@D)/route_antenna.log; exit 1)
+	test "$$(cat $(@D)/route.log $(@D)/route_antenna.log | grep 'Number of violations' | tail -1 | sed 's/.*= *\([0-9]*\).*/\1/')" = 0 \
+		|| (grep 'Number of violations' $(@D)/route_antenna.log | tail -1; rm $@; exit 1)
 
-$(BUILD)/final/final.odb: $(BUILD)/route/route.odb $(call stamp,final,flow/finish.tcl flow/gds.py)
+# Parasitics and timing of a routed database, one session a corner as in the sign-off
+extract_corners = (for corner in slow fast typical; do \
+		EXTRACT_CORNER=$$corner EXTRACT_DB=$1 EXTRACT_OUT=$2 $(OPENROAD) flow/extract.tcl > $2/extract_$$corner.log 2>&1 \
+			|| { tail -20 $2/extract_$$corner.log; exit 1; }; \
+	done; \
+	for corner in slow fast typical; do echo "$$corner:"; cat $2/$$corner.rpt; done > $2/extract.rpt)
+
+$(BUILD)/extract/extract.rpt: $(BUILD)/route/route.odb $(call stamp,extract,flow/extract.tcl constraints/func.sdc)
+	mkdir -p $(@D)
+	$(call extract_corners,$<,$(@D))
+	cat $@
+
+# Post-route repair on those parasitics, then the parasitics of its result, and a second round only
+# where the first leaves a miss. The router must end with no marker, and eco.tcl fails otherwise.
+eco_misses = grep -qE "slack (max|min) -|(endpoints|violators) [1-9]" $1
+ECO_ROUNDS := 1 2 3 4
+
+$(BUILD)/eco/eco.odb: $(BUILD)/extract/extract.rpt $(call stamp,eco,flow/eco.tcl flow/extract.tcl constraints/func.sdc)
+	rm -rf $(@D)/round*
+	input=$(BUILD)/route/route.odb; spef=$(BUILD)/extract; \
+	for round in $(ECO_ROUNDS); do \
+		out=$(@D)/round$$round; mkdir -p $$out/extract; \
+		ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$$out $(OPENROAD) flow/eco.tcl > $$out/eco.log 2>&1 \
+			|| { tail -30 $$out/eco.log; exit 1; }; \
+		grep "^eco:" $$out/eco.log; \
+		$(call extract_corners,$$out/eco.odb,$$out/extract) || exit 1; \
+		cat $$out/extract/extract.rpt; \
+		input=$$out/eco.odb; spef=$$out/extract; \
+		$(call eco_misses,$$out/extract/extract.rpt) || break; \
+	done; \
+	cp $$input $@
+
+$(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(call stamp,final,flow/finish.tcl flow/gds.py)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -30 $(@D)/finish.log; exit 1)
 

@@ -109,6 +109,10 @@ The top of the clk_core tree is built by the script (``flow/cts.tcl``), and Open
 
 Left to itself, the builder put its root buffer at the middle of all sinks, 730 um from the pin, and balanced the free-running branch against the gated ones with chains of 20 to 30 buffers, which gave 3.1 to 3.8 ns of insertion delay. We balance by hand instead. The gated branches are the deepest, since a register-level gate under a root gate adds a second gate and a second tree. The shallow branches get a few buffers at their root (``cts_branch_delay`` in the settings): five on the free-running branch, three ahead of the register-level gates on the free-running clock and two on the bank gate's own registers. The SRAM clock pins end up at the early edge of the window, which helps hold at their inputs.
 
+A register-level gate with a large bank behind it is the exception. The active copy of the beam registers (344 flops) sits behind such a gate under the bank gate, and at the leaves of the bank gate's tree it came 0.3 ns after every other register. A gate with at least 200 registers (``cts_early_gate_sinks``) is therefore taken off the root gate's tree and driven from the root gate's output through a buffer of its own, level with the root buffer. We tried the same for every gate with 30 registers or more, but six taps on the size-1 root gates slowed the gates' own outputs and the skew grew to 0.93 ns, so only the active bank is tapped.
+
+The tree builder finds no room for buffers over the SRAMs or in the blocked strips west of the spine. For the input registers of stage E1, which sit at the west pins in both deck channels, it left all sixteen leaf buffers in the spine, up to 1 mm from their registers, and those clock pins broke the slew limit. After the tree is built, a leaf buffer more than 150 um (``cts_leaf_move_um``) from the median point of its loads is moved there, so the long wire runs ahead of the leaf on a single load. A sink that the builder grouped with registers of another region is then moved to the nearest leaf of the same tree that has room, or gets a leaf of its own under the nearest buffer that drives leaves, so every register keeps its depth in the tree.
+
 Clock wires are timed with the Metal4 and Metal5 resistance and capacitance (``set_wire_rc -clock -layers``), and the global router keeps every clock net on those two layers, so the estimate holds after routing. The platform's default clock estimate is 2.5 ohm/um, close to Metal2, against 0.63 and 0.68 ohm/um on Metal4 and Metal5.
 
 After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners together with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.
@@ -120,11 +124,11 @@ Signals use Metal2 to Metal5. The global router copies a macro's obstructions on
 
 Placement sees only straight wires, so the nets that detour through the spine come out longer after global routing than the placer and the repair steps assumed. Right after global routing, the design is therefore buffered again, setup and hold are repaired on the routed parasitics, and each change is routed incrementally.
 
-Global routing still leaves about 50 GCells one to three tracks over capacity, all at the east end of the upper deck channel where its nets turn into the spine, or at SRAM pin edges next to it. More iterations (50 and 100) did not clear them, and the detailed router takes them. They have a cost, though: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
+Global routing still leaves a few dozen GCells one to three tracks over capacity (37 in run 04), at the east end of the upper deck channel where its nets turn into the spine, or at SRAM pin edges next to it. More iterations (50 and 100) did not clear them, and the detailed router takes them. They have a cost, though: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. That second part (``flow/route_antenna.tcl``) runs in a session of its own on the saved detailed route, because in the routing session the detailed router refused the diode step's guides as congested (DRT-0352). Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
 
-A net that the global router sent across an SRAM through one of those GCells ends in a Metal5 short, because over an SRAM the only way onto a free Metal5 track crosses one of the macro grid's straps, the first of which lies 4 to 5 um inside the pin edge. Nets still marked after detailed routing are therefore given a new global route and routed again. Two nets, both leaving the upper deck channel for the spine, kept three shorts each after that. The cure is more horizontal room at the east end of the upper channel, or the first strap moved further from the pin edge, and it is still open.
+A net that the global router sends over an SRAM must leave it on Metal5 without crossing one of the macro grid's straps, since Metal4 is blocked inside the SRAM. In run 03 the first strap lay 4 um inside the pin edge, and three such nets ended in Metal5 shorts. The straps now start 11 um inside the edges (13 pairs from an offset of 12 um), which leaves the band along the pin edge free. Nets still marked after detailed routing are given a new global route and routed again.
 
-Hold at the SRAM inputs is repaired on placement and global-route parasitics, and some of those inputs come out short again on extracted parasitics. A repair on extracted parasitics inside the routing session does not work, because ``extract_parasitics`` rewrites the router's patches into wires that the detailed router then refuses (DRT-1010, a non-orthogonal wire), so any such repair has to be an ECO that reads the routed database and its SPEF files.
+Hold at the SRAM inputs is repaired on placement and global-route parasitics, and some of those inputs come out short again on extracted parasitics. A repair on extracted parasitics inside the routing session does not work, because ``extract_parasitics`` rewrites the router's patches into wires that the detailed router then refuses (DRT-1010, a non-orthogonal wire). The repair after routing is therefore an ECO stage of its own (``make eco``). ``flow/extract.tcl`` extracts the routed database one corner per session, with the via resistances of the technology LEF and the capacitance scaled by 12% toward the slow and fast corners, and times it. ``flow/eco.tcl`` reads those SPEF files, repairs slew, capacitance, fanout, hold and setup, legalizes only the new and resized cells, and routes the changed nets again. Its result is extracted and timed once more.
 
 The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gds.py`` streams the DEF to GDS with the platform's KLayout technology, taking the standard cells and SRAMs from the kit's GDS.
 
