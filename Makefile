@@ -82,8 +82,9 @@ $(BUILD)/extract/extract.rpt: $(BUILD)/route/route.odb $(call stamp,extract,flow
 	$(call extract_corners,$<,$(@D))
 	cat $@
 
-# Post-route repair on those parasitics, then the parasitics of its result, and a second round only
-# where the first leaves a miss. The router must end with no marker, and eco.tcl fails otherwise.
+# Post-route repair on those parasitics, then the parasitics of its result, and another round while a
+# miss is left. Rounds can trade one miss for another, so the round with the fewest misses is kept. The
+# router must end with no marker, and eco.tcl fails otherwise.
 eco_misses = grep -qE "slack (max|min) -|(endpoints|violators) [1-9]" $1
 ECO_ROUNDS := 1 2 3 4
 
@@ -100,7 +101,12 @@ $(BUILD)/eco/eco.odb: $(BUILD)/extract/extract.rpt $(call stamp,eco,flow/eco.tcl
 		input=$$out/eco.odb; spef=$$out/extract; \
 		$(call eco_misses,$$out/extract/extract.rpt) || break; \
 	done; \
-	cp $$input $@
+	best=$$(for report in $(@D)/round*/extract/extract.rpt; do \
+		awk -v round=$$(dirname $$(dirname $$report)) '/endpoints|violators/ { misses += $$NF } \
+			/^slow:/ { slow = 1 } slow && /worst slack max/ { wns = $$NF; slow = 0 } \
+			END { printf "%d %.3f %s\n", misses, -wns, round }' $$report; done | sort -k1,1n -k2,2n | head -1 | cut -d" " -f3); \
+	echo "eco: keeping $$best"; \
+	cp $$best/eco.odb $@
 
 $(BUILD)/final/final.odb: $(BUILD)/eco/eco.odb $(call stamp,final,flow/finish.tcl flow/gds.py)
 	mkdir -p $(@D)
