@@ -113,6 +113,8 @@ A register-level gate with a large bank behind it is the exception. The active c
 
 The tree builder finds no room for buffers over the SRAMs or in the blocked strips west of the spine. For the input registers of stage E1, which sit at the west pins in both deck channels, it left all sixteen leaf buffers in the spine, up to 1 mm from their registers, and those clock pins broke the slew limit. After the tree is built, a leaf buffer more than 150 um (``cts_leaf_move_um``) from the median point of its loads is moved there, so the long wire runs ahead of the leaf on a single load. A sink that the builder grouped with registers of another region is then moved to the nearest leaf of the same tree that has room, or gets a leaf of its own under the nearest buffer that drives leaves, so every register keeps its depth in the tree.
 
+The moves cure the long leaves but not the long wires. In run 04 the clock-pin slew fell from 254 ps on 33 pins to 157 ps on one pin, while the buffers one level up now drive 580 to 660 um to the moved leaves with slow edges, and the clk_core skew after routing grew from 0.714 to 0.951 ns at slow. Both targets are still missed (``signoff/pending``).
+
 Clock wires are timed with the Metal4 and Metal5 resistance and capacitance (``set_wire_rc -clock -layers``), and the global router keeps every clock net on those two layers, so the estimate holds after routing. The platform's default clock estimate is 2.5 ohm/um, close to Metal2, against 0.63 and 0.68 ohm/um on Metal4 and Metal5.
 
 After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners together with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.

@@ -5,6 +5,8 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. Ea
 
 This page gives the function, the pipeline, the arithmetic and the clocks and resets. Ports, registers and ordering rules are in the interface description (``doc/interface.rst``). The floorplan, power grid and clock tree are in the physical plan (``doc/floorplan.rst``).
 
+The RTL is frozen at commit 065f2e2, and with it the macro outline: a core of 1,728.96 x 1,330.56 um inside a die of 1,741.44 x 1,345.68 um, with pins on the west, north and east edges. Later changes to the function come as ECOs on that design.
+
 Data format
 -----------
 
