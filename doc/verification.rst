@@ -90,6 +90,6 @@ script                         checks
                                a netlist with the APB capture flag held in reset.
 ============================== ========================================================================
 
-``make own-signoff`` runs the last five on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. On the routed layout of run 04 with extracted parasitics they gave: every chain shifted correctly (seven chains of 420 or 421 flops and one of 63), insertion 2.410 ns at slow with 0.951 ns of skew (a miss of the skew target), idle power 4.8% of full load, the Liberty views within 2% of the period at every corner (worst 0.143 ns at slow), and the bench on the synthesized netlist passing 11 of 12 runs, with test=resets failing. Flat timing across a hierarchy does not apply, because the macro is one level.
+``make own-signoff`` runs the last five on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. On the routed layout of run 04 with extracted parasitics they gave: every chain shifted correctly (seven chains of 420 or 421 flops and one of 63), insertion 2.410 ns at slow with 0.951 ns of skew (a miss of the skew target), idle power 4.8% of full load, the Liberty views within 2% of the period at every corner (worst 0.143 ns at slow), and the bench on the synthesized and the final netlist passing 11 of 12 runs each, with test=resets failing on both. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 The sign-off command's own netlist simulation stalls every run at the first APB access on this design, while the same netlist passes with every signal public, so ``make gate-bench`` stands in for it (see the README). The idle-power script builds its simulation the same way.

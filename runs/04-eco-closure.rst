@@ -49,7 +49,7 @@ The first ECO run put buffers on SRAM output pins as well as inputs, which left 
 Netlist simulation
 ------------------
 
-The sign-off's netlist simulation failed every run on both netlists at the first APB access, with the pclk side stuck in its idle state. Built from the same flattened netlist with ``--public-flat-rw`` and nothing else changed, test=apb and test=workload passed. We take this to be a fault of the simulator's optimized build, list gatesim as a ``tool:`` row, and run the bench on the netlists with ``scripts/gate_bench.sh`` instead. The power and drop checks read their activity from that same simulation and are listed with it, so the static drop of this layout is not known. On the synthesized netlist the stand-in passes 11 of 12 runs and fails test=resets (two unexpected output beats after a core reset in mid-traffic), with zero and with random initial state, while the RTL passes that run. The cause is not found, and a zero-delay race behind the clock gates has not been ruled out. The final netlist's runs are in ``build/logs/gate_final.log`` of the run and are summarized below.
+The sign-off's netlist simulation failed every run on both netlists at the first APB access, with the pclk side stuck in its idle state. Built from the same flattened netlist with ``--public-flat-rw`` and nothing else changed, test=apb and test=workload passed. We take this to be a fault of the simulator's optimized build, list gatesim as a ``tool:`` row, and run the bench on the netlists with ``scripts/gate_bench.sh`` instead. The power and drop checks read their activity from that same simulation and are listed with it, so the static drop of this layout is not known. On the synthesized netlist the stand-in passes 11 of 12 runs and fails test=resets (two unexpected output beats after a core reset in mid-traffic), with zero and with random initial state, while the RTL passes that run. The cause is not found, and a zero-delay race behind the clock gates has not been ruled out. The final netlist gives the same result: 11 of 12 runs pass and test=resets fails at the same cycle.
 
 Clock tree after routing
 ------------------------

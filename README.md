@@ -4,7 +4,7 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout](runs/04-final.png)
 
-**Status: not signed off.** The RTL is frozen at commit 065f2e2 and the core outline at 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The second whole sign-off run (run 04, `runs/04-eco-closure.rst`) met setup and hold at every corner and mode, slew, capacitance and fanout, DRC, LVS, routing, antennas and the RTL and netlist comparisons. Open: one clock pin over the clock-slew limit, the clk_core skew target (own script), and the sign-off's netlist simulation, which fails on this design for a reason we take to be the simulator's (a `tool:` row in `signoff/pending`, with `make gate-bench` standing in). Power and static drop depend on that simulation and are open with it. On the synthesized netlist, `make gate-bench` fails one of the twelve bench runs (test=resets).
+**Status: not signed off.** The RTL is frozen at commit 065f2e2 and the core outline at 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The second whole sign-off run (run 04, `runs/04-eco-closure.rst`) met setup and hold at every corner and mode, slew, capacitance and fanout, DRC, LVS, routing, antennas and the RTL and netlist comparisons. Open: one clock pin over the clock-slew limit, the clk_core skew target (own script), and the sign-off's netlist simulation, which fails on this design for a reason we take to be the simulator's (a `tool:` row in `signoff/pending`, with `make gate-bench` standing in). Power and static drop depend on that simulation and are open with it. On both netlists, `make gate-bench` fails one of the twelve bench runs (test=resets), for a reason not yet found.
 
 ## Targets
 
@@ -22,7 +22,7 @@ Figures name the run that made them (records in `runs/`). Run 04 is the layout o
 | idle standard-cell power at most 15% of full load | 4.8% (2.020 mW idle, 41.658 mW full load, standard cells at typical) | run 04, `make idle-power` with extracted parasitics | met |
 | static IR drop within 3% per rail | not computed: the sign-off's workload run on the netlist fails (tool row) | run 04, sign-off ir | open |
 | Liberty views within 2% of the period of the macro's STA | 0 of 614 arcs over at each corner, worst 0.143 ns at slow (bound 0.167 ns) | run 04, `make liberty-check` | met |
-| gate-level bench on both netlists | synthesized netlist: 11 of 12 runs pass, test=resets fails | run 04, `make gate-bench` | open |
+| gate-level bench on both netlists | 11 of 12 runs pass on each of the synthesized and final netlists, test=resets fails | run 04, `make gate-bench` | open |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 04 floorplan | met |
 | about 32,000 cells (size check 96,000) | 28,838 synthesized | run 04 | met |
 | DRC and LVS clean | no DRC marker (862 rules, SRAMs as black boxes), LVS clean | run 04, sign-off drc and lvs | met |
