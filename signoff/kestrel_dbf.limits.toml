@@ -87,3 +87,9 @@ load_ff = 15
 [[goal]]
 figure = "bench_throughput_msps"
 min = 480
+
+# outline fixed at RTL freeze: die 1,741.44 x 1,345.68 um around a 1,728.96 x 1,330.56 um core,
+# 53% starting utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 2343500
