@@ -49,7 +49,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/scan/scan.odb $(call stamp,pdn,flow/pdn.tcl)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
 
-$(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc)
+$(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl constraints/func.sdc)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; exit 1)
 	cat $(@D)/summary.rpt
@@ -57,13 +57,13 @@ $(BUILD)/place/place.odb: $(BUILD)/pdn/pdn.odb $(call stamp,place,flow/place.tcl
 		$(OPENROAD) flow/picture.tcl \
 		> $(@D)/picture.log 2>&1
 
-$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call stamp,cts,flow/cts.tcl constraints/func.sdc)
+$(BUILD)/cts/cts.odb: $(BUILD)/place/place.odb $(call stamp,cts,flow/cts.tcl flow/layer_rc.tcl constraints/func.sdc)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
 	grep "^cts:" $(@D)/cts.log
 
 # The router must end with no marker, since sign-off allows none.
-$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl flow/route_antenna.tcl constraints/func.sdc)
+$(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl flow/route_antenna.tcl flow/layer_rc.tcl constraints/func.sdc)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
 	$(OPENROAD) flow/route_antenna.tcl > $(@D)/route_antenna.log 2>&1 || (tail -30 $(@D)/route_antenna.log; exit 1)
@@ -88,7 +88,7 @@ $(BUILD)/extract/extract.rpt: $(BUILD)/route/route.odb $(call stamp,extract,flow
 eco_misses = grep -qE "slack (max|min) -|(endpoints|violators) [1-9]" $1
 ECO_ROUNDS := 1 2 3 4
 
-$(BUILD)/eco/eco.odb: $(BUILD)/extract/extract.rpt $(call stamp,eco,flow/eco.tcl flow/extract.tcl constraints/func.sdc)
+$(BUILD)/eco/eco.odb: $(BUILD)/extract/extract.rpt $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl constraints/func.sdc)
 	rm -rf $(@D)/round*
 	input=$(BUILD)/route/route.odb; spef=$(BUILD)/extract; \
 	for round in $(ECO_ROUNDS); do \

@@ -105,17 +105,26 @@ The placed design is timed at the slow corner with ideal clocks, 5% derates, the
 Clock tree
 ----------
 
-The top of the clk_core tree is built by the script (``flow/cts.tcl``), and OpenROAD's tree builder adds the trees below it. A ``sg13g2_buf_16`` sits right under the clk_core pin and drives one wire down the spine to the root point in the central strip. There the trunk ends on four pins side by side: the path gate, the bank gate, a buffer for the free-running sinks and a buffer for the register-level gates that hang on the free-running clock (the E1 input registers' gate). Each root gate drives a single buffer beside it, because ``sg13g2_slgcp_1`` comes only in size 1 and took 0.5 to 0.7 ns to drive the wire to the first buffer of its tree. The tree builder then builds one tree for each net below the trunk, with the leaves clustered by eight within 100 um (Liberty's fanout limit of 8 binds the clock nets too) and the SRAM clock pins in pairs. A first buffer left with 16 loads under a register-level gate gets its loads split between two new buffers.
+The clk_core tree is built by ``flow/cts.tcl`` in three layers: a trunk and one driver for each region, both placed by the script, and local trees below each region driver from OpenROAD's tree builder. The whole tree is then balanced on its own arrivals.
 
-Left to itself, the builder put its root buffer at the middle of all sinks, 730 um from the pin, and balanced the free-running branch against the gated ones with chains of 20 to 30 buffers, which gave 3.1 to 3.8 ns of insertion delay. We balance by hand instead. The gated branches are the deepest, since a register-level gate under a root gate adds a second gate and a second tree. The shallow branches get a few buffers at their root (``cts_branch_delay`` in the settings): five on the free-running branch, three ahead of the register-level gates on the free-running clock and two on the bank gate's own registers. The SRAM clock pins end up at the early edge of the window, which helps hold at their inputs.
+Trunk. A ``sg13g2_buf_16`` sits right under the clk_core pin and drives one wire down the spine to the root point in the central strip. There the trunk ends on three pins side by side: the path gate, the bank gate and a buffer for the free-running sinks (SRAM clock pins, synchronizers and the free-running register-level gates). Each root gate drives a single ``sg13g2_buf_16`` beside it, because ``sg13g2_slgcp_1`` comes only in size 1.
 
-A register-level gate with a large bank behind it is the exception. The active copy of the beam registers (344 flops) sits behind such a gate under the bank gate, and at the leaves of the bank gate's tree it came 0.3 ns after every other register. A gate with at least 200 registers (``cts_early_gate_sinks``) is therefore taken off the root gate's tree and driven from the root gate's output through a buffer of its own, level with the root buffer. We tried the same for every gate with 30 registers or more, but six taps on the size-1 root gates slowed the gates' own outputs and the skew grew to 0.93 ns, so only the active bank is tapped.
+Regions. The core is cut into a grid by the SRAM edges, found by query: eight bands along the buffer SRAM rows and the channels and strips between them, and four columns (west SRAMs, spine, trim SRAMs, east region). That gives, for example, the lower deck channel west of the spine, where the E1 input registers of lanes 0 and 1 sit, or the east region level with the upper deck channel. Every clock source (the two root gates, the free-running buffer and each register-level gate) gets one ``sg13g2_buf_16`` for each region that holds its sinks, at their centroid inside that region. An SRAM clock pin counts in the channel that it faces. In run 05 that made 113 region drivers for 35 register-level gates and the three root sources. Because every region driver sits among its own sinks, no local tree has to cross an SRAM, and the builder never has to put a leaf far from its registers, which was the cause of the slow edges in run 04.
 
-The tree builder finds no room for buffers over the SRAMs or in the blocked strips west of the spine. For the input registers of stage E1, which sit at the west pins in both deck channels, it left all sixteen leaf buffers in the spine, up to 1 mm from their registers, and those clock pins broke the slew limit. After the tree is built, a leaf buffer more than 150 um (``cts_leaf_move_um``) from the median point of its loads is moved there, so the long wire runs ahead of the leaf on a single load. A sink that the builder grouped with registers of another region is then moved to the nearest leaf of the same tree that has room, or gets a leaf of its own under the nearest buffer that drives leaves, so every register keeps its depth in the tree.
+Register-level gates. A gate's own tree adds its delay and a second buffer stage, about 0.6 ns at the slow corner. A gate is therefore not a leaf of its parent's local tree: it hangs on a feed buffer, eight gates at most, driven straight from the parent source's buffer, and a gate whose registers fall in more than one region drives a ``sg13g2_buf_16`` beside it before its region drivers.
 
-The moves cure the long leaves but not the long wires. In run 04 the clock-pin slew fell from 254 ps on 33 pins to 157 ps on one pin, while the buffers one level up now drive 580 to 660 um to the moved leaves with slow edges, and the clk_core skew after routing grew from 0.714 to 0.951 ns at slow. Both targets are still missed (``signoff/pending``).
+Fanout. Liberty's fanout limit of 8 holds on every clock net. Where a source has more region drivers than that, repeaters take them eight at a time in order of height. A source in the spine or the east region, which are free from south to north, gets its repeaters level with their loads, so they act as a trunk along the spine. The local trees cluster the leaves by eight within 100 um, and the SRAM clock pins in pairs.
 
-Clock wires are timed with the Metal4 and Metal5 resistance and capacitance (``set_wire_rc -clock -layers``), and the global router keeps every clock net on those two layers, so the estimate holds after routing. The platform's default clock estimate is 2.5 ohm/um, close to Metal2, against 0.63 and 0.68 ohm/um on Metal4 and Metal5.
+Balancing. After the build, the sinks below each region driver are timed at the slow corner and buffers (``sg13g2_buf_8``, 0.105 ns each at slow with a buffer as load) are put ahead of the drivers until the middle of every driver's arrival window meets the latest one. The delay is shared out from the top: a node of the structure takes as many buffers as its whole subtree needs, less what its parent took. A gated register at the deepest point of the tree (root gate, feed, register-level gate, its buffer, region driver, four levels of local tree) arrives about 2.2 ns after the clock edge at slow, and the free-running sinks, which pass no gate, get about 0.9 ns of such buffers at the free-running buffer and the rest at their repeaters and region drivers. The balancing runs first on placement estimates and then once more on global routes, which see the detours around the SRAMs and the layers that the router takes.
+
+Estimates. Clock nets are timed with the Metal4 and Metal5 wire resistance and capacitance, and the router keeps every clock net, the script's own nets included, on those two layers. The platform gives Metal5 half the capacitance that extraction finds (0.086 against 0.163 fF/um), which put the estimate 0.3 ns off the routed skew in run 04. Every stage now takes each layer's capacitance from a fit to run 04's extracted layout, scaled toward the slow and fast corners like the extraction (``layer_rc`` in the settings).
+
+============================================== =========== ============ ==========
+clk_core at the slow corner (ns), run 05        earliest    latest       skew
+============================================== =========== ============ ==========
+tree stage, placement estimate                  1.828       2.098        0.270
+tree stage, global-route estimate               2.046       2.266        0.221
+============================================== =========== ============ ==========
 
 After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners together with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.
 

@@ -30,6 +30,17 @@ foreach corner $corners {
     }
 }
 
+# wire estimates
+# Ohm and pF per um at the typical corner, the capacitance fitted to the extracted run 04 layout
+set layer_rc {
+    Metal2 2.53519E-03 1.42E-04
+    Metal3 1.54329E-03 1.70E-04
+    Metal4 6.31424E-04 1.55E-04
+    Metal5 6.84051E-04 1.63E-04
+}
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+
 # constraints
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
@@ -104,9 +115,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
-set cts_branch_delay {clk_core_free 5 clk_core_gates 3 bank_clock_regs 2}
-set cts_early_gate_sinks 200
-set cts_leaf_move_um 150
+set cts_pad_buffer sg13g2_buf_8
+set cts_pad_delay 0.105
+set cts_balance_passes 3
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set setup_margin 0.05
 set hold_margin 0.05
@@ -116,7 +127,7 @@ set hold_margin 0.05
 # Metal5 over the SRAMs. It therefore gets TopMetal1 as its top layer at zero capacity, and the detailed
 # router stops at Metal5.
 set route_layers {Metal2 TopMetal1}
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 1.0}
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05 TopMetal1 1.0}
 set route_iterations 20
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

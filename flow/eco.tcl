@@ -19,8 +19,7 @@ read_db $db_file
 set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers $clock_layers
+source flow/layer_rc.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment

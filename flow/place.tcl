@@ -10,7 +10,7 @@ read_sdc $func_sdc
 # The scan enable is left free in the flow, so repair buffers its net and timing sees the shift paths
 # too. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -8,18 +8,14 @@ read_db $build_dir/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layers $clock_layers
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use
 
 # global route
-# A few dozen GCells at the east end of the upper deck channel, where its nets turn into the spine, stay
-# one or two tracks over. More iterations or a higher Metal3 capacity there did not clear them, so the
-# detailed router takes them.
 global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file $out/congestion.rpt \
     -verbose
 estimate_parasitics -global_routing
