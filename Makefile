@@ -169,7 +169,7 @@ bench:
 # Every stage from the sources to GDS and the views, the whole sign-off run, then the own scripts
 .PHONY: signoff
 signoff: final views
-	status=0; $(SIGNOFF) --out build/signoff/full -j 8 || status=1; $(MAKE) own-signoff || status=1; exit $$status
+	status=0; $(SIGNOFF) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-signoff || status=1; exit $$status
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow
