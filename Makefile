@@ -15,7 +15,7 @@ stamp = $(shell mkdir -p $(BUILD)/$1 && cat $2 $(FLOW_CONFIG) | sha256sum > $(BU
 	&& (cmp -s $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs || mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs); \
 	rm -f $(BUILD)/$1/inputs.new; echo $(BUILD)/$1/inputs)
 
-.PHONY: synth floorplan scan pdn place cts route extract eco final views check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan scan pdn place cts route extract eco final views pictures check-floorplan check-floorplan-bad \
 	check-constraints check-constraints-bad ci-flow
 
 synth: $(BUILD)/synth/synth.v
@@ -69,6 +69,19 @@ $(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl
 	$(OPENROAD) flow/route_antenna.tcl > $(@D)/route_antenna.log 2>&1 || (tail -30 $(@D)/route_antenna.log; exit 1)
 	test "$$(cat $(@D)/route.log $(@D)/route_antenna.log | grep 'Number of violations' | tail -1 | sed 's/.*= *\([0-9]*\).*/\1/')" = 0 \
 		|| (grep 'Number of violations' $(@D)/route_antenna.log | tail -1; rm $@; exit 1)
+
+# Pictures of the final layout for the run records: the layout with the supply grid hidden, and the
+# clock nets alone
+pictures: $(BUILD)/final/layout.png $(BUILD)/final/clock.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/final.odb
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=1000 PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl > $(@D)/layout_picture.log 2>&1
+
+$(BUILD)/final/clock.png: $(BUILD)/final/final.odb
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
+		PICTURE_HIDE="Nets/Signal Nets/Power Nets/Ground Nets/Reset Instances/StdCells/* Instances/Physical/*" \
+		$(OPENROAD) flow/picture.tcl > $(@D)/clock_picture.log 2>&1
 
 # Parasitics and timing of a routed database, one session a corner as in the sign-off
 extract_corners = (for corner in slow fast typical; do \
