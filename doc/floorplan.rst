@@ -131,11 +131,11 @@ After the tree the functional constraints are read again with ``clock_tree_built
 Routing
 -------
 
-Signals use Metal2 to Metal5. The global router copies a macro's obstructions on the layer below its top routing layer onto the top layer itself, so with Metal5 as the top layer it saw the SRAMs' Metal4 obstruction on Metal5 too and had no east-west capacity over any SRAM. The global router is therefore given TopMetal1 as its top layer with its capacity reduced to zero, which leaves Metal5 over the SRAMs to the east-west buses, and the detailed router stops at Metal5. The global routing adjustments are 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access. Clock nets are kept on Metal4 and Metal5, the layers that the tree was timed with.
+Signals use Metal2 to Metal5. The global router copies a macro's obstructions on the layer below its top routing layer onto the top layer itself, so with Metal5 as the top layer it saw the SRAMs' Metal4 obstruction on Metal5 too and had no east-west capacity over any SRAM. The global router is therefore given TopMetal1 as its top layer with its capacity reduced to zero, which leaves Metal5 over the SRAMs to the east-west buses, and the detailed router stops at Metal5. The global routing adjustments are 0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and 0.05 on Metal5, which keeps Metal2 free for pin access. Clock nets are kept on Metal4 and Metal5, the layers that the tree was timed with.
 
-Placement sees only straight wires, so the nets that detour through the spine come out longer after global routing than the placer and the repair steps assumed. Right after global routing, the design is therefore buffered again, setup and hold are repaired on the routed parasitics, and each change is routed incrementally.
+Placement sees only straight wires, so the nets that detour through the spine come out longer after global routing than the placer and the repair steps assumed. Right after global routing, the design is therefore buffered again, setup and hold are repaired on the routed parasitics, and each change is routed incrementally. In run 04 that repair saw a worst setup slack of -0.51 ns at slow where extraction of the same netlist gave -1.74 ns. Timing the saved global route with the extracted SPEF showed the gap to be in the parasitics and not in the netlist, and most of it on Metal5, whose platform capacitance is half of the extracted one. With the fitted layer capacitance the estimate of that netlist came to -1.83 ns. Nets with long detours still scatter by up to about 1.3 ns either way, so the ECO stage after routing remains.
 
-Global routing still leaves a few dozen GCells one to three tracks over capacity (37 in run 04), at the east end of the upper deck channel where its nets turn into the spine, or at SRAM pin edges next to it. More iterations (50 and 100) did not clear them, and the detailed router takes them. They have a cost, though: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. That second part (``flow/route_antenna.tcl``) runs in a session of its own on the saved detailed route, because in the routing session the detailed router refused the diode step's guides as congested (DRT-0352). Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
+The east end of each deck channel, where it meets the spine, is the narrowest place of the block. About 400 nets leave the upper deck channel there (142 on Metal3 and 260 on Metal5 in run 04), against about 390 tracks, because placement puts the buffers of deck-to-deck nets halfway along straight wires across the SRAM rows, and each such net then runs out of the channel, along the spine and back. With a Metal5 adjustment of 0.15, 37 GCells stayed one to three tracks over there (run 04), and the nets that found the mouth full stepped between GCell rows over the SRAMs, where no vertical track is left. At 0.05 a GCell at the mouth has 16 Metal5 tracks instead of 14, and the first global route has no overflow (run 05). Overflow also has a cost in the later steps: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. That second part (``flow/route_antenna.tcl``) runs in a session of its own on the saved detailed route, because in the routing session the detailed router refused the diode step's guides as congested (DRT-0352). Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
 
 A net that the global router sends over an SRAM must leave it on Metal5 without crossing one of the macro grid's straps, since Metal4 is blocked inside the SRAM. In run 03 the first strap lay 4 um inside the pin edge, and three such nets ended in Metal5 shorts. The straps now start 11 um inside the edges (13 pairs from an offset of 12 um), which leaves the band along the pin edge free. Nets still marked after detailed routing are given a new global route and routed again.
 
