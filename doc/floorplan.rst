@@ -109,7 +109,7 @@ The clk_core tree is built by ``flow/cts.tcl`` in three layers: a trunk and one 
 
 Trunk. A ``sg13g2_buf_16`` sits right under the clk_core pin and drives one wire down the spine to the root point in the central strip. There the trunk ends on three pins side by side: the path gate, the bank gate and a buffer for the free-running sinks (SRAM clock pins, synchronizers and the free-running register-level gates). Each root gate drives a single ``sg13g2_buf_16`` beside it, because ``sg13g2_slgcp_1`` comes only in size 1.
 
-Regions. The core is cut into a grid by the SRAM edges, found by query: eight bands along the buffer SRAM rows and the channels and strips between them, and four columns (west SRAMs, spine, trim SRAMs, east region). That gives, for example, the lower deck channel west of the spine, where the E1 input registers of lanes 0 and 1 sit, or the east region level with the upper deck channel. Every clock source (the two root gates, the free-running buffer and each register-level gate) gets one ``sg13g2_buf_16`` for each region that holds its sinks, at their centroid inside that region. An SRAM clock pin counts in the channel that it faces. In run 05 that made 113 region drivers for 35 register-level gates and the three root sources. Because every region driver sits among its own sinks, no local tree has to cross an SRAM, and the builder never has to put a leaf far from its registers, which was the cause of the slow edges in run 04.
+Regions. The core is cut into a grid by the SRAM edges, found by query: eight bands along the buffer SRAM rows and the channels and strips between them, and four columns (west SRAMs, spine, trim SRAMs, east region). That gives, for example, the lower deck channel west of the spine, where the E1 input registers of lanes 0 and 1 sit, or the east region level with the upper deck channel. Every clock source (the two root gates, the free-running buffer and each register-level gate) gets one ``sg13g2_buf_16`` for each region that holds its sinks, at their centroid inside that region. An SRAM clock pin counts in the channel that it faces. In run 06 that made 113 region drivers for 35 register-level gates and the three root sources. Because every region driver sits among its own sinks, no local tree has to cross an SRAM, and the builder never has to put a leaf far from its registers, which was the cause of the slow edges in run 04.
 
 Register-level gates. A gate's own tree adds its delay and a second buffer stage, about 0.6 ns at the slow corner. A gate is therefore not a leaf of its parent's local tree: it hangs on a feed buffer, eight gates at most, driven straight from the parent source's buffer, and a gate whose registers fall in more than one region drives a ``sg13g2_buf_16`` beside it before its region drivers.
 
@@ -120,7 +120,7 @@ Balancing. After the build, the sinks below each region driver are timed at the 
 Estimates. Clock nets are timed with the Metal4 and Metal5 wire resistance and capacitance, and the router keeps every clock net, the script's own nets included, on those two layers. The platform gives Metal5 half the capacitance that extraction finds (0.086 against 0.163 fF/um), which put the estimate 0.3 ns off the routed skew in run 04. Every stage now takes each layer's capacitance from a fit to run 04's extracted layout, scaled toward the slow and fast corners like the extraction (``layer_rc`` in the settings).
 
 ============================================== =========== ============ ==========
-clk_core at the slow corner (ns), run 05        earliest    latest       skew
+clk_core at the slow corner (ns), run 06        earliest    latest       skew
 ============================================== =========== ============ ==========
 tree stage, placement estimate                  1.828       2.098        0.270
 tree stage, global-route estimate               2.046       2.266        0.221
@@ -135,7 +135,7 @@ Signals use Metal2 to Metal5. The global router copies a macro's obstructions on
 
 Placement sees only straight wires, so the nets that detour through the spine come out longer after global routing than the placer and the repair steps assumed. Right after global routing, the design is therefore buffered again, setup and hold are repaired on the routed parasitics, and each change is routed incrementally. In run 04 that repair saw a worst setup slack of -0.51 ns at slow where extraction of the same netlist gave -1.74 ns. Timing the saved global route with the extracted SPEF showed the gap to be in the parasitics and not in the netlist, and most of it on Metal5, whose platform capacitance is half of the extracted one. With the fitted layer capacitance the estimate of that netlist came to -1.83 ns. Nets with long detours still scatter by up to about 1.3 ns either way, so the ECO stage after routing remains.
 
-The east end of each deck channel, where it meets the spine, is the narrowest place of the block. About 400 nets leave the upper deck channel there (142 on Metal3 and 260 on Metal5 in run 04), against about 390 tracks, because placement puts the buffers of deck-to-deck nets halfway along straight wires across the SRAM rows, and each such net then runs out of the channel, along the spine and back. With a Metal5 adjustment of 0.15, 37 GCells stayed one to three tracks over there (run 04), and the nets that found the mouth full stepped between GCell rows over the SRAMs, where no vertical track is left. At 0.05 a GCell at the mouth has 16 Metal5 tracks instead of 14, and the first global route has no overflow (run 05). Overflow also has a cost in the later steps: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. That second part (``flow/route_antenna.tcl``) runs in a session of its own on the saved detailed route, because in the routing session the detailed router refused the diode step's guides as congested (DRT-0352). Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
+The east end of each deck channel, where it meets the spine, is the narrowest place of the block. About 400 nets leave the upper deck channel there (142 on Metal3 and 260 on Metal5 in run 04), against about 390 tracks, because placement puts the buffers of deck-to-deck nets halfway along straight wires across the SRAM rows, and each such net then runs out of the channel, along the spine and back. With a Metal5 adjustment of 0.15, 37 GCells stayed one to three tracks over there (run 04), and the nets that found the mouth full stepped between GCell rows over the SRAMs, where no vertical track is left. At 0.05 a GCell at the mouth has 16 Metal5 tracks instead of 14, and the first global route has no overflow (run 06). Overflow also has a cost in the later steps: an incremental global route on a design with overflow keeps ripping up the nets around those GCells, so diode insertion ahead of detailed routing did not finish. The rows are therefore filled with plain fill cells before detailed routing, and antenna diodes (``sg13g2_antennanp``) are added after it, followed by a second detailed route. That second part (``flow/route_antenna.tcl``) runs in a session of its own on the saved detailed route, because in the routing session the detailed router refused the diode step's guides as congested (DRT-0352). Decap cells are not used, since they break the Metal1 spacing rule M1.b next to the grid. ``make route`` fails unless the detailed router ends with no violation.
 
 A net that the global router sends over an SRAM must leave it on Metal5 without crossing one of the macro grid's straps, since Metal4 is blocked inside the SRAM. In run 03 the first strap lay 4 um inside the pin edge, and three such nets ended in Metal5 shorts. The straps now start 11 um inside the edges (13 pairs from an offset of 12 um), which leaves the band along the pin edge free. Nets still marked after detailed routing are given a new global route and routed again.
 

@@ -1975,6 +1975,18 @@ module kestrel_dbf_tb;
     forever #(bench.pclk_period_ns / 2.0) ports.pclk = ~ports.pclk;
   end
 
+  // APB select and enable reach the design through module-level copies, 1 ns after each pclk edge.
+  // In the sign-off's optimized build of a netlist (Verilator 5.046), gates driven by these two
+  // inputs were never evaluated again after the class wrote them through the virtual interface
+  // (run 05).
+  logic apb_psel_pin = 1'b0;
+  logic apb_penable_pin = 1'b0;
+  always @(ports.pclk) begin
+    #1;
+    apb_psel_pin = ports.apb_psel;
+    apb_penable_pin = ports.apb_penable;
+  end
+
   kestrel_dbf dut (
     .clk_core(ports.clk_core),
     .core_rst_n(ports.core_rst_n),
@@ -1987,8 +1999,8 @@ module kestrel_dbf_tb;
     .m_axis_tvalid(ports.m_axis_tvalid),
     .m_axis_tdata(ports.m_axis_tdata),
     .m_axis_tuser(ports.m_axis_tuser),
-    .apb_psel(ports.apb_psel),
-    .apb_penable(ports.apb_penable),
+    .apb_psel(apb_psel_pin),
+    .apb_penable(apb_penable_pin),
     .apb_pwrite(ports.apb_pwrite),
     .apb_paddr(ports.apb_paddr),
     .apb_pwdata(ports.apb_pwdata),
