@@ -52,4 +52,4 @@ Skew, insertion and SRAM arrivals come from ``make clock-tree`` (``scripts/clock
 Not checked
 -----------
 
-The tree-stage estimate is still 0.13 ns short of the routed skew, a little more than the 0.1 ns we aimed at. Its latest arrival is 0.11 ns early and its earliest 0.07 ns late, so the error is spread and not one branch. Run 06 had no antenna repair, ECO, final database or sign-off run; those are in the release run. The 137 padding buffers toggle on the free-running branch too, and their share of idle power is measured there.
+The tree-stage estimate is still 0.13 ns short of the routed skew (0.18 ns on global routes), more than the 0.1 ns we aimed at. Region by region, the latest arrival on global routes and after extraction differ by -0.05 ns on average with a spread of 0.04 ns over the 113 region drivers, but two regions sit at the ends: the E1 input registers in the west of the upper deck channel came 0.14 ns earlier than estimated, and the BIST read-back registers in the north strip next to the spine 0.12 ns later, where the north strip's wiring is densest. Those two set the routed skew. A balancing pass on extracted parasitics in the ECO stage would take them out, and was not needed for the target. Run 06 had no antenna repair, ECO, final database or sign-off run; those are in the release run. The 137 padding buffers toggle on the free-running branch too, and their share of idle power is measured there.
