@@ -60,4 +60,11 @@ Not checked
 
 No newer Verilator was tried, and no minimal case was found that reproduces the fault outside this netlist, so nothing was reported upstream. The Icarus test covers APB accesses only, not stream traffic behind the gated clocks.
 
-Note that test=resets, which ``make gate-bench`` fails, gives a different result in each build. The ``--public-flat-rw`` build of the sign-off's netlist fails it (66240.16 ns, cycle 7952, an unexpected output beat), with the bench as it was and with the copy. The sign-off's build with the copy passes it, from ones, zeros and four random starts, and so does the sign-off's own run above.
+Test=resets
+-----------
+
+``make gate-bench`` failed test=resets on both netlists (two unexpected output beats, at cycles 7952 and 8328), while the RTL passed it. This too comes from the build and not from the netlist. The RTL built with the same flags fails it in the same two cycles, and ``--public-flat-rw`` alone is enough to make it fail. In that build the block sees a reset pin written through the virtual interface only at the simulator's next time step, which was the next falling clk_core edge, where the bench checks the outputs before the reset has cleared ``u_out_stage.m_axis_tvalid``. Compared bit by bit at every falling clk_core edge from cycle 7930 to the end of the run, the RTL and the synthesized netlist in that build agree on all 10,242 register bits, so no register differs between them.
+
+The testbench now wakes the simulation 1 ps after every reset-pin edge. With it, both netlists pass all twelve runs in the public build, and the sign-off's own run on run 04's netlists (``--only lock,design,bench,coverage,mutants,gatesim``, out folder ``build/signoff/tbfix2``) passes bench 16 of 16, coverage, mutants and gatesim 24 of 24, test=resets included. With the sign-off's netlist simulation running, ``make gate-bench`` no longer stands in for it and is retired, and its row leaves ``signoff/pending``.
+
+The RTL build with a random start state also showed that the SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``, which have no reset) stop at 4 ns from some random states. They are simulation checks only and not in the netlist. This is listed as a weakness of those checks and was not changed, since the RTL is frozen.

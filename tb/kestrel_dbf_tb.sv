@@ -2028,6 +2028,12 @@ module kestrel_dbf_tb;
   always @(ports.cycle)
     bench.model.now = ports.cycle;
 
+  // A build with every signal public (--public-flat-rw) gives the block a reset pin written through
+  // the virtual interface only at the next time step, which was the next clock edge. Each reset edge
+  // therefore wakes the simulation 1 ps later.
+  always @(ports.core_rst_n or ports.presetn)
+    #0.001;
+
   // strobes last one cycle unless a driver sets them again at the next falling edge
   always @(posedge ports.clk_core) begin
     ports.s_axis_tvalid <= 1'b0;
