@@ -15,7 +15,7 @@ stamp = $(shell mkdir -p $(BUILD)/$1 && cat $2 $(FLOW_CONFIG) | sha256sum > $(BU
 	&& (cmp -s $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs || mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs); \
 	rm -f $(BUILD)/$1/inputs.new; echo $(BUILD)/$1/inputs)
 
-.PHONY: synth floorplan scan pdn place cts route extract eco final views pictures check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan scan pdn place cts route extract eco final views pictures drop-maps check-floorplan check-floorplan-bad \
 	check-constraints check-constraints-bad ci-flow
 
 synth: $(BUILD)/synth/synth.v
@@ -82,6 +82,11 @@ $(BUILD)/final/clock.png: $(BUILD)/final/final.odb
 	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
 		PICTURE_HIDE="Nets/Signal Nets/Power Nets/Ground Nets/Reset Instances/StdCells/* Instances/Physical/*" \
 		$(OPENROAD) flow/picture.tcl > $(@D)/clock_picture.log 2>&1
+
+# Drop maps of both rails from the last whole sign-off run's static analysis
+drop-maps:
+	python3 scripts/drop_map.py build/signoff/full/ir/VDD.voltage.csv build/signoff/full/drop_VDD.png --bin-um 8
+	python3 scripts/drop_map.py build/signoff/full/ir/VSS.voltage.csv build/signoff/full/drop_VSS.png --bin-um 8 --ground
 
 # Parasitics and timing of a routed database, one session a corner as in the sign-off
 extract_corners = (for corner in slow fast typical; do \
