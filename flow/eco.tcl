@@ -126,6 +126,27 @@ dict for {driver_name net_name} $drivers {
         -buffer_name eco_drive_$driver_fixes -net_name eco_drive_net_$driver_fixes
 }
 puts "eco: $pin_buffers buffers at SRAM pins, $driver_fixes drivers made stronger"
+
+# Antenna diodes count toward Liberty's fanout limit of 8, and repair_design leaves a net that is over
+# it only because of its diodes. Such a net keeps its diodes and drives its other loads through a
+# buffer beside the driver.
+set fanout_fixes 0
+report_check_types -max_fanout -violators > $out/fanout_violators.rpt
+set file [open $out/fanout_violators.rpt]
+foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> driver_name]} continue
+    set net [get_nets -of_objects [get_pins $driver_name]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $diode_cell} { lappend loads $pin }
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver_name]]]
+    insert_buffer -buffer_cell $strong_buffer -net [get_full_name $net] -load_pins $loads \
+        -location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }] \
+        -buffer_name eco_fanout_[incr fanout_fixes] -net_name eco_fanout_net_$fanout_fixes
+}
+close $file
+puts "eco: $fanout_fixes nets over the fanout limit with their diodes given a buffer"
 step_done "electrical leftovers"
 
 # hold at both corners
