@@ -139,7 +139,7 @@ The east end of each deck channel, where it meets the spine, is the narrowest pl
 
 A net that the global router sends over an SRAM must leave it on Metal5 without crossing one of the macro grid's straps, since Metal4 is blocked inside the SRAM. In run 03 the first strap lay 4 um inside the pin edge, and three such nets ended in Metal5 shorts. The straps now start 11 um inside the edges (13 pairs from an offset of 12 um), which leaves the band along the pin edge free. Nets still marked after detailed routing are given a new global route and routed again.
 
-Hold at the SRAM inputs is repaired on placement and global-route parasitics, and some of those inputs come out short again on extracted parasitics. A repair on extracted parasitics inside the routing session does not work, because ``extract_parasitics`` rewrites the router's patches into wires that the detailed router then refuses (DRT-1010, a non-orthogonal wire). The repair after routing is therefore an ECO stage of its own (``make eco``). ``flow/extract.tcl`` extracts the routed database one corner per session, with the via resistances of the technology LEF and the capacitance scaled by 12% toward the slow and fast corners, and times it. ``flow/eco.tcl`` reads those SPEF files, repairs slew, capacitance, fanout, hold and setup, legalizes only the new and resized cells, and routes the changed nets again. Its result is extracted and timed once more.
+Hold at the SRAM inputs is repaired on placement and global-route parasitics, and some of those inputs come out short again on extracted parasitics. A repair on extracted parasitics inside the routing session does not work, because ``extract_parasitics`` rewrites the router's patches into wires that the detailed router then refuses (DRT-1010, a non-orthogonal wire). The repair after routing is therefore an ECO stage of its own (``make eco``). ``flow/extract.tcl`` extracts the routed database one corner per session, with the via resistances of the technology LEF and the capacitance scaled by 12% toward the slow and fast corners, and times it. ``flow/eco.tcl`` reads those SPEF files, repairs slew, capacitance, fanout, hold and setup, legalizes only the new and resized cells, and routes the changed nets again. Antenna diodes count toward Liberty's fanout limit of 8, and repair_design leaves a net that is over the limit only through its diodes, so such a net keeps its diodes and drives its other loads through a buffer beside the driver. Its result is extracted and timed once more.
 
 The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gds.py`` streams the DEF to GDS with the platform's KLayout technology, taking the standard cells and SRAMs from the kit's GDS.
 
