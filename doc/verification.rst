@@ -55,7 +55,7 @@ Two mutants survive and no specified behaviour shows them, so they stand as know
 
 The bench was also seen to fail on planted faults in copies of the RTL (an output register that does not hold, pready not cleared by presetn, a core reset not seen by the APB side), on a one-bit change of the expected vectors and on missing vector files.
 
-Not covered by the bench on the RTL: gate-level runs (see ``make gate-bench`` below), shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), the release cycle with ``test_mode`` high, STATUS inside the BIST window, and a ``frame_sync`` in the cycles right after a commit clears SYNC_READY.
+Not covered by the bench on the RTL: gate-level runs (the sign-off runs the bench on both netlists), shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), the release cycle with ``test_mode`` high, STATUS inside the BIST window, and a ``frame_sync`` in the cycles right after a commit clears SYNC_READY.
 
 Own scripts
 -----------
@@ -85,11 +85,8 @@ script                         checks
 ``make liberty-check``         each hand-off Liberty view's port arcs against the macro's own STA at that
                                corner, within 2% of the period. Fails on a view with one setup arc
                                moved by 3% of the period.
-``make gate-bench``            the twelve bench runs on the synthesized and the final netlist, built by
-                               Verilator with every signal public, from random flop contents. Fails on
-                               a netlist with the APB capture flag held in reset.
 ============================== ========================================================================
 
-``make own-signoff`` runs the last five on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. On the routed layout of run 04 with extracted parasitics they gave: every chain shifted correctly (seven chains of 420 or 421 flops and one of 63), insertion 2.410 ns at slow with 0.951 ns of skew (a miss of the skew target), idle power 4.8% of full load, the Liberty views within 2% of the period at every corner (worst 0.143 ns at slow), and the bench on the synthesized and the final netlist passing 11 of 12 runs each, with test=resets failing on both. Flat timing across a hierarchy does not apply, because the macro is one level.
+``make own-signoff`` runs the last four on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. Their figures for the released layout are in the README and in the record of the run that made them. Flat timing across a hierarchy does not apply, because the macro is one level.
 
-The sign-off command's own netlist simulation stalls every run at the first APB access on this design, while the same netlist passes with every signal public, so ``make gate-bench`` stands in for it (see the README). The idle-power script builds its simulation the same way.
+The testbench drives two groups of pins with care for the simulators. APB select and enable reach the design through module-level copies 1 ns after each pclk edge, because the sign-off's optimized Verilator build of a netlist never evaluated the gates behind them again after the class wrote them. And every reset-pin edge wakes the simulation 1 ps later, because a build with every signal public (as the idle-power script builds it) otherwise applied the reset only at the next clock edge. Both cases are in the record of run 05.

@@ -13,8 +13,8 @@ CHECK_NO_TREE_DB ?= build/kestrel_dbf/place/place.odb
 CHECK_SPEF_DIR ?= build/kestrel_dbf/views
 LIBERTY_VIEWS ?= build/kestrel_dbf/views
 
-.PHONY: scan-shift clock-tree idle-power liberty-check gate-bench own-signoff
-.PHONY: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad gate-bench-bad liberty-check-views own-signoff-bad
+.PHONY: scan-shift clock-tree idle-power liberty-check own-signoff
+.PHONY: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad liberty-check-views own-signoff-bad
 
 # The kit's flop models gave wrong shifts in the netlist under Verilator (their primitive flops race
 # across clock gates), so the cells are modelled from the typical Liberty, and the clock gate, which
@@ -39,13 +39,7 @@ idle-power: $(CHECK_CELLS)
 liberty-check:
 	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(LIBERTY_VIEWS) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR))
 
-# The sign-off's netlist simulation fails every run on this design under its optimized build, and the
-# same netlist passes with every signal public, so this run stands in for it.
-gate-bench: $(CHECK_CELLS)
-	scripts/gate_bench.sh build/kestrel_dbf/synth/synth.v synth
-	scripts/gate_bench.sh build/kestrel_dbf/final/final.v final
-
-own-signoff: scan-shift clock-tree idle-power liberty-check gate-bench
+own-signoff: scan-shift clock-tree idle-power liberty-check
 
 # Each check must fail on its known bad input. The scan netlists with two chains crossed or one cut
 # come from the same database, and the simulation must report the miss, not stop on its own.
@@ -83,13 +77,4 @@ liberty-check-bad:
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/bad.log
 	grep -q "FAIL slow setup s_axis_tdata\[5\]" $(CHECK_BUILD)/liberty/bad.log
 
-# The synthesized netlist with the APB capture flag held in reset must fail.
-gate-bench-bad: $(CHECK_CELLS)
-	mkdir -p $(CHECK_BUILD)/gate_bench
-	awk '/u_apb_if\.captured\$$_DFFE/ { held = 1 } held && /RESET_B/ { sub(/RESET_B\([^)]*\)/, "RESET_B(1'"'"'b0)"); held = 0 } { print }' \
-	    build/kestrel_dbf/synth/synth.v > $(CHECK_BUILD)/gate_bench/held.v
-	! cmp -s build/kestrel_dbf/synth/synth.v $(CHECK_BUILD)/gate_bench/held.v
-	! scripts/gate_bench.sh $(CHECK_BUILD)/gate_bench/held.v held > $(CHECK_BUILD)/gate_bench/held.log
-	grep -q "^gate-bench: FAIL" $(CHECK_BUILD)/gate_bench/held.log
-
-own-signoff-bad: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad gate-bench-bad
+own-signoff-bad: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad

@@ -22,8 +22,8 @@ openroad -no_init -no_splash -exit $out/netlist.tcl > $out/netlist.log 2>&1 || {
 
 # bench and dump module on the netlist
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-# Every signal is kept public: the optimized build of this netlist stalls at the first APB access, while
-# the public one passes (see scripts/gate_bench.sh).
+# Every signal is kept public. The optimized build of this netlist stalled at the first APB access
+# until the testbench's APB copies of run 05, and this build was kept as it was measured before.
 verilator --binary --timing --trace --trace-underscore --public-flat-rw -j 7 --output-groups 4 \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFUNCTIONAL \
     --timescale 1ns/1ps -Itb --Mdir $out/obj -o sim $bench scripts/idle_power.sv $out/netlist.v \
