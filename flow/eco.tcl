@@ -95,6 +95,19 @@ foreach line $lines {
         if {[llength $driver] == 1} { dict set drivers [get_full_name $driver] [get_full_name $net] }
     }
 }
+# An SRAM output within 10% of its capacitance limit is treated as over it, since the sign-off's
+# extraction read 64.08 fF on one where ours read 60 fF against a limit of 64 fF (run 07).
+report_check_types -max_capacitance -max_count 200 > $out/capacitance_worst.rpt
+set file [open $out/capacitance_worst.rpt]
+foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit load slack]} continue
+    if {$slack > 0.1 * $limit} continue
+    set pin [get_pins $pin_name]
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] || [get_property $pin direction] ne "output"} continue
+    dict set drivers $pin_name [get_full_name [get_nets -of_objects $pin]]
+}
+close $file
+
 proc pin_location {pin} {
     set box [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]] getBBox]
     return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
