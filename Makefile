@@ -75,11 +75,11 @@ $(BUILD)/route/route.odb: $(BUILD)/cts/cts.odb $(call stamp,route,flow/route.tcl
 pictures: $(BUILD)/final/layout.png $(BUILD)/final/clock.png
 
 $(BUILD)/final/layout.png: $(BUILD)/final/final.odb
-	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=1000 PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=560 PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/picture.tcl > $(@D)/layout_picture.log 2>&1
 
 $(BUILD)/final/clock.png: $(BUILD)/final/final.odb
-	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_PIXELS=700 QT_QPA_PLATFORM=offscreen \
 		PICTURE_HIDE="Nets/Signal Nets/Power Nets/Ground Nets/Reset Instances/StdCells/* Instances/Physical/*" \
 		$(OPENROAD) flow/picture.tcl > $(@D)/clock_picture.log 2>&1
 

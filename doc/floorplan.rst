@@ -120,10 +120,11 @@ Balancing. After the build, the sinks below each region driver are timed at the 
 Estimates. Clock nets are timed with the Metal4 and Metal5 wire resistance and capacitance, and the router keeps every clock net, the script's own nets included, on those two layers. The platform gives Metal5 half the capacitance that extraction finds (0.086 against 0.163 fF/um), which put the estimate 0.3 ns off the routed skew in run 04. Every stage now takes each layer's capacitance from a fit to run 04's extracted layout, scaled toward the slow and fast corners like the extraction (``layer_rc`` in the settings).
 
 ============================================== =========== ============ ==========
-clk_core at the slow corner (ns), run 06        earliest    latest       skew
+clk_core at the slow corner (ns), runs 06, 07   earliest    latest       skew
 ============================================== =========== ============ ==========
 tree stage, placement estimate                  1.828       2.098        0.270
 tree stage, global-route estimate               2.046       2.266        0.221
+run 07, extracted after the ECO (release)        1.971       2.275        0.304
 ============================================== =========== ============ ==========
 
 After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners together with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.

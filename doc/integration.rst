@@ -42,6 +42,8 @@ The macro's supply pins are its TopMetal1 stripes (VDD and VSS). The chip joins 
 
 The static drop is analysed with the macro fed only where we expect the chip's TopMetal2 to cross the stripes. We assume east-west TopMetal2 lines over the macro, a VDD and a VSS line every 100 um, with VDD at y = 50 + 100k um and VSS at y = 100 + 100k um in macro coordinates. That gives 364 VDD and 377 VSS feed points on the 28 VDD and 29 VSS stripes. ``make power-sources`` writes them into ``signoff/kestrel_dbf.power.toml`` from the power grid database. A chip grid with a wider line pitch than 100 um must be checked again with its own feed points.
 
+With those feed points and the activity of the testbench's workload run, the sign-off's static analysis of run 08 gives a worst drop of 0.79 mV (0.066%) on VDD, at an output buffer on the east edge, and 0.91 mV (0.076%) on VSS, at a clock buffer at the spine's west edge, against 3%. The worst points are short Metal1 rail stubs fed from one side, at the core's east edge beyond the last stripe of a net and along the SRAM halos, and not the stripes themselves. ``make drop-maps`` draws both rails from the sign-off's results (``runs/08-drop-VDD.png`` and ``runs/08-drop-VSS.png``).
+
 Hand-off views
 --------------
 
