@@ -59,4 +59,4 @@ Fix
 Not checked
 -----------
 
-The Liberty check's miss was not traced: in run 04 the same arc differed by 0.143 ns, within the bound, and both the view and the check's STA read the same SPEF. It stays open in ``signoff/pending``. The skew of 0.304 ns here is measured on the hand-off SPEF after the ECO rounds, where run 06 read 0.400 ns on the detailed route before antenna repair and the ECO; the tree-stage estimates (0.270 ns on placement, 0.221 ns on global routes) are within 0.1 ns of this figure.
+The Liberty check's miss came from the check itself, which looked the view's output tables up without the output pin's own capacitance. The record of run 08 has the cause and the corrected figures. The skew of 0.304 ns here is measured on the hand-off SPEF after the ECO rounds, where run 06 read 0.400 ns on the detailed route before antenna repair and the ECO; the tree-stage estimates (0.270 ns on placement, 0.221 ns on global routes) are within 0.1 ns of this figure.

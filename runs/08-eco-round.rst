@@ -35,13 +35,20 @@ clock-pin slew at typical                       49.2 ps             49.2 ps
 static drop, VDD / VSS                          0.066 / 0.076%      0.066 / 0.076%
 power on the workload                           85.26 mW            85.27 mW
 idle power (own script)                         4.6%                4.6%
-Liberty views (own script), worst at slow       0.194 ns (fail)     0.194 ns (fail)
+Liberty views (own script), worst at slow       0.194 ns (fail)     0.032 ns (pass) (1)
 standard-cell area                              547,829 um2         547,891 um2
 =============================================== =================== ===================
+
+(1) With the corrected check described below, on the same views.
+
+Liberty check
+-------------
+
+The own Liberty check failed in runs 07 and 08 on one arc, the slow clock-to-output of ``bist_b_dout[5]``: 2.594 ns in the view against 2.788 ns in the macro's STA. The view gives that pin a capacitance of 0.0437 pF, the macro's own wire from its register to the port. Reading the slow view into OpenSTA under a small top with 15 fF on the port, the arc's table is indexed by the total output net capacitance of 0.0587 pF, pin capacitance included, and gives 2.79 ns, the macro's own figure. The check had looked the table up at the external 15 fF alone. It now adds the view's output pin capacitance, as a chip's STA does, and on run 08's views every output arc then agrees within 1.5 ps, with the worst arc of any kind 0.032 ns apart at slow (a setup arc). ``make liberty-check-bad`` still fails on its view with one setup arc moved by 3% of the period. Its bad input moves a setup arc, so the changed output-arc lookup has no bad input of its own yet.
 
 Not checked
 -----------
 
 Run 08 is not one ``make`` from an empty build folder. A clean checkout of 3b64af7 runs the new ECO step from the first round on, and that sequence of rounds has not been run, so its result may differ from run 08's. The first four ECO rounds of run 07 also showed that the rounds do not converge on a single endpoint: each rerouting of ``u_ramp.g_lane[2].ramp[15]``'s path moved it between -0.17 and -0.03 ns. Run 08's slack on that path is +0.072 ns.
 
-The own Liberty check fails as in run 07, on the same arc by the same amount, because the round changed no path to that port. ``runs/signoff.csv`` now holds run 08's figures.
+``runs/signoff.csv`` now holds run 08's figures. The own scripts ran on run 08 with ``make own-signoff``: scan shift, clock tree and idle power passed, and the Liberty check failed as in run 07 until the check was corrected (below) and run again.

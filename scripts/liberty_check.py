@@ -107,7 +107,11 @@ def table_value(table, load):
     return values[index - 1] + (values[index] - values[index - 1]) * (load - low) / (high - low)
 
 
+pin_load = {}
+
+
 def view_arcs(path):
+    pin_load.clear()
     with open(path) as handle:
         library = parse(handle.read()).groups[0]
     unit = library.attributes.get("capacitive_load_unit", ["1", "pf"])
@@ -122,6 +126,10 @@ def view_arcs(path):
         pins.extend(bus.find("pin"))
     arcs = {}
     for pin in pins:
+        # A chip's STA adds an output pin's own capacitance (the macro's wire to the port) to the load
+        # that indexes its tables, so the comparison does the same.
+        capacitance = pin.attributes.get("capacitance", "0")
+        pin_load[pin.args[0]] = float(capacitance[0] if isinstance(capacitance, list) else capacitance)
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin", "").strip('"')
@@ -164,7 +172,7 @@ def compare(corner, view, figures_path):
         used.add(key)
         if kind == "output":
             tables = [timing.find(name)[0] for name in ("cell_rise", "cell_fall") if timing.find(name)]
-            found = max(table_value(table, load / load_scale) for table in tables)
+            found = max(table_value(table, load / load_scale + pin_load.get(port, 0.0)) for table in tables)
         else:
             tables = [timing.find(name)[0] for name in ("rise_constraint", "fall_constraint") if timing.find(name)]
             found = max(table_value(table, 0.0) for table in tables)
