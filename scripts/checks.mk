@@ -76,5 +76,15 @@ liberty-check-bad:
 	! python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/bad --corners slow \
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/bad.log
 	grep -q "FAIL slow setup s_axis_tdata\[5\]" $(CHECK_BUILD)/liberty/bad.log
+	# A slow view whose most loaded output pin has lost its capacitance must fail on that pin's
+	# clock-to-output arc, which the check looks up at the external load plus that capacitance.
+	rm -rf $(CHECK_BUILD)/liberty/unloaded
+	mkdir -p $(CHECK_BUILD)/liberty/unloaded
+	python3 scripts/liberty_check.py --unload $(firstword $(wildcard $(LIBERTY_VIEWS)/*slow*.lib) \
+	    $(CHECK_BUILD)/liberty/views/kestrel_dbf_slow.lib) $(CHECK_BUILD)/liberty/unloaded/kestrel_dbf_slow.lib \
+	    | tail -1 > $(CHECK_BUILD)/liberty/unloaded/port.txt
+	! python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/unloaded --corners slow \
+	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/unloaded.log
+	grep -qF "FAIL slow output $$(cat $(CHECK_BUILD)/liberty/unloaded/port.txt) to clk_core" $(CHECK_BUILD)/liberty/unloaded.log
 
 own-signoff-bad: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad

@@ -222,6 +222,28 @@ def shift(view, out, port, percent, period):
     print(f"liberty-check: {out} has the setup of {port} moved by {delta:.4f} ns")
 
 
+def unload(view, out):
+    """Copy a view with the capacitance of its most loaded output pin set to zero."""
+    with open(view) as handle:
+        lines = handle.readlines()
+    best = None
+    for number, line in enumerate(lines):
+        match = re.match(r'\s*pin\("(.*)"\)\s*\{', line)
+        if not match or "direction : output;" not in lines[number + 1]:
+            continue
+        capacitance = re.match(r'(\s*capacitance : )([0-9.]+)(;\s*)$', lines[number + 2])
+        if capacitance and (best is None or float(capacitance.group(2)) > best[2]):
+            best = (number + 2, match.group(1), float(capacitance.group(2)), capacitance)
+    if best is None:
+        raise ValueError(f"{view}: no output pin with a capacitance")
+    number, port, value, capacitance = best
+    lines[number] = f"{capacitance.group(1)}0.0000{capacitance.group(3)}"
+    with open(out, "w") as handle:
+        handle.writelines(lines)
+    print(f"liberty-check: {out} has the capacitance of {port} ({value} pF) set to zero")
+    print(port)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--db", default="build/kestrel_dbf/final/final.odb")
@@ -233,8 +255,13 @@ def main():
                         help="write a view of each corner from its STA session into --views first")
     parser.add_argument("--shift", nargs=3, metavar=("VIEW", "OUT", "PORT"),
                         help="only write a copy of VIEW with the setup of PORT moved by 3%% of 8.33 ns")
+    parser.add_argument("--unload", nargs=2, metavar=("VIEW", "OUT"),
+                        help="only write a copy of VIEW with its most loaded output pin's capacitance set to 0")
     args = parser.parse_args()
 
+    if args.unload:
+        unload(*args.unload)
+        return 0
     if args.shift:
         shift(*args.shift, 3.0, 8.33)
         return 0
