@@ -121,6 +121,15 @@ set cts_balance_passes 3
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set setup_margin 0.05
 set hold_margin 0.05
+# The post-route repair aims higher. In run 07 one path ended in a size-1 gate driving 364 um of wire
+# (u_ramp.g_lane[2].ramp[15]), met by 0.09 ns after the first round and left alone under a margin of
+# 0.05 ns; the later rounds' rerouting moved its slack by up to 0.26 ns, and a repair estimated at
+# +0.08 ns routed to -0.03 ns. Four endpoints lie within 0.3 ns of a miss at that stage, so the wider
+# margin costs little.
+set eco_setup_margin 0.2
+# A stage that takes longer than this at slow on a path within that margin gets a strong driver in the
+# ECO. A gate next to its loads takes 0.1 to 0.3 ns at slow.
+set eco_stage_delay 0.6
 
 # routing
 # The global router copies an SRAM's Metal4 obstructions onto the top routing layer, which took all of

@@ -183,8 +183,46 @@ set_dont_use $hold_cells
 step_done "hold endpoints ($mended)"
 
 # setup
-repair_timing -setup -setup_margin $setup_margin -max_passes 6
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 6
 step_done "repair setup"
+
+# weak drivers on long wires
+# The repair leaves a gate of the smallest size on a long wire where it has no larger size and the
+# rebuffering finds no gain on the wire's extracted parasitics. In run 07 an xnor2_1 drove 364 um to
+# u_ramp.g_lane[2].ramp[15] in 1.44 ns at slow, and the path's slack moved by 0.26 ns as neighbouring
+# nets were rerouted. On each path still within the margin, a stage slower than eco_stage_delay at
+# slow therefore gets a strong buffer beside its driver, or a buffer driver is swapped for that size.
+set weak_fixes 0
+set weak_seen {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    set previous_arrival ""
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set delay [expr {$previous_arrival eq "" ? 0.0 : $arrival - $previous_arrival}]
+        set previous_arrival $arrival
+        if {$delay <= $eco_stage_delay || [get_property $pin direction] ne "output"} continue
+        set name [get_full_name $pin]
+        if {[dict exists $weak_seen $name]} continue
+        dict set weak_seen $name 1
+        set cell [$pin instance]
+        set master [get_property $cell ref_name]
+        set db_inst [sta::sta_to_db_inst $cell]
+        set net [get_nets -of_objects $pin]
+        if {[[$db_inst getMaster] isBlock] || $master in {sg13g2_buf_8 sg13g2_buf_16}
+            || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        puts "eco: stage of [format %.3f $delay] ns at $name ($master)"
+        incr weak_fixes
+        if {[regexp {^sg13g2_buf_} $master]} {
+            replace_cell $cell $strong_buffer
+            continue
+        }
+        insert_buffer -buffer_cell $strong_buffer -net [get_full_name $net] \
+            -location [lmap value [$db_inst getLocation] { ord::dbu_to_microns $value }] \
+            -buffer_name eco_weak_$weak_fixes -net_name eco_weak_net_$weak_fixes
+    }
+}
+step_done "weak drivers ($weak_fixes)"
 
 # estimate before routing
 foreach corner $corners {
