@@ -84,3 +84,23 @@ foreach edge {west north east south} {
     }
 }
 close $file
+
+# Scan chains for the chip's test integration: each chain's length, ports, clock and first and last
+# flop, traced in the final database. Chains shift with scan_en and test_mode high (shift constraints).
+source flow/scan_trace.tcl
+set file [open $out/${design}_scan.txt w]
+puts $file "# Written by flow/views.tcl from the final database; shift with scan_en = 1 and test_mode = 1"
+puts $file "# chain length scan_in scan_out clock inverting first_flop last_flop"
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    lassign [scan_trace_chain $block $index] members inversions ending
+    if {$ending ne ""} { error "views: scan chain $index $ending" }
+    set clocks {}
+    foreach inst $members {
+        foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] { dict set clocks [get_name $clock] 1 }
+    }
+    if {[dict size $clocks] != 1} { error "views: scan chain $index has clocks [dict keys $clocks]" }
+    puts $file [format "%d %d scan_in\[%d\] scan_out\[%d\] %s %s %s %s" $index [llength $members] $index $index \
+        [dict keys $clocks] [expr {$inversions % 2 ? "yes" : "no"}] [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $file
+if {$index == 0} { error "views: no scan chain" }

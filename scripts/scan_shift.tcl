@@ -15,51 +15,7 @@ set block [ord::get_db_block]
 write_verilog $out/netlist.v
 
 # chain tracing
-# A scan path may pass through port, repair and hold buffers, and an inverter flips the data, so the
-# trace follows every single-input cell and counts the inversions.
-proc is_repeater {inst} {
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} { return 0 }
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-        switch [$mterm getIoType] {
-            INPUT { incr inputs }
-            OUTPUT { incr outputs }
-        }
-    }
-    return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return NULL
-}
-
-# Every scan input or output reached from a net through repeaters, as {kind object inversions}
-proc scan_loads {net inversions} {
-    set found {}
-    if {$net eq "NULL"} { return $found }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            lappend found [list port $bterm $inversions]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend found [list flop $inst $inversions]
-        } elseif {[is_repeater $inst]} {
-            set flip [string match *_inv_* [[$inst getMaster] getName]]
-            lappend found {*}[scan_loads [output_net $inst] [expr {$inversions + $flip}]]
-        }
-    }
-    return $found
-}
+source flow/scan_trace.tcl
 
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -76,31 +32,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
         incr failures
         continue
     }
-    set net [$port getNet]
-    set inversions 0
-    set members {}
-    set visited [dict create]
-    set ending ""
-    while {1} {
-        set loads [scan_loads $net $inversions]
-        if {[llength $loads] != 1} {
-            set ending "[llength $loads] scan loads after [llength $members] flops"
-            break
-        }
-        lassign [lindex $loads 0] kind object inversions
-        if {$kind eq "port"} {
-            if {[$object getName] ne "scan_out\[$index\]"} { set ending "reaches [$object getName]" }
-            break
-        }
-        if {[dict exists $visited $object]} {
-            set ending "loops at [$object getName]"
-            break
-        }
-        dict set visited $object 1
-        lappend members $object
-        set net [[$object findITerm Q] getNet]
-    }
-    if {$ending ne "" || [llength $members] == 0} {
+    lassign [scan_trace_chain $block $index] members inversions ending
+    if {$ending ne ""} {
         puts "scan-shift: FAIL, chain $index $ending"
         incr failures
         continue
