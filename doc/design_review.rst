@@ -1,7 +1,7 @@
 Kestrel-DBF design review
 =========================
 
-The plan was reviewed twice by readers who had only the requirements and the plan and worked concrete cases through it. The table keeps every fault they could show, the fix that is now in the specification, and the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs (``test=...``). Assertions named "SRAM wrapper" sit in ``dbf_sram_2p_512x32`` and ``dbf_sram_2p_256x16`` and fail any bench run in which they fire.
+The plan went through two reviews. Each worked concrete cases through the plan and kept only the faults that it could show. The tables give each fault's failing case, its severity, the fix that is now in the specification, and the testbench run, assertion or flow run that covers it. Testbench runs are named by their plusargs (``test=...``) and flow runs by their number in Kestrel-DBF runs. The SRAM wrapper assertions sit in ``dbf_sram_2p_512x32`` and ``dbf_sram_2p_256x16`` and fail any testbench run in which they fire.
 
 First review
 ------------
@@ -16,7 +16,7 @@ First review
      - fix
      - covered by
    * - R1
-     - Beam 0 at delay 3, frame n ends and frame n+1 starts on (beam 0, group 5). Port B read word 389 on the edge that port A wrote it.
+     - Beam 0 at delay 3, frame n ends and frame n+1 starts on (beam 0, group 5). Port B read word 389 on the edge at which port A wrote it.
      - serious
      - Both ports act on the beat's own E2 edge. A delay-0 beat uses port A write-through and never reads port B.
      - ``test=delays`` (repeated pair at delays 0 and 3), SRAM wrapper assertion on every edge of every run
@@ -34,7 +34,7 @@ First review
      - Gated E1 registers lost the first beat after idle, a ``frame_sync`` in idle was lost, and accumulators behind the bank gate missed drift steps.
      - serious
      - E1, ``frame_sync`` and the commit arm run on the free-running clock. Accumulators sit behind the path gate, which opens while a beat is in E1 to E8.
-     - ``test=bursts``, ``test=idle``
+     - ``test=bursts``, ``test=idle``, on the RTL and on both netlists (runs 07 and 08)
    * - R5
      - After BIST or a mid-frame restart, stale words (0xAAAAAAAA) reached the output three frames later.
      - serious
@@ -46,27 +46,27 @@ First review
      - Trim writes are always accepted and ordered by the clk_core edge at which they execute.
      - ``test=commits``
    * - R7
-     - A reset of one APB domain in mid-transfer wrote to the wrong address or twice, or left pready low.
+     - A reset of one domain in mid-transfer made the APB bridge write to the wrong address or twice, or left pready low.
      - serious
      - Held address and data have no reset. The pclk side ends an open transfer with pslverr when the synchronized core reset rises. Each reset lasts at least 4 pclk cycles.
      - ``test=resets``
    * - R8
-     - SRAM input hold (1.05 ns slow, 0.40 ns fast) exceeds a launch flop's clock-to-output.
+     - SRAM input hold (1.05 ns at slow, 0.40 ns at fast) exceeds a launch flop's clock-to-output.
      - serious
      - Delay cells on the SRAM inputs, counted in the area. SRAM clock lead kept within the skew target.
-     - hold at slow and fast after the clock tree, with the hold-cell count (runs/)
+     - hold met at slow and fast in the sign-off of runs 04, 07 and 08 (+0.052 ns at fast), with 509 hold cells at the tree in run 02 and 677 delay cells in run 04's final netlist
    * - R9
      - The plan called 64,000 cells the ceiling.
      - minor
      - The size check allows 1.5 times the locked ``cells``. LANES is judged against 32,000.
-     - first synthesis count (runs/)
+     - run 01 (29,309 cells at four lanes), sign-off size check of run 08 (28,808 cells against at most 96,000)
    * - R10
      - The deck channel was 86% full with 40 um halos.
      - minor
      - Phase logic moves east of the SRAMs. Pin-side halos are at most 20 um.
-     - density map of the first placed run (runs/)
+     - run 01 (cell density 0.25 and 0.30 in the two deck channels)
    * - R11
-     - BIST entry could access an SRAM on the cycle its BIST_EN changed.
+     - BIST entry could access an SRAM in the cycle in which its BIST_EN changed.
      - minor
      - BIST_EN comes from a second register, and MEN and BIST_MEN are low one edge either side.
      - SRAM wrapper assertion, ``test=bist``
@@ -79,7 +79,7 @@ First review
      - A shared ``frame_sync`` committed in different frames in instances whose sofs were one cycle apart.
      - minor
      - The specification states the window relative to each instance's sof.
-     - ``make array-sim`` (four instances)
+     - ``make array-sim`` (four instances), on every landing
 
 Second review
 -------------
@@ -101,7 +101,7 @@ Second review
    * - S2
      - ``frame_sync`` after half of a 512-write trim update committed a mixed table with no error.
      - serious
-     - ``frame_sync`` arms a commit only while CTRL.SYNC_READY is set. A commit clears it.
+     - ``frame_sync`` arms a commit only while CTRL.SYNC_READY is set, and a commit clears it.
      - ``test=commits``
    * - S3
      - BIST after a trim flip left BIST patterns in both halves, and the data path used them as trims.
@@ -109,7 +109,7 @@ Second review
      - BIST clears TRIM_VALID and TRIM_WRITTEN, so the data path uses zero trims until the next flip.
      - ``test=bist``
    * - S4
-     - The path gate closed with the last beat in E8, so ``m_axis_tvalid`` stayed high through idle. SRAMs got no clock for BIST or APB trim accesses in idle.
+     - The path gate closed with the last beat in E8, so ``m_axis_tvalid`` stayed high through idle. The SRAMs got no clock for BIST or APB trim accesses in idle.
      - serious
-     - The path gate stays open while a beat is in E1 to E8. SRAM clock pins are on the free-running clock, and the bank gate opens for APB accesses and BIST.
-     - ``test=bursts``
+     - The path gate stays open while a beat is in E1 to E8 and while ``m_axis_tvalid`` is high. SRAM clock pins are on the free-running clock, and the bank gate opens for APB accesses and BIST.
+     - ``test=bursts``, ``test=bist``

@@ -1,7 +1,7 @@
 Kestrel-DBF interface
 =====================
 
-This page gives what is seen at the ports and registers of ``kestrel_dbf``. The function behind them is in the specification (``doc/spec.rst``). Every data port is registered inside the block. "Cycle" means a clk_core cycle unless pclk is named.
+``kestrel_dbf`` takes a subband stream on its west edge and gives the aligned and rotated stream on its east edge, both on clk_core. The north edge holds the clocks and resets, the APB3 register port on pclk, the ``frame_sync`` strobe, the SRAM BIST bus and the scan ports. Every data port is registered inside the block. "Cycle" means a clk_core cycle unless pclk is named. The function behind the ports is given in the Kestrel-DBF specification.
 
 Ports
 -----
@@ -29,7 +29,7 @@ port                dir   bits  meaning
 ``m_axis_tuser``    out   8     the input beat's tuser
 =================== ===== ===== ===================================================
 
-The east pins have the same bit order and offsets along the edge as the west pins. ``m_axis_tdata`` and ``m_axis_tuser`` hold their last value while ``m_axis_tvalid`` is low.
+The east pins have the same bit order and offsets along the edge as the west pins. ``m_axis_tdata`` and ``m_axis_tuser`` hold their last value while ``m_axis_tvalid`` is low, and a core reset sets all three to zero.
 
 North edge
 ~~~~~~~~~~
@@ -46,13 +46,13 @@ port                dir   bits  clock     meaning
 ``apb_psel``        in    1     pclk      APB3 select
 ``apb_penable``     in    1     pclk      APB3 enable
 ``apb_pwrite``      in    1     pclk      APB3 direction, 1 for a write
-``apb_paddr``       in    12    pclk      byte address; bits [1:0] are ignored
+``apb_paddr``       in    12    pclk      byte address, bits [1:0] ignored
 ``apb_pwdata``      in    32    pclk      write data
 ``apb_prdata``      out   32    pclk      read data, valid with pready
 ``apb_pready``      out   1     pclk      transfer done
 ``apb_pslverr``     out   1     pclk      transfer failed, valid with pready
 ``bist_en``         in    1     clk_core  BIST mode
-``bist_sel``        in    3     clk_core  memory: 0 to 3 buffers, 4 to 7 trims, by lane
+``bist_sel``        in    3     clk_core  memory, 0 to 3 buffers and 4 to 7 trims by lane
 ``bist_a_men``      in    1     clk_core  port A access
 ``bist_a_wen``      in    1     clk_core  port A write
 ``bist_a_ren``      in    1     clk_core  port A read
@@ -60,82 +60,170 @@ port                dir   bits  clock     meaning
 ``bist_a_din``      in    32    clk_core  port A write data (trims use [15:0])
 ``bist_b_men``      in    1     clk_core  port B access
 ``bist_b_ren``      in    1     clk_core  port B read
-``bist_b_addr``     in    9     clk_core  port B address
-``bist_a_dout``     out   32    clk_core  port A read data
-``bist_b_dout``     out   32    clk_core  port B read data
+``bist_b_addr``     in    9     clk_core  port B address (trims use [7:0])
+``bist_a_dout``     out   32    clk_core  port A read data (trims fill [15:0])
+``bist_b_dout``     out   32    clk_core  port B read data (trims fill [15:0])
 ``scan_en``         in    1     either    scan shift enable
 ``test_mode``       in    1     static    test mode, bypasses the reset synchronizers
-``scan_in``         in    8     either    scan chain inputs
-``scan_out``        out   8     either    scan chain outputs
+``scan_in``         in    8     either    scan chain inputs, chain 7 on pclk
+``scan_out``        out   8     either    scan chain outputs, chain 7 on pclk
 =================== ===== ===== ========= ===========================================
 
-There are no pins on the south edge, so instances stack.
+There are no pins on the south edge, so instances stack. The supply pins are the TopMetal1 stripes (VDD and VSS).
 
 APB transfers
 -------------
 
-The front end is an APB3 slave on pclk. An access waits with ``apb_pready`` low while it is carried into clk_core by a four-phase request and acknowledge and executed there. A transfer normally takes 4 to 10 pclk cycles after the setup phase, and software must not rely on a particular count. Accesses execute in clk_core in the order in which they complete on APB.
+The front end is an APB3 slave on pclk. An access waits with ``apb_pready`` low while it is carried into clk_core by a four-phase request and acknowledge and executed there. In the testbench runs a transfer took at most 8 pclk cycles from its setup phase (run 08), and software must not rely on a particular count. Accesses execute in clk_core in the order in which they complete on APB.
 
-A transfer ends with ``apb_pslverr`` high, no effect and read data zero when:
+A transfer ends with ``apb_pslverr`` high, no effect and read data zero in these cases:
 
 * the address is not in the register map below,
 * it is a trim access while STATUS.BIST_ACTIVE is set,
-* the core is in reset, seen through a two-flop synchronizer of ``core_rst_n`` on pclk.
+* the core is in reset, as seen through a two-flop synchronizer of ``core_rst_n`` on pclk.
 
-Reserved bits read as zero and ignore writes. A write to STATUS is ignored and ends without error.
+Reserved bits read as zero and ignore writes. A write to STATUS is ignored and ends without error. A write returns zero read data.
 
 Registers
 ---------
 
 =============== ============ ====== ==================================================================
-address         name         access fields
+address         name         access contents
 =============== ============ ====== ==================================================================
-0x000           CTRL         RW     [0] ARM: write 1 to arm a commit, reads 1 while a commit is pending.
-                                    Writing 0 has no effect. [1] SYNC_READY: frame_sync arms a commit
-                                    only while set. Cleared by the block when a commit is taken.
-0x004           STATUS       RO     [0] COMMIT_PENDING, [1] TRIM_WRITTEN, [2] TRIM_HALF (active half),
-                                    [3] TRIM_VALID, [4] BIST_ACTIVE, [5] STREAM_SYNC,
-                                    [11:8] SLOT_VALID, one bit per slot
+0x000           CTRL         RW     commit control (fields below)
+0x004           STATUS       RO     block state (fields below)
 0x008           BEAM_ENABLE  RW     [7:0] shadow enable of beams 7 to 0
 0x100 + 16b     SLOPE        RW     [19:0] shadow slope of beam b
-0x104 + 16b     OFFSET       RW     [19:0] shadow offset of beam b. A write marks the beam so that
-                                    the next commit loads its accumulator.
+0x104 + 16b     OFFSET       RW     [19:0] shadow offset of beam b
 0x108 + 16b     DRIFT        RW     [19:0] shadow drift of beam b
 0x10C + 16b     DELAY        RW     [1:0] shadow delay of beam b in frames
 0x800 + 4n      TRIM         RW     [15:0] shadow trim entry n = 128 x lane + 16 x beam + group
 =============== ============ ====== ==================================================================
 
-A write to CTRL sets SYNC_READY to the written bit 1, so writing ARM alone (0x1) clears SYNC_READY. Beam registers and BEAM_ENABLE read back the shadow value. A TRIM read returns the entry in the shadow half. Every register resets to zero on ``core_rst_n``. STATUS.BIST_ACTIVE is set while the registered ``bist_en`` or either of its two delayed copies is set, which is exactly the window in which beats are ignored and trim accesses fail.
+Every other address, 0x00C for example, is unmapped. Beam registers and BEAM_ENABLE read back the shadow value. A write to OFFSET marks the beam, so that the next commit loads its accumulator with the new offset. A TRIM read returns the entry in the shadow half.
+
+===== ============== ============================================================================
+bit   CTRL field     meaning
+===== ============== ============================================================================
+0     ARM            Write 1 to arm a commit. Reads 1 while a commit is pending. Writing 0 has
+                     no effect.
+1     SYNC_READY     ``frame_sync`` arms a commit only while this is set. Cleared by the block
+                     when a commit is taken.
+===== ============== ============================================================================
+
+A write to CTRL sets SYNC_READY to the written bit 1, so writing ARM alone (0x1) clears SYNC_READY.
+
+====== ================ ==========================================================================
+bit    STATUS field     meaning
+====== ================ ==========================================================================
+0      COMMIT_PENDING   a commit is armed and waits for a sof beat
+1      TRIM_WRITTEN     a trim was written since the last flip, so the next commit flips
+2      TRIM_HALF        the active trim half
+3      TRIM_VALID       the data path uses the trim tables (a flip has happened since reset or
+                        BIST)
+4      BIST_ACTIVE      the registered ``bist_en`` or either of its two delayed copies is set
+5      STREAM_SYNC      a sof beat has been accepted since reset or BIST
+11:8   SLOT_VALID       one bit per buffer slot
+====== ================ ==========================================================================
+
+BIST_ACTIVE marks the window in which beats are ignored and trim accesses fail. Every register except TRIM resets to zero on ``core_rst_n``. The TRIM entries are SRAM words, which no reset clears, so they read back unknown data until written.
 
 Ordering and collisions
 -----------------------
 
-Where two requests meet on one register, memory or edge, the outcome is fixed as follows or stated to be free.
+Where two requests meet on one register, memory, edge or reset, the outcome is as follows or is stated to be free. The last column names the testbench run (``test=...``) or check that exercises the case. "RTL" marks an outcome that follows from the RTL and that no run exercises on purpose. Cycles ``k`` and ``x`` are the first cycle with ``bist_en`` high and the first one with it low again.
 
-=============================================== =====================================================================
-case                                            outcome
-=============================================== =====================================================================
-shadow write and the sof beat that takes a      A write that has completed on APB before the sof beat is on the port
-commit                                          joins the commit. One still in flight joins this commit or the
-                                                next, and the order is free.
-trim write on the flip edge                     The write lands in the new shadow half and counts for the next flip.
-                                                Port A and port B never address one half.
-trim write while a commit is pending            Accepted, never blocked. It joins the commit if it executes before
-                                                the commit's sof edge.
-APB ARM and ``frame_sync`` before one sof       They merge into one commit, which flips the trims at most once.
-``frame_sync`` while SYNC_READY is clear        Ignored.
-CTRL write on the edge that takes a commit      ARM merges into that commit. A SYNC_READY write wins over the
-                                                commit's clear. Shadow writes on that edge join the next commit.
-``frame_sync`` in the same cycle as a sof beat  The commit is taken by that sof beat.
-APB access and ``core_rst_n``                   Ends with pslverr. A write under way is executed once or not at
-                                                all, never at another address.
-APB access and ``presetn``                      The front end drops the transfer. The core executes an access whose
-                                                request it has seen exactly once.
-BIST and input traffic                          Beats from the first cycle of ``bist_en`` to the second cycle after
-                                                it falls are ignored. All slots become invalid.
-BIST and a trim access                          The access ends with pslverr.
-buffer ports A and B                            Never one address on one edge (write slot minus read slot is the
-                                                delay, and delay 0 uses port A alone).
-beat in the first cycles after a reset ends     Beats in the two cycles that end at the core's release edges are
-                                                ignored, a sof beat after them is accepted.
-=============================================== =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - requests
+     - outcome
+     - exercised by
+   * - shadow write completed before the sof beat that takes a commit
+     - The write joins the commit.
+     - ``test=workload``, ``test=random``
+   * - shadow write in flight at the sof beat that takes a commit
+     - The write joins this commit or the next, and the order is free. A write executed on the commit edge joins the next commit.
+     - RTL (the testbench holds sof beats back in this case)
+   * - CTRL write on the edge that takes a commit
+     - ARM merges into that commit. A SYNC_READY write wins over the commit's clear.
+     - RTL
+   * - APB ARM and ``frame_sync`` before one sof beat
+     - They merge into one commit, which flips the trims at most once.
+     - ``test=commits``
+   * - ``frame_sync`` while SYNC_READY is clear
+     - Ignored.
+     - ``test=commits``
+   * - ``frame_sync`` in the same cycle as a sof beat
+     - The commit is taken by that sof beat.
+     - ``test=commits``
+   * - ``frame_sync`` in a cycle after the sof beat that takes a commit
+     - Ignored, because that commit has cleared SYNC_READY, unless software has set SYNC_READY again.
+     - RTL
+   * - ``frame_sync`` while the core is in reset
+     - Ignored. SYNC_READY is clear after the reset in any case.
+     - RTL
+   * - ``frame_sync`` during BIST
+     - Arms a commit as usual while SYNC_READY is set. The first accepted sof beat after BIST takes it.
+     - RTL
+   * - trim write on the flip edge
+     - The write lands in the new shadow half and counts toward the next flip.
+     - RTL
+   * - trim read on the flip edge
+     - The read returns the entry of the new shadow half, which is the table that was active before the flip.
+     - RTL
+   * - trim write while a commit is pending
+     - Accepted, never blocked. It joins the commit if it executes before the commit's sof edge.
+     - ``test=commits``
+   * - trim SRAM, APB on port A and the data path on port B
+     - The two ports always address different halves.
+     - RTL, and the SRAM wrapper assertion checks in every run that no address is shared
+   * - buffer SRAM, write on port A and read on port B
+     - Never one address on one edge. The write slot minus the read slot is the delay, and a delay-0 beat uses port A alone.
+     - ``test=delays``, SRAM wrapper assertion in every run
+   * - BIST access on port A with both write and read
+     - The read returns the data written.
+     - ``test=bist``
+   * - BIST write on port A and read on port B at one address in one cycle
+     - Both reach the SRAM unchanged, so the outcome is the SRAM's own. The block defines none, and the SRAM wrapper assertion is off during BIST.
+     - not exercised
+   * - BIST and input traffic
+     - Beats on the port in cycles ``k`` to ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is handled normally. All slots become invalid, and STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN are cleared.
+     - ``test=bist``
+   * - BIST accesses at the window edges
+     - Accesses in cycles ``k``, ``k + 1`` and ``x`` are dropped. An access in cycle ``x - 1`` takes effect.
+     - ``test=bist``
+   * - BIST and a trim access over APB
+     - The access ends with pslverr and has no effect.
+     - ``test=bist``
+   * - BIST and other APB accesses
+     - Executed as usual.
+     - ``test=bist``
+   * - BIST and a pending commit
+     - The commit is kept and taken by the first accepted sof beat after BIST.
+     - ``test=bist``
+   * - ``core_rst_n`` and traffic
+     - Beats on the port while the core is in reset are ignored. Beats in the pipeline are lost without an output beat, and ``m_axis_*`` go to zero at once. The buffer words being written around the assertion are not defined.
+     - ``test=resets``, ``test=malformed``
+   * - ``core_rst_n`` and an APB access
+     - The access ends with pslverr. A write under way is executed once or not at all, never at another address.
+     - ``test=resets``, each pclk cycle of a write
+   * - ``presetn`` and an APB access
+     - The front end drops the transfer without pready. The core executes an access whose request it has seen exactly once, so a cut write leaves either the old or the new value.
+     - ``test=resets``, each pclk cycle of a write
+   * - ``presetn`` and traffic
+     - The stream is not disturbed.
+     - ``test=resets``
+   * - both resets together
+     - Each domain behaves as under its own reset alone.
+     - ``test=resets``
+   * - ``core_rst_n`` during BIST
+     - The BIST window ends at once and the BIST_EN pins fall with the reset, not at a clock edge. Whether the SRAMs' rule on MEN around a BIST_EN change holds then, and what the memories hold afterwards, is not established.
+     - not exercised
+   * - beat in the first cycles after ``core_rst_n`` rises
+     - Beats in the two cycles that end at the core's release edges are ignored, and a sof beat after them is accepted.
+     - ``test=resets``
+   * - APB access right after a reset ends
+     - After ``presetn`` the front end accepts an access from the second pclk edge after release. After ``core_rst_n`` accesses end with pslverr until the second pclk edge after release.
+     - ``test=resets``

@@ -1,17 +1,17 @@
 Kestrel-DBF verification
 ========================
 
-We verify the block at three levels. A bit-exact reference model in Python is written from the specification. The self-checking top-level testbench carries its own model of the specification and plays the reference model's vectors, so the two models are held to each other. Own scripts then cover what the sign-off command does not measure.
+We verify ``kestrel_dbf`` against a bit-exact reference model in Python and a self-checking top-level testbench, both written from the specification. The testbench carries its own model of the specification and also plays the reference model's vectors, so the two models are held to each other. The sign-off command runs the testbench on the RTL and on both netlists, and our own scripts cover what the command does not measure. Figures below name the run that made them (see Kestrel-DBF runs).
 
 Reference model
 ---------------
 
-``model/kestrel_dbf.py`` models the block beat by beat: registers, commits, slots, trims, the table and the rotator. ``tests/cases/gen_vectors.py`` plays a fixed 25-frame scenario through it and writes ``tests/cases/vectors_stim.mem`` and ``vectors_expect.mem`` (3,592 stimulus records, 3,202 output beats, 1,294 output samples at full scale). ``tests/test_model.py`` holds the model to the specification's worked examples and table properties (58 checks). It was seen to fail on a copy of the model that truncates instead of rounding (4 failures) and on one that flips the trims at every commit (1 failure).
+``model/kestrel_dbf.py`` models the block beat by beat, with its registers, commits, slots, trims, the table and the rotator. ``tests/cases/gen_vectors.py`` plays a fixed 25-frame scenario through it and writes ``tests/cases/vectors_stim.mem`` and ``vectors_expect.mem`` (3,592 stimulus records, 3,202 output beats and 1,294 output samples at full scale). ``tests/test_model.py`` holds the model to the specification's worked examples and table properties (58 checks). It was seen to fail on a copy of the model that truncates instead of rounding (4 failures) and on one that flips the trims at every commit (1 failure).
 
-Testbench runs
---------------
+Testbench
+---------
 
-``tb/kestrel_dbf_tb.sv`` checks every output beat exactly 8 cycles after its input, bit for bit, and that tdata and tuser hold while tvalid is low. It checks pslverr and read data of every APB access, STATUS where the stream is steady, and BIST read data in cycle m+4. The SRAM wrappers assert that the two ports of an SRAM never share an address on one edge and that MEN and BIST_MEN are low at the edges around a BIST_EN change. A failed assertion fails the run.
+``tb/kestrel_dbf_tb.sv`` checks every output beat exactly 8 cycles after its input, bit for bit, and that tdata and tuser hold while tvalid is low. It checks pslverr and the read data of every APB access, STATUS where the stream is steady, and BIST read data in cycle m + 4. The SRAM wrappers assert that the two ports of an SRAM never share an address on one edge outside BIST, and that MEN and BIST_MEN are low at the edges around a BIST_EN change. A failed assertion fails the run.
 
 ================================ =====================================================================
 run                              what it covers
@@ -34,28 +34,37 @@ run                              what it covers
 ``test=bursts``                  bursts after idle gaps of 8 to 100 cycles, frame_sync in idle, long
                                  drift run, one output beat per input beat (R4, S4)
 ``test=vectors``                 the reference model's scenario, compared beat for beat
-``test=random +seed=1``, ``2``   random traffic, settings and commits
+``test=random +seed=1``, ``2``   random traffic, settings, commits, BIST and resets
 ================================ =====================================================================
-
-The sign-off command's function group on the RTL at commit 4022bfe gave:
-
-=========== ======================================================================
-check       result
-=========== ======================================================================
-design      pass, 14 of 14 items
-bench       pass, 12 runs in 15 s including the build, 480.19 Msamples/s
-coverage    pass, 100% of lines (596) and of branches (408)
-mutants     pass, 29 of 30 over all modules and 19 of 20 in control logic
-=========== ======================================================================
-
-Two mutants survive and no specified behaviour shows them, so they stand as known weaknesses of the bench:
-
-* ``u_apb_reset.stage1`` stuck at 1 releases the APB front end one pclk edge early. The specification only says what happens from the second edge after ``presetn`` rises, and transfer lengths are not fixed, so no test can see the early edge.
-* ``u_apb_if.u_request_sync.stage1`` without reset. The request is always low for longer than the synchronizer's depth before a core reset ends, because each reset lasts at least 4 pclk cycles. Only a reset shorter than the specified minimum would show it.
 
 The bench was also seen to fail on planted faults in copies of the RTL (an output register that does not hold, pready not cleared by presetn, a core reset not seen by the APB side), on a one-bit change of the expected vectors and on missing vector files.
 
-Not covered by the bench on the RTL: gate-level runs (the sign-off runs the bench on both netlists), shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), the release cycle with ``test_mode`` high, STATUS inside the BIST window, and a ``frame_sync`` in the cycles right after a commit clears SYNC_READY.
+Results
+-------
+
+Every result below is on the frozen RTL (commit 065f2e2).
+
+=============================== ============================================================ ==================
+check                           result                                                       run
+=============================== ============================================================ ==================
+bench on the RTL                12 of 12 runs pass                                           04, 05, 07, 08
+throughput on ``test=workload`` 480.19 Msamples/s                                            07, 08
+latency                         8 cycles for every beat                                      07, 08
+coverage                        100% of 613 lines and of 439 branches                        04, 07, 08
+mutants, all modules            29 of 30 caught (28 of 30 in run 08, see below)              04, 07, 08
+mutants, control logic          19 of 20 caught                                              04, 07, 08
+netlist simulation              12 runs on each netlist pass from four start states          05, 07, 08
+equivalence                     3,005 registers, 203 outputs and 1,968 macro inputs equal    08
+                                to the synthesized netlist (scan_en = 0)
+crossings                       every crossing listed with its scheme                        08
+power on ``test=workload``      85.27 mW at typical, 40.5 mW of it in SRAMs (estimate)       08 (SRAMs 07)
+static IR drop                  0.066% on VDD, 0.076% on VSS (estimate)                      07, 08
+sign-off verdict                SIGNOFF PASS, 29 checks                                      08
+=============================== ============================================================ ==================
+
+Run 05's netlist simulation used run 04's netlists with the testbench's later APB copies. Run 07 failed the sign-off on one setup endpoint and one SRAM output load, and run 08 is one more ECO round on its database.
+
+The power and drop figures are estimates. The SRAM power comes from the kit's typical Liberty only, whose SRAM power tables are scalar and give no leakage, and the activity comes from a simulation without cell delays, so glitch power is left out. The drop is fed at the assumed TopMetal2 crossings that the integration notes give.
 
 Own scripts
 -----------
@@ -63,30 +72,77 @@ Own scripts
 ============================== ========================================================================
 script                         checks
 ============================== ========================================================================
-``make four-state``            Icarus from an unknown start: no control output (m_axis_tvalid,
-                               apb_pready, apb_pslverr, scan_out) is unknown after reset. Fails when
-                               reset is skipped.
+``make four-state``            Icarus from an unknown start. No control output (m_axis_tvalid,
+                               apb_pready, apb_pslverr, scan_out) may be unknown after reset. Fails
+                               when reset is skipped.
 ``make array-sim``             four instances with staggered resets, pclk phases and sofs and a shared
-                               frame_sync: every instance gives each beat 8 cycles after its input,
-                               and all commit in one frame (R13). Fails when frame_sync falls inside
-                               the sof spread.
+                               frame_sync. Every instance must give each beat 8 cycles after its
+                               input, and all must commit in one frame (R13). Fails when frame_sync
+                               falls inside the sof spread.
 ``make model-test``            the reference model against the specification's examples
 ``make vectors-check``,        the committed vectors and sine table equal their generators' output
 ``make rom-check``
-``make scan-shift``            shift mode on the netlist: a distinct pattern through each of the eight
-                               chains, every bit at scan_out after exactly the chain's length. Fails on
-                               two crossed chains and on a cut one.
-``make clock-tree``            clk_core insertion delay (at most 2.7 ns at slow) and skew (at most
-                               0.6 ns, SRAM clock pins included) per mode and corner. Fails at a 0.1 ns
-                               limit and on a database without a tree.
+``make scan-shift``            shift mode on the netlist, with a distinct pattern through each of the
+                               eight chains and every bit at scan_out after exactly the chain's length.
+                               Fails on two crossed chains and on a cut one.
+``make clock-tree``            clk_core insertion delay and skew per mode and corner, SRAM clock pins
+                               included. Fails at a 0.1 ns limit and on a database without a tree.
 ``make idle-power``            standard-cell power of the idle window over the workload window, from the
-                               bench's runs on the netlist (at most 15%). SRAM power is left out. Fails
-                               when the workload's activity is read as idle.
+                               bench's runs on the netlist. SRAM power is left out. Fails when the
+                               workload's activity is read as idle.
 ``make liberty-check``         each hand-off Liberty view's port arcs against the macro's own STA at that
-                               corner, within 2% of the period. Fails on a view with one setup arc
-                               moved by 3% of the period.
+                               corner. Fails on a view with one setup arc moved by 3% of the period, and
+                               on a view whose most loaded output pin has lost its capacitance.
 ============================== ========================================================================
 
-``make own-signoff`` runs the last four on the final database and its SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. Their figures for the released layout are in the README and in the record of the run that made them. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the last four on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. Flat timing across a hierarchy does not apply, because the macro is one level.
 
-The testbench drives two groups of pins with care for the simulators. APB select and enable reach the design through module-level copies 1 ns after each pclk edge, because the sign-off's optimized Verilator build of a netlist never evaluated the gates behind them again after the class wrote them. And every reset-pin edge wakes the simulation 1 ps later, because a build with every signal public (as the idle-power script builds it) otherwise applied the reset only at the next clock edge. Both cases are in the record of run 05.
+============================== ========================================================================= =====
+script                         result                                                                    run
+============================== ========================================================================= =====
+``make scan-shift``            pass, 3,005 scan flops on eight chains (seven of 420 or 421 clk_core      08
+                               flops and one of 63 pclk flops)
+``make clock-tree``            pass, insertion 2.275 ns at slow, skew 0.304 ns at slow, 0.164 ns at      08
+                               typical and 0.133 ns at fast
+``make idle-power``            pass, 4.6% of full load (2.051 mW against 44.906 mW at typical)           08
+``make liberty-check``         pass, 0 of 614 arcs over at each corner, worst 0.032 ns at slow against   08
+                               0.167 ns, with the corrected check on run 08's views
+============================== ========================================================================= =====
+
+What was not run
+----------------
+
+No ``make signoff`` from an empty build folder has run with the current scripts. Run 07 was one, with the ECO script of commit d8fdbae. Run 08 is a fifth ECO round by hand on run 07's database with the ECO script of commit 3b64af7. The ECO's setup margin of 0.2 ns and its strong drivers on slow stages (commit 71cf498) have only been estimated on run 07's routed database, and they have not been routed, extracted or signed off.
+
+The Liberty check's output-arc lookup was corrected after run 08, and its second bad input was added after that. That bad input moves no arc and only removes an output pin's capacitance. It has been run on run 08's views alone.
+
+The testbench on the RTL does not cover these cases:
+
+* shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), which ``make scan-shift`` covers on the netlist,
+* the release cycle with ``test_mode`` high,
+* STATUS inside the BIST window, where the bench masks the bits that BIST clears,
+* a ``frame_sync`` in the cycles right after a commit clears SYNC_READY,
+* a shadow or CTRL write executed on the edge of a commit, since the bench holds sof beats back while such a write is in flight,
+* a BIST write on port A and a read on port B at one address in one cycle,
+* a core reset during BIST,
+* a reset shorter than the specified minimum.
+
+Known weaknesses
+----------------
+
+Two mutants survive in every run and a third in run 08, and no specified behaviour shows them:
+
+* ``u_apb_reset.stage1`` stuck at 1 releases the APB front end one pclk edge early. The specification only says what happens from the second edge after ``presetn`` rises, and transfer lengths are not fixed, so no test can see the early edge.
+* ``u_apb_if.u_request_sync.stage1`` without reset. The request is always low for longer than the synchronizer's depth before a core reset ends, because each reset lasts at least 4 pclk cycles. Only a reset shorter than the specified minimum would show it.
+* ``g_lane[3].u_rotator.sum_imag[5]`` stuck at 0 survived in run 08, where runs 04 and 07 proved it equivalent. Rounding adds 1024 and keeps bits 24 to 11 of the sum, so bits 9 to 0 never reach the output, and the mutant is equivalent.
+
+The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
+
+The Liberty check compares setup, hold and clock-to-output arcs. It does not compare the views' clock-tree path arcs, so the insertion delay that a view gives the chip is not checked against the macro's own.
+
+Every simulation uses the kit's behavioural SRAM models, so the write-through on port A and the SRAM read timing in simulation are those of the models. At the fast corner the SRAMs are timed with a colder view than the standard cells (see the physical plan, section Budgets).
+
+Simulator notes
+---------------
+
+The testbench drives two groups of pins with care for the simulators. APB select and enable reach the design through module-level copies 1 ns after each pclk edge, because the sign-off's optimized Verilator build of a netlist never evaluated the gates behind them again after the class wrote them. Every reset-pin edge also wakes the simulation 1 ps later, because a build with every signal public (as the idle-power script builds it) otherwise applied the reset only at the next clock edge. The record of run 05 gives both cases.
