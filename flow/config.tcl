@@ -127,9 +127,10 @@ set hold_margin 0.05
 # +0.08 ns routed to -0.03 ns. Four endpoints lie within 0.3 ns of a miss at that stage, so the wider
 # margin costs little.
 set eco_setup_margin 0.2
-# A stage that takes longer than this at slow on a path within that margin gets a strong driver in the
-# ECO. A gate next to its loads takes 0.1 to 0.3 ns at slow.
+# A stage that takes longer than this at slow, on a path within the window of a miss, gets a strong
+# driver in the ECO. A gate next to its loads takes 0.1 to 0.3 ns at slow.
 set eco_stage_delay 0.6
+set eco_weak_window 0.5
 
 # routing
 # The global router copies an SRAM's Metal4 obstructions onto the top routing layer, which took all of

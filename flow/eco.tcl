@@ -97,7 +97,7 @@ foreach line $lines {
 }
 # An SRAM output within 10% of its capacitance limit is treated as over it, since the sign-off's
 # extraction read 64.08 fF on one where ours read 60 fF against a limit of 64 fF (run 07).
-report_check_types -max_capacitance -max_count 200 > $out/capacitance_worst.rpt
+report_check_types -max_capacitance -max_count 200 -digits 4 > $out/capacitance_worst.rpt
 set file [open $out/capacitance_worst.rpt]
 foreach line [split [read $file] \n] {
     if {![regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit load slack]} continue
@@ -190,11 +190,13 @@ step_done "repair setup"
 # The repair leaves a gate of the smallest size on a long wire where it has no larger size and the
 # rebuffering finds no gain on the wire's extracted parasitics. In run 07 an xnor2_1 drove 364 um to
 # u_ramp.g_lane[2].ramp[15] in 1.44 ns at slow, and the path's slack moved by 0.26 ns as neighbouring
-# nets were rerouted. On each path still within the margin, a stage slower than eco_stage_delay at
+# nets were rerouted. On each path within eco_weak_window of a miss, a stage slower than eco_stage_delay at
 # slow therefore gets a strong buffer beside its driver, or a buffer driver is swapped for that size.
+# The window is wider than the margin, since in a trial on run 07's database the APB read paths, at
+# +0.30 ns in this estimate, routed to +0.004 ns through stages of 0.5 to 1.4 ns.
 set weak_fixes 0
 set weak_seen {}
-foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_weak_window] {
     set previous_arrival ""
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
