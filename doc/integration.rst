@@ -1,24 +1,89 @@
 Kestrel-DBF integration notes
 =============================
 
-The gateway modulator places four ``kestrel_dbf`` macros in a column between the analysis bank (west) and the synthesis bank (east), for 32 beams. This page says what the chip must do around them. Port and register details are in the interface description, and the macro's outline, pins and grid in the physical plan.
+The gateway modulator places four ``kestrel_dbf`` macros in a column between the analysis bank (west) and the synthesis bank (east), for 32 beams. This page gives what the chip needs to place them and close timing, power and test around them. Port and register details are in the Kestrel-DBF interface, and the macro's outline, pins and grid in the Kestrel-DBF physical plan. Figures name the run that made them (see Kestrel-DBF runs).
 
 Placement and abutment
 ----------------------
 
-The macro has no pins on its south edge, so instances stack north to south with their west and east edges aligned. The west input pins and the east output pins use the same bit order and the same offsets along the edge, so a bus from the analysis bank to one instance continues straight through to the synthesis bank at the same height. The macro is placed in R0 or MX only. MY or R180 would swap the input and output edges.
+The die is 1,741.44 x 1,345.68 um. The macro is placed in R0 or MX only, since MY or R180 would swap the input and output edges.
+
+============ ========== ======= ============================================================
+edge         layer      pins    contents
+============ ========== ======= ============================================================
+west         Metal3     105     ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, from
+                                y = 254.52 to 992.88 um
+east         Metal3     105     ``m_axis_*``, at exactly the offsets and in the bit order of the
+                                west pins
+north        Metal2     227     clocks, resets, ``frame_sync``, APB, BIST and scan, from
+                                x = 616.80 to 1,668.48 um
+south        none       0
+============ ========== ======= ============================================================
+
+Because the east pins repeat the west offsets, a bus from the analysis bank to one instance continues straight through to the synthesis bank at the same height. The pin-order file of the hand-off views gives every pin's edge, order, layer and offset from the die's lower left corner.
+
+With no pins on the south edge, instances stack north to south. The chip needs a routing channel above each instance for the 227 north-edge nets, which leave the macro on Metal2 and run east-west to the BIST controller, the APB bridge and the test logic. On two horizontal layers at about 0.5 um pitch these nets take about 57 um of tracks if every track is used. We suggest a channel of 120 um, which puts the instances 1,465.68 um apart in the column. This figure is an estimate and has not been checked by a chip-level route.
+
+Halos and keep-outs
+-------------------
+
+The macro's standard-cell rows end 6.24 um inside its west and east edges and 7.56 um inside its south and north edges, so chip cells may abut the outline without a halo. The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline. TopMetal2 is left free for the chip's supply straps and for signals across the macro.
 
 Clocks
 ------
 
-All four instances take ``clk_core`` from one chip-level tree, balanced to each instance's clock pin. The macro's own insertion delay at the slow corner is at most 2.7 ns by specification, and it is the same in every instance because the instances are identical. The chip balances the four pins and adds the macro's insertion delay from the Liberty view when it times the paths between banks and instances. ``pclk`` is asynchronous to ``clk_core`` and needs no balancing against it.
+All four instances take ``clk_core`` from one chip-level tree, balanced at each instance's clock pin. The chip adds the macro's insertion delay from the Liberty view when it times the paths between banks and instances. The instances are identical, so their insertion delays are equal at each corner. ``pclk`` is asynchronous to ``clk_core`` and needs no balancing against it.
 
-The scan shift clock is 25 MHz on both clock pins, with ``scan_en`` and ``test_mode`` high.
+Insertion delay from the clock pin to the register and SRAM clock pins, with extracted parasitics, in run 08:
+
+========== ========= ============ ============ ============
+clock      corner    earliest     latest       skew
+========== ========= ============ ============ ============
+clk_core   slow      1.971 ns     2.275 ns     0.304 ns
+clk_core   typical   1.283 ns     1.447 ns     0.164 ns
+clk_core   fast      0.873 ns     1.006 ns     0.133 ns
+pclk       slow      0.933 ns     1.002 ns     0.068 ns
+pclk       typical   0.593 ns     0.648 ns     0.055 ns
+pclk       fast      0.405 ns     0.440 ns     0.035 ns
+========== ========= ============ ============ ============
+
+The 32 SRAM clock pins arrive from 2.089 to 2.119 ns at slow and from 0.926 to 0.953 ns at fast. The scan shift clock is 25 MHz on both clock pins, with ``scan_en`` and ``test_mode`` high, and the tree is the same in both modes.
+
+Port timing
+-----------
+
+The Liberty views give each port's timing at the clock pin, so the insertion delay above is included. Setup and hold below are the worst bit of each bus, and a negative setup means that the data may arrive after the clock edge at the pin. The figures are those of the macro's own STA in run 08, which the views match within 0.032 ns.
+
+================= ========= ============== ============== ============== ==============
+port              clock     setup, slow    hold, slow     setup, fast    hold, fast
+================= ========= ============== ============== ============== ==============
+``s_axis_tdata``  clk_core  -0.636 ns      1.032 ns       -0.376 ns      0.530 ns
+``s_axis_tuser``  clk_core  -0.198 ns      1.146 ns       -0.229 ns      0.515 ns
+``s_axis_tvalid`` clk_core  0.838 ns       0.403 ns       0.189 ns       0.327 ns
+``frame_sync``    clk_core  -1.157 ns      1.313 ns       -0.586 ns      0.639 ns
+``bist_*`` inputs clk_core  -0.362 ns      1.377 ns       -0.289 ns      0.657 ns
+``apb_*`` inputs  pclk      1.477 ns       0.309 ns       0.462 ns       0.182 ns
+================= ========= ============== ============== ============== ==============
+
+================= ========= =================== ===================
+port              clock     clock to output,    clock to output,
+                            slow, latest        fast, earliest
+================= ========= =================== ===================
+``m_axis_tdata``  clk_core  3.145 ns            1.021 ns
+``m_axis_tuser``  clk_core  2.330 ns            0.994 ns
+``m_axis_tvalid`` clk_core  3.245 ns            1.336 ns
+``bist_*_dout``   clk_core  3.598 ns            1.075 ns
+``apb_prdata``,   pclk      1.840 ns            0.540 ns
+``apb_pready``,
+``apb_pslverr``
+================= ========= =================== ===================
+
+The output figures are at the 15 fF load of the constraints. The specification budgets the chip's paths around these ports (3.3 ns of input delay on the west edge), and the macro's sign-off meets those budgets.
 
 Resets
 ------
 
-``core_rst_n`` and ``presetn`` may be asserted at any time and released at any time. Each must be held low for at least 4 pclk cycles with both clocks running. The core ignores input beats in the two clk_core cycles after ``core_rst_n`` rises and then waits for a sof beat, so the four instances can come out of reset at different times and still align on the first common sof.
+``core_rst_n`` and ``presetn`` may be asserted at any time and released at any time, in either order. Each must be held low for at least 4 pclk cycles with both clocks running. The core ignores input beats in the two clk_core cycles after ``core_rst_n`` rises and then waits for a sof beat, so the four instances can come out of reset at different times and still align on the first common sof.
 
 Frame sync
 ----------
@@ -35,16 +100,42 @@ BIST controller
 
 The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. After raising ``bist_en`` it waits two cycles before its first access, and it makes its last access one cycle before lowering ``bist_en``. Read data appears four cycles after the request. Traffic on the input port is ignored while BIST runs and for two cycles after, and the stream and trims must be set up again afterwards, as after a reset.
 
+Scan
+----
+
+The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 08). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
+
 Power
 -----
 
-The macro's supply pins are its TopMetal1 stripes (VDD and VSS). The chip joins them from TopMetal2, which the macro leaves free, and the static drop inside the macro is counted against the chip's budget for the macro level. TopMetal2 spacing over the macro follows the kit's TM2.bR rule like any other TopMetal2 on the chip.
+The macro's supply pins are its TopMetal1 stripes (VDD and VSS, 4 um wide, a pair every 60 um, north to south). The chip joins them from TopMetal2 straps running east to west, which the macro leaves free. Straps wider than 5 um that run in parallel for more than 50 um must be at least 5 um apart (the kit's rule TM2.bR), which the assumed straps below meet with 50 um between a VDD and a VSS line.
 
-The static drop is analysed with the macro fed only where we expect the chip's TopMetal2 to cross the stripes. We assume east-west TopMetal2 lines over the macro, a VDD and a VSS line every 100 um, with VDD at y = 50 + 100k um and VSS at y = 100 + 100k um in macro coordinates. That gives 364 VDD and 377 VSS feed points on the 28 VDD and 29 VSS stripes. ``make power-sources`` writes them into ``signoff/kestrel_dbf.power.toml`` from the power grid database. A chip grid with a wider line pitch than 100 um must be checked again with its own feed points.
+The static drop is analysed with the macro fed only where we expect the chip's TopMetal2 to cross the stripes. We assume a VDD and a VSS line every 100 um, with VDD at y = 50 + 100k um and VSS at y = 100 + 100k um in macro coordinates. That gives 364 VDD and 377 VSS feed points on the 28 VDD and 29 VSS stripes. ``make power-sources`` writes them into ``signoff/kestrel_dbf.power.toml`` from the power grid database. A chip grid with a wider line pitch than 100 um must be checked again with its own feed points.
 
-With those feed points and the activity of the testbench's workload run, the sign-off's static analysis of run 08 gives a worst drop of 0.79 mV (0.066%) on VDD, at an output buffer on the east edge, and 0.91 mV (0.076%) on VSS, at a clock buffer at the spine's west edge, against 3%. The worst points are short Metal1 rail stubs fed from one side, at the core's east edge beyond the last stripe of a net and along the SRAM halos, and not the stripes themselves. ``make drop-maps`` draws both rails from the sign-off's results (``runs/08-drop-VDD.png`` and ``runs/08-drop-VSS.png``).
+With those feed points and the activity of the testbench's workload run, the sign-off's static analysis of run 08 gives a worst drop of 0.79 mV (0.066%) on VDD, at an output buffer on the east edge, and 0.91 mV (0.076%) on VSS, at a clock buffer at the spine's west edge, against 3%. The worst points are short Metal1 rail stubs fed from one side, at the core's east edge beyond the last stripe of a net and along the SRAM halos. The drop and the power of 85.3 mW are estimates, because the SRAMs' power comes from their typical Liberty alone, which has scalar tables and no leakage. ``make drop-maps`` draws both rails from the sign-off's results (``runs/08-drop-VDD.png`` and ``runs/08-drop-VSS.png``).
 
 Hand-off views
 --------------
 
-``make views`` writes, under ``build/kestrel_dbf/views/``: the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner, the SDC of each mode, and the pin-order file (edge and order of every pin). None of them is committed, since make rebuilds them from the committed sources.
+``make views`` writes the following under ``build/kestrel_dbf/views/``, and the GDS is ``build/kestrel_dbf/final/final.gds``. None of them is committed, since make rebuilds them from the committed sources.
+
+==================================== ==============================================================
+view                                 contents
+==================================== ==============================================================
+``final.gds``                        layout streamed with the kit's cell and SRAM layouts
+``kestrel_dbf.lef``                  LEF abstract: outline, signal pins, TopMetal1 supply pins,
+                                     obstructions on Metal1 to Metal5 and TopMetal1
+``kestrel_dbf_slow.lib``, ``_typical``, Liberty at each corner, each written in a session with only
+``_fast``                            that corner loaded
+``kestrel_dbf.v``                    final netlist with the scan chains
+``kestrel_dbf_slow.spef`` and others extracted parasitics at each corner
+``kestrel_dbf_func.sdc``,            functional and shift constraints
+``kestrel_dbf_shift.sdc``
+``kestrel_dbf_pins.txt``             pin order: edge, order, layer and offset of every pin
+``kestrel_dbf_scan.txt``             scan chains: length, ports, clock, first and last flop
+==================================== ==============================================================
+
+Open items
+----------
+
+No sign-off item is open. The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views.
