@@ -6,16 +6,16 @@ kestrel_dbf,bench_latency_cycles,8
 kestrel_dbf,bench_throughput_msps,480.19
 kestrel_dbf,bench_workload_end_ns,64736.6
 kestrel_dbf,bench_workload_start_ns,23161.6
-kestrel_dbf,cell_area_um2,547891
+kestrel_dbf,cell_area_um2,548553
 kestrel_dbf,core_area_um2,2.30049e+06
 kestrel_dbf,die_area_um2,2.34342e+06
 kestrel_dbf,excepted_endpoints,2798
 kestrel_dbf,exceptions,16
-kestrel_dbf,hold_slack_ns,0.052204
+kestrel_dbf,hold_slack_ns,0.050841
 kestrel_dbf,max_delays_ns,68.33
 kestrel_dbf,period_ns,8.33
-kestrel_dbf,power_mw,85.2665
-kestrel_dbf,setup_slack_ns,0.071734
+kestrel_dbf,power_mw,85.291
+kestrel_dbf,setup_slack_ns,0.362895
 kestrel_dbf,synth_cells,28830
 kestrel_dbf,timed_endpoints,16437
-kestrel_dbf,wire_length_um,2.14428e+06
+kestrel_dbf,wire_length_um,2.14291e+06
