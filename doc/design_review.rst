@@ -59,7 +59,7 @@ First review
      - The plan called 64,000 cells the ceiling.
      - minor
      - The size check allows 1.5 times the locked ``cells``. LANES is judged against 32,000.
-     - run 01 (29,309 cells at four lanes), sign-off size check of run 08 (28,808 cells against at most 96,000)
+     - run 01 (29,309 cells at four lanes), sign-off size check of runs 08 and 09 (28,808 cells against at most 96,000)
    * - R10
      - The deck channel was 86% full with 40 um halos.
      - minor

@@ -22,7 +22,7 @@ core origin                                        6.24 um (13 sites) and 7.56 u
                                                    die corner
 die                                                1,741.44 x 1,345.68 um, 2,343,421 um2
 utilization at the floorplan stage                 53.0% (run 04)
-utilization of the final layout                    60.0% (run 08, 547,891 um2 of standard cells)
+utilization of the final layout                    60.0% (run 09, 548,553 um2 of standard cells)
 ================================================== ==================================================
 
 The die margin is set to 6 um and rounded up to whole sites and rows, which puts the core origin on the row and track grid, so the macro offsets below stay on it too.
@@ -132,10 +132,10 @@ clk_core at the slow corner (ns)                 earliest    latest       skew
 ================================================ =========== ============ ==========
 tree stage, placement estimate (run 06)          1.828       2.098        0.270
 tree stage, global-route estimate (run 06)       2.046       2.266        0.221
-extracted after the ECO (runs 07 and 08)         1.971       2.275        0.304
+extracted after the ECO (run 09)                 1.969       2.270        0.301
 ================================================ =========== ============ ==========
 
-Run 07 gave the same figures as run 06 up to detailed routing, so its tree is run 06's. After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners, with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.
+Runs 07 and 09 gave the same figures as run 06 up to detailed routing, so their tree is run 06's. After the tree the functional constraints are read again with ``clock_tree_built`` set, so the port budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold at the slow and fast corners, with the delay cells (``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) freed for that step alone, then slew and a last setup pass.
 
 Routing
 -------
@@ -155,14 +155,14 @@ Post-route ECO
 
 Hold at the SRAM inputs is repaired on placement and global-route parasitics, and some of those inputs come out short again on extracted parasitics. A repair on extracted parasitics inside the routing session does not work, because ``extract_parasitics`` rewrites the router's patches into wires that the detailed router then refuses (DRT-1010, a non-orthogonal wire). The repair after routing is therefore an ECO stage of its own (``make eco``).
 
-``flow/extract.tcl`` extracts the routed database one corner per session, with the via resistances of the technology LEF and the capacitance scaled by 12% toward the slow and fast corners, and times it. ``flow/eco.tcl`` reads those SPEF files and repairs slew, capacitance and fanout, then hold at both corners and setup with a margin of 0.2 ns. It legalizes only the new and resized cells, routes the changed nets again, and gives nets that the router still marks a new global route that keeps Metal5 free along the SRAM pin edges. The result is extracted and timed once more. ``make eco`` runs up to four such rounds, each on the last round's SPEF, stops after a round with no miss, and keeps the round with the fewest misses.
+``flow/extract.tcl`` extracts the routed database one corner per session, with the via resistances of the technology LEF and the capacitance scaled by 12% toward the slow and fast corners, and times it. ``flow/eco.tcl`` reads those SPEF files and repairs slew, capacitance and fanout, then hold at both corners and setup with a margin of 0.2 ns, and gives slow stages a strong driver (below). It legalizes only the new and resized cells, routes the changed nets again, and gives nets that the router still marks a new global route that keeps Metal5 free along the SRAM pin edges. The result is extracted and timed once more. ``make eco`` runs up to four such rounds, each on the last round's SPEF, stops after a round with no miss, and keeps the round with the fewest misses.
 
 A few repairs go beyond the stock steps:
 
 * An SRAM input still over its slew limit gets a buffer right at the pin, and any other net over a limit gets a stronger driver.
-* An SRAM output within 10% of its capacitance limit is treated as over it, because the sign-off's extraction read 64.08 fF on one where ours read 60 fF against 64 fF (run 07). Run 08 is the first round with this step.
+* An SRAM output within 10% of its capacitance limit is treated as over it, because the sign-off's extraction read 64.08 fF on one where ours read 60 fF against 64 fF (run 07). The loads are read at four digits, since at two that pin (58.2 fF) never fell inside the margin.
 * Antenna diodes count toward Liberty's fanout limit of 8, and repair_design leaves a net that is over the limit only through its diodes. Such a net keeps its diodes and drives its other loads through a buffer beside the driver (run 07).
-* On a path within the setup margin, a stage slower than 0.6 ns at slow gets a strong buffer beside its driver. In run 07 a size-1 gate drove 364 um of wire to ``u_ramp.g_lane[2].ramp[15]``, and each round's rerouting moved that path's slack by up to 0.26 ns. This step and the 0.2 ns margin were added after run 08 and have only been estimated on run 07's routed database, where the path's estimate went from +0.04 to +1.27 ns.
+* On a path within 0.5 ns of a miss, a stage slower than 0.6 ns at slow gets a strong buffer beside its driver, or a buffer driver is swapped for ``sg13g2_buf_8``. In run 07 a size-1 gate drove 364 um of wire to ``u_ramp.g_lane[2].ramp[15]``, and each round's rerouting moved that path's slack by up to 0.26 ns. Stages like it are sensitive to every reroute nearby. With a window of 0.2 ns a trial round routed to +0.004 ns on the APB read paths, and with 0.5 ns (29 stages) the routed slack of +0.363 ns matched the estimate within 0.01 ns. Run 09 needed two ECO rounds.
 
 The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gds.py`` streams the DEF to GDS with the platform's KLayout technology, taking the standard cells and SRAMs from the kit's GDS.
 

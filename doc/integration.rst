@@ -34,34 +34,34 @@ Clocks
 
 All four instances take ``clk_core`` from one chip-level tree, balanced at each instance's clock pin. The chip adds the macro's insertion delay from the Liberty view when it times the paths between banks and instances. The instances are identical, so their insertion delays are equal at each corner. ``pclk`` is asynchronous to ``clk_core`` and needs no balancing against it.
 
-Insertion delay from the clock pin to the register and SRAM clock pins, with extracted parasitics, in run 08:
+Insertion delay from the clock pin to the register and SRAM clock pins, with extracted parasitics, in run 09:
 
 ========== ========= ============ ============ ============
 clock      corner    earliest     latest       skew
 ========== ========= ============ ============ ============
-clk_core   slow      1.971 ns     2.275 ns     0.304 ns
-clk_core   typical   1.283 ns     1.447 ns     0.164 ns
-clk_core   fast      0.873 ns     1.006 ns     0.133 ns
+clk_core   slow      1.969 ns     2.270 ns     0.301 ns
+clk_core   typical   1.281 ns     1.444 ns     0.163 ns
+clk_core   fast      0.873 ns     1.004 ns     0.131 ns
 pclk       slow      0.933 ns     1.002 ns     0.068 ns
 pclk       typical   0.593 ns     0.648 ns     0.055 ns
 pclk       fast      0.405 ns     0.440 ns     0.035 ns
 ========== ========= ============ ============ ============
 
-The 32 SRAM clock pins arrive from 2.089 to 2.119 ns at slow and from 0.926 to 0.953 ns at fast. The scan shift clock is 25 MHz on both clock pins, with ``scan_en`` and ``test_mode`` high, and the tree is the same in both modes.
+The 32 SRAM clock pins arrive from 2.081 to 2.123 ns at slow and from 0.923 to 0.959 ns at fast. The scan shift clock is 25 MHz on both clock pins, with ``scan_en`` and ``test_mode`` high, and the tree is the same in both modes.
 
 Port timing
 -----------
 
-The Liberty views give each port's timing at the clock pin, so the insertion delay above is included. Setup and hold below are the worst bit of each bus, and a negative setup means that the data may arrive after the clock edge at the pin. The figures are those of the macro's own STA in run 08, which the views match within 0.032 ns.
+The Liberty views give each port's timing at the clock pin, so the insertion delay above is included. Setup and hold below are the worst bit of each bus, and a negative setup means that the data may arrive after the clock edge at the pin. The figures are those of the macro's own STA in run 09, which the views match within 0.032 ns.
 
 ================= ========= ============== ============== ============== ==============
 port              clock     setup, slow    hold, slow     setup, fast    hold, fast
 ================= ========= ============== ============== ============== ==============
-``s_axis_tdata``  clk_core  -0.636 ns      1.032 ns       -0.376 ns      0.530 ns
-``s_axis_tuser``  clk_core  -0.198 ns      1.146 ns       -0.229 ns      0.515 ns
-``s_axis_tvalid`` clk_core  0.838 ns       0.403 ns       0.189 ns       0.327 ns
-``frame_sync``    clk_core  -1.157 ns      1.313 ns       -0.586 ns      0.639 ns
-``bist_*`` inputs clk_core  -0.362 ns      1.377 ns       -0.289 ns      0.657 ns
+``s_axis_tdata``  clk_core  -0.629 ns      1.028 ns       -0.372 ns      0.529 ns
+``s_axis_tuser``  clk_core  -0.186 ns      1.115 ns       -0.225 ns      0.508 ns
+``s_axis_tvalid`` clk_core  0.904 ns       0.341 ns       0.215 ns       0.304 ns
+``frame_sync``    clk_core  -1.152 ns      1.308 ns       -0.584 ns      0.637 ns
+``bist_*`` inputs clk_core  -0.338 ns      1.371 ns       -0.280 ns      0.655 ns
 ``apb_*`` inputs  pclk      1.477 ns       0.309 ns       0.462 ns       0.182 ns
 ================= ========= ============== ============== ============== ==============
 
@@ -69,10 +69,10 @@ port              clock     setup, slow    hold, slow     setup, fast    hold, f
 port              clock     clock to output,    clock to output,
                             slow, latest        fast, earliest
 ================= ========= =================== ===================
-``m_axis_tdata``  clk_core  3.145 ns            1.021 ns
-``m_axis_tuser``  clk_core  2.330 ns            0.994 ns
-``m_axis_tvalid`` clk_core  3.245 ns            1.336 ns
-``bist_*_dout``   clk_core  3.598 ns            1.075 ns
+``m_axis_tdata``  clk_core  3.144 ns            1.021 ns
+``m_axis_tuser``  clk_core  2.328 ns            0.994 ns
+``m_axis_tvalid`` clk_core  3.249 ns            1.337 ns
+``bist_*_dout``   clk_core  3.601 ns            1.068 ns
 ``apb_prdata``,   pclk      1.840 ns            0.540 ns
 ``apb_pready``,
 ``apb_pslverr``
@@ -103,7 +103,7 @@ The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. Aft
 Scan
 ----
 
-The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 08). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
+The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 09). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
 
 Power
 -----
@@ -112,7 +112,7 @@ The macro's supply pins are its TopMetal1 stripes (VDD and VSS, 4 um wide, a pai
 
 The static drop is analysed with the macro fed only where we expect the chip's TopMetal2 to cross the stripes. We assume a VDD and a VSS line every 100 um, with VDD at y = 50 + 100k um and VSS at y = 100 + 100k um in macro coordinates. That gives 364 VDD and 377 VSS feed points on the 28 VDD and 29 VSS stripes. ``make power-sources`` writes them into ``signoff/kestrel_dbf.power.toml`` from the power grid database. A chip grid with a wider line pitch than 100 um must be checked again with its own feed points.
 
-With those feed points and the activity of the testbench's workload run, the sign-off's static analysis of run 08 gives a worst drop of 0.79 mV (0.066%) on VDD, at an output buffer on the east edge, and 0.91 mV (0.076%) on VSS, at a clock buffer at the spine's west edge, against 3%. The worst points are short Metal1 rail stubs fed from one side, at the core's east edge beyond the last stripe of a net and along the SRAM halos. The drop and the power of 85.3 mW are estimates, because the SRAMs' power comes from their typical Liberty alone, which has scalar tables and no leakage. ``make drop-maps`` draws both rails from the sign-off's results (``runs/08-drop-VDD.png`` and ``runs/08-drop-VSS.png``).
+With those feed points and the activity of the testbench's workload run, the sign-off's static analysis of run 09 gives a worst drop of 0.79 mV (0.066%) on VDD, at an output buffer on the east edge, and 0.91 mV (0.076%) on VSS, at a clock buffer at the spine's west edge, against 3%. The worst points are short Metal1 rail stubs fed from one side, at the core's east edge beyond the last stripe of a net and along the SRAM halos. The drop and the power of 85.29 mW are estimates, because the SRAMs' power comes from their typical Liberty alone, which has scalar tables and no leakage. ``make drop-maps`` draws both rails from the sign-off's results (``runs/09-drop-VDD.png`` and ``runs/09-drop-VSS.png``).
 
 Hand-off views
 --------------

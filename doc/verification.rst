@@ -47,22 +47,22 @@ Every result below is on the frozen RTL (commit 065f2e2).
 =============================== ============================================================ ==================
 check                           result                                                       run
 =============================== ============================================================ ==================
-bench on the RTL                12 of 12 runs pass                                           04, 05, 07, 08
-throughput on ``test=workload`` 480.19 Msamples/s                                            07, 08
-latency                         8 cycles for every beat                                      07, 08
-coverage                        100% of 613 lines and of 439 branches                        04, 07, 08
-mutants, all modules            29 of 30 caught (28 of 30 in run 08, see below)              04, 07, 08
-mutants, control logic          19 of 20 caught                                              04, 07, 08
-netlist simulation              12 runs on each netlist pass from four start states          05, 07, 08
-equivalence                     3,005 registers, 203 outputs and 1,968 macro inputs equal    08
+bench on the RTL                12 of 12 runs pass                                           04, 05, 07, 08, 09
+throughput on ``test=workload`` 480.19 Msamples/s                                            07, 08, 09
+latency                         8 cycles for every beat                                      07, 08, 09
+coverage                        100% of 613 lines and of 439 branches                        04, 07, 08, 09
+mutants, all modules            29 of 30 caught (28 of 30 in run 08, see below)              04, 07, 08, 09
+mutants, control logic          19 of 20 caught                                              04, 07, 08, 09
+netlist simulation              12 runs on each netlist pass from four start states          05, 07, 08, 09
+equivalence                     3,005 registers, 203 outputs and 1,968 macro inputs equal    08, 09
                                 to the synthesized netlist (scan_en = 0)
-crossings                       every crossing listed with its scheme                        08
-power on ``test=workload``      85.27 mW at typical, 40.5 mW of it in SRAMs (estimate)       08 (SRAMs 07)
-static IR drop                  0.066% on VDD, 0.076% on VSS (estimate)                      07, 08
-sign-off verdict                SIGNOFF PASS, 29 checks                                      08
+crossings                       every crossing listed with its scheme                        08, 09
+power on ``test=workload``      85.29 mW at typical, 40.5 mW of it in SRAMs (estimate)       09
+static IR drop                  0.066% on VDD, 0.076% on VSS (estimate)                      07, 08, 09
+sign-off verdict                SIGNOFF PASS, 29 checks                                      08, 09
 =============================== ============================================================ ==================
 
-Run 05's netlist simulation used run 04's netlists with the testbench's later APB copies. Run 07 failed the sign-off on one setup endpoint and one SRAM output load, and run 08 is one more ECO round on its database.
+Run 05's netlist simulation used run 04's netlists with the testbench's later APB copies. Run 07 failed the sign-off on one setup endpoint and one SRAM output load, and run 08 is one more ECO round on its database. Run 09 is one ``make signoff`` from an empty build folder with the current scripts.
 
 The power and drop figures are estimates. The SRAM power comes from the kit's typical Liberty only, whose SRAM power tables are scalar and give no leakage, and the activity comes from a simulation without cell delays, so glitch power is left out. The drop is fed at the assumed TopMetal2 crossings that the integration notes give.
 
@@ -100,21 +100,19 @@ The first four rows run in ``make test`` on every landing. ``make own-signoff`` 
 ============================== ========================================================================= =====
 script                         result                                                                    run
 ============================== ========================================================================= =====
-``make scan-shift``            pass, 3,005 scan flops on eight chains (seven of 420 or 421 clk_core      08
+``make scan-shift``            pass, 3,005 scan flops on eight chains (seven of 420 or 421 clk_core      09
                                flops and one of 63 pclk flops)
-``make clock-tree``            pass, insertion 2.275 ns at slow, skew 0.304 ns at slow, 0.164 ns at      08
-                               typical and 0.133 ns at fast
-``make idle-power``            pass, 4.6% of full load (2.051 mW against 44.906 mW at typical)           08
-``make liberty-check``         pass, 0 of 614 arcs over at each corner, worst 0.032 ns at slow against   08
-                               0.167 ns, with the corrected check on run 08's views
+``make clock-tree``            pass, insertion 2.270 ns at slow, skew 0.301 ns at slow, 0.163 ns at      09
+                               typical and 0.131 ns at fast
+``make idle-power``            pass, 4.6% of full load (2.051 mW against 44.924 mW at typical)           09
+``make liberty-check``         pass, 0 of 614 arcs over at each corner, worst 0.032 ns at slow against   09
+                               0.167 ns
 ============================== ========================================================================= =====
 
 What was not run
 ----------------
 
-No ``make signoff`` from an empty build folder has run with the current scripts. Run 07 was one, with the ECO script of commit d8fdbae. Run 08 is a fifth ECO round by hand on run 07's database with the ECO script of commit 3b64af7. The ECO's setup margin of 0.2 ns and its strong drivers on slow stages (commit 71cf498) have only been estimated on run 07's routed database, and they have not been routed, extracted or signed off.
-
-The Liberty check's output-arc lookup was corrected after run 08, and its second bad input was added after that. That bad input moves no arc and only removes an output pin's capacitance. It has been run on run 08's views alone.
+Run 09 is the only whole run with the current ECO script, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) were last run on run 08's database, and the Liberty check's second bad input (an output pin without its capacitance) has been run on run 08's views alone. No chip-level run places four instances with the hand-off views.
 
 The testbench on the RTL does not cover these cases:
 
@@ -130,7 +128,7 @@ The testbench on the RTL does not cover these cases:
 Known weaknesses
 ----------------
 
-Two mutants survive in every run and a third in run 08, and no specified behaviour shows them:
+Two mutants survive in every run and a third in run 08, and no specified behaviour shows them. Run 09 caught 29 of 30 and proved three more equivalent.
 
 * ``u_apb_reset.stage1`` stuck at 1 releases the APB front end one pclk edge early. The specification only says what happens from the second edge after ``presetn`` rises, and transfer lengths are not fixed, so no test can see the early edge.
 * ``u_apb_if.u_request_sync.stage1`` without reset. The request is always low for longer than the synchronizer's depth before a core reset ends, because each reset lasts at least 4 pclk cycles. Only a reset shorter than the specified minimum would show it.
