@@ -112,7 +112,7 @@ script                         result                                           
 What was not run
 ----------------
 
-Run 09 is the only whole run with the current ECO script, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) were last run on run 08's database, and the Liberty check's second bad input (an output pin without its capacitance) has been run on run 08's views alone. No chip-level run places four instances with the hand-off views.
+Run 09 is the only whole run with the current ECO script, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). No chip-level run places four instances with the hand-off views.
 
 The testbench on the RTL does not cover these cases:
 

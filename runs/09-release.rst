@@ -33,6 +33,8 @@ Sign-off
    PASS  drc          3 of 3 items passed, 1941 s
    SIGNOFF PASS kestrel_dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The release run, ``signoff run signoff/kestrel_dbf.toml --release`` on the same build folder in a checkout of 2ff8c2d (which adds this run's ``runs/signoff.csv`` and documents), gave ``SIGNOFF PASS kestrel_dbf: 30 passed``, the record check included. A first release run had been started while this run's sign-off was still writing ``runs/signoff.csv``, and it failed the record check alone (setup 0.3629 against run 08's recorded 0.071734).
+
 The worst setup path is now an SRAM read into its capture register. Among the other checks, all twelve bench runs passed on both netlists from four start states each, equivalence proved 3,005 registers, 203 outputs and 1,968 macro inputs, LVS compared 105,957 instances and 38,212 nets, and 29 of 30 mutants were caught, with three more proved equivalent. The two survivors are the two listed in the verification plan.
 
 The own scripts ran on the final database with the hand-off SPEF:
@@ -45,6 +47,8 @@ script                       run 09
 ``make idle-power``          pass, 4.6% of full load (2.051 mW against 44.924 mW at typical, limit 15%)
 ``make liberty-check``       pass, 0 of 614 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns)
 ============================ ================================================================================
+
+``make own-signoff-bad`` then ran on this build, and every bad input failed as it must.
 
 ECO trials before the run
 -------------------------
