@@ -119,21 +119,21 @@ Hand-off views
 
 ``make views`` writes the following under ``build/kestrel_dbf/views/``, and the GDS is ``build/kestrel_dbf/final/final.gds``. None of them is committed, since make rebuilds them from the committed sources.
 
-==================================== ==============================================================
-view                                 contents
-==================================== ==============================================================
-``final.gds``                        layout streamed with the kit's cell and SRAM layouts
-``kestrel_dbf.lef``                  LEF abstract: outline, signal pins, TopMetal1 supply pins,
-                                     obstructions on Metal1 to Metal5 and TopMetal1
-``kestrel_dbf_slow.lib``, ``_typical``, Liberty at each corner, each written in a session with only
-``_fast``                            that corner loaded
-``kestrel_dbf.v``                    final netlist with the scan chains
-``kestrel_dbf_slow.spef`` and others extracted parasitics at each corner
-``kestrel_dbf_func.sdc``,            functional and shift constraints
+======================================== ==============================================================
+view                                     contents
+======================================== ==============================================================
+``final.gds``                            layout streamed with the kit's cell and SRAM layouts
+``kestrel_dbf.lef``                      LEF abstract: outline, signal pins, TopMetal1 supply pins,
+                                         obstructions on Metal1 to Metal5 and TopMetal1
+``kestrel_dbf_slow.lib``, ``_typical``,  Liberty at each corner, each written in a session with only
+``_fast``                                that corner loaded
+``kestrel_dbf.v``                        final netlist with the scan chains
+``kestrel_dbf_slow.spef`` and others     extracted parasitics at each corner
+``kestrel_dbf_func.sdc``,                functional and shift constraints
 ``kestrel_dbf_shift.sdc``
-``kestrel_dbf_pins.txt``             pin order: edge, order, layer and offset of every pin
-``kestrel_dbf_scan.txt``             scan chains: length, ports, clock, first and last flop
-==================================== ==============================================================
+``kestrel_dbf_pins.txt``                 pin order: edge, order, layer and offset of every pin
+``kestrel_dbf_scan.txt``                 scan chains: length, ports, clock, first and last flop
+======================================== ==============================================================
 
 Open items
 ----------

@@ -13,15 +13,15 @@ Deck crossings
 
 What remained was north-south traffic. Nothing crosses an SRAM vertically, so every net between the north strip, the upper deck, the central strip and the lower deck uses the spine or the east region. About 270 nets crossed each deck band, and half of them were BIST read-back: all eight memories' capture registers ran to the north strip.
 
-============================================================ ========== =========
-global route                                                 overflow   markers
-============================================================ ========== =========
-placed, 80 um spine, stock settings                          605        535
-placed, 80 um spine, TopMetal1 fix, adjustments .65/.5/.15   1,284      899
+============================================================ =========== =========
+global route                                                 overflow    markers
+============================================================ =========== =========
+placed, 80 um spine, stock settings                          605         535
+placed, 80 um spine, TopMetal1 fix, adjustments .65/.5/.15   1,284       899
 placed, 140 um spine                                         about 5,800 4,183
-placed, 170 um spine                                         153        132
-after clock tree and hold repair, 170 um spine               682        636
-============================================================ ========== =========
+placed, 170 um spine                                         153         132
+after clock tree and hold repair, 170 um spine               682         636
+============================================================ =========== =========
 
 The spine stays at 170 um. The RTL now selects the BIST read-back within each deck (commit "Fold the BIST read-back deck by deck"), so one 32-bit word per port crosses a deck. The next run starts from synthesis with that change.
 
