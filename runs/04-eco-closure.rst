@@ -1,5 +1,5 @@
 Run 04: frozen outline, post-route ECO and second whole sign-off run
-===================================================================
+====================================================================
 
 The RTL of commit 065f2e2 (APB access copied into clk_core) was taken from synthesis to GDS with the frozen core outline, the SRAM straps moved off the pin edges, the new clock-tree steps and the post-route ECO stage, at 8 threads. Synthesis kept the sine and cosine registers in place (``-nordff``).
 
