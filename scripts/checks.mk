@@ -87,4 +87,13 @@ liberty-check-bad:
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/unloaded.log
 	grep -qF "FAIL slow output $$(cat $(CHECK_BUILD)/liberty/unloaded/port.txt) to clk_core" $(CHECK_BUILD)/liberty/unloaded.log
 
+	# A slow view whose latest clk_core insertion is 3% of the period late must fail on that arc.
+	rm -rf $(CHECK_BUILD)/liberty/tree
+	mkdir -p $(CHECK_BUILD)/liberty/tree
+	python3 scripts/liberty_check.py --tree $(firstword $(wildcard $(LIBERTY_VIEWS)/*slow*.lib) \
+	    $(CHECK_BUILD)/liberty/views/kestrel_dbf_slow.lib) $(CHECK_BUILD)/liberty/tree/kestrel_dbf_slow.lib clk_core
+	! python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/tree --corners slow \
+	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/tree.log
+	grep -q "FAIL slow insertion_max clk_core to clk_core" $(CHECK_BUILD)/liberty/tree.log
+
 own-signoff-bad: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad

@@ -132,6 +132,9 @@ def view_arcs(path):
         pin_load[pin.args[0]] = float(capacitance[0] if isinstance(capacitance, list) else capacitance)
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
+            # An inverted clock tree path is kept apart and left out of the comparison.
+            if kind.endswith("_clock_tree_path") and timing.attributes.get("timing_sense") == "negative_unate":
+                kind += "_inverted"
             clock = timing.attributes.get("related_pin", "").strip('"')
             arcs[(pin.args[0], kind, clock)] = timing
     return arcs, load_scale
@@ -162,15 +165,23 @@ def compare(corner, view, figures_path):
     worst = {}
     used = set()
     for kind, port, clock, edge, expected, load in figures:
-        key = (port, kinds[kind].format(edges[edge]), clock)
+        if kind.startswith("insertion_"):
+            key = (port, f"{kind[len('insertion_'):]}_clock_tree_path", "")
+        else:
+            key = (port, kinds[kind].format(edges[edge]), clock)
         timing = arcs.get(key)
         if timing is None:
             misses += 1
             if misses <= shown:
-                print(f"liberty-check: FAIL {corner} {port} has no {key[1]} arc to {clock} in the view")
+                print(f"liberty-check: FAIL {corner} {port} has no {key[1]} arc to {clock or 'itself'} in the view")
             continue
         used.add(key)
-        if kind == "output":
+        if kind.startswith("insertion_"):
+            table = timing.find(f"cell_{edge}")
+            if not table:
+                raise ValueError(f"{port} has no {edge} table in its {key[1]} arc")
+            found = table_value(table[0], 0.0)
+        elif kind == "output":
             tables = [timing.find(name)[0] for name in ("cell_rise", "cell_fall") if timing.find(name)]
             found = max(table_value(table, load / load_scale + pin_load.get(port, 0.0)) for table in tables)
         else:
@@ -178,14 +189,15 @@ def compare(corner, view, figures_path):
             found = max(table_value(table, 0.0) for table in tables)
         difference = found - expected
         limit = TOLERANCE * periods[clock]
-        if abs(difference) > worst.get(kind, (0.0,))[0]:
-            worst[kind] = (abs(difference), port, found, expected)
+        if abs(difference) > worst.get(kind, (-1.0,))[0]:
+            worst[kind] = (abs(difference), f"{port} {edge}" if kind.startswith("insertion_") else port, found, expected)
         if abs(difference) > limit:
             misses += 1
             if misses <= shown:
                 print(f"liberty-check: FAIL {corner} {kind} {port} to {clock}: view {found:.4f} ns, "
                       f"STA {expected:.4f} ns, {difference:+.4f} ns against {limit:.4f} ns")
-    compared = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "rising_edge", "falling_edge"}
+    compared = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "rising_edge", "falling_edge",
+                "min_clock_tree_path", "max_clock_tree_path"}
     for key in sorted(set(arcs) - used):
         if key[1] in compared:
             misses += 1
@@ -220,6 +232,26 @@ def shift(view, out, port, percent, period):
     with open(out, "w") as handle:
         handle.writelines(lines)
     print(f"liberty-check: {out} has the setup of {port} moved by {delta:.4f} ns")
+
+
+def tree(view, out, port, percent, period):
+    """Copy a view with the latest clock tree path of one clock port moved by a share of the period."""
+    with open(view) as handle:
+        lines = handle.readlines()
+    delta = percent / 100.0 * period
+    start = next(number for number, line in enumerate(lines) if f'pin("{port}")' in line)
+    arc = next(number for number in range(start, len(lines)) if "timing_type : max_clock_tree_path" in lines[number])
+    changed = 0
+    for number in range(arc, len(lines)):
+        match = re.match(r'(\s*values\(")([-0-9.]+)("\);\s*)$', lines[number])
+        if match:
+            lines[number] = f"{match.group(1)}{float(match.group(2)) + delta:.5f}{match.group(3)}"
+            changed += 1
+            if changed == 2:
+                break
+    with open(out, "w") as handle:
+        handle.writelines(lines)
+    print(f"liberty-check: {out} has the latest clock tree path of {port} moved by {delta:.4f} ns")
 
 
 def unload(view, out):
@@ -257,10 +289,15 @@ def main():
                         help="only write a copy of VIEW with the setup of PORT moved by 3%% of 8.33 ns")
     parser.add_argument("--unload", nargs=2, metavar=("VIEW", "OUT"),
                         help="only write a copy of VIEW with its most loaded output pin's capacitance set to 0")
+    parser.add_argument("--tree", nargs=3, metavar=("VIEW", "OUT", "PORT"),
+                        help="only write a copy of VIEW with the max clock tree path of PORT moved by 3%% of 8.33 ns")
     args = parser.parse_args()
 
     if args.unload:
         unload(*args.unload)
+        return 0
+    if args.tree:
+        tree(*args.tree, 3.0, 8.33)
         return 0
     if args.shift:
         shift(*args.shift, 3.0, 8.33)

@@ -85,6 +85,35 @@ foreach port [all_inputs] {
     }
 }
 
+# clock insertion: earliest and latest arrival of each clock edge at the clock pins of registers and
+# memories, with the edge unchanged on the way, as a view's min and max clock tree paths give it
+set insertion [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+        foreach side {min max} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
+                if {($mark eq "^") != ($edge eq "rise")} continue
+                set value [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+                set key [list $side $clock $edge]
+                if {![dict exists $insertion $key] || [tcl::mathfunc::$side $value [dict get $insertion $key]] != [dict get $insertion $key]} {
+                    dict set insertion $key $value
+                }
+            }
+            $paths finish
+        }
+    }
+}
+if {![dict size $insertion]} { error "liberty-check: no propagated clock reaches a register" }
+dict for {key value} $insertion {
+    lassign $key side clock edge
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    puts $figures "insertion_$side $port $clock $edge [ns $value] -"
+}
+
 # outputs: latest clock-to-output at the constraint's load
 foreach port [all_outputs] {
     set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
