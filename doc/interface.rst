@@ -131,7 +131,7 @@ BIST_ACTIVE marks the window in which beats are ignored and trim accesses fail. 
 Ordering and collisions
 -----------------------
 
-Where two requests meet on one register, memory, edge or reset, the outcome is as follows or is stated to be free. The last column names the testbench run (``test=...``) or check that exercises the case. "RTL" marks an outcome that follows from the RTL and that no run exercises on purpose. Cycles ``k`` and ``x`` are the first cycle with ``bist_en`` high and the first one with it low again.
+Where two requests meet on one register, memory, edge or reset, the outcome is as follows or is stated to be free. The last column names the testbench run (``test=...``) or check that exercises the case. Cycles ``k`` and ``x`` are the first cycle with ``bist_en`` high and the first one with it low again.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +145,10 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - ``test=workload``, ``test=random``
    * - shadow write in flight at the sof beat that takes a commit
      - The write joins this commit or the next, and the order is free. A write executed on the commit edge joins the next commit.
-     - RTL (the testbench holds sof beats back in this case)
+     - ``test=commits``, a sof beat moved cycle by cycle across a BEAM_ENABLE write
    * - CTRL write on the edge that takes a commit
      - ARM merges into that commit. A SYNC_READY write wins over the commit's clear.
-     - RTL
+     - ``test=commits``, a sof beat moved cycle by cycle across a CTRL write
    * - APB ARM and ``frame_sync`` before one sof beat
      - They merge into one commit, which flips the trims at most once.
      - ``test=commits``
@@ -160,25 +160,25 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - ``test=commits``
    * - ``frame_sync`` in a cycle after the sof beat that takes a commit
      - Ignored, because that commit has cleared SYNC_READY, unless software has set SYNC_READY again.
-     - RTL
+     - ``test=commits``
    * - ``frame_sync`` while the core is in reset
      - Ignored. SYNC_READY is clear after the reset in any case.
-     - RTL
+     - ``test=resets``
    * - ``frame_sync`` during BIST
      - Arms a commit as usual while SYNC_READY is set. The first accepted sof beat after BIST takes it.
-     - RTL
+     - ``test=bist``, in cycles ``k`` and ``x`` and between them
    * - trim write on the flip edge
      - The write lands in the new shadow half and counts toward the next flip.
-     - RTL
+     - ``test=commits``
    * - trim read on the flip edge
      - The read returns the entry of the new shadow half, which is the table that was active before the flip.
-     - RTL
+     - ``test=commits``
    * - trim write while a commit is pending
      - Accepted, never blocked. It joins the commit if it executes before the commit's sof edge.
      - ``test=commits``
    * - trim SRAM, APB on port A and the data path on port B
      - The two ports always address different halves.
-     - RTL, and the SRAM wrapper assertion checks in every run that no address is shared
+     - SRAM wrapper assertion in every run, and ``test=commits`` makes trim accesses with a beat on the port in every cycle, the flip edge among them
    * - buffer SRAM, write on port A and read on port B
      - Never one address on one edge. The write slot minus the read slot is the delay, and a delay-0 beat uses port A alone.
      - ``test=delays``, SRAM wrapper assertion in every run
@@ -187,7 +187,7 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - ``test=bist``
    * - BIST write on port A and read on port B at one address in one cycle
      - Both reach the SRAM unchanged, so the outcome is the SRAM's own. The block defines none, and the SRAM wrapper assertion is off during BIST.
-     - not exercised
+     - ``test=bist``, which checks the write and leaves the read data unchecked
    * - BIST and input traffic
      - Beats on the port in cycles ``k`` to ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is handled normally. All slots become invalid, and STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN are cleared.
      - ``test=bist``
@@ -220,7 +220,7 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - ``test=resets``
    * - ``core_rst_n`` during BIST
      - The BIST window ends at once and the BIST_EN pins fall with the reset, not at a clock edge. Whether the SRAMs' rule on MEN around a BIST_EN change holds then, and what the memories hold afterwards, is not established.
-     - not exercised
+     - ``test=bist``, which fails when a BIST access reaches an SRAM at the last edge before the reset
    * - beat in the first cycles after ``core_rst_n`` rises
      - Beats in the two cycles that end at the core's release edges are ignored, and a sof beat after them is accepted.
      - ``test=resets``

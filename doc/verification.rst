@@ -23,12 +23,16 @@ run                              what it covers
                                  a frame boundary at delays 0 and 3 (R1)
 ``test=commits``                 ARM and frame_sync commits, SYNC_READY, trim flips, beam-only commits,
                                  drift on sof beats, one-beam commits under drift, trims written with
-                                 the stream stopped (R2, R3, R6, S1, S2)
+                                 the stream stopped, frame_sync after a commit, a sof beat moved across
+                                 CTRL, BEAM_ENABLE and trim accesses (R2, R3, R6, S1, S2)
 ``test=apb``                     reset values, read-back, reserved bits, unmapped addresses, enables
 ``test=resets``                  each reset alone and both together in traffic and in each pclk cycle
-                                 of a transfer, minimum length, access right after release (R5, R7)
+                                 of a transfer, minimum length, access right after release, frame_sync
+                                 in reset, release with test_mode high (R5, R7)
 ``test=bist``                    BIST entry, access to all eight memories, exit in traffic, slots and
-                                 trims after BIST, trim access during BIST (R5, R11, R12, S3)
+                                 trims after BIST, trim access during BIST, frame_sync and STATUS in
+                                 the window, port A write and port B read of one word, core reset in
+                                 BIST (R5, R11, R12, S3)
 ``test=malformed``               missing, repeated and out-of-order beats, sof in odd places, input
                                  before the first sof, mid-frame restart (R5)
 ``test=bursts``                  bursts after idle gaps of 8 to 100 cycles, frame_sync in idle, long
@@ -38,6 +42,10 @@ run                              what it covers
 ================================ =====================================================================
 
 The bench was also seen to fail on planted faults in copies of the RTL (an output register that does not hold, pready not cleared by presetn, a core reset not seen by the APB side), on a one-bit change of the expected vectors and on missing vector files.
+
+The bench cannot see the clk_core edge at which an APB access executes, so ``test=commits`` moves a sof beat one cycle at a time across the access instead. With a commit pending, a CTRL write of ARM and SYNC_READY leaves SYNC_READY set and no commit pending only when it executes on the commit edge, and that offset is taken as the commit edge for the BEAM_ENABLE and trim sweeps that follow. This assumes that every register and trim access executes at the same point of its transfer. Where the order is free, the bench keeps a second copy of its model with the access ahead of the sof beat and requires every output beat to fit one copy. Each sweep must see both orders, and none may go back to the earlier order as the sof beat comes later. These checks were seen to fail on planted faults in copies of the RTL: a commit that clears SYNC_READY over a CTRL write, a BEAM_ENABLE write forwarded into the commit on its edge, a trim access addressed by the old half (the trim SRAM wrapper assertion fires), a frame_sync armed in the cycle after a commit, frame_sync ignored during BIST, a STATUS that shows SLOT_VALID inside the window, a port A write dropped when port B reads the same word, SYNC_READY kept through a core reset and reset synchronizers that ignore ``test_mode``.
+
+``test=bist`` fails at its last step on the frozen RTL. A core reset comes 0.5 ns after the clk_core edge at which a BIST write reaches buffer lane 2. The BIST_EN pins fall with the reset, and at the next edge the SRAM wrapper assertion finds BIST_MEN high at the last edge before the change, which the SRAM datasheet does not allow. Everything before that step passes.
 
 Results
 -------
@@ -117,12 +125,9 @@ Run 09 is the only whole run with the current ECO script, so its margin and its 
 The testbench on the RTL does not cover these cases:
 
 * shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), which ``make scan-shift`` covers on the netlist,
-* the release cycle with ``test_mode`` high,
-* STATUS inside the BIST window, where the bench masks the bits that BIST clears,
-* a ``frame_sync`` in the cycles right after a commit clears SYNC_READY,
-* a shadow or CTRL write executed on the edge of a commit, since the bench holds sof beats back while such a write is in flight,
-* a BIST write on port A and a read on port B at one address in one cycle,
-* a core reset during BIST,
+* a STATUS read executed in the first two or the last three cycles of the BIST window, where the bench masks the bits that BIST clears, because it cannot place a read's execution cycle,
+* the port B read data of a BIST read at the word that port A writes in the same cycle, which the SRAM alone defines, and the SRAM pins themselves in that cycle, since the bench does not reach inside the design,
+* ``bist_en`` held high through a core reset, for which the specification gives no outcome,
 * a reset shorter than the specified minimum.
 
 Known weaknesses

@@ -382,6 +382,13 @@ class DbfModel;
     bist_announce = -1;
     bist_block_until = now + 1;
   endfunction
+
+  // a core reset ends the BIST window at once
+  function void bist_reset();
+    bist_enabled = 0;
+    bist_announce = -1;
+    bist_block_until = -1;
+  endfunction
 endclass
 
 // Ports of the design, with the counters that the bench keys its checks to
@@ -519,7 +526,27 @@ class DbfBench;
     logic [7:0] tuser;
     logic [95:0] tdata;
     logic [95:0] care;
+    logic other;
+    logic [95:0] other_tdata;
+    logic [95:0] other_care;
   } expected_beat_t;
+
+  // A request whose order against a sof beat is free gives two outcomes. The model holds the one
+  // where the request takes effect after the sof beat, the alternative the one where it takes
+  // effect before, and every checked beat must fit the same one.
+  DbfModel alternative = null;
+  bit [1:0] outcome_match = 2'b11;
+
+  function void fork_outcome();
+    alternative = new model;
+    outcome_match = 2'b11;
+  endfunction
+
+  function void settle_outcome(input bit earlier);
+    if (earlier)
+      model = alternative;
+    alternative = null;
+  endfunction
 
   expected_beat_t expected_beats [$];
   bit monitor_on = 0;
@@ -555,9 +582,18 @@ class DbfBench;
       end else begin
         if (bus.m_axis_tuser !== beat.tuser)
           fail($sformatf("m_axis_tuser %02h, expected %02h", bus.m_axis_tuser, beat.tuser));
-        if ((bus.m_axis_tdata & beat.care) !== (beat.tdata & beat.care))
+        if (beat.other) begin
+          outcome_match &= {(bus.m_axis_tdata & beat.other_care) === (beat.other_tdata & beat.other_care),
+                            (bus.m_axis_tdata & beat.care) === (beat.tdata & beat.care)};
+          if (outcome_match == 2'b00) begin
+            fail($sformatf("tuser %02h: m_axis_tdata%s fits neither order of the colliding request, expected%s or%s",
+                           beat.tuser, lanes_text(bus.m_axis_tdata), lanes_text(beat.tdata), lanes_text(beat.other_tdata)));
+            outcome_match = 2'b11;
+          end
+        end else if ((bus.m_axis_tdata & beat.care) !== (beat.tdata & beat.care)) begin
           fail($sformatf("tuser %02h: m_axis_tdata%s, expected%s", beat.tuser, lanes_text(bus.m_axis_tdata),
                          lanes_text(beat.tdata)));
+        end
         held_tdata = bus.m_axis_tdata;
         held_tuser = bus.m_axis_tuser;
         held_known = 1;
@@ -651,18 +687,27 @@ class DbfBench;
     bit accepted;
     logic [95:0] expected;
     logic [95:0] care;
+    bit other_accepted;
+    logic [95:0] other_expected = '0;
+    logic [95:0] other_care = '0;
     bus.s_axis_tvalid = valid;
     if (valid || junk_when_idle) begin
       bus.s_axis_tuser = valid ? tuser : 8'(random32());
       bus.s_axis_tdata = valid ? tdata : random_samples();
     end
     bus.frame_sync = sync;
-    if (sync)
+    if (sync) begin
       model.frame_sync();
+      if (alternative != null)
+        alternative.frame_sync();
+    end
     if (valid) begin
       model.beat(tuser, tdata, accepted, expected, care);
+      if (alternative != null)
+        alternative.beat(tuser, tdata, other_accepted, other_expected, other_care);
       if (accepted) begin
-        expected_beats.push_back({32'(bus.cycle + 8), tuser, expected, care});
+        expected_beats.push_back({32'(bus.cycle + 8), tuser, expected, care, alternative != null, other_expected,
+                                  other_care});
         beats_in++;
         if (first_in_cycle < 0)
           first_in_cycle = bus.cycle;
@@ -1023,7 +1068,7 @@ class DbfBench;
   // one cycle of BIST traffic, taken by the memories from the third cycle of bist_en
   task bist_cycle(input logic [2:0] select, input bit a_men, input bit a_wen, input bit a_ren,
                   input logic [8:0] a_address, input logic [31:0] a_data, input bit b_men, input bit b_ren,
-                  input logic [8:0] b_address);
+                  input logic [8:0] b_address, input bit b_undefined = 0);
     logic [31:0] care;
     logic [31:0] value;
     @(negedge bus.clk_core);
@@ -1032,6 +1077,8 @@ class DbfBench;
       return;
     if (b_men && b_ren) begin
       value = model.memory_read(select, b_address, care);
+      if (b_undefined)
+        care = '0;
       bist_reads.push_back({32'(bus.cycle + 4), 1'b1, value, care});
     end
     if (a_men && a_wen)
@@ -1092,6 +1139,280 @@ class DbfBench;
         bist_write(3'(4 + lane), 9'(address), random32());
     bist_exit();
     idle(4);
+  endtask
+
+  // APB access racing a sof beat
+  localparam logic [95:0] SOF_SAMPLES = {4{12'hDA8, 12'h3E8}};
+  localparam int RACE_AFTER = 0;
+  localparam int RACE_EDGE = 1;
+  localparam int RACE_BEFORE = 2;
+
+  bit race_done;
+  bit race_sof_sent;
+  bit race_sof_after_ready;
+  int race_word = 0;
+  int edge_offset = 0;
+  bit edge_offset_known = 0;
+  int ctrl_outcomes [3] = '{0, 0, 0};
+  int shadow_outcomes [3] = '{0, 0, 0};
+  int trim_write_outcomes [3] = '{0, 0, 0};
+  int trim_read_outcomes [3] = '{0, 0, 0};
+  int trim_accesses_under_traffic = 0;
+  int syncs_after_commit = 0;
+
+  // One access with a sof beat (beam 0, group 0) in the cycle `offset` after the first clk_core edge
+  // that follows the pclk edge at which the front end sees the access phase. A sof beat that meets
+  // a write in flight forks the model when fork_model is set, and the model itself takes the write
+  // when the transfer ends. With traffic, a beat is on the port in every cycle of the transfer.
+  task race_access(input bit write, input logic [11:0] address, input logic [31:0] data, input int offset,
+                   input bit traffic, input bit fork_model, output apb_result_t result);
+    int sof_cycle;
+
+    // The front end must be idle, or it would take the access later than the offset assumes.
+    idle(12);
+    race_done = 0;
+    race_sof_sent = 0;
+    race_sof_after_ready = 0;
+    fork
+      begin
+        apb_transfer(write, address, data, result);
+        if (result.error || result.aborted)
+          fail($sformatf("APB %s of %03h racing a sof beat failed", write ? "write" : "read", address));
+        else if (fork_model && write)
+          model.apb_write(address, data);
+        race_done = 1;
+      end
+      begin
+        @(posedge bus.apb_psel);
+        sof_cycle = edges_before($realtime + 1.5 * pclk_period_ns) + 1 + offset;
+        forever begin
+          @(negedge bus.clk_core);
+          if (bus.cycle == sof_cycle) begin
+            race_sof_after_ready = race_done;
+            if (fork_model && write && !race_done) begin
+              fork_outcome();
+              alternative.apb_write(address, data);
+            end
+            apply_cycle(1, 8'h80, SOF_SAMPLES, 0);
+            race_sof_sent = 1;
+          end else if (traffic) begin
+            race_word = race_word % 127 + 1;
+            apply_cycle(1, {1'b0, 7'(race_word)}, random_samples(), 0);
+          end else begin
+            apply_cycle(0, '0, '0, 0);
+          end
+          if (race_done && race_sof_sent)
+            break;
+        end
+      end
+    join
+    drain();
+  endtask
+
+  // the order of an outcome across the sweep, so that a later sof beat never finds an earlier order
+  function bit race_order_ok(input int outcomes [$]);
+    for (int index = 1; index < outcomes.size(); index++)
+      if (outcomes[index] < outcomes[index - 1])
+        return 0;
+    return 1;
+  endfunction
+
+  // CTRL = ARM | SYNC_READY against a sof beat that takes a pending commit; CTRL read back tells the order
+  task race_ctrl(input int offset, output int outcome);
+    apb_result_t result;
+    logic [31:0] value;
+    apb_write(CTRL, 32'h1);
+    race_access(1, CTRL, 32'h3, offset, 1, 0, result);
+    apb_read(CTRL, value, 0);
+    case (value)
+      32'h0: outcome = RACE_BEFORE;
+      32'h2: begin
+        // ARM merged into the commit, and SYNC_READY outlived the commit's clear
+        outcome = RACE_EDGE;
+        model.sync_ready = 1;
+      end
+      32'h3: begin
+        outcome = RACE_AFTER;
+        model.apb_write(CTRL, 32'h3);
+      end
+      default: begin
+        outcome = RACE_AFTER;
+        fail($sformatf("CTRL write racing a commit at offset %0d left CTRL %08h", offset, value));
+      end
+    endcase
+    if (race_sof_after_ready && outcome != RACE_BEFORE)
+      fail($sformatf("CTRL write completed before the sof beat at offset %0d, yet CTRL reads %08h", offset, value));
+    ctrl_outcomes[outcome]++;
+
+    // SYNC_READY decides whether a frame_sync after the commit arms another one
+    @(negedge bus.clk_core);
+    apply_cycle(0, '0, '0, 1);
+    syncs_after_commit++;
+    status_check();
+  endtask
+
+  // BEAM_ENABLE toggling beam 0 against a sof beat that takes a commit
+  task race_shadow(input int offset, output int outcome);
+    apb_result_t result;
+    logic [31:0] enable = {24'd0, model.shadow_enable ^ 8'h01};
+    apb_write(CTRL, 32'h1);
+    race_access(1, BEAM_ENABLE, enable, offset, 1, 1, result);
+    if (alternative == null) begin
+      outcome = RACE_BEFORE;
+    end else begin
+      if (outcome_match == 2'b11)
+        fail($sformatf("the beats after a BEAM_ENABLE write at offset %0d did not show which commit took it", offset));
+      outcome = outcome_match == 2'b10 ? RACE_BEFORE : RACE_AFTER;
+      settle_outcome(outcome == RACE_BEFORE);
+    end
+    if (edge_offset_known && offset == edge_offset && outcome != RACE_AFTER)
+      fail($sformatf("BEAM_ENABLE write executed on the commit edge (offset %0d) joined that commit", offset));
+    shadow_outcomes[outcome]++;
+    apb_check(BEAM_ENABLE);
+  endtask
+
+  // trim write against the sof beat that flips, to the entry that the sof beat itself reads
+  task race_trim_write(input int offset, output int outcome);
+    apb_result_t result;
+    logic [31:0] status;
+    int lane = offset & 3;
+    logic [15:0] old_shadow = model.trim_word[lane][{!model.trim_half, 7'd0}];
+    apb_write(trim_reg(lane ^ 1, 7, 15), random32());
+    apb_write(CTRL, 32'h1);
+    race_access(1, trim_reg(lane, 0, 0), {16'd0, old_shadow + 16'h4000}, offset, 1, 1, result);
+    trim_accesses_under_traffic++;
+    if (alternative == null) begin
+      outcome = RACE_BEFORE;
+    end else begin
+      // TRIM_WRITTEN tells whether the write counted toward this flip or the next
+      apb_read(STATUS, status, 0);
+      outcome = status[1] ? RACE_AFTER : RACE_BEFORE;
+      if (!outcome_match[outcome == RACE_BEFORE])
+        fail($sformatf("trim write at offset %0d: STATUS %08h disagrees with the sof beat's trim", offset, status));
+      settle_outcome(outcome == RACE_BEFORE);
+    end
+    if (edge_offset_known && offset == edge_offset && outcome != RACE_AFTER)
+      fail($sformatf("trim write on the flip edge (offset %0d) did not land in the new shadow half", offset));
+    trim_write_outcomes[outcome]++;
+    status_check();
+    apb_check(trim_reg(lane, 0, 0));
+  endtask
+
+  // trim read against the sof beat that flips
+  task race_trim_read(input int offset, output int outcome);
+    apb_result_t result;
+    int lane = offset & 3;
+    logic [15:0] old_active = model.trim_word[lane][{model.trim_half, 7'd0}];
+    logic [15:0] old_shadow = old_active ^ 16'h5A5A;
+    apb_write(trim_reg(lane, 0, 0), {16'd0, old_shadow});
+    apb_write(CTRL, 32'h1);
+    race_access(0, trim_reg(lane, 0, 0), '0, offset, 1, 0, result);
+    trim_accesses_under_traffic++;
+    if (result.rdata === {16'd0, old_shadow}) begin
+      outcome = RACE_BEFORE;
+    end else if (result.rdata === {16'd0, old_active}) begin
+      outcome = RACE_AFTER;
+    end else begin
+      outcome = RACE_AFTER;
+      fail($sformatf("trim read at offset %0d returned %08h, neither half's entry (%04h, %04h)", offset, result.rdata,
+                     old_shadow, old_active));
+    end
+    if (race_sof_after_ready && outcome != RACE_BEFORE)
+      fail($sformatf("trim read completed before the flip at offset %0d, yet returned the new shadow half", offset));
+    if (edge_offset_known && offset == edge_offset && outcome != RACE_AFTER)
+      fail($sformatf("trim read on the flip edge (offset %0d) did not return the new shadow half", offset));
+    trim_read_outcomes[outcome]++;
+  endtask
+
+  // sweeps of an APB access across the sof beat that takes a commit
+  task commit_races();
+    int outcome;
+    int outcomes [$];
+    int offsets [$];
+    for (int offset = -3; offset <= 10; offset++)
+      offsets.push_back(offset);
+    offsets.push_back(24);
+    apb_write(BEAM_ENABLE, 32'hFF);
+    for (int beam = 0; beam < 8; beam++)
+      apb_write(beam_reg(beam, DELAY), 32'h0);
+
+    // CTRL first: only a write on the commit edge leaves SYNC_READY set without a pending commit
+    foreach (offsets[index]) begin
+      race_ctrl(offsets[index], outcome);
+      outcomes.push_back(outcome);
+      if (outcome == RACE_EDGE) begin
+        edge_offset = offsets[index];
+        edge_offset_known = 1;
+      end
+    end
+    if (ctrl_outcomes[RACE_EDGE] != 1 || !race_order_ok(outcomes)) begin
+      fail($sformatf("CTRL writes across a commit: %0d after, %0d on the edge, %0d before, out of order %0d",
+                     ctrl_outcomes[RACE_AFTER], ctrl_outcomes[RACE_EDGE], ctrl_outcomes[RACE_BEFORE], !race_order_ok(outcomes)));
+      edge_offset_known = 0;
+    end
+
+    outcomes.delete();
+    foreach (offsets[index]) begin
+      race_shadow(offsets[index], outcome);
+      outcomes.push_back(outcome);
+    end
+    if (!race_order_ok(outcomes))
+      fail("BEAM_ENABLE writes joined an earlier commit when the sof beat came later");
+
+    outcomes.delete();
+    foreach (offsets[index]) begin
+      race_trim_write(offsets[index], outcome);
+      outcomes.push_back(outcome);
+    end
+    if (!race_order_ok(outcomes))
+      fail("trim writes joined an earlier flip when the sof beat came later");
+
+    outcomes.delete();
+    foreach (offsets[index]) begin
+      race_trim_read(offsets[index], outcome);
+      outcomes.push_back(outcome);
+    end
+    if (!race_order_ok(outcomes))
+      fail("trim reads saw the old table when the sof beat came later");
+    if (shadow_outcomes[RACE_AFTER] == 0 || shadow_outcomes[RACE_BEFORE] == 0 || trim_write_outcomes[RACE_AFTER] == 0
+        || trim_write_outcomes[RACE_BEFORE] == 0 || trim_read_outcomes[RACE_AFTER] == 0 || trim_read_outcomes[RACE_BEFORE] == 0)
+      fail("a sweep across the commit edge did not see both orders");
+  endtask
+
+  // frame_sync in the cycles after the sof beat that takes a commit, then with SYNC_READY set again
+  task sync_after_commit();
+    for (int gap = 1; gap <= 3; gap++) begin
+      apb_write(beam_reg(0, SLOPE), random32());
+      apb_write(CTRL, gap == 2 ? 32'h3 : 32'h2);
+      idle(4);
+      @(negedge bus.clk_core);
+      apply_cycle(1, 8'h80, SOF_SAMPLES, gap != 2);
+      repeat (gap - 1) begin
+        @(negedge bus.clk_core);
+        apply_cycle(0, '0, '0, 0);
+      end
+      @(negedge bus.clk_core);
+      apply_cycle(0, '0, '0, 1);
+      syncs_after_commit++;
+      status_check();
+
+      // a stray commit would bring in this slope
+      apb_write(beam_reg(0, SLOPE), random32());
+      idle(2);
+      @(negedge bus.clk_core);
+      apply_cycle(1, 8'h80, SOF_SAMPLES, 0);
+      drain();
+      status_check();
+    end
+    apb_write(CTRL, 32'h2);
+    idle(2);
+    @(negedge bus.clk_core);
+    apply_cycle(0, '0, '0, 1);
+    status_check();
+    @(negedge bus.clk_core);
+    apply_cycle(1, 8'h80, SOF_SAMPLES, 0);
+    drain();
+    status_check();
   endtask
 
   // resets
@@ -1373,6 +1694,18 @@ class DbfBench;
     drain();
     status_check();
     check_registers(1);
+
+    // requests that meet the commit edge
+    sync_after_commit();
+    commit_races();
+    drain();
+    check_registers(1);
+    $display("collisions: commit edge at offset %0d; CTRL %0d after, %0d on the edge, %0d before; BEAM_ENABLE %0d next commit, %0d this commit",
+             edge_offset, ctrl_outcomes[RACE_AFTER], ctrl_outcomes[RACE_EDGE], ctrl_outcomes[RACE_BEFORE],
+             shadow_outcomes[RACE_AFTER], shadow_outcomes[RACE_BEFORE]);
+    $display("collisions: trim writes %0d after the flip, %0d before; trim reads %0d new shadow, %0d old shadow; %0d trim accesses with a beat in every cycle; %0d frame_sync pulses after a commit",
+             trim_write_outcomes[RACE_AFTER], trim_write_outcomes[RACE_BEFORE], trim_read_outcomes[RACE_AFTER],
+             trim_read_outcomes[RACE_BEFORE], trim_accesses_under_traffic, syncs_after_commit);
   endtask
 
   task test_apb();
@@ -1589,6 +1922,90 @@ class DbfBench;
     stream_frames(2);
     drain();
     check_registers();
+
+    sync_in_reset();
+    release_in_test_mode(0);
+    release_in_test_mode(1);
+    $display("collisions: %0d frame_sync pulses during a core reset, %0d releases with test_mode high",
+             syncs_in_reset, test_mode_releases);
+  endtask
+
+  // frame_sync while the core is in reset, with SYNC_READY set before it
+  int syncs_in_reset = 0;
+
+  task sync_in_reset();
+    apb_write(CTRL, 32'h2);
+    apb_write(beam_reg(0, SLOPE), random32());
+    fork
+      pulse_reset(1, 0);
+      repeat (14) begin
+        @(negedge bus.clk_core);
+        apply_cycle(0, '0, '0, 1);
+        if (!bus.core_rst_n)
+          syncs_in_reset++;
+      end
+    join
+    repeat (2) @(posedge bus.pclk);
+    status_check();
+
+    // nothing seen in reset may arm a commit once SYNC_READY is set again
+    apb_write(BEAM_ENABLE, 32'hFF);
+    apb_write(beam_reg(0, SLOPE), random32());
+    apb_write(CTRL, 32'h2);
+    status_check();
+    stream_frames(2);
+    drain();
+    status_check();
+    sync_cycles.push_back(bus.cycle + 10);
+    stream_frames(2);
+    drain();
+    status_check();
+  endtask
+
+  // With test_mode high the reset synchronizers are bypassed, so the core runs from the first
+  // clk_core edge after core_rst_n rises. The release comes early in the cycle or after its
+  // falling edge, where the beat of that cycle is already on the port.
+  int test_mode_releases = 0;
+
+  task release_in_test_mode(input bit late);
+    drain();
+    @(negedge bus.pclk);
+    bus.test_mode = 1'b1;
+    idle(4);
+    @(posedge bus.clk_core);
+    #1.0;
+    while (!clear_of_edges($realtime))
+      #0.25;
+    bus.core_rst_n = 1'b0;
+    model_core_reset_assert(0);
+
+    // a sof beat in the cycle before the release edge is still ignored
+    repeat (10) @(negedge bus.clk_core);
+    apply_cycle(1, 8'h80, random_samples(), 0);
+    @(posedge bus.clk_core);
+    #1.0;
+    while (!clear_of_edges($realtime))
+      #0.25;
+    model.core_in_reset = 0;
+    model.accept_from_cycle = bus.cycle;
+    if (!late)
+      bus.core_rst_n = 1'b1;
+    frame_position = 0;
+    fork
+      stream_frames(2);
+      if (late) begin
+        #(period_ns / 2.0);
+        while (!clear_of_edges($realtime))
+          #0.25;
+        bus.core_rst_n = 1'b1;
+      end
+    join
+    drain();
+    test_mode_releases++;
+    @(negedge bus.pclk);
+    bus.test_mode = 1'b0;
+    repeat (3) @(posedge bus.pclk);
+    status_check();
   endtask
 
   task bist_session(input bit first);
@@ -1688,6 +2105,154 @@ class DbfBench;
     status_check();
     if (bist_reads_checked < 100)
       fail($sformatf("only %0d BIST reads checked", bist_reads_checked));
+
+    // requests that meet BIST
+    sync_in_bist(0);
+    sync_in_bist(1);
+    sync_in_bist(2);
+    reset_in_bist(0);
+    $display("collisions: %0d frame_sync pulses in BIST, %0d STATUS reads in BIST, %0d same-address port A writes and port B reads, %0d core resets in BIST",
+             syncs_in_bist, status_reads_in_bist, bist_same_address, resets_in_bist);
+
+    // The SRAM wrappers' pin check stops the run here if MEN is high at the last edge before BIST_EN falls.
+    reset_in_bist(1);
+  endtask
+
+  // STATUS read inside the BIST window, every bit compared
+  int status_reads_in_bist = 0;
+
+  task status_in_bist();
+    logic [31:0] value;
+    logic [31:0] expected = {28'd0, model.trim_half, 1'b0, model.commit_pending} | 32'h10;
+    apb_read(STATUS, value, 0);
+    if (value !== expected)
+      fail($sformatf("STATUS %08h inside the BIST window, expected %08h", value, expected));
+    status_reads_in_bist++;
+  endtask
+
+  // frame_sync in the first cycle of bist_en (0), inside the window (1) or in the cycle bist_en falls (2)
+  int syncs_in_bist = 0;
+  int bist_same_address = 0;
+
+  task sync_in_bist(input int place);
+    logic [31:0] value;
+    drain();
+    write_trims(2);
+    arm_commit();
+    stream_frames(6);
+    drain();
+    write_trims(1);
+    apb_write(beam_reg(0, SLOPE), random32());
+    apb_write(CTRL, 32'h2);
+    apb_read(STATUS, value, 1);
+    if (value[11:8] == 4'd0 || value[5] !== 1'b1 || value[3] !== 1'b1 || value[1] !== 1'b1)
+      fail($sformatf("STATUS %08h before BIST lacks the bits that BIST clears", value));
+
+    bist_enter();
+    if (place == 0) begin
+      apply_cycle(0, '0, '0, 1);
+      syncs_in_bist++;
+    end
+    wait_cycles(2);
+    if (place == 1) begin
+      @(negedge bus.clk_core);
+      apply_cycle(0, '0, '0, 1);
+      syncs_in_bist++;
+    end
+    wait_cycles(2);
+    status_in_bist();
+
+    // a write on port A and a read on port B of one word in one cycle; the SRAM defines the read
+    for (int select = 0; select < 8; select++) begin
+      logic [8:0] address = 9'(random_range(0, 511));
+      bist_write(3'(select), address, random32());
+      bist_cycle(3'(select), 1, 1, 0, address, random32(), 1, 1, address, 1);
+      bist_read(3'(select), 0, address);
+      bist_read(3'(select), 1, address);
+      bist_same_address++;
+    end
+    wait_cycles(6);
+    status_in_bist();
+
+    // bist_en falls, then sof beats in cycles x + 1 and x + 2, of which only the second is accepted
+    @(negedge bus.clk_core);
+    bus.bist_en = 1'b0;
+    model.bist_exit();
+    if (place == 2) begin
+      apply_cycle(0, '0, '0, 1);
+      syncs_in_bist++;
+    end
+    @(negedge bus.clk_core);
+    apply_cycle(1, 8'h80, SOF_SAMPLES, 0);
+    @(negedge bus.clk_core);
+    apply_cycle(1, 8'h80, SOF_SAMPLES, 0);
+    frame_position = 1;
+    stream_frames(2);
+    drain();
+    status_check();
+  endtask
+
+  // Core reset inside the BIST window. The chip's BIST controller is reset with the core, so
+  // bist_en falls with core_rst_n. With last_access set, a BIST write reaches the SRAM at the
+  // last clk_core edge before the reset.
+  int resets_in_bist = 0;
+
+  task reset_in_bist(input bit last_access);
+    logic [8:0] addresses [8];
+    drain();
+    configure_random(1);
+    arm_commit();
+    stream_frames(5);
+    drain();
+    bist_enter();
+    wait_cycles(2);
+    for (int select = 0; select < 8; select++) begin
+      addresses[select] = 9'(random_range(0, 511));
+      bist_write(3'(select), addresses[select], random32());
+    end
+    if (last_access) begin
+      bist_write(3'd2, 9'h0F0, random32());
+      @(posedge bus.clk_core);
+      @(posedge bus.clk_core);
+    end else begin
+      wait_cycles(4);
+    end
+    while (!(clear_of_edges($realtime) && clear_of_edges($realtime + 80.0)))
+      #0.25;
+    release_cycle = edges_before($realtime + 80.0);
+    bus.core_rst_n = 1'b0;
+    bus.bist_en = 1'b0;
+    bist_drive('0, 0, 0, 0, '0, '0, 0, 0, '0);
+    model_core_reset_assert(release_cycle);
+    model.bist_reset();
+    resets_in_bist++;
+    if (last_access)
+      $display("core_rst_n falls at %0.3f ns in cycle %0d, after the edge at which a BIST write reached buffer lane 2",
+               $realtime, bus.cycle);
+    #80.0;
+    bus.core_rst_n = 1'b1;
+    model.core_in_reset = 0;
+    repeat (2) @(posedge bus.pclk);
+    status_check();
+
+    // after the reset: a normal start, and the words BIST wrote before it are kept
+    configure_random(2);
+    arm_commit();
+    stream_frames(3);
+    drain();
+    status_check();
+    bist_enter();
+    wait_cycles(2);
+    for (int select = 0; select < 8; select++) begin
+      bist_read(3'(select), 0, addresses[select]);
+      bist_read(3'(select), 1, addresses[select]);
+    end
+    wait_cycles(4);
+    bist_exit();
+    wait_cycles(4);
+    stream_frames(2);
+    drain();
+    status_check();
   endtask
 
   task test_malformed();
@@ -2025,8 +2590,11 @@ module kestrel_dbf_tb;
     .scan_out(ports.scan_out)
   );
 
-  always @(ports.cycle)
+  always @(ports.cycle) begin
     bench.model.now = ports.cycle;
+    if (bench.alternative != null)
+      bench.alternative.now = ports.cycle;
+  end
 
   // A build with every signal public (--public-flat-rw) gives the block a reset pin written through
   // the virtual interface only at the next time step, which was the next clock edge. Each reset edge
