@@ -140,8 +140,9 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 		> $(@D)/picture.log 2>&1
 
 # One session a corner, since a view written with several corners loaded takes the slow clock-to-output.
-$(BUILD)/views/kestrel_dbf_pins.txt: $(BUILD)/final/final.odb $(call stamp,views,flow/views.tcl flow/scan_trace.tcl constraints/func.sdc constraints/shift.sdc)
+$(BUILD)/views/kestrel_dbf_pins.txt: $(BUILD)/final/final.odb $(call stamp,views,flow/views.tcl flow/view_sdc.tcl flow/scan_trace.tcl constraints/func.sdc constraints/shift.sdc)
 	mkdir -p $(@D)
+	rm -f $(@D)/*.sdc
 	for corner in slow fast typical; do \
 		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 			|| (tail -20 $(@D)/views_$$corner.log; exit 1); \

@@ -1,5 +1,5 @@
-# Hand-off views of one corner: Liberty model and SPEF, and with the typical corner also the LEF
-# abstract, SDCs and pin order
+# Hand-off views of one corner: Liberty model, SPEF and standalone SDCs, and with the typical corner
+# also the LEF abstract, netlist, pin order and scan chains
 source $::env(FLOW_CONFIG)
 set corner $::env(VIEW_CORNER)
 set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build_dir/final/final.odb"}]
@@ -25,13 +25,15 @@ set text [read $sdc]
 close $sdc
 set count [regsub {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
 if {$count != 1} { error "views: no driving cell line in $func_sdc" }
-set view_sdc $out/${design}_view.sdc
-set sdc [open $view_sdc w]
+# The copy is read from a temporary file and is no hand-off view, since it still takes its port
+# delays from the arrival helper.
+set sdc [file tempfile view_sdc ${design}_model.sdc]
 puts $sdc "# Written by flow/views.tcl from $func_sdc, with no driving cell on the clock ports"
 puts -nonewline $sdc $text
 close $sdc
 set ::clock_tree_built 1
 read_sdc $view_sdc
+file delete $view_sdc
 
 # Parasitics are extracted with the platform's single rule set. As in the sign-off extraction, only
 # the capacitance is scaled toward the corner, by 12%.
@@ -49,12 +51,18 @@ write_spef $spef
 read_spef $spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
+# standalone constraints
+# Shift goes first, so that the rest of the session keeps the functional constraints.
+source flow/view_sdc.tcl
+foreach mode {shift func} {
+    write_view_sdc [set ${mode}_sdc] $spef $out/${design}_${mode}_$corner.sdc $corner
+}
+
 if {$corner ne "typical"} { exit }
 
-# abstract, constraints and netlist
+# abstract and netlist
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 write_verilog $out/$design.v
-foreach mode {func shift} { file copy -force [set ${mode}_sdc] $out/${design}_$mode.sdc }
 
 # Pin order: every pin's edge and its place along that edge, west and east from south to north,
 # north from west to east.

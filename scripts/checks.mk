@@ -39,7 +39,7 @@ idle-power: $(CHECK_CELLS)
 liberty-check:
 	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(LIBERTY_VIEWS) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR))
 
-own-signoff: scan-shift clock-tree idle-power liberty-check
+own-signoff: scan-shift clock-tree idle-power liberty-check view-sta
 
 # Each check must fail on its known bad input. The scan netlists with two chains crossed or one cut
 # come from the same database, and the simulation must report the miss, not stop on its own.
@@ -96,4 +96,39 @@ liberty-check-bad:
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/tree.log
 	grep -q "FAIL slow insertion_max clk_core to clk_core" $(CHECK_BUILD)/liberty/tree.log
 
-own-signoff-bad: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad
+# Hand-off views timed in OpenSTA against the last whole sign-off run, one session a corner
+VIEW_STA_DIR ?= build/kestrel_dbf/views
+VIEW_STA_REPORT ?= build/signoff/full/report.json
+VIEW_STA_OUT ?= $(CHECK_BUILD)/view_sta
+view_sta = VIEW_CORNER=$1 VIEW_DIR=$(VIEW_STA_DIR) VIEW_REPORT=$(VIEW_STA_REPORT) $2 \
+	sta -no_init -no_splash -exit scripts/view_sta.tcl
+
+.PHONY: view-sta view-sta-bad
+view-sta:
+	mkdir -p $(VIEW_STA_OUT)
+	status=0; for corner in slow typical fast; do \
+	    $(call view_sta,$$corner) > $(VIEW_STA_OUT)/$$corner.log 2>&1 || status=1; \
+	    cat $(VIEW_STA_OUT)/$$corner.log; \
+	done; exit $$status
+
+# A functional SDC whose east-edge output delay has the clock arrival added rather than subtracted
+# (3.75 ns plus the arrival) must fail on setup, a shift SDC that names a missing port must fail on
+# the timer's warning, and a report with the shift setup figure moved by 2 ps must fail on that figure.
+view-sta-bad:
+	rm -rf $(VIEW_STA_OUT)/bad
+	mkdir -p $(VIEW_STA_OUT)/bad
+	cp $(VIEW_STA_DIR)/kestrel_dbf_shift_slow.sdc $(VIEW_STA_OUT)/bad/
+	echo "set_load 0.015 [get_ports scan_enable]" >> $(VIEW_STA_OUT)/bad/kestrel_dbf_shift_slow.sdc
+	awk '/^set_output_delay -clock clk_core -max .*m_axis/ { $$5 = sprintf("%.4f", 7.5 - $$5) } { print }' \
+	    $(VIEW_STA_DIR)/kestrel_dbf_func_slow.sdc > $(VIEW_STA_OUT)/bad/kestrel_dbf_func_slow.sdc
+	! cmp -s $(VIEW_STA_DIR)/kestrel_dbf_func_slow.sdc $(VIEW_STA_OUT)/bad/kestrel_dbf_func_slow.sdc
+	! $(call view_sta,slow,VIEW_SDC_DIR=$(VIEW_STA_OUT)/bad) > $(VIEW_STA_OUT)/bad_sdc.log 2>&1
+	grep "^view-sta: FAIL func  slow_1p08V_125C  setup" $(VIEW_STA_OUT)/bad_sdc.log
+	grep "^view-sta: shift warning reading .*scan_enable" $(VIEW_STA_OUT)/bad_sdc.log
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["setup_slack_shift_slow_1p08V_125C_ns"] += 0.002; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(VIEW_STA_REPORT) $(VIEW_STA_OUT)/bad/report.json
+	! $(call view_sta,slow,VIEW_REPORT=$(VIEW_STA_OUT)/bad/report.json) > $(VIEW_STA_OUT)/bad_report.log 2>&1
+	grep "^view-sta: FAIL shift slow_1p08V_125C  setup" $(VIEW_STA_OUT)/bad_report.log
+
+own-signoff-bad: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad view-sta-bad
