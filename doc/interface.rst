@@ -149,6 +149,9 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
    * - CTRL write on the edge that takes a commit
      - ARM merges into that commit. A SYNC_READY write wins over the commit's clear.
      - ``test=commits``, a sof beat moved cycle by cycle across a CTRL write
+   * - CTRL write of ARM on a sof beat's commit edge while no commit is pending
+     - That sof beat takes no commit. The write arms one, and the next accepted sof beat takes it.
+     - ``test=commits``, a sof beat moved cycle by cycle across a write of ARM alone
    * - APB ARM and ``frame_sync`` before one sof beat
      - They merge into one commit, which flips the trims at most once.
      - ``test=commits``
@@ -189,7 +192,7 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - Both reach the SRAM unchanged, so the outcome is the SRAM's own. The block defines none, and the SRAM wrapper assertion is off during BIST.
      - ``test=bist``, which checks the write and leaves the read data unchecked
    * - BIST and input traffic
-     - Beats on the port in cycles ``k`` to ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is handled normally. All slots become invalid, and STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN are cleared.
+     - Beats on the port in cycles ``k`` to ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is handled normally. All slots become invalid, STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN are cleared, and TRIM_HALF is kept.
      - ``test=bist``
    * - BIST accesses at the window edges
      - Accesses in cycles ``k``, ``k + 1`` and ``x`` are dropped. An access in cycle ``x - 1`` takes effect.
@@ -221,6 +224,9 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
    * - ``core_rst_n`` during BIST
      - The BIST window ends at once and the BIST_EN pins fall with the reset, not at a clock edge. Whether the SRAMs' rule on MEN around a BIST_EN change holds then, and what the memories hold afterwards, is not established.
      - ``test=bist``, which fails when a BIST access reaches an SRAM at the last edge before the reset
+   * - ``core_rst_n`` during BIST with ``bist_en`` held high
+     - The reset ends the window at once, as in the row above, and a new window opens as the core leaves reset. Its cycle ``k`` is the first cycle in which the core would accept a sof beat, so beats stay ignored, STATUS reads 0x10 (BIST_ACTIVE alone) and BIST accesses take effect from cycle ``k + 2``. When no BIST access reached an SRAM at the last edge before the reset, the SRAMs keep their words and BIST reads in the new window return them.
+     - ``test=bist``, with a sof beat in every cycle around the reset and BIST writes in cycles ``k`` to ``k + 2``
    * - beat in the first cycles after ``core_rst_n`` rises
      - Beats in the two cycles that end at the core's release edges are ignored, and a sof beat after them is accepted.
      - ``test=resets``

@@ -218,6 +218,8 @@ The core leaves reset at the second clk_core rising edge after ``core_rst_n`` ri
 
 Each reset must be held low for at least 4 pclk cycles (80 ns, about 10 clk_core cycles), with both clocks running. That covers the front end seeing the core reset and dropping its request, and the core finishing any access already under way, so neither domain sees a stale request after its reset.
 
+With ``test_mode`` high both reset synchronizers are bypassed, so each domain leaves reset as its reset input rises. The core runs from the first clk_core edge after ``core_rst_n`` rises, so a sof beat on the port in the cycle in which it rises is accepted. The APB front end runs from the first pclk rising edge after ``presetn`` rises, so a transfer whose setup phase is at that edge has its access phase taken at the next one. The front end's own two-flop synchronizer of ``core_rst_n`` is not bypassed, so after a core reset accesses end with ``apb_pslverr`` until the second pclk edge after release, whatever the level of ``test_mode``.
+
 BIST
 ----
 
@@ -229,7 +231,7 @@ Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once
 * Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect.
 * Accesses in cycle ``x - 1`` and earlier take effect, and one in cycle ``x`` is dropped.
 
-Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is still written and read normally. STATUS.BIST_ACTIVE is set in cycles ``k + 1`` to ``x + 2``. BIST makes every buffer slot invalid, clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN, and keeps a pending commit. A STATUS read executed from cycle ``k + 2`` on shows these bits clear, and they stay clear until a sof beat, a flip or a trim write sets them again. A trim access over APB while BIST_ACTIVE is set ends with ``apb_pslverr`` and has no effect. Other APB accesses are executed as usual.
+Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is still written and read normally. STATUS.BIST_ACTIVE is set in cycles ``k + 1`` to ``x + 2``. BIST makes every buffer slot invalid and clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN. A STATUS read executed from cycle ``k + 2`` on shows these bits clear, and they stay clear until a sof beat, a flip or a trim write sets them again. BIST keeps TRIM_HALF and a pending commit. A trim access over APB while BIST_ACTIVE is set ends with ``apb_pslverr`` and has no effect. Other APB accesses are executed as usual.
 
 Start after reset or BIST
 -------------------------

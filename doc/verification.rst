@@ -24,15 +24,17 @@ run                              what it covers
 ``test=commits``                 ARM and frame_sync commits, SYNC_READY, trim flips, beam-only commits,
                                  drift on sof beats, one-beam commits under drift, trims written with
                                  the stream stopped, frame_sync after a commit, a sof beat moved across
-                                 CTRL, BEAM_ENABLE and trim accesses (R2, R3, R6, S1, S2)
+                                 CTRL, BEAM_ENABLE and trim accesses and across ARM with no commit
+                                 pending (R2, R3, R6, S1, S2)
 ``test=apb``                     reset values, read-back, reserved bits, unmapped addresses, enables
 ``test=resets``                  each reset alone and both together in traffic and in each pclk cycle
                                  of a transfer, minimum length, access right after release, frame_sync
-                                 in reset, release with test_mode high (R5, R7)
+                                 in reset, release of either reset with test_mode high (R5, R7)
 ``test=bist``                    BIST entry, access to all eight memories, exit in traffic, slots and
                                  trims after BIST, trim access during BIST, frame_sync and STATUS in
                                  the window, port A write and port B read of one word, core reset in
-                                 BIST (R5, R11, R12, S3)
+                                 BIST with bist_en falling and held high, TRIM_HALF across BIST (R5,
+                                 R11, R12, S3)
 ``test=malformed``               missing, repeated and out-of-order beats, sof in odd places, input
                                  before the first sof, mid-frame restart (R5)
 ``test=bursts``                  bursts after idle gaps of 8 to 100 cycles, frame_sync in idle, long
@@ -43,9 +45,11 @@ run                              what it covers
 
 The bench was also seen to fail on planted faults in copies of the RTL (an output register that does not hold, pready not cleared by presetn, a core reset not seen by the APB side), on a one-bit change of the expected vectors and on missing vector files.
 
-The bench cannot see the clk_core edge at which an APB access executes, so ``test=commits`` moves a sof beat one cycle at a time across the access instead. With a commit pending, a CTRL write of ARM and SYNC_READY leaves SYNC_READY set and no commit pending only when it executes on the commit edge, and that offset is taken as the commit edge for the BEAM_ENABLE and trim sweeps that follow. This assumes that every register and trim access executes at the same point of its transfer. Where the order is free, the bench keeps a second copy of its model with the access ahead of the sof beat and requires every output beat to fit one copy. Each sweep must see both orders, and none may go back to the earlier order as the sof beat comes later. These checks were seen to fail on planted faults in copies of the RTL: a commit that clears SYNC_READY over a CTRL write, a BEAM_ENABLE write forwarded into the commit on its edge, a trim access addressed by the old half (the trim SRAM wrapper assertion fires), a frame_sync armed in the cycle after a commit, frame_sync ignored during BIST, a STATUS that shows SLOT_VALID inside the window, a port A write dropped when port B reads the same word, SYNC_READY kept through a core reset and reset synchronizers that ignore ``test_mode``.
+The bench cannot see the clk_core edge at which an APB access executes, so ``test=commits`` moves a sof beat one cycle at a time across the access instead. With a commit pending, a CTRL write of ARM and SYNC_READY leaves SYNC_READY set and no commit pending only when it executes on the commit edge, and that offset is taken as the commit edge for the BEAM_ENABLE, trim and ARM sweeps that follow. This assumes that every register and trim access executes at the same point of its transfer. Where the order is free, the bench keeps a second copy of its model with the access ahead of the sof beat and requires every output beat to fit one copy. Each sweep must see both orders, and none may go back to the earlier order as the sof beat comes later. These checks were seen to fail on planted faults in copies of the RTL: a commit that clears SYNC_READY over a CTRL write, a BEAM_ENABLE write forwarded into the commit on its edge, a trim access addressed by the old half (the trim SRAM wrapper assertion fires), a frame_sync armed in the cycle after a commit, frame_sync ignored during BIST, a STATUS that shows SLOT_VALID inside the window, a port A write dropped when port B reads the same word, SYNC_READY kept through a core reset and reset synchronizers that ignore ``test_mode``.
 
-``test=bist`` fails at its last step on the frozen RTL. A core reset comes 0.5 ns after the clk_core edge at which a BIST write reaches buffer lane 2. The BIST_EN pins fall with the reset, and at the next edge the SRAM wrapper assertion finds BIST_MEN high at the last edge before the change, which the SRAM datasheet does not allow. Everything before that step passes.
+Four more cases have sections in existing runs, each with a count on its run's ``collisions:`` line. ``test=commits`` sweeps a sof beat across a write of ARM alone with no commit pending, and the write on the commit edge must leave the commit to the next sof beat. ``test=bist`` resets the core while ``bist_en`` stays high, with a sof beat in every cycle around the reset, and checks STATUS, three BIST writes from the new window's first cycle on and a read of every word written before the reset. It also compares TRIM_HALF before and after each BIST window of the frame_sync cases and requires both halves among them. ``test=resets`` releases ``presetn`` with ``test_mode`` high while the core is held in reset, so the transfer ends with pslverr at the pclk edge that takes its access phase, and then releases the core under a transfer. These sections were seen to fail on planted faults in copies of the RTL: an ARM write forwarded into the commit of its own edge, a BIST window that opens only when ``bist_en`` rises, BIST enable registers that the core reset does not clear, BIST clearing TRIM_HALF while SYNC_READY is set, an APB reset synchronizer that ignores ``test_mode``, and a front end that takes ``core_rst_n`` without its synchronizer. BIST clearing TRIM_HALF in every window is caught earlier, by the STATUS reads inside and after the first window.
+
+``test=bist`` fails at its last step on the frozen RTL. A core reset comes 0.5 ns after the clk_core edge at which a BIST write reaches buffer lane 2 (130,452.465 ns, clk_core cycle 15661). The BIST_EN pins fall with the reset, and at the next edge the SRAM wrapper assertion finds BIST_MEN high at the last edge before the change, which the SRAM datasheet does not allow. Everything before that step passes.
 
 Results
 -------
@@ -127,7 +131,6 @@ The testbench on the RTL does not cover these cases:
 * shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), which ``make scan-shift`` covers on the netlist,
 * a STATUS read executed in the first two or the last three cycles of the BIST window, where the bench masks the bits that BIST clears, because it cannot place a read's execution cycle,
 * the port B read data of a BIST read at the word that port A writes in the same cycle, which the SRAM alone defines, and the SRAM pins themselves in that cycle, since the bench does not reach inside the design,
-* ``bist_en`` held high through a core reset, for which the specification gives no outcome,
 * a reset shorter than the specified minimum.
 
 Known weaknesses

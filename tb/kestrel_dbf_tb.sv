@@ -1159,6 +1159,8 @@ class DbfBench;
   int trim_read_outcomes [3] = '{0, 0, 0};
   int trim_accesses_under_traffic = 0;
   int syncs_after_commit = 0;
+  int arm_outcomes [3] = '{0, 0, 0};
+  int arms_on_edge = 0;
 
   // One access with a sof beat (beam 0, group 0) in the cycle `offset` after the first clk_core edge
   // that follows the pclk edge at which the front end sees the access phase. A sof beat that meets
@@ -1324,6 +1326,37 @@ class DbfBench;
     trim_read_outcomes[outcome]++;
   endtask
 
+  // CTRL = ARM alone against a sof beat with no commit pending; beam 0's enable tells which sof beat took it
+  task race_arm(input int offset, output int outcome);
+    apb_result_t result;
+    if (model.commit_pending)
+      fail($sformatf("a commit was pending before the ARM write at offset %0d", offset));
+    apb_write(BEAM_ENABLE, {24'd0, model.shadow_enable ^ 8'h01});
+    race_access(1, CTRL, 32'h1, offset, 1, 1, result);
+    if (alternative == null) begin
+      outcome = RACE_BEFORE;
+    end else begin
+      if (outcome_match == 2'b11)
+        fail($sformatf("the beats after an ARM write at offset %0d did not show which sof beat took it", offset));
+      outcome = outcome_match == 2'b10 ? RACE_BEFORE : RACE_AFTER;
+      settle_outcome(outcome == RACE_BEFORE);
+    end
+    if (edge_offset_known && offset == edge_offset) begin
+      if (outcome != RACE_AFTER)
+        fail($sformatf("ARM written on the commit edge (offset %0d) with no commit pending was taken by that sof beat",
+                       offset));
+      arms_on_edge++;
+    end
+    arm_outcomes[outcome]++;
+
+    // a commit armed after the raced sof beat goes to the next one
+    apb_check(CTRL);
+    @(negedge bus.clk_core);
+    apply_cycle(1, 8'h80, SOF_SAMPLES, 0);
+    drain();
+    status_check();
+  endtask
+
   // sweeps of an APB access across the sof beat that takes a commit
   task commit_races();
     int outcome;
@@ -1377,6 +1410,17 @@ class DbfBench;
     if (shadow_outcomes[RACE_AFTER] == 0 || shadow_outcomes[RACE_BEFORE] == 0 || trim_write_outcomes[RACE_AFTER] == 0
         || trim_write_outcomes[RACE_BEFORE] == 0 || trim_read_outcomes[RACE_AFTER] == 0 || trim_read_outcomes[RACE_BEFORE] == 0)
       fail("a sweep across the commit edge did not see both orders");
+
+    // ARM alone with no commit pending, against the sof beat that would take it
+    outcomes.delete();
+    foreach (offsets[index]) begin
+      race_arm(offsets[index], outcome);
+      outcomes.push_back(outcome);
+    end
+    if (!race_order_ok(outcomes) || arm_outcomes[RACE_AFTER] == 0 || arm_outcomes[RACE_BEFORE] == 0
+        || arms_on_edge != 1)
+      fail($sformatf("ARM writes across a sof beat: %0d next sof beat, %0d that sof beat, %0d on the edge, out of order %0d",
+                     arm_outcomes[RACE_AFTER], arm_outcomes[RACE_BEFORE], arms_on_edge, !race_order_ok(outcomes)));
   endtask
 
   // frame_sync in the cycles after the sof beat that takes a commit, then with SYNC_READY set again
@@ -1706,6 +1750,8 @@ class DbfBench;
     $display("collisions: trim writes %0d after the flip, %0d before; trim reads %0d new shadow, %0d old shadow; %0d trim accesses with a beat in every cycle; %0d frame_sync pulses after a commit",
              trim_write_outcomes[RACE_AFTER], trim_write_outcomes[RACE_BEFORE], trim_read_outcomes[RACE_AFTER],
              trim_read_outcomes[RACE_BEFORE], trim_accesses_under_traffic, syncs_after_commit);
+    $display("collisions: ARM with no commit pending %0d taken by the next sof beat (%0d on the commit edge), %0d by the raced sof beat",
+             arm_outcomes[RACE_AFTER], arms_on_edge, arm_outcomes[RACE_BEFORE]);
   endtask
 
   task test_apb();
@@ -1926,8 +1972,11 @@ class DbfBench;
     sync_in_reset();
     release_in_test_mode(0);
     release_in_test_mode(1);
+    release_apb_in_test_mode();
     $display("collisions: %0d frame_sync pulses during a core reset, %0d releases with test_mode high",
              syncs_in_reset, test_mode_releases);
+    $display("collisions: %0d presetn releases with test_mode high, %0d accesses right after a core release with test_mode high",
+             apb_test_mode_releases, apb_test_mode_core_releases);
   endtask
 
   // frame_sync while the core is in reset, with SYNC_READY set before it
@@ -2006,6 +2055,77 @@ class DbfBench;
     bus.test_mode = 1'b0;
     repeat (3) @(posedge bus.pclk);
     status_check();
+  endtask
+
+  // With test_mode high the front end runs from the first pclk edge after presetn rises, so the
+  // access phase of a transfer whose setup phase is at that edge is taken at the second edge. The
+  // core is held in reset meanwhile, so the transfer ends with pslverr at once and no crossing
+  // blurs the edge count. The front end's own sampler of core_rst_n is not bypassed, so after the
+  // core release an access phase at the second pclk edge still ends with pslverr.
+  int apb_test_mode_releases = 0;
+  int apb_test_mode_core_releases = 0;
+
+  task apb_edge_transfer(input logic [11:0] address, input int expected_edges, input string step);
+    int edges = 0;
+    bus.apb_psel = 1'b1;
+    bus.apb_penable = 1'b0;
+    bus.apb_pwrite = 1'b0;
+    bus.apb_paddr = address;
+    fork
+      begin
+        @(posedge bus.pclk);
+        @(negedge bus.pclk);
+        bus.apb_penable = 1'b1;
+      end
+      while (edges < 12) begin
+        @(posedge bus.pclk);
+        edges++;
+        #1.0;
+        if (bus.apb_pready === 1'b1)
+          break;
+      end
+    join
+    if (edges != expected_edges || bus.apb_pslverr !== 1'b1 || bus.apb_prdata !== '0)
+      fail($sformatf("%s: pready at pclk edge %0d with pslverr %b and data %08h, expected edge %0d with pslverr",
+                     step, edges, bus.apb_pslverr, bus.apb_prdata, expected_edges));
+    @(negedge bus.pclk);
+    bus.apb_psel = 1'b0;
+    bus.apb_penable = 1'b0;
+  endtask
+
+  task release_apb_in_test_mode();
+    drain();
+    @(negedge bus.pclk);
+    bus.test_mode = 1'b1;
+    idle(4);
+    while (!clear_of_edges($realtime))
+      #0.25;
+    bus.core_rst_n = 1'b0;
+    bus.presetn = 1'b0;
+    model_core_reset_assert(0);
+    repeat (6) @(negedge bus.pclk);
+
+    // presetn rises with the setup phase on the bus
+    bus.presetn = 1'b1;
+    apb_edge_transfer(beam_reg(2, SLOPE), 2, "first transfer after presetn with test_mode high");
+    apb_test_mode_releases++;
+
+    // core_rst_n rises between the falling pclk edge of the setup phase and the next rising one
+    repeat (2) @(negedge bus.pclk);
+    bus.apb_psel = 1'b1;
+    #1.5;
+    while (!clear_of_edges($realtime))
+      #0.25;
+    bus.core_rst_n = 1'b1;
+    model.core_in_reset = 0;
+    model.accept_from_cycle = bus.cycle;
+    apb_edge_transfer(beam_reg(2, SLOPE), 2, "first transfer after core_rst_n with test_mode high");
+    apb_test_mode_core_releases++;
+
+    @(negedge bus.pclk);
+    bus.test_mode = 1'b0;
+    repeat (3) @(posedge bus.pclk);
+    check_registers();
   endtask
 
   task bist_session(input bit first);
@@ -2111,8 +2231,14 @@ class DbfBench;
     sync_in_bist(1);
     sync_in_bist(2);
     reset_in_bist(0);
+    reset_with_bist_held();
+    if (trim_half_kept[0] == 0 || trim_half_kept[1] == 0)
+      fail($sformatf("BIST entered with TRIM_HALF 0 %0d times and with 1 %0d times, both are needed", trim_half_kept[0],
+                     trim_half_kept[1]));
     $display("collisions: %0d frame_sync pulses in BIST, %0d STATUS reads in BIST, %0d same-address port A writes and port B reads, %0d core resets in BIST",
              syncs_in_bist, status_reads_in_bist, bist_same_address, resets_in_bist);
+    $display("collisions: %0d core resets with bist_en held high, %0d sof beats ignored around them, %0d BIST reads after them; TRIM_HALF kept across BIST %0d times at 0, %0d at 1",
+             resets_with_bist_held, sofs_ignored_in_held_bist, reads_after_held_reset, trim_half_kept[0], trim_half_kept[1]);
 
     // The SRAM wrappers' pin check stops the run here if MEN is high at the last edge before BIST_EN falls.
     reset_in_bist(1);
@@ -2133,9 +2259,11 @@ class DbfBench;
   // frame_sync in the first cycle of bist_en (0), inside the window (1) or in the cycle bist_en falls (2)
   int syncs_in_bist = 0;
   int bist_same_address = 0;
+  int trim_half_kept [2] = '{0, 0};
 
   task sync_in_bist(input int place);
     logic [31:0] value;
+    bit half_before;
     drain();
     write_trims(2);
     arm_commit();
@@ -2147,6 +2275,7 @@ class DbfBench;
     apb_read(STATUS, value, 1);
     if (value[11:8] == 4'd0 || value[5] !== 1'b1 || value[3] !== 1'b1 || value[1] !== 1'b1)
       fail($sformatf("STATUS %08h before BIST lacks the bits that BIST clears", value));
+    half_before = value[2];
 
     bist_enter();
     if (place == 0) begin
@@ -2190,6 +2319,13 @@ class DbfBench;
     stream_frames(2);
     drain();
     status_check();
+
+    // BIST cleared TRIM_WRITTEN, so the commit after it did not flip and TRIM_HALF is the one from before
+    apb_read(STATUS, value, 1);
+    if (value[2] !== half_before)
+      fail($sformatf("STATUS %08h after BIST, TRIM_HALF was %0d before it", value, half_before));
+    else
+      trim_half_kept[half_before]++;
   endtask
 
   // Core reset inside the BIST window. The chip's BIST controller is reset with the core, so
@@ -2251,6 +2387,79 @@ class DbfBench;
     bist_exit();
     wait_cycles(4);
     stream_frames(2);
+    drain();
+    status_check();
+  endtask
+
+  // Core reset while bist_en stays high. The reset closes the window and a new one opens as the
+  // core leaves reset, so a sof beat in every cycle stays ignored. The BIST bus is quiet for four
+  // cycles before the reset, so that no access reaches an SRAM at the edge before BIST_EN falls.
+  int resets_with_bist_held = 0;
+  int sofs_ignored_in_held_bist = 0;
+  int reads_after_held_reset = 0;
+
+  task reset_with_bist_held();
+    logic [8:0] addresses [8];
+    logic [31:0] value;
+    int reads_before;
+    drain();
+    configure_random(3);
+    write_trims(2);
+    arm_commit();
+    stream_frames(3);
+    drain();
+    bist_enter();
+    wait_cycles(2);
+    for (int select = 0; select < 8; select++) begin
+      addresses[select] = 9'(random_range(0, 511));
+      bist_write(3'(select), addresses[select], random32());
+    end
+    wait_cycles(4);
+
+    fork
+      pulse_reset(1, 0);
+      repeat (30) begin
+        @(negedge bus.clk_core);
+        apply_cycle(1, 8'h80, random_samples(), 0);
+        sofs_ignored_in_held_bist++;
+      end
+
+      // the new window opens in the first cycle whose beat the core would take, so of three
+      // writes from that cycle on only the third lands
+      begin
+        @(negedge bus.core_rst_n);
+        model.bist_start_cycle = release_cycle + 2;
+        do
+          @(negedge bus.clk_core);
+        while (bus.cycle < release_cycle + 1);
+        for (int select = 0; select < 3; select++)
+          bist_write(3'(select), addresses[select], random32());
+      end
+    join
+    resets_with_bist_held++;
+
+    apb_read(STATUS, value, 0);
+    if (value !== 32'h10)
+      fail($sformatf("STATUS %08h after a core reset with bist_en held high, expected 00000010", value));
+    apb_check(CTRL);
+
+    // words written before the reset read back on both ports
+    reads_before = bist_reads_checked;
+    for (int select = 0; select < 8; select++) begin
+      bist_read(3'(select), 0, addresses[select]);
+      bist_read(3'(select), 1, addresses[select]);
+    end
+    wait_cycles(6);
+    reads_after_held_reset += bist_reads_checked - reads_before;
+    if (bist_reads_checked - reads_before != 16)
+      fail($sformatf("%0d of 16 BIST reads checked after a core reset with bist_en held high",
+                     bist_reads_checked - reads_before));
+
+    bist_exit();
+    wait_cycles(4);
+    configure_random(0);
+    arm_commit();
+    stream_frames(3);
     drain();
     status_check();
   endtask
