@@ -185,13 +185,21 @@ SIGNOFF := signoff run signoff/kestrel_dbf.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 8
 
-# Every stage from the sources to GDS and the views, the whole sign-off run, then the own scripts
+# Both levels from the sources: release 1.0 to GDS and its views, the whole sign-off run and the own
+# scripts, then the release 1.1 ECO on that database, its sign-off run and the own scripts on it
 .PHONY: signoff
 signoff: final views
-	status=0; $(SIGNOFF) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-signoff || status=1; exit $$status
+	status=0; \
+	$(SIGNOFF) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-signoff || status=1; \
+	$(MAKE) eco1-final eco1-views eco1-synth || exit 1; \
+	signoff run signoff/kestrel_dbf_eco1.toml --out build/signoff/eco1 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-own-signoff || status=1; \
+	exit $$status
 
 # The test command: what CI runs on every landing
-test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow
+test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 -include scripts/checks.mk
+include eco/eco1.mk

@@ -222,8 +222,8 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - Each domain behaves as under its own reset alone.
      - ``test=resets``
    * - ``core_rst_n`` during BIST
-     - The BIST window ends at once and the BIST_EN pins fall with the reset, not at a clock edge. Whether the SRAMs' rule on MEN around a BIST_EN change holds then, and what the memories hold afterwards, is not established.
-     - ``test=bist``, which fails when a BIST access reaches an SRAM at the last edge before the reset
+     - The BIST window ends at once. Every MEN and BIST_MEN pin falls with the reset, and the BIST_EN pins fall at the first clk_core edge after it, so the SRAMs' rule on MEN around a BIST_EN change holds. The SRAMs keep the words written before a reset that follows an edge with no access. Release 1.0 drops the BIST_EN pins with the reset, and the rule is broken when a BIST access reached an SRAM at the last edge before the reset.
+     - ``test=bist``, with a BIST write at the last edge before the reset (fails on release 1.0)
    * - ``core_rst_n`` during BIST with ``bist_en`` held high
      - The reset ends the window at once, as in the row above, and a new window opens as the core leaves reset. Its cycle ``k`` is the first cycle in which the core would accept a sof beat, so beats stay ignored, STATUS reads 0x10 (BIST_ACTIVE alone) and BIST accesses take effect from cycle ``k + 2``. When no BIST access reached an SRAM at the last edge before the reset, the SRAMs keep their words and BIST reads in the new window return them.
      - ``test=bist``, with a sof beat in every cycle around the reset and BIST writes in cycles ``k`` to ``k + 2``

@@ -85,7 +85,7 @@ Each lane multiplies its sample ``x = I + jQ`` by ``C + jS``. The angle turns co
 
   ``Q' = sat(rnd(I x S + Q x C))``
 
-``rnd(v) = floor((v + 1024) / 2048)`` rounds half up, and ``sat`` clips to -2048 and 2047. The sums are exact (25 bits). For example ``I = 1000`` and ``Q = 0`` at ``a = 0`` give ``I' = rnd(2047000) = 1000``. ``I = Q = -2048`` at ``a = 128`` give ``I' = 0`` and ``Q' = sat(rnd(-5926912)) = sat(-2894) = -2048``.
+``rnd(v) = floor((v + 1024) / 2048)`` rounds half up, and ``sat`` clips to -2047 and 2047. The code -2048 therefore never leaves the macro, so the synthesis bank can negate or conjugate a sample without overflow, and saturation adds no bias toward negative values. Release 1.0 clips to -2048 and 2047 instead (Kestrel-DBF releases, section Release 1.1). The sums are exact (25 bits). For example ``I = 1000`` and ``Q = 0`` at ``a = 0`` give ``I' = rnd(2047000) = 1000``. ``I = Q = -2048`` at ``a = 128`` give ``I' = 0`` and ``Q' = sat(rnd(-5926912)) = sat(-2894) = -2047``.
 
 A disabled beam, a read from an invalid slot and zero input all give zero samples, since ``rnd(0) = 0``.
 
@@ -225,7 +225,7 @@ BIST
 
 The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. ``bist_sel`` picks one memory. Values 0 to 3 are the alignment buffers of lanes 0 to 3, and 4 to 7 the trim SRAMs of lanes 0 to 3. Port A writes and reads, and port B reads. A trim SRAM uses address bits [7:0] and data bits [15:0], and reads back zero in bits [31:16].
 
-Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once more and drives the BIST_EN pins of all eight SRAMs. Every SRAM holds ``MEN`` and ``BIST_MEN`` low at the last edge before and the first edge after its BIST_EN pin changes, as the SRAM datasheet requires. In port terms, with ``bist_en`` first high in cycle ``k`` and first low again in cycle ``x``:
+Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once more and drives the BIST_EN pins of all eight SRAMs. Every SRAM holds ``MEN`` and ``BIST_MEN`` low at the last edge before and the first edge after its BIST_EN pin changes, as the SRAM datasheet requires. A core reset clears every ``MEN`` and ``BIST_MEN`` at once, and the BIST_EN pins fall at the first clk_core edge after ``core_rst_n`` falls, so the rule also holds when a reset ends a BIST window. Release 1.0 drops the BIST_EN pins with the reset itself, which breaks the rule when a BIST access reached an SRAM at the last edge before the reset. In port terms, with ``bist_en`` first high in cycle ``k`` and first low again in cycle ``x``:
 
 * A BIST access on the port in cycle ``m`` reaches the SRAM at the end of cycle ``m + 1``. Accesses in cycles ``k`` and ``k + 1`` are dropped, and the first one that takes effect is in cycle ``k + 2``.
 * Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect.
