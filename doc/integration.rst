@@ -47,7 +47,7 @@ pclk       typical   0.593 ns     0.648 ns     0.055 ns
 pclk       fast      0.405 ns     0.440 ns     0.035 ns
 ========== ========= ============ ============ ============
 
-The 32 SRAM clock pins arrive from 2.081 to 2.123 ns at slow and from 0.923 to 0.959 ns at fast. The scan shift clock is 25 MHz on both clock pins, with ``scan_en`` and ``test_mode`` high, and the tree is the same in both modes.
+The Liberty views carry the same tree as min and max clock tree paths on each clock pin, without the 5% derate, since the chip applies its own (for ``clk_core`` at slow, 1.790 to 2.076 ns on a rising edge). The Liberty check holds them to the macro's own STA. The 32 SRAM clock pins arrive from 2.081 to 2.123 ns at slow and from 0.923 to 0.959 ns at fast. The scan shift clock is 25 MHz on both clock pins, with ``scan_en`` and ``test_mode`` high, and the tree is the same in both modes.
 
 Port timing
 -----------
@@ -98,7 +98,7 @@ Every output beat leaves exactly 8 clk_core cycles after its input beat, with da
 BIST controller
 ---------------
 
-The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. After raising ``bist_en`` it waits two cycles before its first access, and it makes its last access one cycle before lowering ``bist_en``. Read data appears four cycles after the request. Traffic on the input port is ignored while BIST runs and for two cycles after, and the stream and trims must be set up again afterwards, as after a reset.
+The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. After raising ``bist_en`` it waits two cycles before its first access, and it makes its last access one cycle before lowering ``bist_en``. Read data appears four cycles after the request. Traffic on the input port is ignored while BIST runs and for two cycles after, and the stream and trims must be set up again afterwards, as after a reset. With release 1.0, the controller must not make an access in the cycle before the chip asserts ``core_rst_n`` during BIST, because the BIST_EN pins then fall right after an edge with an access. Release 1.1 holds BIST_EN through the first edge of the reset and has no such rule.
 
 Scan
 ----
@@ -117,7 +117,7 @@ With those feed points and the activity of the testbench's workload run, the sig
 Hand-off views
 --------------
 
-``make views`` writes the following under ``build/kestrel_dbf/views/``, and the GDS is ``build/kestrel_dbf/final/final.gds``. None of them is committed, since make rebuilds them from the committed sources.
+``make eco1-final eco1-views`` writes release 1.1's views under ``build/kestrel_dbf_eco1/``, and ``make views`` writes release 1.0's under ``build/kestrel_dbf/views/``, with the GDS beside the final database of each. None of them is committed, since make rebuilds them from the committed sources. Release 1.1 keeps release 1.0's pins, outline and clock tree, so only the netlist, GDS, SPEF and Liberty views change between them.
 
 ======================================== ==============================================================
 view                                     contents
@@ -129,8 +129,9 @@ view                                     contents
 ``_fast``                                that corner loaded
 ``kestrel_dbf.v``                        final netlist with the scan chains
 ``kestrel_dbf_slow.spef`` and others     extracted parasitics at each corner
-``kestrel_dbf_func.sdc``,                functional and shift constraints
-``kestrel_dbf_shift.sdc``
+``kestrel_dbf_func_slow.sdc``,           functional and shift constraints at each corner, with every
+``kestrel_dbf_shift_slow.sdc`` and the   value resolved and the port delays at that corner's offset
+same for ``_typical`` and ``_fast``
 ``kestrel_dbf_pins.txt``                 pin order: edge, order, layer and offset of every pin
 ``kestrel_dbf_scan.txt``                 scan chains: length, ports, clock, first and last flop
 ======================================== ==============================================================
@@ -138,4 +139,4 @@ view                                     contents
 Open items
 ----------
 
-No sign-off item is open. The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views.
+The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.
