@@ -24,6 +24,8 @@ foreach {layer adjustment} $route_adjustment {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
+# The incremental global route starts before any edit, so that it sees every new net and connection.
+global_route -start_incremental
 step_done "read"
 
 proc net_pins {net} {
@@ -275,7 +277,6 @@ foreach name [lsort [dict keys $changed]] { puts $file $name }
 close $file
 puts "eco1: [dict size $changed] nets to route again"
 
-global_route -start_incremental
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -295,6 +296,13 @@ set route_end_iteration 30
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 step_done "detailed route"
+
+# Every changed net must have its wires, since the router counts no violation on an unrouted net.
+set unrouted {}
+foreach name [dict keys $changed] {
+    if {[[$block findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted]} { error "eco1: [llength $unrouted] changed nets have no wires: [lrange $unrouted 0 9]" }
 
 # The patch adds short nets only, and no diode fits without moving fill, so an antenna fault stops the stage.
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]

@@ -1,4 +1,5 @@
-# Release 1.1, symmetric saturation, as a functional ECO on the release 1.0 layout
+# Release 1.1 (symmetric saturation, BIST_EN held through the first edge of a core reset), as a
+# functional ECO on the release 1.0 layout
 include = ["signoff/kestrel_dbf.limits.toml", "signoff/kestrel_dbf.power.toml"]
 name = "kestrel_dbf_eco1"
 design = "build/kestrel_dbf_eco1/src/design.json"
@@ -8,24 +9,37 @@ synth = "build/kestrel_dbf_eco1/synth/synth.v"
 odb = "build/kestrel_dbf_eco1/final/final.odb"
 gds = "build/kestrel_dbf_eco1/final/final.gds"
 
-# The patch changes only the logic ahead of the east output register, so the release's pins, outline,
-# clock tree and placement stay.
+# The patch adds logic ahead of eight east output registers and a tie on one register's reset pin, so
+# the release's pins, outline, clock tree and placement stay. Fill gives way to the new cells and is not
+# counted here.
 [frozen]
 start = "build/kestrel_dbf/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The fill cells that the patch's 41 cells replace, as eco/release_1_1.tcl lists them in removed_cells.txt
-except = ["FILLER_239_3492", "FILLER_239_3500", "FILLER_239_3508", "FILLER_241_3489", "FILLER_241_3497",
-    "FILLER_241_3505", "FILLER_251_1417", "FILLER_251_1425", "FILLER_264_3534", "FILLER_264_3542",
-    "FILLER_265_3555", "FILLER_266_3521", "FILLER_266_3529", "FILLER_266_3539", "FILLER_267_3530",
-    "FILLER_267_3538", "FILLER_280_3506", "FILLER_280_3514", "FILLER_281_3502", "FILLER_281_3510",
-    "FILLER_282_3510", "FILLER_283_3515", "FILLER_283_3523", "FILLER_284_3509", "FILLER_284_3517",
-    "FILLER_284_3519", "FILLER_285_3516", "FILLER_285_3520", "FILLER_286_3514", "FILLER_286_3522",
-    "FILLER_58_3561", "FILLER_58_3565", "FILLER_59_3561", "FILLER_61_3540", "FILLER_61_3548",
-    "FILLER_61_3556", "FILLER_61_3560", "FILLER_66_3487", "FILLER_66_3495", "FILLER_68_3487",
-    "FILLER_68_3495", "FILLER_68_3503", "FILLER_72_3553", "FILLER_73_3553", "FILLER_73_3557",
-    "FILLER_76_3551", "FILLER_76_3559", "FILLER_78_3560", "FILLER_78_3568", "FILLER_79_3514",
-    "FILLER_79_3522", "FILLER_79_3530", "FILLER_80_3512", "FILLER_81_3515"]
-reason = "only fill gives way to the patch's cells: fill under a new cell is removed and the sites left beside it get new fill cells (eco1_fill_*); no logic cell is moved or removed"
+
+# What the patch needs: per saturation cone two nor4, a nor2, an and4 and an or2, and one tie cell on
+# u_bist_if.enable_2's reset pin (41 cells), with no cell removed, resized or moved. The nets with new or
+# changed pins are the eleven D nets and the old bit 0 net of each cone, its five new nets, the tie's
+# net and the old reset net (138). The detailed router also reroutes neighbouring nets to clear its own
+# markers, 26 of them in the first run of this patch, so the bound on rerouted nets is 164.
+[[goal]]
+figure = "cells_added"
+max = 41
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 164
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
