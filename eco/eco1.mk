@@ -97,7 +97,8 @@ $(ECO1)/final/layout.png: $(ECO1)/final/final.odb eco/picture.tcl
 # The own scripts on the release 1.1 database and views
 eco1-own-signoff: eco1-views
 	$(MAKE) own-signoff CHECK_DB=$(ECO1)/final/final.odb CHECK_TREE_DB=$(ECO1)/final/final.odb \
-		CHECK_SPEF_DIR=$(ECO1)/views LIBERTY_VIEWS=$(ECO1)/views
+		CHECK_SPEF_DIR=$(ECO1)/views LIBERTY_VIEWS=$(ECO1)/views VIEW_STA_DIR=$(ECO1)/views \
+		VIEW_STA_REPORT=build/signoff/eco1/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json
 
 # What CI runs on release 1.1: the copy's model and vectors, its synthesis held to the constraints, and
 # the bench, coverage and mutants on the patched RTL

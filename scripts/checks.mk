@@ -12,6 +12,8 @@ CHECK_NO_TREE_DB ?= build/kestrel_dbf/place/place.odb
 # the folder of the hand-off SPEF files (*slow.spef and so on); set it empty to estimate parasitics from placement
 CHECK_SPEF_DIR ?= build/kestrel_dbf/views
 LIBERTY_VIEWS ?= build/kestrel_dbf/views
+# the design whose bench the netlist runs in the idle-power check
+CHECK_DESIGN_JSON ?= design.json
 
 .PHONY: scan-shift clock-tree idle-power liberty-check own-signoff
 .PHONY: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad liberty-check-views own-signoff-bad
@@ -34,7 +36,7 @@ clock-tree:
 	    $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 idle-power: $(CHECK_CELLS)
-	scripts/idle_power.sh $(CHECK_DB) $(firstword $(wildcard $(CHECK_SPEF_DIR)/*typical.spef))
+	DESIGN_JSON=$(CHECK_DESIGN_JSON) scripts/idle_power.sh $(CHECK_DB) $(firstword $(wildcard $(CHECK_SPEF_DIR)/*typical.spef))
 
 liberty-check:
 	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(LIBERTY_VIEWS) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR))

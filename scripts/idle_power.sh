@@ -21,12 +21,15 @@ openroad -no_init -no_splash -exit $out/netlist.tcl > $out/netlist.log 2>&1 || {
 }
 
 # bench and dump module on the netlist
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The bench of the design that the database was built from, which for an ECO is its patched copy
+design_json=${DESIGN_JSON:-design.json}
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $design_json)
+includes=$(python3 -c 'import json, sys; print(" ".join("-I" + folder for folder in json.load(open(sys.argv[1]))["bench"]["inc"]))' $design_json)
 # Every signal is kept public. The optimized build of this netlist stalled at the first APB access
 # until the testbench's APB copies of run 05, and this build was kept as it was measured before.
 verilator --binary --timing --trace --trace-underscore --public-flat-rw -j 7 --output-groups 4 \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFUNCTIONAL \
-    --timescale 1ns/1ps -Itb --Mdir $out/obj -o sim $bench scripts/idle_power.sv $out/netlist.v \
+    --timescale 1ns/1ps $includes --Mdir $out/obj -o sim $bench scripts/idle_power.sv $out/netlist.v \
     $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
     $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells \
     > $out/build.log 2>&1 || {
