@@ -19,3 +19,23 @@ kestrel_dbf,setup_slack_ns,0.362895
 kestrel_dbf,synth_cells,28830
 kestrel_dbf,timed_endpoints,16437
 kestrel_dbf,wire_length_um,2.14291e+06
+kestrel_dbf_eco1,bench_cycles,8081
+kestrel_dbf_eco1,bench_idle_end_ns,31803.9
+kestrel_dbf_eco1,bench_idle_start_ns,11811.9
+kestrel_dbf_eco1,bench_latency_cycles,8
+kestrel_dbf_eco1,bench_throughput_msps,480.19
+kestrel_dbf_eco1,bench_workload_end_ns,64736.6
+kestrel_dbf_eco1,bench_workload_start_ns,23161.6
+kestrel_dbf_eco1,cell_area_um2,548981
+kestrel_dbf_eco1,core_area_um2,2.30049e+06
+kestrel_dbf_eco1,die_area_um2,2.34342e+06
+kestrel_dbf_eco1,excepted_endpoints,2796
+kestrel_dbf_eco1,exceptions,16
+kestrel_dbf_eco1,hold_slack_ns,0.05084
+kestrel_dbf_eco1,max_delays_ns,68.33
+kestrel_dbf_eco1,period_ns,8.33
+kestrel_dbf_eco1,power_mw,85.3266
+kestrel_dbf_eco1,setup_slack_ns,0.362895
+kestrel_dbf_eco1,synth_cells,28624
+kestrel_dbf_eco1,timed_endpoints,16435
+kestrel_dbf_eco1,wire_length_um,2.14503e+06
