@@ -1,10 +1,82 @@
-Kestrel-DBF release 1.0
-=======================
+Kestrel-DBF releases
+====================
+
+Release 1.1 is the current hand-off. It changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things, and nothing else that is seen at the ports:
+
+* The rotator's outputs saturate to -2047 and +2047, so the code -2048 (0x800) never leaves the macro. The synthesis bank can then negate or conjugate a sample without overflow, and saturation adds no bias toward negative values. Rounding half up, the latency, the pins, the outline, the clocks and every register stay as they were.
+* The SRAMs' BIST_EN pins fall at the first clk_core edge after ``core_rst_n`` falls, instead of with the reset itself, while every MEN and BIST_MEN pin still falls with the reset. In release 1.0 a core reset that came right after a BIST access dropped BIST_EN after an edge at which BIST_MEN was high, which the SRAM datasheet does not allow. ``test=bist`` shows that fault (run 10), and it is the reason for this change.
+
+The RTL, model and test changes are one patch, ``eco/release_1_1.patch``. Make applies it to a copy of the sources in ``build/kestrel_dbf_eco1/src``, which has its own ``design.json``, and the release's own synthesis script synthesizes the copy for the sign-off's equivalence check. The frozen RTL and release 1.0's back-end scripts are unchanged, so ``make`` still rebuilds release 1.0's database and sign-off as in run 09.
+
+ECO
+~~~
+
+``eco/release_1_1.tcl`` works on release 1.0's final database. It traces each output bit from its port back to the east output register and takes the register's D net, which gives the eight saturation cones (I and Q of four lanes). The old logic gives 0x800 both for a saturated low value and for a rounded value of exactly -2048, and the new rule gives 0x801 in both cases, so each cone keeps its cells and gets a detector of 0x800 on the register's D nets that sets bit 0. The register ``u_bist_if.enable_2`` gets a tie-high cell on its reset pin. Every other cell is locked, the fill around each changed register is taken out, and the legalizer places the new cells in the freed sites. Fill that no new cell overlaps goes back under its own name, and the sites left beside the new cells get new fill. Only the nets whose pins changed are routed again.
+
+Run 11 made release 1.1 on run 09's database:
+
+=============================== =========================================================================
+item                            result
+=============================== =========================================================================
+cells                           41 added (per saturation cone two nor4, a nor2, an and4 and an or2, and
+                                one tie cell), none removed, resized or moved; 54 fill cells replaced
+                                by 40
+nets rerouted                   164: the 138 nets whose pins changed and 26 neighbouring nets that the
+                                detailed router moved, two clk_core leaf nets among them
+timing                          setup +0.363 ns at slow and hold +0.051 ns at fast, as in release 1.0;
+                                no ECO round was needed
+release verdict                 SIGNOFF PASS with the release bars, 31 checks (frozen, goals and
+                                record included), every figure of the frozen check within the goals
+                                of ``signoff/kestrel_dbf_eco1.toml``
+own scripts                     scan shift, clock tree, idle power, Liberty check and view-sta pass on
+                                the ECO's database and views
+=============================== =========================================================================
+
+The first sign-off run of release 1.1 failed only its frozen check, on a list of fill cells excepted by name, which the check does not count. With that list removed, the release run passed. Its DRC ran the kit's 590 main rules, since a release of over 10,000 cells leaves out the extra ones, and the first run had passed the 862 rules with the extra ones on the same GDS. The record of run 11 gives the figures.
+
+What the chip must update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist, GDS, SPEF and Liberty views of release 1.1 replace those of release 1.0. They come from the ECO's database under ``build/kestrel_dbf_eco1/`` (``make eco1-final eco1-views``). The pins, the pin order, the outline and the clock tree are those of release 1.0, as the sign-off's frozen check shows, so the chip's floorplan, routing and clock balancing stay. The saturation rule changes the values that reach the synthesis bank, so the chip's own models and vectors of the macro need the new rule.
+
+Release 1.0.1 (not made)
+------------------------
+
+Release 1.0.1 was to renew release 1.0's views, testbench and documents on the same layout. It was not made, because one of its new testbench runs fails on the frozen RTL. The work that it brought stays in the repository and applies to both releases:
+
+* The hand-off SDCs stand alone. Each corner's views session writes ``kestrel_dbf_func_CORNER.sdc`` and ``kestrel_dbf_shift_CORNER.sdc`` with every value resolved to a number, with the port delays at their computed offset for that corner and every exception with its written reason. ``make view-sta`` times the hand-off views alone in OpenSTA and holds each mode's and corner's worst setup and hold slack to the sign-off's within 1 ps.
+* The Liberty check also compares each view's minimum and maximum clock tree path of ``clk_core`` and ``pclk`` with the macro's own STA.
+* The testbench has a directed case for every collision outcome that had none, and for the cases that it did not reach before (Kestrel-DBF verification).
+* The interface and the specification state five outcomes that they had left open.
+
+Run 10 checks this work on run 09's layout, with only the views rebuilt:
+
+=============================== =========================================================================
+item                            result
+=============================== =========================================================================
+sign-off verdict                SIGNOFF OPEN, 28 checks passed, open: bench and coverage
+failing run                     ``test=bist``: a core reset 0.5 ns after an edge at which a BIST write
+                                reaches an SRAM drops BIST_EN right after that access, which the SRAM
+                                datasheet does not allow (``signoff/pending``)
+own scripts                     scan shift, clock tree, idle power, Liberty check (622 arcs, the clock
+                                tree paths within 0.1 ps) and view-sta (within 0.05 ps) pass, and each
+                                fails on its bad inputs
+=============================== =========================================================================
+
+The coverage check is open with the bench, because it is measured only on passing runs. ``signoff run --release`` was not run on this build, since an open item fails it. The fix is part of release 1.1.
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``kestrel_dbf`` to chip integration. The RTL is the one frozen at commit 065f2e2, and the layout is made by the back-end scripts of commit 3579814. Everything in the release is built by ``make signoff`` from the committed sources, with nothing taken from an earlier build.
 
 Sign-off
---------
+~~~~~~~~
 
 =============================== =========================================================================
 item                            result
@@ -24,7 +96,7 @@ The release run is ``signoff run signoff/kestrel_dbf.toml --release`` on run 09'
 The main figures of run 09 are setup +0.363 ns at slow, hold +0.051 ns at fast, clk_core insertion 2.270 ns and skew 0.301 ns at slow, clock-pin slew 49.2 ps at typical, 85.29 mW on the workload, a static drop of 0.066% on VDD and 0.076% on VSS, and 548,553 um2 of standard cells. The README lists each target against its figure, and the record of run 09 gives the run.
 
 Views
------
+~~~~~
 
 ``make views`` and ``make final`` build the following from the final database. None of them is committed.
 
@@ -37,8 +109,9 @@ file                                     contents
 ``_typical.lib``, ``_fast.lib``
 ``views/kestrel_dbf.v``                  final netlist with the scan chains
 ``views/kestrel_dbf_*.spef``             extracted parasitics at each corner
-``views/kestrel_dbf_func.sdc``,          functional and shift constraints
-``_shift.sdc``
+``views/kestrel_dbf_func_slow.sdc``,     functional and shift constraints at each corner, standalone
+``_shift_slow.sdc`` and the same at      since run 10 (run 09's views held copies of the constraints,
+typical and fast                         which source a helper script of the build machine)
 ``views/kestrel_dbf_pins.txt``           pin order
 ``views/kestrel_dbf_scan.txt``           scan chains
 ======================================== ======================================================================
@@ -46,9 +119,9 @@ file                                     contents
 The folders are under ``build/kestrel_dbf/``. The Kestrel-DBF integration notes say how the chip uses them.
 
 Open items
-----------
+~~~~~~~~~~
 
-No sign-off item is open and ``signoff/pending`` has no row. These points remain outside the sign-off:
+At release 1.0 no sign-off item was open and ``signoff/pending`` had no row. These points remained outside the sign-off:
 
 * The power (85.29 mW) and the static drop are estimates, because the SRAMs' power comes from their typical Liberty alone, which has scalar tables and no leakage.
 * The drop assumes the chip's TopMetal2 lines every 100 um as the integration notes give them. A wider pitch must be analysed again.
@@ -56,6 +129,6 @@ No sign-off item is open and ``signoff/pending`` has no row. These points remain
 * Two mutants survive the testbench, and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 No chip-level run places four instances with these views, so the stacking, the channel and the timing between instances rest on the macro's own figures. The SRAMs are black boxes in DRC and behavioural models in simulation. The cases that the testbench does not reach are listed in the Kestrel-DBF verification, section What was not run.

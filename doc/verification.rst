@@ -54,27 +54,51 @@ Four more cases have sections in existing runs, each with a count on its run's `
 Results
 -------
 
-Every result below is on the frozen RTL (commit 065f2e2).
+Every result in this table is on the frozen RTL (commit 065f2e2), which is release 1.0. Release 1.1 follows below.
 
-=============================== ============================================================ ==================
+=============================== ============================================================ ===================
 check                           result                                                       run
-=============================== ============================================================ ==================
-bench on the RTL                12 of 12 runs pass                                           04, 05, 07, 08, 09
+=============================== ============================================================ ===================
+bench on the RTL                12 of 12 runs pass; 11 of 12 with the directed cases,        04, 05, 07, 08, 09,
+                                where ``test=bist`` fails (see above)                        10
 throughput on ``test=workload`` 480.19 Msamples/s                                            07, 08, 09
 latency                         8 cycles for every beat                                      07, 08, 09
-coverage                        100% of 613 lines and of 439 branches                        04, 07, 08, 09
+coverage                        100% of 613 lines and of 439 branches; not measured in run   04, 07, 08, 09
+                                10, since a run fails
 mutants, all modules            29 of 30 caught (28 of 30 in run 08, see below)              04, 07, 08, 09
 mutants, control logic          19 of 20 caught                                              04, 07, 08, 09
-netlist simulation              12 runs on each netlist pass from four start states          05, 07, 08, 09
+netlist simulation              12 runs on each netlist pass from four start states          05, 07, 08, 09, 10
 equivalence                     3,005 registers, 203 outputs and 1,968 macro inputs equal    08, 09
                                 to the synthesized netlist (scan_en = 0)
 crossings                       every crossing listed with its scheme                        08, 09
 power on ``test=workload``      85.29 mW at typical, 40.5 mW of it in SRAMs (estimate)       09
 static IR drop                  0.066% on VDD, 0.076% on VSS (estimate)                      07, 08, 09
-sign-off verdict                SIGNOFF PASS, 29 checks                                      08, 09
-=============================== ============================================================ ==================
+sign-off verdict                SIGNOFF PASS, 29 checks; SIGNOFF OPEN on bench and coverage  08, 09; 10
+                                in run 10
+=============================== ============================================================ ===================
 
 Run 05's netlist simulation used run 04's netlists with the testbench's later APB copies. Run 07 failed the sign-off on one setup endpoint and one SRAM output load, and run 08 is one more ECO round on its database. Run 09 is one ``make signoff`` from an empty build folder with the current scripts.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is tested as a patched copy of the sources (``eco/release_1_1.patch``). The patch gives the reference model, ``tests/test_model.py`` (with the saturation edges on both sides), the vectors and the testbench's own model the new rule, and ends ``test=delays`` with a directed section. That section drives sample pairs at ``a = 128`` and ``a = 640``, where the rounded sums fall below -2048, on -2048, on -2047, on 2047 and above 2047, on I and Q of every lane, fails unless all 40 of those cases are reached, and checks the specification's example (``I = Q = -2048`` at ``a = 128`` gives ``Q' = -2047`` in every lane). The patched bench fails on release 1.0's RTL in ``test=delays``, ``test=vectors`` and ``test=workload``.
+
+=============================== ============================================================ =====
+check (release 1.1)             result                                                       run
+=============================== ============================================================ =====
+bench on the patched RTL        12 of 12 runs pass, ``test=bist`` included                   11
+``tests/test_model.py``         78 checks pass; 8 of them fail on release 1.0's model         11
+coverage                        100% of lines and branches                                   11
+mutants, all modules            29 of 30 caught, 3 more proved equivalent                    11
+mutants, control logic          19 of 20 caught                                              11
+netlist simulation              12 runs on each netlist pass from four start states          11
+equivalence                     3,005 registers and 203 outputs of the ECO's netlist equal   11
+                                to the patched RTL's synthesis (scan_en = 0)
+sign-off verdict                SIGNOFF PASS with the release bars, 31 checks                11
+=============================== ============================================================ =====
+
+The two mutants that survive are the ones of release 1.0 (see Known weaknesses), since the patch does not touch that logic.
 
 The power and drop figures are estimates. The SRAM power comes from the kit's typical Liberty only, whose SRAM power tables are scalar and give no leakage, and the activity comes from a simulation without cell delays, so glitch power is left out. The drop is fed at the assumed TopMetal2 crossings that the integration notes give.
 
@@ -102,12 +126,19 @@ script                         checks
 ``make idle-power``            standard-cell power of the idle window over the workload window, from the
                                bench's runs on the netlist. SRAM power is left out. Fails when the
                                workload's activity is read as idle.
-``make liberty-check``         each hand-off Liberty view's port arcs against the macro's own STA at that
-                               corner. Fails on a view with one setup arc moved by 3% of the period, and
-                               on a view whose most loaded output pin has lost its capacitance.
+``make liberty-check``         each hand-off Liberty view's port arcs and min and max clock tree paths
+                               against the macro's own STA at that corner. Fails on a view with one setup
+                               arc moved by 3% of the period, on a view whose most loaded output pin has
+                               lost its capacitance, and on one whose clk_core max clock tree path is 3%
+                               of the period late.
+``make view-sta``              the hand-off netlist, SPEF and view SDCs alone in OpenSTA: no message
+                               while reading an SDC, and each mode's and corner's worst setup and hold
+                               slack within 1 ps of the sign-off's. Fails on an SDC with the east-edge
+                               output delay miscomputed, on one naming a missing port, and on a sign-off
+                               figure moved by 2 ps.
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the last four on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the last five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -119,6 +150,14 @@ script                         result                                           
 ``make idle-power``            pass, 4.6% of full load (2.051 mW against 44.924 mW at typical)           09
 ``make liberty-check``         pass, 0 of 614 arcs over at each corner, worst 0.032 ns at slow against   09
                                0.167 ns
+``make liberty-check``         pass, 0 of 622 arcs over at each corner, the 8 clock tree paths within    10
+                               0.1 ps
+``make view-sta``              pass, 12 figures within 0.05 ps of the sign-off                           10
+``make scan-shift``,           pass on the ECO's database, as on release 1.0                             11
+``make clock-tree``
+``make idle-power``            pass, 4.6% of full load (2.051 mW against 44.959 mW)                      11
+``make liberty-check``         pass, 0 of 622 arcs over, clock tree paths within 0.1 ps                  11
+``make view-sta``              pass, 12 figures within 0.05 ps of the sign-off                           11
 ============================== ========================================================================= =====
 
 What was not run
@@ -143,8 +182,6 @@ Two mutants survive in every run and a third in run 08, and no specified behavio
 * ``g_lane[3].u_rotator.sum_imag[5]`` stuck at 0 survived in run 08, where runs 04 and 07 proved it equivalent. Rounding adds 1024 and keeps bits 24 to 11 of the sum, so bits 9 to 0 never reach the output, and the mutant is equivalent.
 
 The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
-
-The Liberty check compares setup, hold and clock-to-output arcs. It does not compare the views' clock-tree path arcs, so the insertion delay that a view gives the chip is not checked against the macro's own.
 
 Every simulation uses the kit's behavioural SRAM models, so the write-through on port A and the SRAM read timing in simulation are those of the models. At the fast corner the SRAMs are timed with a colder view than the standard cells (see the physical plan, section Budgets).
 

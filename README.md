@@ -2,42 +2,44 @@
 
 Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It delays each beam by 0 to 3 whole frames in SRAM and rotates every subband by a per-beam linear phase ramp with a per-subband trim, at four samples per cycle (480 Msamples/s at 120 MHz). It is hardened as one flat macro, `kestrel_dbf`, in IHP SG13G2 with eight two-port SRAMs, and four instances stack in a column between the analysis and synthesis banks.
 
-![routed layout, supply grid hidden](runs/09-layout.png)
+![routed layout of release 1.1, supply grid hidden](runs/11-layout.png)
 
-**Status: release 1.0, SIGNOFF PASS (run 09), and every own script passes on it.** Run 09 is one `make signoff` from an empty build folder in a clean checkout of commit 3579814 (`runs/09-release.rst`). Its sign-off passed all 29 applicable checks and wrote `runs/signoff.csv`. The RTL is frozen at commit 065f2e2 and the core outline at 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
+**Status: release 1.1, SIGNOFF PASS with the release bars (run 11), and every own script passes on it.**** Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
 
 ## Targets
 
-Figures name the run that made them (records in `runs/`). Run 09 is the layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814.
+Figures name the run that made them (records in `runs/`). Run 11 is release 1.1, the ECO on run 09's layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814. Where run 11 kept run 09's figure, both are named.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register | run 09, sign-off slack | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast | run 09, sign-off slack | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns | run 09, `make clock-tree` with extracted parasitics | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast | run 09, `make clock-tree` | met |
-| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | run 09, sign-off clocks | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register | runs 09 and 11, sign-off slack | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast | runs 09 and 11, sign-off slack | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns | runs 09 and 11, `make clock-tree` with extracted parasitics | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast | runs 09 and 11, `make clock-tree` | met |
+| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | runs 09 and 11, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
-| throughput 480 Msamples/s | 480.19 | run 09, bench `test=workload` | met |
-| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle, standard cells at typical) | run 09, `make idle-power` with extracted parasitics | met |
-| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.29 mW on the workload (estimate: SRAM power from typical Liberty only) | run 09, sign-off ir, fed at the assumed TopMetal2 crossings | met |
-| Liberty views within 2% of the period of the macro's STA | 0 of 614 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns) | run 09, `make liberty-check` | met |
-| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | run 09, sign-off gatesim | met |
+| throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
+| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical) | run 11, `make idle-power` with extracted parasitics | met |
+| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only) | run 11, sign-off ir, fed at the assumed TopMetal2 crossings | met |
+| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps | run 11, `make liberty-check` | met |
+| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | run 11, sign-off gatesim | met |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
-| die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | run 09, sign-off goals | met |
-| about 32,000 cells (size check 96,000) | 28,830 synthesized | run 09, sign-off size | met |
-| DRC and LVS clean | no DRC marker (862 rules, SRAMs as black boxes), LVS clean | run 09, sign-off drc and lvs | met |
+| die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09 and 11, sign-off goals | met |
+| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy) | runs 09 and 11, sign-off size | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes) | runs 09 and 11, sign-off drc and lvs | met |
 
-The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`).
+The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`.
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` has no row. These are not covered by any run:
+`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops; release 1.1 passes both. These are not covered by any run:
 
 - No chip-level run places four instances with the hand-off views. The suggested column pitch in `doc/integration.rst` is an estimate.
 - The power and drop figures rest on the SRAMs' typical Liberty alone, whose power tables are scalar and give no leakage.
 - The SRAM wrappers' simulation-only pin checks have no reset, and two mutants survive the bench (`doc/verification.rst`, Known weaknesses).
 - The ECO's strong drivers and its 0.5 ns window have been judged on one layout (run 09).
+- Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, which the ECO accepted rather than prevented.
+- The view SDCs have been read by OpenSTA only.
 
 ## Using the repository
 
@@ -45,16 +47,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `pdn`, `place` | flow stages, each from the previous stage's database under `build/kestrel_dbf/` |
 | `make cts`, `route`, `extract`, `eco`, `final` | clock tree, routing with antenna repair, extraction per corner, the post-route ECO rounds, and the final database and GDS |
-| `make views` | hand-off views: LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC, the pin-order file and the scan chain file (the GDS comes from `make final`) |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and the own scripts |
+| `make views` | release 1.0's hand-off views: LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC per mode and corner, the pin-order file and the scan chain file (the GDS comes from `make final`) |
+| `make eco1-final`, `eco1-views` | release 1.1: the patch on release 1.0's final database, its final database, GDS and views under `build/kestrel_dbf_eco1/` |
+| `make signoff` | both releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, then the release 1.1 ECO with its sign-off run and own scripts |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff` | the project's own checks (see `doc/verification.rst`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` | the project's own checks (see `doc/verification.rst`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
@@ -76,5 +79,5 @@ Where the sign-off command cannot serve this design, the item stays open in `sig
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/verification.rst` | the model, the testbench runs and the own scripts, with results |
 | `doc/integration.rst` | what the chip needs to place four instances: pins, pitch, clocks, port timing, resets, BIST, scan, power and the views |
-| `doc/release.rst` | release 1.0: commit, sign-off verdicts, views and open items |
+| `doc/release.rst` | releases 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
 | `runs/` | one table of flow runs and a record of each run that decided something |
