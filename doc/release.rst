@@ -39,6 +39,8 @@ own scripts                     scan shift, clock tree, idle power, Liberty chec
 
 The first sign-off run of release 1.1 failed only its frozen check, on a list of fill cells excepted by name, which the check does not count. With that list removed, the release run passed. Its DRC ran the kit's 590 main rules, since a release of over 10,000 cells leaves out the extra ones, and the first run had passed the 862 rules with the extra ones on the same GDS. The record of run 11 gives the figures.
 
+``make signoff`` builds release 1.0 and then release 1.1 from a clean checkout, with each sign-off run and the own scripts on each final database. That whole sequence has not been run from an empty build folder yet. Run 11 ran the ECO's stages and sign-off on run 09's build.
+
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -104,4 +104,4 @@ The layout is run 09's. ``runs/11-eco-cells.png`` shows the ten new cells of lan
 Not run
 -------
 
-The router's rerouting of neighbouring nets was accepted, not prevented. Holding those wires would need the changed nets routed in a separate session and spliced into the database.
+``make signoff``, which now builds both releases one after the other, has not been run whole from an empty build folder. Run 11 ran the ECO's make targets and the sign-off on run 09's build, whose release 1.0 stages were up to date. The router's rerouting of neighbouring nets was accepted, not prevented. Holding those wires would need the changed nets routed in a separate session and spliced into the database.
