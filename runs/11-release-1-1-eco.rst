@@ -94,7 +94,7 @@ Liberty check     622 arcs at each corner, worst 0.032 ns at slow; clock tree pa
 view-sta          12 figures within 0.05 ps of the release run's sign-off
 ================= ==========================================================================
 
-The idle-power script first failed here, because it ran release 1.0's bench on the ECO's netlist, whose saturated samples the old bench rejects (``expected (-1222,-2048)``, got ``-2047``). It now takes the bench of the design that the database was built from (``CHECK_DESIGN_JSON``). The own scripts' bad inputs were run on release 1.0's database only (run 10).
+The idle-power script first failed here, because it ran release 1.0's bench on the ECO's netlist, whose saturated samples the old bench rejects (``expected (-1222,-2048)``, got ``-2047``). It now takes the bench of the design that the database was built from (``CHECK_DESIGN_JSON``). ``make own-signoff-bad`` with the ECO's database and views failed on every bad input, as on release 1.0's in run 10.
 
 Layout
 ------
