@@ -231,5 +231,5 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - Beats in the two cycles that end at the core's release edges are ignored, and a sof beat after them is accepted.
      - ``test=resets``
    * - APB access right after a reset ends
-     - After ``presetn`` the front end accepts an access from the second pclk edge after release. After ``core_rst_n`` accesses end with pslverr until the second pclk edge after release.
+     - After ``presetn`` the front end takes an access phase from the third pclk edge after release, or from the second with ``test_mode`` high. An access that finds the core in reset gets pready and pslverr at the edge that takes its access phase. After ``core_rst_n`` accesses end with pslverr until the second pclk edge after release.
      - ``test=resets``

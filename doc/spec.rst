@@ -214,7 +214,7 @@ Resets
      - The APB front end goes idle with ``apb_pready`` low and its request dropped. The held address and data registers have no reset.
      - The core finishes an access whose request it has already seen, exactly once, at the held address. The stream is not disturbed.
 
-The core leaves reset at the second clk_core rising edge after ``core_rst_n`` rises. Beats on the port in the two cycles that end at those two edges are ignored, and a sof beat in the next cycle is accepted. The APB front end leaves reset at the second pclk rising edge after ``presetn`` rises and accepts an access from then on.
+The core leaves reset at the second clk_core rising edge after ``core_rst_n`` rises. Beats on the port in the two cycles that end at those two edges are ignored, and a sof beat in the next cycle is accepted. The APB front end leaves reset at the second pclk rising edge after ``presetn`` rises, so a transfer whose setup phase is at the first edge has its access phase taken at the third.
 
 Each reset must be held low for at least 4 pclk cycles (80 ns, about 10 clk_core cycles), with both clocks running. That covers the front end seeing the core reset and dropping its request, and the core finishing any access already under way, so neither domain sees a stale request after its reset.
 

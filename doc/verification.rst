@@ -29,7 +29,7 @@ run                              what it covers
 ``test=apb``                     reset values, read-back, reserved bits, unmapped addresses, enables
 ``test=resets``                  each reset alone and both together in traffic and in each pclk cycle
                                  of a transfer, minimum length, access right after release, frame_sync
-                                 in reset, release of either reset with test_mode high (R5, R7)
+                                 in reset, release of either reset with test_mode low and high (R5, R7)
 ``test=bist``                    BIST entry, access to all eight memories, exit in traffic, slots and
                                  trims after BIST, trim access during BIST, frame_sync and STATUS in
                                  the window, port A write and port B read of one word, core reset in
@@ -47,7 +47,7 @@ The bench was also seen to fail on planted faults in copies of the RTL (an outpu
 
 The bench cannot see the clk_core edge at which an APB access executes, so ``test=commits`` moves a sof beat one cycle at a time across the access instead. With a commit pending, a CTRL write of ARM and SYNC_READY leaves SYNC_READY set and no commit pending only when it executes on the commit edge, and that offset is taken as the commit edge for the BEAM_ENABLE, trim and ARM sweeps that follow. This assumes that every register and trim access executes at the same point of its transfer. Where the order is free, the bench keeps a second copy of its model with the access ahead of the sof beat and requires every output beat to fit one copy. Each sweep must see both orders, and none may go back to the earlier order as the sof beat comes later. These checks were seen to fail on planted faults in copies of the RTL: a commit that clears SYNC_READY over a CTRL write, a BEAM_ENABLE write forwarded into the commit on its edge, a trim access addressed by the old half (the trim SRAM wrapper assertion fires), a frame_sync armed in the cycle after a commit, frame_sync ignored during BIST, a STATUS that shows SLOT_VALID inside the window, a port A write dropped when port B reads the same word, SYNC_READY kept through a core reset and reset synchronizers that ignore ``test_mode``.
 
-Four more cases have sections in existing runs, each with a count on its run's ``collisions:`` line. ``test=commits`` sweeps a sof beat across a write of ARM alone with no commit pending, and the write on the commit edge must leave the commit to the next sof beat. ``test=bist`` resets the core while ``bist_en`` stays high, with a sof beat in every cycle around the reset, and checks STATUS, three BIST writes from the new window's first cycle on and a read of every word written before the reset. It also compares TRIM_HALF before and after each BIST window of the frame_sync cases and requires both halves among them. ``test=resets`` releases ``presetn`` with ``test_mode`` high while the core is held in reset, so the transfer ends with pslverr at the pclk edge that takes its access phase, and then releases the core under a transfer. These sections were seen to fail on planted faults in copies of the RTL: an ARM write forwarded into the commit of its own edge, a BIST window that opens only when ``bist_en`` rises, BIST enable registers that the core reset does not clear, BIST clearing TRIM_HALF while SYNC_READY is set, an APB reset synchronizer that ignores ``test_mode``, and a front end that takes ``core_rst_n`` without its synchronizer. BIST clearing TRIM_HALF in every window is caught earlier, by the STATUS reads inside and after the first window.
+Four more cases have sections in existing runs, each with a count on its run's ``collisions:`` line. ``test=commits`` sweeps a sof beat across a write of ARM alone with no commit pending, and the write on the commit edge must leave the commit to the next sof beat. ``test=bist`` resets the core while ``bist_en`` stays high, with a sof beat in every cycle around the reset, and checks STATUS, three BIST writes from the new window's first cycle on and a read of every word written before the reset. It also compares TRIM_HALF before and after each BIST window of the frame_sync cases and requires both halves among them. ``test=resets`` releases ``presetn`` with ``test_mode`` low and then high while the core is held in reset, so the transfer ends with pslverr at the pclk edge that takes its access phase (the third edge after release, or the second with ``test_mode`` high), and then releases the core under a transfer. These sections were seen to fail on planted faults in copies of the RTL: an ARM write forwarded into the commit of its own edge, a BIST window that opens only when ``bist_en`` rises, BIST enable registers that the core reset does not clear, BIST clearing TRIM_HALF while SYNC_READY is set, an APB reset synchronizer that ignores ``test_mode`` or whose first stage is stuck at 1 (the sign-off's mutant 0), and a front end that takes ``core_rst_n`` without its synchronizer. BIST clearing TRIM_HALF in every window is caught earlier, by the STATUS reads inside and after the first window.
 
 ``test=bist`` fails at its last step on the frozen RTL. A core reset comes 0.5 ns after the clk_core edge at which a BIST write reaches buffer lane 2 (130,452.465 ns, clk_core cycle 15661). The BIST_EN pins fall with the reset, and at the next edge the SRAM wrapper assertion finds BIST_MEN high at the last edge before the change, which the SRAM datasheet does not allow. Everything before that step passes.
 
@@ -175,11 +175,11 @@ The testbench on the RTL does not cover these cases:
 Known weaknesses
 ----------------
 
-Two mutants survive in every run and a third in run 08, and no specified behaviour shows them. Run 09 caught 29 of 30 and proved three more equivalent.
+One mutant survives in every run, and no specified behaviour shows it. ``u_apb_if.u_request_sync.stage1`` has lost its reset. The request is always low for longer than the synchronizer's depth before a core reset ends, because each reset lasts at least 4 pclk cycles with both clocks running. Only a shorter reset, or one with clk_core stopped, would show it.
 
-* ``u_apb_reset.stage1`` stuck at 1 releases the APB front end one pclk edge early. The specification only says what happens from the second edge after ``presetn`` rises, and transfer lengths are not fixed, so no test can see the early edge.
-* ``u_apb_if.u_request_sync.stage1`` without reset. The request is always low for longer than the synchronizer's depth before a core reset ends, because each reset lasts at least 4 pclk cycles. Only a reset shorter than the specified minimum would show it.
-* ``g_lane[3].u_rotator.sum_imag[5]`` stuck at 0 survived in run 08, where runs 04 and 07 proved it equivalent. Rounding adds 1024 and keeps bits 24 to 11 of the sum, so bits 9 to 0 never reach the output, and the mutant is equivalent.
+``g_lane[3].u_rotator.sum_imag[5]`` stuck at 0 survives when the sign-off's proof does not finish in its time (run 08, and CI runs on a loaded machine), and is proved equivalent otherwise. Rounding adds 1024 and keeps bits 24 to 11 of the sum, so bits 9 to 0 never reach the output.
+
+Until run 12 a third mutant survived, ``u_apb_reset.stage1`` stuck at 1, which releases the APB front end one pclk edge early. The specification then said only that the front end accepts an access from the second edge after ``presetn`` rises. It now gives the edge that takes the first access phase, and ``test=resets`` checks that edge with the core held in reset, where the answer comes at once.
 
 The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
 

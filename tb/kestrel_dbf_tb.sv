@@ -1972,9 +1972,12 @@ class DbfBench;
     sync_in_reset();
     release_in_test_mode(0);
     release_in_test_mode(1);
-    release_apb_in_test_mode();
+    release_apb(0);
+    release_apb(1);
     $display("collisions: %0d frame_sync pulses during a core reset, %0d releases with test_mode high",
              syncs_in_reset, test_mode_releases);
+    $display("collisions: %0d presetn releases, %0d accesses right after a core release",
+             apb_releases, apb_core_releases);
     $display("collisions: %0d presetn releases with test_mode high, %0d accesses right after a core release with test_mode high",
              apb_test_mode_releases, apb_test_mode_core_releases);
   endtask
@@ -2057,11 +2060,14 @@ class DbfBench;
     status_check();
   endtask
 
-  // With test_mode high the front end runs from the first pclk edge after presetn rises, so the
-  // access phase of a transfer whose setup phase is at that edge is taken at the second edge. The
-  // core is held in reset meanwhile, so the transfer ends with pslverr at once and no crossing
-  // blurs the edge count. The front end's own sampler of core_rst_n is not bypassed, so after the
-  // core release an access phase at the second pclk edge still ends with pslverr.
+  // The front end leaves reset at the second pclk edge after presetn rises, so the access phase of a
+  // transfer whose setup phase is at the first edge is taken at the third. With test_mode high it
+  // runs from the first edge and takes that access phase at the second. The core is held in reset
+  // meanwhile, so the transfer ends with pslverr at once and no crossing blurs the edge count. The
+  // front end's own sampler of core_rst_n is not bypassed, so after the core release an access
+  // phase at the second pclk edge still ends with pslverr whatever the level of test_mode.
+  int apb_releases = 0;
+  int apb_core_releases = 0;
   int apb_test_mode_releases = 0;
   int apb_test_mode_core_releases = 0;
 
@@ -2093,10 +2099,10 @@ class DbfBench;
     bus.apb_penable = 1'b0;
   endtask
 
-  task release_apb_in_test_mode();
+  task release_apb(input bit bypass);
     drain();
     @(negedge bus.pclk);
-    bus.test_mode = 1'b1;
+    bus.test_mode = bypass;
     idle(4);
     while (!clear_of_edges($realtime))
       #0.25;
@@ -2107,8 +2113,12 @@ class DbfBench;
 
     // presetn rises with the setup phase on the bus
     bus.presetn = 1'b1;
-    apb_edge_transfer(beam_reg(2, SLOPE), 2, "first transfer after presetn with test_mode high");
-    apb_test_mode_releases++;
+    apb_edge_transfer(beam_reg(2, SLOPE), bypass ? 2 : 3,
+                      $sformatf("first transfer after presetn with test_mode %b", bypass));
+    if (bypass)
+      apb_test_mode_releases++;
+    else
+      apb_releases++;
 
     // core_rst_n rises between the falling pclk edge of the setup phase and the next rising one
     repeat (2) @(negedge bus.pclk);
@@ -2118,9 +2128,13 @@ class DbfBench;
       #0.25;
     bus.core_rst_n = 1'b1;
     model.core_in_reset = 0;
-    model.accept_from_cycle = bus.cycle;
-    apb_edge_transfer(beam_reg(2, SLOPE), 2, "first transfer after core_rst_n with test_mode high");
-    apb_test_mode_core_releases++;
+    model.accept_from_cycle = bypass ? bus.cycle : edges_before($realtime) + 2;
+    apb_edge_transfer(beam_reg(2, SLOPE), 2,
+                      $sformatf("first transfer after core_rst_n with test_mode %b", bypass));
+    if (bypass)
+      apb_test_mode_core_releases++;
+    else
+      apb_core_releases++;
 
     @(negedge bus.pclk);
     bus.test_mode = 1'b0;
