@@ -175,7 +175,7 @@ The testbench on the RTL does not cover these cases:
 Known weaknesses
 ----------------
 
-One mutant survives in every run, and no specified behaviour shows it. ``u_apb_if.u_request_sync.stage1`` has lost its reset. The request is always low for longer than the synchronizer's depth before a core reset ends, because each reset lasts at least 4 pclk cycles with both clocks running. Only a shorter reset, or one with clk_core stopped, would show it.
+One mutant survives in every run, and no specified behaviour shows it. ``u_apb_if.u_request_sync.stage1`` has lost its reset. Its first stage then samples the request at the last clk_core edge of a core reset, so a request that is already high at that edge crosses one cycle earlier. No other difference is possible, since the first stage samples the request at every edge either way, and the specification fixes no crossing latency.
 
 ``g_lane[3].u_rotator.sum_imag[5]`` stuck at 0 survives when the sign-off's proof does not finish in its time (run 08, and CI runs on a loaded machine), and is proved equivalent otherwise. Rounding adds 1024 and keeps bits 24 to 11 of the sum, so bits 9 to 0 never reach the output.
 
