@@ -186,7 +186,8 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 8
 
 # Both levels from the sources: release 1.0 to GDS and its views, the whole sign-off run and the own
-# scripts, then the release 1.1 ECO on that database, its sign-off run and the own scripts on it
+# scripts, then the release 1.1 ECO on that database, its sign-off run, the own scripts and the density
+# rules on it
 .PHONY: signoff
 signoff: final views
 	status=0; \
@@ -195,7 +196,13 @@ signoff: final views
 	$(MAKE) eco1-final eco1-views eco1-synth || exit 1; \
 	signoff run signoff/kestrel_dbf_eco1.toml --out build/signoff/eco1 -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-own-signoff || status=1; \
+	$(MAKE) density || status=1; \
 	exit $$status
+
+# The kit's density rules on release 1.1's GDS, which has no fill yet; the misses stand in signoff/pending.
+.PHONY: density
+density:
+	signoff run signoff/kestrel_dbf_eco1_density.toml --only drc --out build/signoff/eco1_density -j 8
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci

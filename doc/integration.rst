@@ -29,6 +29,26 @@ Halos and keep-outs
 
 The macro's standard-cell rows end 6.24 um inside its west and east edges and 7.56 um inside its south and north edges, so chip cells may abut the outline without a halo. The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline. TopMetal2 is left free for the chip's supply straps and for signals across the macro.
 
+Fill
+----
+
+The macro's GDS has no fill on any layer, and every timing and drop figure of the macro was extracted without fill. The kit's density rules were run on release 1.1's GDS in run 12 (``make density``), and these fail:
+
+============ ================================= ==========================================
+layer        global density over the die       800 x 800 um windows below 25%
+============ ================================= ==========================================
+Activ        32.5% (at least 35%)              none
+Metal1       27.2% (at least 35%)              none
+Metal2       19.4% (at least 35%)              10, down to 13.6%
+Metal3       23.2% (at least 35%)              7, down to 18.0%
+Metal4       20.3% (at least 35%)              8, down to 11.2%
+Metal5       12.6% (at least 35%)              12, down to 8.8%
+TopMetal1    13.1% (at least 25%)              not a window rule
+TopMetal2    0% (at least 25%)                 not a window rule
+============ ================================= ==========================================
+
+GatPoly (20.2% against at least 15%) and every maximum pass. The global figures count the die alone, so the chip's own density decides them, and TopMetal2 is the chip's layer. The window rules on Metal2 to Metal5 fail inside the outline and need fill there. A fill step that reads the LEF abstract leaves the outline empty, because the abstract blocks every layer up to TopMetal1. Until the macro carries its own fill, the chip must fill on the merged GDS, and the fill inside the outline adds wire capacitance that the macro's views do not include. The misses stand in ``signoff/pending`` under ``kestrel_dbf_eco1_density``.
+
 Clocks
 ------
 

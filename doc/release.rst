@@ -39,12 +39,19 @@ own scripts                     scan shift, clock tree, idle power, Liberty chec
 
 The first sign-off run of release 1.1 failed only its frozen check, on a list of fill cells excepted by name, which the check does not count. With that list removed, the release run passed. Its DRC ran the kit's 590 main rules, since a release of over 10,000 cells leaves out the extra ones, and the first run had passed the 862 rules with the extra ones on the same GDS. The record of run 11 gives the figures.
 
-``make signoff`` builds release 1.0 and then release 1.1 from a clean checkout, with each sign-off run and the own scripts on each final database. That whole sequence has not been run from an empty build folder yet. Run 11 ran the ECO's stages and sign-off on run 09's build.
+``make signoff`` builds release 1.0 and then release 1.1 from a clean checkout, with each sign-off run and the own scripts on each final database. Run 12 ran that whole sequence from an empty build folder in 3 h 25 min. It gave every figure of runs 09 and 11 again, and the release run on its build gave SIGNOFF PASS with 31 checks.
 
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The netlist, GDS, SPEF and Liberty views of release 1.1 replace those of release 1.0. They come from the ECO's database under ``build/kestrel_dbf_eco1/`` (``make eco1-final eco1-views``). The pins, the pin order, the outline and the clock tree are those of release 1.0, as the sign-off's frozen check shows, so the chip's floorplan, routing and clock balancing stay. The saturation rule changes the values that reach the synthesis bank, so the chip's own models and vectors of the macro need the new rule.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The GDS carries no fill, and the sign-off's DRC leaves the kit's density rules out. The densities of the drawn layers are below the kit's minimums (Kestrel-DBF integration notes, section Fill).
+* The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers. The comparison with the synthesized netlist is a full proof.
+* The power and the static drop are estimates, as in release 1.0.
 
 Release 1.0.1 (not made)
 ------------------------

@@ -65,7 +65,8 @@ throughput on ``test=workload`` 480.19 Msamples/s                               
 latency                         8 cycles for every beat                                      07, 08, 09
 coverage                        100% of 613 lines and of 439 branches; not measured in run   04, 07, 08, 09
                                 10, since a run fails
-mutants, all modules            29 of 30 caught (28 of 30 in run 08, see below)              04, 07, 08, 09
+mutants, all modules            29 of 30 caught (28 of 30 in run 08, see below); 30 of 30    04, 07, 08, 09; 12
+                                in run 12
 mutants, control logic          19 of 20 caught                                              04, 07, 08, 09
 netlist simulation              12 runs on each netlist pass from four start states          05, 07, 08, 09, 10
 equivalence                     3,005 registers, 203 outputs and 1,968 macro inputs equal    08, 09
@@ -77,7 +78,7 @@ sign-off verdict                SIGNOFF PASS, 29 checks; SIGNOFF OPEN on bench a
                                 in run 10
 =============================== ============================================================ ===================
 
-Run 05's netlist simulation used run 04's netlists with the testbench's later APB copies. Run 07 failed the sign-off on one setup endpoint and one SRAM output load, and run 08 is one more ECO round on its database. Run 09 is one ``make signoff`` from an empty build folder with the current scripts.
+Run 05's netlist simulation used run 04's netlists with the testbench's later APB copies. Run 07 failed the sign-off on one setup endpoint and one SRAM output load, and run 08 is one more ECO round on its database. Run 09 is one ``make signoff`` from an empty build folder with the current scripts. Run 12 is another, with both releases and the testbench's new reset section. It gave every figure of runs 09 and 11 again, and only the mutant counts changed.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -90,7 +91,8 @@ check (release 1.1)             result                                          
 bench on the patched RTL        12 of 12 runs pass, ``test=bist`` included                   11
 ``tests/test_model.py``         78 checks pass; 8 of them fail on release 1.0's model         11
 coverage                        100% of lines and branches                                   11
-mutants, all modules            29 of 30 caught, 3 more proved equivalent                    11
+mutants, all modules            29 of 30 caught, 3 more proved equivalent; 30 of 30 in run   11, 12
+                                12
 mutants, control logic          19 of 20 caught                                              11
 netlist simulation              12 runs on each netlist pass from four start states          11
 equivalence                     3,005 registers and 203 outputs of the ECO's netlist equal   11
@@ -163,7 +165,7 @@ script                         result                                           
 What was not run
 ----------------
 
-Run 09 is the only whole run with the current ECO script, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). No chip-level run places four instances with the hand-off views.
+Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). No chip-level run places four instances with the hand-off views. The kit's density rules fail on release 1.1's GDS, which has no fill (run 12, and the Kestrel-DBF integration notes, section Fill).
 
 The testbench on the RTL does not cover these cases:
 
@@ -180,6 +182,8 @@ One mutant survives in every run, and no specified behaviour shows it. ``u_apb_i
 ``g_lane[3].u_rotator.sum_imag[5]`` stuck at 0 survives when the sign-off's proof does not finish in its time (run 08, and CI runs on a loaded machine), and is proved equivalent otherwise. Rounding adds 1024 and keeps bits 24 to 11 of the sum, so bits 9 to 0 never reach the output.
 
 Until run 12 a third mutant survived, ``u_apb_reset.stage1`` stuck at 1, which releases the APB front end one pclk edge early. The specification then said only that the front end accepts an access from the second edge after ``presetn`` rises. It now gives the edge that takes the first access phase, and ``test=resets`` checks that edge with the core held in reset, where the answer comes at once.
+
+The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The other 380 are the product registers of the four rotators, whose multipliers the proof does not finish, and they rest on 64 random runs of 20,000 cycles with no difference (run 12, and the reports of runs 09 and 11). The final netlist is proved equal to the synthesized one in full, and every bench run, with its bit-exact check of every output sample, passes on both netlists.
 
 The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
 

@@ -4,11 +4,11 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout of release 1.1, supply grid hidden](runs/11-layout.png)
 
-**Status: release 1.1, SIGNOFF PASS with the release bars (run 11), and every own script passes on it.** Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
+**Status: release 1.1, SIGNOFF PASS with the release bars (runs 11 and 12), and every own script passes on it.** Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built both releases with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on release 1.1's GDS because it has no fill yet. They stand in `signoff/pending` under their own configuration (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
 
 ## Targets
 
-Figures name the run that made them (records in `runs/`). Run 11 is release 1.1, the ECO on run 09's layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814. Where run 11 kept run 09's figure, both are named.
+Figures name the run that made them (records in `runs/`). Run 11 is release 1.1, the ECO on run 09's layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814. Where run 11 kept run 09's figure, both are named. Run 12 repeated each figure exactly.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
@@ -26,18 +26,20 @@ Figures name the run that made them (records in `runs/`). Run 11 is release 1.1,
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09 and 11, sign-off goals | met |
 | about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy) | runs 09 and 11, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes) | runs 09 and 11, sign-off drc and lvs | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules were not run, and the GDS has no fill | runs 09, 11 and 12, sign-off drc and lvs | met without density (see Open items) |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`.
 
 ## Open items
 
-`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops; release 1.1 passes both. These are not covered by any run:
+`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops, which release 1.1 passes, and the twelve density rules that fail on release 1.1's GDS. These points remain open or unchecked:
 
 - No chip-level run places four instances with the hand-off views. The suggested column pitch in `doc/integration.rst` is an estimate.
 - The power and drop figures rest on the SRAMs' typical Liberty alone, whose power tables are scalar and give no leakage.
-- The SRAM wrappers' simulation-only pin checks have no reset, and two mutants survive the bench (`doc/verification.rst`, Known weaknesses).
-- The ECO's strong drivers and its 0.5 ns window have been judged on one layout (run 09).
+- The GDS carries no metal, active or poly fill, and the sign-off's DRC leaves the kit's density rules out. Release 1.1's global densities are below the kit's minimums on Activ and on Metal1 to TopMetal1 (Metal5 12.6%, TopMetal1 13.1%), and 800 um windows on Metal2 to Metal5 fall below 25%, to 8.8% on Metal5 (run 12). The LEF abstract blocks every layer up to TopMetal1, so the chip cannot fill inside the outline from the abstract alone, and the timing has no fill capacitance in it (`doc/integration.rst`, Fill).
+- The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The 380 rotator product registers rest on 64 random runs of 20,000 cycles (run 12), while the comparison with the synthesized netlist is a full proof.
+- The SRAM wrappers' simulation-only pin checks have no reset, and one mutant survives the bench (`doc/verification.rst`, Known weaknesses).
+- The ECO's strong drivers and its 0.5 ns window have been judged on one layout (runs 09 and 12 are the same layout).
 - Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, which the ECO accepted rather than prevented.
 - The view SDCs have been read by OpenSTA only.
 
@@ -55,7 +57,8 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make cts`, `route`, `extract`, `eco`, `final` | clock tree, routing with antenna repair, extraction per corner, the post-route ECO rounds, and the final database and GDS |
 | `make views` | release 1.0's hand-off views: LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC per mode and corner, the pin-order file and the scan chain file (the GDS comes from `make final`) |
 | `make eco1-final`, `eco1-views` | release 1.1: the patch on release 1.0's final database, its final database, GDS and views under `build/kestrel_dbf_eco1/` |
-| `make signoff` | both releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, then the release 1.1 ECO with its sign-off run and own scripts |
+| `make signoff` | both releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, then the release 1.1 ECO with its sign-off run, own scripts and density rules |
+| `make density` | the kit's density rules on release 1.1's GDS (`signoff/kestrel_dbf_eco1_density.toml`) |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make own-tests`, `make own-signoff`, `make eco1-own-signoff` | the project's own checks (see `doc/verification.rst`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
