@@ -27,7 +27,7 @@ setup, slow                 +0.3629 ns                   +0.3629 ns
 hold, fast                  +0.0508 ns                   +0.0508 ns
 clk_core insertion, slow    2.270 ns                     2.270 ns
 clk_core skew, slow         0.301 ns                     0.301 ns
-idle power                  4.6% (2.051 of 44.959 mW)    4.6% (2.051 of 44.959 mW)
+idle power, release 1.1     4.6% (2.051 of 44.959 mW)    4.6% (2.051 of 44.959 mW)
 static drop, VSS            0.076%                       0.076%
 Liberty, worst arc at slow  0.032 ns of 0.167 ns         0.032 ns of 0.167 ns
 =========================== ============================ ============================
@@ -69,7 +69,7 @@ The density rules were then run on release 1.1's GDS of this run, with a configu
                 for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
            fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
 
-The global minimums fail on Activ (32.5%), Metal1 to Metal5 (27.2%, 19.4%, 23.2%, 20.3% and 12.6% against 35%), TopMetal1 (13.1%) and TopMetal2 (0%, the chip's layer), and the 800 um window minimums on Metal2 to Metal5, down to 8.8% on Metal5. The figures are the deck's own, from its report database. The misses stand in ``signoff/pending``, ``make density`` runs the rules again, and ``make signoff`` now ends with it. The integration notes say what the chip must do about fill until the macro carries its own.
+The global minimums fail on Activ (32.5%), Metal1 to Metal5 (27.2%, 19.4%, 23.2%, 20.3% and 12.6% against 35%), TopMetal1 (13.1%) and TopMetal2 (0%, the chip's layer), and the 800 um window minimums on Metal2 to Metal5, down to 8.8% on Metal5. The figures are the deck's own, from its report database. The misses stand in ``signoff/pending``, and ``make signoff`` now ends with ``make density``. That target runs ``signoff/kestrel_dbf_eco1_density.toml``, which names the same database and GDS under a name of its own, so that the rows do not reach release 1.1's own sign-off. Run on this build it took 34 minutes and gave ``OPEN drc 3 of 15 items passed`` with each of the twelve rules on its row. The integration notes say what the chip must do about fill until the macro carries its own.
 
 We did not add fill in this run. Fill on Metal2 to Metal5 inside the channels adds capacitance to the routed nets, so it needs its own extraction and a timing run, and the DRC with density takes about 30 minutes a release.
 
