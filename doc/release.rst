@@ -135,7 +135,7 @@ At release 1.0 no sign-off item was open and ``signoff/pending`` had no row. The
 * The power (85.29 mW) and the static drop are estimates, because the SRAMs' power comes from their typical Liberty alone, which has scalar tables and no leakage.
 * The drop assumes the chip's TopMetal2 lines every 100 um as the integration notes give them. A wider pitch must be analysed again.
 * The column pitch of 1,465.68 um rests on an estimate of the routing channel for the 227 north-edge nets.
-* Two mutants survive the testbench, and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
+* Two mutants survived the testbench at release 1.0 (one since run 12), and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -100,7 +100,7 @@ equivalence                     3,005 registers and 203 outputs of the ECO's net
 sign-off verdict                SIGNOFF PASS with the release bars, 31 checks                11
 =============================== ============================================================ =====
 
-The two mutants that survive are the ones of release 1.0 (see Known weaknesses), since the patch does not touch that logic.
+The mutants that survive are those of release 1.0 (see Known weaknesses), since the patch does not touch that logic. Two survived in run 11 and one in run 12, after the new section of ``test=resets``.
 
 The power and drop figures are estimates. The SRAM power comes from the kit's typical Liberty only, whose SRAM power tables are scalar and give no leakage, and the activity comes from a simulation without cell delays, so glitch power is left out. The drop is fed at the assumed TopMetal2 crossings that the integration notes give.
 
