@@ -185,9 +185,10 @@ SIGNOFF := signoff run signoff/kestrel_dbf.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 8
 
-# Both levels from the sources: release 1.0 to GDS and its views, the whole sign-off run and the own
-# scripts, then the release 1.1 ECO on that database, its sign-off run, the own scripts and the density
-# rules on it
+# All three releases from the sources: release 1.0 to GDS and its views, the whole sign-off run and the
+# own scripts; the release 1.1 ECO on that database, its sign-off run, the own scripts and the density
+# rules on it; then the release 1.2 spares on release 1.1's database, its sign-off run, the own scripts
+# and the spares' reach. A sign-off run that ends OPEN exits 0, so an open item stops nothing here.
 .PHONY: signoff
 signoff: final views
 	status=0; \
@@ -197,6 +198,9 @@ signoff: final views
 	signoff run signoff/kestrel_dbf_eco1.toml --out build/signoff/eco1 -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1-own-signoff || status=1; \
 	$(MAKE) density || status=1; \
+	$(MAKE) eco2-final eco2-views eco2-pictures || exit 1; \
+	signoff run signoff/kestrel_dbf_eco2.toml --out build/signoff/eco2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco2-own-signoff || status=1; \
 	exit $$status
 
 # The kit's density rules on release 1.1's GDS, which has no fill yet; the misses stand in signoff/pending.
@@ -210,3 +214,4 @@ test ci: model-test vectors-check rom-check four-state array-sim check-floorplan
 
 -include scripts/checks.mk
 include eco/eco1.mk
+include eco/eco2.mk

@@ -12,6 +12,8 @@ CHECK_NO_TREE_DB ?= build/kestrel_dbf/place/place.odb
 # the folder of the hand-off SPEF files (*slow.spef and so on); set it empty to estimate parasitics from placement
 CHECK_SPEF_DIR ?= build/kestrel_dbf/views
 LIBERTY_VIEWS ?= build/kestrel_dbf/views
+# name pattern of spare registers, which stand outside the scan chains (release 1.2)
+CHECK_SPARES ?=
 # the design whose bench the netlist runs in the idle-power check
 CHECK_DESIGN_JSON ?= design.json
 
@@ -29,7 +31,7 @@ $(CHECK_CELLS): $(CHECK_CELL_LIBERTY) tests/scan/sg13g2_slgcp_1.v
 	rm $@.body
 
 scan-shift: $(CHECK_CELLS)
-	scripts/scan_shift.sh $(CHECK_DB)
+	SCAN_SPARES="$(CHECK_SPARES)" scripts/scan_shift.sh $(CHECK_DB)
 
 clock-tree:
 	CLOCK_DB=$(CHECK_TREE_DB) $(if $(CHECK_SPEF_DIR),CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR)) \

@@ -10,7 +10,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
 
 # netlist and chain lengths from the database
-SCAN_DB=$database SCAN_OUT=$out openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $out/trace.log 2>&1 || {
+SCAN_DB=$database SCAN_OUT=$out SCAN_SPARES=${SCAN_SPARES:-} openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $out/trace.log 2>&1 || {
     tail -20 $out/trace.log
     echo "scan-shift: FAIL, tracing $database"
     exit 1

@@ -17,9 +17,18 @@ write_verilog $out/netlist.v
 # chain tracing
 source flow/scan_trace.tcl
 
+# Spare registers (SCAN_SPARES, a name pattern) stand outside the chains until a fix uses one, so they
+# are counted apart and must be on no chain.
+set spare_pattern [expr {[info exists ::env(SCAN_SPARES)] ? $::env(SCAN_SPARES) : ""}]
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        incr scan_flops
+    }
 }
 
 set failures 0
@@ -47,6 +56,17 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $chains
 puts "scan-shift: $on_chains of $scan_flops scan flops on chains"
+if {$spare_pattern ne ""} {
+    set chained 0
+    foreach index [array names chain_members] {
+        foreach member $chain_members($index) { if {$member in $spare_flops} { incr chained } }
+    }
+    puts "scan-shift: [llength $spare_flops] spare scan flops ($spare_pattern) outside the chains, $chained of them on a chain"
+    if {$chained} {
+        puts "scan-shift: FAIL, $chained spare flops on a chain"
+        incr failures
+    }
+}
 if {$on_chains != $scan_flops} {
     puts "scan-shift: FAIL, [expr {$scan_flops - $on_chains}] scan flops on no chain"
     incr failures

@@ -1,0 +1,93 @@
+# Release 1.2: spare cells on release 1.1's final database, with release 1.1's sources and netlist
+
+ECO2 := build/kestrel_dbf_eco2
+ECO2_CONFIG := eco/config_1_2.tcl
+
+# Same scheme as the other releases' stamps: the hash of the inputs, rewritten only when it changes
+eco2_stamp = $(shell mkdir -p $(ECO2)/$1 && (echo $2; cat $2) | sha256sum > $(ECO2)/$1/inputs.new \
+	&& (cmp -s $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs || mv $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs); \
+	rm -f $(ECO2)/$1/inputs.new; echo $(ECO2)/$1/inputs)
+
+.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad
+
+eco2: $(ECO2)/eco/eco.odb
+eco2-final: $(ECO2)/final/final.gds
+eco2-views: $(ECO2)/views/kestrel_dbf_pins.txt $(ECO2)/views/kestrel_dbf_spares.txt
+
+# The spares on release 1.1's final database, then its parasitics. The release's post-route rounds run
+# only where the new layout misses a check, and the round with the fewest misses is kept.
+$(ECO2)/eco/eco.odb: $(ECO1)/final/final.odb $(call eco2_stamp,eco,eco/release_1_2.tcl eco/spare_plan.py eco/reroutes.py $(ECO2_CONFIG) eco/config.tcl flow/config.tcl flow/libraries.tcl flow/extract.tcl flow/eco.tcl)
+	rm -rf $(@D)/spares $(@D)/round*
+	mkdir -p $(@D)/spares/extract
+	FLOW_CONFIG=$(ECO2_CONFIG) ECO2_IN=$(ECO1)/final/final.odb ECO2_OUT=$(@D)/spares $(OPENROAD) eco/release_1_2.tcl \
+		> $(@D)/spares/eco.log 2>&1 || { tail -30 $(@D)/spares/eco.log; exit 1; }
+	grep -E "^(eco2|spare-plan|reroutes):" $(@D)/spares/eco.log
+	$(call extract_corners,$(@D)/spares/eco.odb,$(@D)/spares/extract)
+	cat $(@D)/spares/extract/extract.rpt
+	input=$(@D)/spares/eco.odb; spef=$(@D)/spares/extract; kept=$(@D)/spares; \
+	for round in $(ECO_ROUNDS); do \
+		$(call eco_misses,$$spef/extract.rpt) || break; \
+		out=$(@D)/round$$round; mkdir -p $$out/extract; \
+		FLOW_CONFIG=$(ECO2_CONFIG) ECO_ROUND=$$round ECO_IN=$$input ECO_SPEF=$$spef ECO_OUT=$$out $(OPENROAD) flow/eco.tcl \
+			> $$out/eco.log 2>&1 || { tail -30 $$out/eco.log; exit 1; }; \
+		$(call extract_corners,$$out/eco.odb,$$out/extract) || exit 1; \
+		cat $$out/extract/extract.rpt; \
+		input=$$out/eco.odb; spef=$$out/extract; kept=$$out; \
+	done; \
+	echo "eco2: keeping $$kept"; \
+	cp $$kept/eco.odb $@
+
+$(ECO2)/final/final.odb: $(ECO2)/eco/eco.odb $(call eco2_stamp,final,flow/finish.tcl $(ECO2_CONFIG))
+	mkdir -p $(@D)
+	FLOW_CONFIG=$(ECO2_CONFIG) $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || (tail -30 $(@D)/finish.log; exit 1)
+
+$(ECO2)/final/final.gds: $(ECO2)/final/final.odb $(call eco2_stamp,gds,flow/gds.py)
+	klayout -b -r flow/gds.py -rd design=kestrel_dbf -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)" \
+		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" \
+		-rd def_file=$(ECO2)/final/final.def -rd gds_out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+
+$(ECO2)/views/kestrel_dbf_pins.txt: $(ECO2)/final/final.odb $(call eco2_stamp,views,flow/views.tcl flow/view_sdc.tcl flow/scan_trace.tcl constraints/func.sdc constraints/shift.sdc)
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		FLOW_CONFIG=$(ECO2_CONFIG) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+			|| (tail -20 $(@D)/views_$$corner.log; exit 1); \
+	done
+
+# The spare cell file for a later metal-only fix
+$(ECO2)/views/kestrel_dbf_spares.txt: $(ECO2)/final/final.odb eco/spare_file.tcl
+	mkdir -p $(@D)
+	FLOW_CONFIG=$(ECO2_CONFIG) $(OPENROAD) eco/spare_file.tcl > $(ECO2)/views/spare_file.log 2>&1 \
+		|| (tail -20 $(ECO2)/views/spare_file.log; exit 1)
+
+# The layout with the supply grid hidden and the spares highlighted
+eco2-pictures: $(ECO2)/final/layout.png
+
+$(ECO2)/final/layout.png: $(ECO2)/final/final.odb eco/picture.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_ZOOM_PNG=$(@D)/layout_cluster.png PICTURE_PIXELS=560 \
+		PICTURE_MATCH='^spare_' PICTURE_ZOOM_MATCH='^spare_channel_upper_trim_01_' \
+		PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) eco/picture.tcl > $(@D)/layout_picture.log 2>&1
+
+# Every register within the reach of a complete, tied cluster, on release 1.2's final database
+spare-reach:
+	mkdir -p $(CHECK_BUILD)
+	FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(ECO2)/final/final.odb $(OPENROAD) scripts/spare_reach.tcl \
+		> $(CHECK_BUILD)/spare_reach.log 2>&1 || { grep "^spare-reach" $(CHECK_BUILD)/spare_reach.log | tail -15; exit 1; }
+	grep "^spare-reach" $(CHECK_BUILD)/spare_reach.log
+
+# The same database with the east region's clusters left out must fail.
+spare-reach-bad:
+	mkdir -p $(CHECK_BUILD)
+	! FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(ECO2)/final/final.odb SPARE_DROP='*_east' $(OPENROAD) scripts/spare_reach.tcl \
+		> $(CHECK_BUILD)/spare_reach_bad.log 2>&1
+	grep "^spare-reach" $(CHECK_BUILD)/spare_reach_bad.log | tail -4
+	grep -q "over the reach of" $(CHECK_BUILD)/spare_reach_bad.log
+
+# The own scripts on the release 1.2 database and views, and the reach of its spares
+eco2-own-signoff: eco2-views
+	$(MAKE) own-signoff CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
+		CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
+		VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
+	$(MAKE) spare-reach spare-reach-bad
