@@ -27,10 +27,11 @@ set spare_mix {
 set spare_tie_fanout 8
 # spare gates per standard cell of a region
 set spare_share 0.01
-# Manhattan distance from any register to the farthest spare of a complete cluster (um), and from an
-# anchor to the farthest spare that the legalizer places (um)
+# Manhattan distance from any register to the centre of the farthest spare of a complete cluster (um),
+# and from an anchor to the centre of the farthest gate or tie that the legalizer places around it (um):
+# the window's half width and height, the fill that overhangs the window and half a row
 set spare_reach 130.0
-set spare_spread 32.0
+set spare_spread 36.0
 # half width and half height of the window around an anchor from which fill is taken out (um)
 set spare_window_x 20.0
 set spare_window_y 11.34

@@ -75,32 +75,39 @@ proc region_of {x y} {
 }
 
 # plan
-# The register is placed on its own (spare_plan.py), the gates and ties around the anchor.
+# The gates and their low ties go around the anchor. The register goes into a slot of its own
+# (spare_plan.py), since the dense channels have few runs of free sites as wide as the register, and its
+# own two ties go beside it, so that its tie nets stay a few microns long.
 set gates [expr {[llength $spare_mix] / 3}]
 set widest 0
 set cluster_area 0
-set low_pins 0
+set gate_low_pins 0
 foreach {kind master levels} $spare_mix {
     set cell [$db findMaster $master]
     if {$cell eq "NULL"} { error "eco2: no cell $master" }
-    if {$kind eq "reg"} {
-        set register_width [um [$cell getWidth]]
-    } else {
-        set widest [expr {max($widest, [um [$cell getWidth]])}]
-        set cluster_area [expr {$cluster_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
-    }
     foreach {pin level} $levels {
         if {[$cell findMTerm $pin] eq "NULL"} { error "eco2: $master has no pin $pin" }
-        if {$level == 0} { incr low_pins }
+    }
+    if {$kind eq "reg"} {
+        set register_cell $master
+        set register_levels $levels
+        continue
+    }
+    set widest [expr {max($widest, [um [$cell getWidth]])}]
+    set cluster_area [expr {$cluster_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    foreach {pin level} $levels {
+        if {$level != 0} { error "eco2: $kind pin $pin is tied high, and only the register has a high tie" }
+        incr gate_low_pins
     }
 }
-if {![info exists register_width]} { error "eco2: the spare mix has no register (kind reg)" }
-set tie_lows [expr {int(ceil(double($low_pins) / $spare_tie_fanout))}]
-foreach {tie count} [list [lindex $tie_low 0] $tie_lows [lindex $tie_high 0] 1] {
-    set cell [$db findMaster $tie]
-    set cluster_area [expr {$cluster_area + $count * [um [$cell getWidth]] * [um [$cell getHeight]]}]
-}
-puts [format "eco2: a cluster holds %d spares, %d low ties and one high tie, %.1f um2 without the register" $gates $tie_lows $cluster_area]
+if {![info exists register_cell]} { error "eco2: the spare mix has no register (kind reg)" }
+if {[llength [dict filter $register_levels value 0]] / 2 > $spare_tie_fanout} { error "eco2: the register has more low pins than one tie takes" }
+set gate_ties [expr {int(ceil(double($gate_low_pins) / $spare_tie_fanout))}]
+set tie_width [um [[$db findMaster [lindex $tie_low 0]] getWidth]]
+set cluster_area [expr {$cluster_area + $gate_ties * $tie_width * [um [[$db findMaster [lindex $tie_low 0]] getHeight]]}]
+set register_width [um [[$db findMaster $register_cell] getWidth]]
+puts [format "eco2: a cluster holds %d spares and %d ties; gates and their %d low ties take %.1f um2, the register a slot of %.2f um" \
+    $gates [expr {$gate_ties + 2}] $gate_ties $cluster_area $register_width]
 
 set file [open $out/placement.txt w]
 puts $file "# regions, registers, logic and fill of $db_file, written by eco/release_1_2.tcl"
@@ -152,9 +159,9 @@ set registers {}
 foreach anchor $anchors {
     lassign $anchor region number x y register_x register_y
     set prefix [format "%s_%s_%02d" $spare_prefix $region $number]
-    # Each low tie takes at most the fanout limit's pins, in the order of the mix.
+    # the gates' low ties, connected in the order of the mix here and to the nearest tie once placed
     set low_nets {}
-    for {set index 0} {$index < $tie_lows} {incr index} {
+    for {set index 0} {$index < $gate_ties} {incr index} {
         set tie [new_cell [lindex $tie_low 0] ${prefix}_tielo$index $x $y]
         set net [new_net ${prefix}_low$index]
         [$tie findITerm [lindex $tie_low 1]] connect $net
@@ -162,29 +169,30 @@ foreach anchor $anchors {
         lappend added $tie
         lappend new_nets $net
     }
-    set tie [new_cell [lindex $tie_high 0] ${prefix}_tiehi $x $y]
-    set high_net [new_net ${prefix}_high]
-    [$tie findITerm [lindex $tie_high 1]] connect $high_net
-    lappend added $tie
-    lappend new_nets $high_net
     set low_pin 0
     foreach {kind master levels} $spare_mix {
-        if {$kind eq "reg"} {
-            set inst [new_cell $master ${prefix}_$kind $register_x $register_y]
-            lappend registers $inst
-        } else {
-            set inst [new_cell $master ${prefix}_$kind $x $y]
-        }
+        if {$kind eq "reg"} continue
+        set inst [new_cell $master ${prefix}_$kind $x $y]
         lappend added $inst
         foreach {pin level} $levels {
-            if {$level == 1} {
-                [$inst findITerm $pin] connect $high_net
-            } else {
-                [$inst findITerm $pin] connect [lindex $low_nets [expr {$low_pin / $spare_tie_fanout}]]
-                incr low_pin
-            }
+            [$inst findITerm $pin] connect [lindex $low_nets [expr {$low_pin / $spare_tie_fanout}]]
+            incr low_pin
         }
     }
+    # the register with a low and a high tie of its own, side by side in its slot
+    set register [new_cell $register_cell ${prefix}_reg $register_x $register_y]
+    set low [new_cell [lindex $tie_low 0] ${prefix}_tielo$gate_ties $register_x $register_y]
+    set high [new_cell [lindex $tie_high 0] ${prefix}_tiehi $register_x $register_y]
+    set low_net [new_net ${prefix}_low$gate_ties]
+    set high_net [new_net ${prefix}_high]
+    [$low findITerm [lindex $tie_low 1]] connect $low_net
+    [$high findITerm [lindex $tie_high 1]] connect $high_net
+    foreach {pin level} $register_levels {
+        [$register findITerm $pin] connect [expr {$level ? $high_net : $low_net}]
+    }
+    lappend added $register $low $high
+    lappend new_nets $low_net $high_net
+    lappend registers [list $register $low $high]
 }
 foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -216,32 +224,43 @@ foreach anchor $anchors {
         odb::dbInst_destroy $inst
     }
 }
-# Each spare register goes into its planned slot, in the row's orientation, and stays there.
-foreach inst $registers {
-    lassign [$inst getLocation] x y
+# Each spare register goes into its planned slot, in the row's orientation, and stays there. The fill
+# beside it, a row up and down, is taken out for its two ties.
+set slotted {}
+set register_ties {}
+foreach group $registers {
+    lassign $group register low high
+    lassign [$register getLocation] x y
+    set width [[$register getMaster] getWidth]
     set row ""
     foreach candidate [$block getRows] {
         set box [$candidate getBBox]
-        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + [[$inst getMaster] getWidth]} { set row $candidate }
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} { set row $candidate }
     }
-    if {$row eq ""} { error "eco2: no row holds [$inst getName] at [um $x] [um $y]" }
+    if {$row eq ""} { error "eco2: no row holds [$register getName] at [um $x] [um $y]" }
     # The orientation first, since it moves the cell about its origin
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
-    set box [$inst getBBox]
+    $register setOrient [$row getOrient]
+    $register setLocation $x $y
+    $register setPlacementStatus LOCKED
+    lappend slotted $register
+    dict set register_ties [$low getName] $register
+    dict set register_ties [$high getName] $register
+    set box [$register getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set margin [ord::microns_to_dbu $spare_window_x]
     foreach fill [$block getInsts] {
         if {[[$fill getMaster] getName] ni $fill_cells} continue
         set fill_box [$fill getBBox]
-        if {[$fill_box xMax] <= [$box xMin] || [$fill_box xMin] >= [$box xMax] || [$fill_box yMax] <= [$box yMin] || [$fill_box yMin] >= [$box yMax]} continue
+        if {[$fill_box xMax] <= [$box xMin] - $margin || [$fill_box xMin] >= [$box xMax] + $margin \
+            || [$fill_box yMax] <= [$box yMin] - $height || [$fill_box yMin] >= [$box yMax] + $height} continue
         lappend removed_fill [list [$fill getName] [[$fill getMaster] getName] [$fill getLocation] [$fill getOrient]]
         odb::dbInst_destroy $fill
     }
-    $inst setPlacementStatus LOCKED
 }
 puts "eco2: [llength $removed_fill] fill cells taken out"
 
 set spare_gates {}
-foreach inst $added { if {$inst ni $registers} { dict set spare_gates [$inst getName] 1 } }
+foreach inst $added { if {$inst ni $slotted} { dict set spare_gates [$inst getName] 1 } }
 set status {}
 foreach inst [$block getInsts] {
     if {[dict exists $spare_gates [$inst getName]]} continue
@@ -250,7 +269,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 dict for {name placement} $status { [$block findInst $name] setPlacementStatus $placement }
-foreach inst $registers { $inst setPlacementStatus PLACED }
+foreach inst $slotted { $inst setPlacementStatus PLACED }
 
 # Fill that a spare overlaps is replaced by fill in the sites that the spares leave free.
 set site_width [[$db findMaster sg13g2_fill_1] getWidth]
@@ -315,21 +334,74 @@ foreach inst [$block getInsts] {
     if {$cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} { incr moved }
 }
 if {$moved} { error "eco2: $moved cells of the start database moved" }
-# Each spare must lie within the spread of its anchor, since the plan's cover radius counts on it.
+# Each spare's centre must lie within the spread of its anchor, since the plan's cover radius counts on it.
 set spread_worst 0
 foreach anchor $anchors {
     lassign $anchor region number x y register_x register_y
     set prefix [format "%s_%s_%02d" $spare_prefix $region $number]
     foreach inst $added {
-        if {![string match ${prefix}_* [$inst getName]] || $inst in $registers} continue
+        if {![string match ${prefix}_* [$inst getName]] || $inst in $slotted} continue
         set box [$inst getBBox]
-        set distance [expr {max(abs([um [$box xMin]] - $x), abs([um [$box xMax]] - $x)) \
-            + max(abs([um [$box yMin]] - $y), abs([um [$box yMax]] - $y))}]
+        if {[dict exists $register_ties [$inst getName]]} {
+            # a register's tie, measured from the register
+            set register_box [[dict get $register_ties [$inst getName]] getBBox]
+            set distance [um [expr {max(abs([$box xMin] - [$register_box xMin]), abs([$box xMax] - [$register_box xMax])) \
+                + abs([$box yMin] - [$register_box yMin])}]]
+            if {$distance > $spare_window_x + [um [$register_box getDX]]} { error "eco2: [$inst getName] lies $distance um from its register" }
+            continue
+        }
+        # centre to anchor, as the reach check measures from centres
+        set distance [expr {abs(([um [$box xMin]] + [um [$box xMax]]) / 2 - $x) + abs(([um [$box yMin]] + [um [$box yMax]]) / 2 - $y)}]
         set spread_worst [expr {max($spread_worst, $distance)}]
         if {$distance > $spare_spread} { error "eco2: [$inst getName] lies $distance um from its anchor, over the spread of $spare_spread um" }
     }
 }
 puts [format "eco2: farthest spare %.1f um from its anchor" $spread_worst]
+
+# Each gate input moves to the nearest low tie of its cluster that has room, nearest pairs first, so
+# that the tie nets stay short.
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set longest 0
+foreach anchor $anchors {
+    lassign $anchor region number
+    set prefix [format "%s_%s_%02d" $spare_prefix $region $number]
+    set ties {}
+    for {set index 0} {$index < $gate_ties} {incr index} { lappend ties [$block findInst ${prefix}_tielo$index] }
+    set pins {}
+    foreach tie $ties {
+        set net [[$tie findITerm [lindex $tie_low 1]] getNet]
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend pins $iterm } }
+    }
+    set pairs {}
+    foreach iterm $pins {
+        lassign [pin_point $iterm] px py
+        foreach tie $ties {
+            set box [$tie getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+            lappend pairs [list $distance $iterm $tie]
+        }
+    }
+    set load {}
+    set done {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance iterm tie
+        if {[dict exists $done $iterm]} continue
+        if {[dict exists $load $tie] && [dict get $load $tie] >= $spare_tie_fanout} continue
+        dict incr load $tie
+        dict set done $iterm 1
+        set net [[$tie findITerm [lindex $tie_low 1]] getNet]
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set longest [expr {max($longest, $distance)}]
+    }
+    if {[dict size $done] != [llength $pins]} { error "eco2: cluster $prefix has gate inputs left without a tie" }
+}
+puts [format "eco2: gate inputs tied to the nearest low tie, the farthest %.1f um away" [um $longest]]
 step_done "placement"
 
 # wires of the tie nets
@@ -353,7 +425,34 @@ foreach net $new_nets {
 }
 if {[llength $unrouted]} { error "eco2: [llength $unrouted] tie nets have no wires: [lrange $unrouted 0 9]" }
 
-# The tie nets are short and no diode fits without moving fill, so an antenna fault stops the stage.
+# The tie nets are short, but a neighbour that the router moved can break the antenna rules. Such a
+# net gets diodes from the stock repair in free sites: the fill is taken out and put back around them,
+# and no other cell moves. The router then routes the diodes' pins.
+set diodes {}
+set antenna_nets [check_antennas -report_file $out/antenna_routed.rpt]
+if {$antenna_nets > 0} {
+    puts "eco2: $antenna_nets nets break the antenna rules after routing, see $out/antenna_routed.rpt"
+    remove_fillers
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 20
+    filler_placement $fill_cells
+    global_connect
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists cell_before($name)] || [string match "${spare_prefix}_*" $name] || [[$inst getMaster] getName] in $fill_cells} continue
+        if {[[$inst getMaster] getName] ne $diode_cell} { error "eco2: the antenna repair added $name, no diode" }
+        lappend diodes $inst
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists cell_before($name)] || [[$inst getMaster] getName] in $fill_cells} continue
+        if {$cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            error "eco2: the antenna repair moved $name"
+        }
+    }
+    puts "eco2: [llength $diodes] diodes added: [lmap inst $diodes { $inst getName }]"
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    step_done "antenna repair"
+}
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 
 # Spares and their tie nets are kept from every later repair. ODB refuses to connect a pin of a
@@ -364,8 +463,8 @@ foreach net $new_nets { $net setDoNotTouch 1 }
 write_db $out/eco.odb
 write_def $out/eco.def
 set file [open $out/added_cells.txt w]
-puts $file "# spare cells added, written by eco/release_1_2.tcl"
-foreach inst $added { puts $file "[$inst getName] [[$inst getMaster] getName]" }
+puts $file "# spare cells and antenna diodes added, written by eco/release_1_2.tcl"
+foreach inst [concat $added $diodes] { puts $file "[$inst getName] [[$inst getMaster] getName]" }
 close $file
 set file [open $out/new_nets.txt w]
 puts $file "# tie nets added, written by eco/release_1_2.tcl"

@@ -29,13 +29,14 @@ proc centre {inst} {
     return [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]]
 }
 
-# what a complete cluster holds: each kind of the mix, the low ties and the high tie
-set low_pins 0
+# what a complete cluster holds: each kind of the mix, the gates' low ties, and the register's low and
+# high tie
+set gate_low_pins 0
 foreach {kind master levels} $spare_mix {
     dict set expected $kind $master
-    foreach {pin level} $levels { if {$level == 0} { incr low_pins } }
+    if {$kind ne "reg"} { incr gate_low_pins [expr {[llength $levels] / 2}] }
 }
-set tie_lows [expr {int(ceil(double($low_pins) / $spare_tie_fanout))}]
+set tie_lows [expr {int(ceil(double($gate_low_pins) / $spare_tie_fanout)) + 1}]
 for {set index 0} {$index < $tie_lows} {incr index} { dict set expected tielo$index [lindex $tie_low 0] }
 dict set expected tiehi [lindex $tie_high 0]
 

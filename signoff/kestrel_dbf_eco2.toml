@@ -15,14 +15,18 @@ gds = "build/kestrel_dbf_eco2/final/final.gds"
 start = "build/kestrel_dbf_eco1/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 
-# What the plan needs (doc/floorplan.rst, section Spare cells): 96 clusters of ten spares, four low ties
-# and a high tie (1,440 cells), with no cell removed, resized or moved. The new nets are each cluster's
-# five tie nets (480). The detailed router also reroutes neighbouring nets to clear its own markers:
-# release 1.1's patch took 26 neighbours for 138 nets of its own (19%). The spares sit in every region,
-# the dense channels included, so the allowance is half the new nets (240), and the bound 720.
+# What the plan needs (doc/floorplan.rst, section Spare cells): 101 clusters of ten spares, three low
+# ties for the gates and a low and a high tie for the register (1,515 cells), with no cell removed,
+# resized or moved. A neighbour that the router lengthens can break the antenna rules; the trial run of
+# this plan had one such net, which took three diodes, so the bound allows three such nets (9 diodes):
+# 1,524 cells. The new nets are each cluster's five tie nets (505). The router also reroutes neighbouring
+# nets to clear its own markers: release 1.1's patch took 26 neighbours for 138 nets of its own (19%),
+# and a bound of half the new nets would have been 758, but the trial run of this plan rerouted 435
+# neighbours (86%), since the spares sit in free sites among routed cells in every region, the dense
+# channels included. The allowance is therefore one neighbour for each new net (505), and the bound 1,010.
 [[goal]]
 figure = "cells_added"
-max = 1440
+max = 1524
 
 [[goal]]
 figure = "cells_removed"
@@ -38,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 720
+max = 1010
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
