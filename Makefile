@@ -211,6 +211,7 @@ density:
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	signoff validate signoff/kestrel_dbf_eco2.toml
 
 -include scripts/checks.mk
 include eco/eco1.mk

@@ -166,6 +166,68 @@ A few repairs go beyond the stock steps:
 
 The final database, DEF and netlist come from ``flow/finish.tcl``, and ``flow/gds.py`` streams the DEF to GDS with the platform's KLayout technology, taking the standard cells and SRAMs from the kit's GDS.
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to release 1.1's routed layout, so that a fault found after the base masks are made can be mended in metal and vias alone. They go into free sites without moving a cell (``eco/release_1_2.tcl``, ``make eco2``), and the settings are in ``eco/config_1_2.tcl``.
+
+Mix. Each cluster holds one of each kind below, chosen from the fixes this block is likely to need.
+
+================ ======================== ==============================================================
+kind             cell                     what it is for
+================ ======================== ==============================================================
+``nor4``         ``sg13g2_nor4_1``        a decoder on an output register's D nets, as in release 1.1,
+``nor2``         ``sg13g2_nor2_1``        which took two nor4, a nor2, an and4 and an or2 for one
+``and4``         ``sg13g2_and4_1``        saturation cone
+``or2``          ``sg13g2_or2_1``
+``and2``         ``sg13g2_and2_1``        an AND gate on a control enable (hold a write off, qualify a
+                                          strobe)
+``nand2``        ``sg13g2_nand2_1``       an inverted enable, or an AND with the inverter
+``inv``          ``sg13g2_inv_2``         an inverted control; size 2 drives a net across the cluster's
+                                          reach
+``mux2``         ``sg13g2_mux2_1``        a mux on a register's input (a hold, a bypass or a new source)
+``reg``          ``sg13g2_sdfrbpq_1``     a register added to a pipeline or a control path, with its
+                                          asynchronous reset; the design's own scan flop, so that a fix
+                                          can also stitch it into a chain in metal
+``buf``          ``sg13g2_buf_4``         a buffer for a long new net: 1.09 ns/pF at slow, so 1 mm of
+                                          Metal3 (0.19 pF) adds about 0.2 ns
+``tielo0`` to    ``sg13g2_tielo``,        the cluster's own ties, which a fix of release 1.1's kind also
+``tielo3``,      ``sg13g2_tiehi``         needs
+``tiehi``
+================ ======================== ==============================================================
+
+Size 1 serves the gates, since a fix drives a few pins near its cluster. The gates have 21 inputs, and Liberty's fanout limit of 8 gives them three low ties. The register has a low and a high tie of its own beside it. A cluster is 15 cells and 197.8 um2.
+
+Connect. Every input is tied through a tie cell of its own cluster to a constant, so that no output can move: all gate inputs low (a NOR gives 1, an AND or OR gives 0, the mux passes its low A0), and on the register D, SCD, SCE and CLK low and RESET_B high (the reset inactive). The register's clock pin is tied and it is on no clock net, so the tree is unchanged. Outputs are open. After legalization each gate input is tied to the nearest low tie of its cluster that has room. Every spare and tie net is ``dont_touch`` in the database, and every spare takes its supply from the row's Metal1 rails like any other cell. Names give region, cluster and kind, ``spare_<region>_<cluster>_<kind>`` (``spare_channel_upper_trim_01_mux2``, for example), so that a script finds a cell by query.
+
+Reach. A metal-only fix that puts a spare gate ahead of a register's D pin runs new wire from the old driver to the spare and back, twice the distance d to the cluster. At slow (Liberty ``sg13g2_stdcell_slow_1p08V_125C``, input slew 0.097 ns), ``sg13g2_and2_1`` takes 0.140 ns at 1 fF and 4.36 ns/pF more, a size-1 driver takes 4.33 ns/pF more, and Metal3 has 1.543 ohm/um and 0.170 fF/um, or 0.190 fF/um at slow (``layer_rc`` in the settings). The added delay is then
+
+    t(d) = 0.140 + (4.33 + 4.36) x 0.190e-3 x d + 2 x 0.5 x 1.543e-3 x 0.190e-3 x d^2  ns  (d in um)
+         = 0.140 + 1.651e-3 d + 2.93e-7 d^2
+
+The paths such a fix touches end on any register of the block. The tightest setup margin at slow in release 1.1 is 0.363 ns, on the buffer SRAM read paths (``u_align_buffer.g_lane[1].b_data[0]``), and no other path has less; the east output registers have 2.793 ns (``eco/path_margins.tcl`` on release 1.1's final database and slow SPEF). t(d) = 0.363 ns at d = 131 um, so the reach is 130 um: every register must lie within 130 um (Manhattan, centre to centre) of every cell of some complete cluster. Where the margin is wider, as at the output registers, a fix can go farther or take two gates.
+
+Count. The customary share is 1% of the standard cells as spare gates. Ten gates a cluster give each region 1% of its cells over ten, rounded up: 47 clusters over the 22 regions that hold more than 100 cells. The reach needs more. The plan (``eco/spare_plan.py``) first covers every register within the reach by a greedy cover and then adds clusters to any region below its share. In run 13, 98 clusters came from the reach and 3 from the share, 101 in all: 1,010 spare gates, 2.7% of release 1.1's 37,884 standard cells, and 1,515 cells and 19,978 um2 with the ties (0.9% of the core). They took 3% of release 1.1's 655,675 um2 of fill. The reach, not the share, sets the count: the share alone would leave registers in the dense channels beyond it.
+
+============ ======== =====================================================================
+column       clusters regions (clusters)
+============ ======== =====================================================================
+east         49       lane0 7, channel_lower 7, lane1 7, central 3, lane2 10,
+                      channel_upper 4, lane3 5, north 6
+trim         25       lane0 2, channel_lower 4, lane1 2, central 3, lane2 3,
+                      channel_upper 5, lane3 3, north 3
+spine        13       2 in each SRAM band, 1 in each channel, 2 in the central strip, 1 north
+west         14       channel_lower 7, channel_upper 7
+============ ======== =====================================================================
+
+Place. Regions are the grid of the SRAM edges, found by query: the eight bands (``lane0``, ``channel_lower``, ``lane1``, ``central``, ``lane2``, ``channel_upper``, ``lane3``, ``north``) by the four columns (``west``, ``spine``, ``trim``, ``east``). The east column holds the output registers, the rotators, the ramp and sine and cosine logic and the beam register bank; the north strip's trim and spine columns the APB interface and the register block; the spine column the BIST interface; the west column's channels the input stage, the write fan-out and the read capture registers. Each cluster's anchor lies on a run of free sites with 1.2 times the gates' and ties' area inside a window of 40 by 22.7 um around it, and the gates and ties are legalized there; their centres lie within 36 um of the anchor, so the cover radius for the gates is 94 um. The register needs a run of 16.8 um, which the dense channels lack within such a window, so it goes into the nearest free slot of such a run, and its cover radius is the reach less half its size (119.7 um).
+
+The stage takes the fill out of each window and slot, locks every start cell, legalizes the spares into the freed sites, puts back the fill that no spare overlaps and fills the remaining gaps. It stops if a start cell moved. Only the tie nets are new. The incremental global route and the detailed router route them, and ``eco/reroutes.py`` compares every net of the start and final DEF, so that the router's reroutes of other nets are counted and the clock nets among them named.
+
+``scripts/spare_reach.tcl`` (``make spare-reach``) reads the final database and fails if a cluster lacks a kind, if a spare is not ``dont_touch`` or placed, if an input is not on a tie of its own cluster at its level, if an output drives a net, or if a register lies beyond the reach of every complete cluster. ``make spare-reach-bad`` runs it on the same database with the east column's clusters left out and requires it to fail.
+
+Scan. The spare registers are scan flops outside the eight chains, with SCE and SCD tied low, until a fix uses one. The scan figures count them apart: ``scripts/scan_shift.tcl`` requires every other scan flop on a chain and no spare on one.
+
 Hand-off views
 --------------
 

@@ -125,6 +125,15 @@ Scan
 
 The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 09). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
 
+Release 1.2 adds 101 spare registers (``sg13g2_sdfrbpq_1``, named ``spare_*_reg``), which stand outside the eight chains until a fix uses one: their SCE and SCD pins are tied low and their clock pins are tied. The chain lengths above are unchanged, and the chip's test patterns need no change for release 1.2.
+
+Spare cells
+-----------
+
+Release 1.2 carries 101 clusters of spare cells, so that a later fix can change metal and vias alone (``doc/floorplan.rst``, section Spare cells). The hand-off views include the spare cell file ``kestrel_dbf_spares.txt``, written by ``eco/spare_file.tcl`` from the final database. Each line gives a spare's instance name, cell, lower-left corner in um, orientation, cluster, kind, and the tie net on each input. Every cluster holds a ``nor4``, ``nor2``, ``and4``, ``or2``, ``and2``, ``nand2``, ``inv`` (size 2), ``mux2``, ``buf`` (size 4) and a scan register with asynchronous reset (``reg``), three low ties for the gates and a low and a high tie beside the register. Every input is on a tie of its own cluster, every output is open, and the spares and their tie nets are ``dont_touch``.
+
+A metal-only fix is expected to go as follows. Pick the nearest cluster with the needed kind from the file, by the register or net that the fix touches. Every register of the macro lies within 130 um (Manhattan, centre to centre) of every cell of some cluster, and a fix that puts one spare gate ahead of a register's input within that distance adds at most 0.36 ns at slow, the tightest setup margin of the macro. Disconnect the spare's inputs from its tie nets, connect them and its output to the fix's nets, and leave the tie cells in place for the inputs that stay tied. A spare register keeps its tie on RESET_B until the fix needs the reset; its clock pin then joins the clk_core leaf net of the registers it works with, and its SCD and SCE pins can join a chain in metal. Route only the changed nets, as ``eco/release_1_2.tcl`` does, and hold the base layers with a ``[frozen]`` check on ``base_layers``. The timing, power and views then come from the new database, as for release 1.2.
+
 Power
 -----
 

@@ -122,7 +122,11 @@ script                         checks
 ``make rom-check``
 ``make scan-shift``            shift mode on the netlist, with a distinct pattern through each of the
                                eight chains and every bit at scan_out after exactly the chain's length.
-                               Fails on two crossed chains and on a cut one.
+                               Fails on two crossed chains and on a cut one. Spare registers (release
+                               1.2, named by ``CHECK_SPARES``) are counted apart and must be on no
+                               chain. Fails on release 1.2's database with the spares not named
+                               (``make scan-shift-spares-bad``); a spare on a chain has not been
+                               tried.
 ``make clock-tree``            clk_core insertion delay and skew per mode and corner, SRAM clock pins
                                included. Fails at a 0.1 ns limit and on a database without a tree.
 ``make idle-power``            standard-cell power of the idle window over the workload window, from the
@@ -138,9 +142,18 @@ script                         checks
                                slack within 1 ps of the sign-off's. Fails on an SDC with the east-edge
                                output delay miscomputed, on one naming a missing port, and on a sign-off
                                figure moved by 2 ps.
+``make spare-reach``           release 1.2's spares on its final database: every cluster complete, each
+                               spare placed and dont_touch, each input on a tie of its own cluster at
+                               its level, each output open, and every register within 130 um of every
+                               cell of some complete cluster. Fails on the same database with the east
+                               column's clusters left out (``make spare-reach-bad``).
+``eco/reroutes.py``            the nets that the release 1.2 ECO routed, from the start and final DEF:
+                               it fails if a start net is gone, changed pins or a new net is not the
+                               ECO's. Fails when the ECO's new nets are not named
+                               (``make reroutes-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the last five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five and the last two on release 1.2. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run

@@ -8,7 +8,7 @@ eco2_stamp = $(shell mkdir -p $(ECO2)/$1 && (echo $2; cat $2) | sha256sum > $(EC
 	&& (cmp -s $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs || mv $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs); \
 	rm -f $(ECO2)/$1/inputs.new; echo $(ECO2)/$1/inputs)
 
-.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad
+.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad
 
 eco2: $(ECO2)/eco/eco.odb
 eco2-final: $(ECO2)/final/final.gds
@@ -85,9 +85,24 @@ spare-reach-bad:
 	grep "^spare-reach" $(CHECK_BUILD)/spare_reach_bad.log | tail -4
 	grep -q "over the reach of" $(CHECK_BUILD)/spare_reach_bad.log
 
+# The reroute count must fail when the ECO's new nets are not named, since they are then nets that the
+# start lacks.
+reroutes-bad:
+	mkdir -p $(CHECK_BUILD)
+	! python3 eco/reroutes.py $(ECO2)/eco/spares/start.def $(ECO2)/eco/spares/eco.def --new /dev/null \
+		--out $(CHECK_BUILD)/reroutes_bad.txt > $(CHECK_BUILD)/reroutes_bad.log 2>&1
+	grep -q "nets are new but not the ECO's" $(CHECK_BUILD)/reroutes_bad.log
+
+# The scan shift check must fail on release 1.2's database when the spare registers are not named,
+# since they are scan flops on no chain.
+scan-shift-spares-bad: $(CHECK_CELLS)
+	mkdir -p $(CHECK_BUILD)
+	! SCAN_SPARES= scripts/scan_shift.sh $(ECO2)/final/final.odb > $(CHECK_BUILD)/scan_spares_bad.log 2>&1
+	grep -q "scan flops on no chain" $(CHECK_BUILD)/scan_spares_bad.log
+
 # The own scripts on the release 1.2 database and views, and the reach of its spares
 eco2-own-signoff: eco2-views
 	$(MAKE) own-signoff CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
 		CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
 		VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
-	$(MAKE) spare-reach spare-reach-bad
+	$(MAKE) spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad

@@ -57,10 +57,11 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make cts`, `route`, `extract`, `eco`, `final` | clock tree, routing with antenna repair, extraction per corner, the post-route ECO rounds, and the final database and GDS |
 | `make views` | release 1.0's hand-off views: LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC per mode and corner, the pin-order file and the scan chain file (the GDS comes from `make final`) |
 | `make eco1-final`, `eco1-views` | release 1.1: the patch on release 1.0's final database, its final database, GDS and views under `build/kestrel_dbf_eco1/` |
-| `make signoff` | both releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, then the release 1.1 ECO with its sign-off run, own scripts and density rules |
+| `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
+| `make signoff` | all three releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, the release 1.1 ECO with its sign-off run, own scripts and density rules, then the release 1.2 spares with their sign-off run, own scripts and reach check. It exits 0 when a sign-off run ends OPEN, as release 1.0's does, since the command exits 0 on an open item; read each run's verdict |
 | `make density` | the kit's density rules on release 1.1's GDS (`signoff/kestrel_dbf_eco1_density.toml`) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` | the project's own checks (see `doc/verification.rst`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
@@ -78,9 +79,9 @@ Where the sign-off command cannot serve this design, the item stays open in `sig
 |---|---|
 | `doc/spec.rst` | the specification: function, arithmetic, pipeline, commit, BIST, resets, clocks |
 | `doc/interface.rst` | ports, registers and the outcome of every collision |
-| `doc/floorplan.rst` | outline, decks, pins, power grid and clock plan with their derivations |
+| `doc/floorplan.rst` | outline, decks, pins, power grid, clock plan and spare cells with their derivations |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/verification.rst` | the model, the testbench runs and the own scripts, with results |
-| `doc/integration.rst` | what the chip needs to place four instances: pins, pitch, clocks, port timing, resets, BIST, scan, power and the views |
-| `doc/release.rst` | releases 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
+| `doc/integration.rst` | what the chip needs to place four instances: pins, pitch, clocks, port timing, resets, BIST, scan, spare cells, power and the views |
+| `doc/release.rst` | releases 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
 | `runs/` | one table of flow runs and a record of each run that decided something |
