@@ -470,7 +470,8 @@ set file [open $out/new_nets.txt w]
 puts $file "# tie nets added, written by eco/release_1_2.tcl"
 foreach net $new_nets { puts $file [$net getName] }
 close $file
-exec python3 eco/reroutes.py $out/start.def $out/eco.def --new $out/new_nets.txt --out $out/rerouted_nets.txt >@ stdout 2>@ stderr
+exec python3 eco/reroutes.py $out/start.def $out/eco.def --new $out/new_nets.txt --cells $out/added_cells.txt \
+    --out $out/rerouted_nets.txt >@ stdout 2>@ stderr
 
 set report [open $out/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]

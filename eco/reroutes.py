@@ -25,7 +25,7 @@ def nets(path, section):
             sys.exit(f"reroutes: {path}: entry not understood: {entry[:80]}")
         name, _, rest = entry[:-1].partition(" ")
         head, plus, attributes = rest.partition(" + ")
-        pins = " ".join(sorted(re.findall(r"\( (\S+ \S+) \)", head)))
+        pins = tuple(sorted(re.findall(r"\( (\S+ \S+) \)", head)))
         wiring = ""
         routed = re.search(r"\+ (?:ROUTED|FIXED|COVER) (.*)", plus + attributes)
         if routed:
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--new", required=True, help="the ECO's new nets, one a line")
+    parser.add_argument("--cells", help="the ECO's new cells, first word of a line; a start net may gain their pins")
     parser.add_argument("--out", required=True, help="every net that differs, with its kind")
     args = parser.parse_args()
 
@@ -58,8 +59,22 @@ def main():
     missing = sorted(new - set(after))
     if missing:
         sys.exit(f"reroutes: {len(missing)} of the ECO's nets are missing: {missing[:10]}")
-    # The spares' supply pins join the supply nets, which are therefore left out here.
-    repinned = sorted(name for name in before if before[name][0] != after[name][0] and after[name][2] not in ("POWER", "GROUND"))
+    # The spares' supply pins join the supply nets, which are therefore left out here. A start net may
+    # gain pins of the ECO's new cells (antenna diodes) and nothing else.
+    cells = set()
+    if args.cells:
+        cells = {line.split()[0] for line in open(args.cells) if line.strip() and not line.startswith("#")}
+    repinned = []
+    gained = []
+    for name in before:
+        if before[name][0] == after[name][0] or after[name][2] in ("POWER", "GROUND"):
+            continue
+        old_pins = set(before[name][0])
+        new_pins = set(after[name][0])
+        if old_pins <= new_pins and all(pin.split()[0] in cells for pin in new_pins - old_pins):
+            gained.append(name)
+        else:
+            repinned.append(name)
     if repinned:
         sys.exit(f"reroutes: {len(repinned)} nets of the start changed pins: {repinned[:10]}")
     rerouted = sorted(name for name in before if before[name][1] != after[name][1])
@@ -76,6 +91,7 @@ def main():
             out.write(f"{name} rerouted{' clock' if name in clocks else ''}\n")
     print(f"reroutes: {len(added)} new nets routed, {len(rerouted)} other nets rerouted by the router, "
           f"{len(clocks)} of them clock nets{': ' + ' '.join(clocks) if clocks else ''}")
+    print(f"reroutes: {len(gained)} of them gained pins of new cells{': ' + ' '.join(gained) if gained else ''}")
     print(f"reroutes: {len(special)} supply nets changed{': ' + ' '.join(special) if special else ''}")
 
 
