@@ -426,12 +426,42 @@ foreach net $new_nets {
 if {[llength $unrouted]} { error "eco2: [llength $unrouted] tie nets have no wires: [lrange $unrouted 0 9]" }
 
 # The tie nets are short, but a neighbour that the router moved can break the antenna rules. Such a
-# net gets diodes from the stock repair in free sites: the fill is taken out and put back around them,
-# and no other cell moves. The router then routes the diodes' pins.
+# net is first routed again from a new global route. A net that still breaks them gets diodes from the
+# stock repair in free sites: the fill is taken out and put back around them, and no other cell moves.
+# Diodes count toward Liberty's fanout limit, so a net that they take over it stops the stage.
+proc antenna_nets {report} {
+    set file [open $report]
+    set names [regexp -all -inline -line {^Net: (\S+)} [read $file]]
+    close $file
+    return [lsort -unique [lmap {match name} $names { set name }]]
+}
 set diodes {}
-set antenna_nets [check_antennas -report_file $out/antenna_routed.rpt]
-if {$antenna_nets > 0} {
-    puts "eco2: $antenna_nets nets break the antenna rules after routing, see $out/antenna_routed.rpt"
+set antenna_count [check_antennas -report_file $out/antenna_routed.rpt]
+if {$antenna_count > 0} {
+    set victims [antenna_nets $out/antenna_routed.rpt]
+    puts "eco2: $antenna_count nets break the antenna rules after routing: $victims"
+    set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+    global_route -start_incremental
+    foreach name $victims {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    step_done "antenna nets routed again"
+    set antenna_count [check_antennas -report_file $out/antenna_rerouted.rpt]
+}
+if {$antenna_count > 0} {
+    set victims [antenna_nets $out/antenna_rerouted.rpt]
+    puts "eco2: $antenna_count nets still break the antenna rules: $victims"
     remove_fillers
     repair_antennas $diode_cell -iterations 1 -ratio_margin 20
     filler_placement $fill_cells
@@ -450,6 +480,10 @@ if {$antenna_nets > 0} {
         }
     }
     puts "eco2: [llength $diodes] diodes added: [lmap inst $diodes { $inst getName }]"
+    foreach name $victims {
+        set loads [llength [lmap iterm [[$block findNet $name] getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+        if {$loads > $spare_tie_fanout} { error "eco2: the diodes take $name to $loads loads, over Liberty's fanout limit" }
+    }
     detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
     step_done "antenna repair"
 }
