@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
         dict set clusters ${region}_$number $kind $inst
         continue
     }
-    if {[$master isSequential]} { lappend registers $inst }
+    # The SRAMs are no registers here: a fix reaches them through the registers on their pins.
+    if {[$master isSequential] && ![$master isBlock]} { lappend registers $inst }
 }
 if {$drop ne ""} { puts "spare-reach: $dropped spares of regions $drop left out, as asked" }
 if {![dict size $clusters]} {

@@ -17,8 +17,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "log
 
 # What the plan needs (doc/floorplan.rst, section Spare cells): 101 clusters of ten spares, three low
 # ties for the gates and a low and a high tie for the register (1,515 cells), with no cell removed,
-# resized or moved. A neighbour that the router lengthens can break the antenna rules; the trial run of
-# this plan had one such net, which took three diodes, so the bound allows three such nets (9 diodes):
+# resized or moved. A neighbour that the router lengthens can break the antenna rules. The stage routes
+# such a net again and gives it diodes only if it still breaks them; in a trial of this plan one net
+# took three diodes before that reroute was added, so the bound allows three such nets (9 diodes):
 # 1,524 cells. The new nets are each cluster's five tie nets (505). The router also reroutes neighbouring
 # nets to clear its own markers: release 1.1's patch took 26 neighbours for 138 nets of its own (19%),
 # and a bound of half the new nets would have been 758, but the trial run of this plan rerouted 435
