@@ -14,6 +14,8 @@ gds = "build/kestrel_dbf_eco2/final/final.gds"
 [frozen]
 start = "build/kestrel_dbf_eco1/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = ["spare_*_reg"]
+reason = "the 101 spare registers are new flops, which the check prints as added to the clock tree and to the logic; their clock pins are tied low through their own clusters' ties and they are on no clock net, so the tree's cells, places and sinks are release 1.1's, and they drive nothing, so the equivalence check with release 1.1's netlist holds"
 
 # What the plan needs (doc/floorplan.rst, section Spare cells): 101 clusters of ten spares, three low
 # ties for the gates and a low and a high tie for the register (1,515 cells), with no cell removed,
