@@ -1,7 +1,32 @@
 Kestrel-DBF releases
 ====================
 
-Release 1.1 is the current hand-off. It changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+Release 1.2 is the current hand-off. It adds spare cells to release 1.1's layout and changes no function. Release 1.1 changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+
+Release 1.2
+-----------
+
+Releases 1.0 and 1.1 carry no spare cells, so a fault found after the chip's base masks are made could only be mended with new base layers. Release 1.2 adds 101 clusters of spare gates, a spare register and their ties to release 1.1's routed layout, spread so that every register lies within 130 um of a complete cluster, the distance that a one-gate fix can add in new wire within the tightest setup margin of the block (0.363 ns at slow). A later fix can then change metal and vias alone. The mix, count, placement and reach are derived in the Kestrel-DBF floorplan notes, section Spare cells, and the integration notes describe the spare cell file and how a metal-only fix uses it.
+
+There is no RTL change and no patch. ``eco/release_1_2.tcl`` works on release 1.1's final database and finds the regions and free sites by query. Every start cell is locked while the spares are legalized into free sites, and only fill gives way. Only the spares' tie nets are new. The sign-off configuration ``signoff/kestrel_dbf_eco2.toml`` takes release 1.1's RTL and synthesis netlist, so its equivalence check shows that the spares change no function, and its frozen check starts from release 1.1's final database.
+
+ECO
+~~~
+
+RUN13_TABLE
+
+What the chip must update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist, GDS, SPEF and Liberty views of release 1.2 replace those of release 1.1, and the spare cell file ``kestrel_dbf_spares.txt`` is new. They come from the ECO's database under ``build/kestrel_dbf_eco2/`` (``make eco2-final eco2-views``). The pins, the pin order, the outline and the clock tree (its cells, places and sinks) are release 1.1's, as the sign-off's frozen check shows, so the chip's floorplan, routing and clock balancing stay. The function is release 1.1's, so the chip's models and vectors stay. The 101 spare registers are outside the scan chains, whose lengths are unchanged.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The GDS carries no fill, as in release 1.1, and the kit's density rules were not run on release 1.2's GDS.
+* The detailed router rerouted 435 nets of release 1.1 beside the spares' tie nets, 24 clock leaf nets among them, which the ECO accepted rather than prevented; the timing and the clock tree checks were run on the result.
+* The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers, as in release 1.1.
+* The power and the static drop are estimates, as in the earlier releases.
 
 Release 1.1
 -----------
