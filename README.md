@@ -2,45 +2,47 @@
 
 Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It delays each beam by 0 to 3 whole frames in SRAM and rotates every subband by a per-beam linear phase ramp with a per-subband trim, at four samples per cycle (480 Msamples/s at 120 MHz). It is hardened as one flat macro, `kestrel_dbf`, in IHP SG13G2 with eight two-port SRAMs, and four instances stack in a column between the analysis and synthesis banks.
 
-![routed layout of release 1.1, supply grid hidden](runs/11-layout.png)
+![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
 
-**Status: release 1.1, SIGNOFF PASS with the release bars (runs 11 and 12), and every own script passes on it.** Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built both releases with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on release 1.1's GDS because it has no fill yet. They stand in `signoff/pending` under their own configuration (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
+**Status: release 1.2 is the current hand-off: release 1.1's layout with 101 clusters of spare cells, so that a later fix can change metal alone (`runs/13-release-1-2-spares.rst`, `doc/release.rst`).** RELEASE12_VERDICT Its function, pins, outline, clock tree and placement are release 1.1's, as the sign-off's equivalence and frozen checks show, and every register lies within 125.2 um of a complete cluster against the derived reach of 130 um (`make spare-reach`). Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. RUN14_STATUS The kit's density rules, which the sign-off leaves out unless asked, fail on release 1.1's GDS because it has no fill yet, and release 1.2's GDS has none either. They stand in `signoff/pending` under their own configuration (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
 
 ## Targets
 
-Figures name the run that made them (records in `runs/`). Run 11 is release 1.1, the ECO on run 09's layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814. Where run 11 kept run 09's figure, both are named. Run 12 repeated each figure exactly.
+Figures name the run that made them (records in `runs/`). Run 11 is release 1.1, the ECO on run 09's layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814. Run 12 repeated each figure of runs 09 and 11 exactly. Run 13 is release 1.2, the spare cells on run 12's layout of release 1.1. Where a later run kept a figure, the runs are named together, and release 1.2's own figure follows where it differs.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register | runs 09 and 11, sign-off slack | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast | runs 09 and 11, sign-off slack | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns | runs 09 and 11, `make clock-tree` with extracted parasitics | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast | runs 09 and 11, `make clock-tree` | met |
-| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | runs 09 and 11, sign-off clocks | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register | runs 09, 11 and 13, sign-off slack | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050) | runs 09, 11 and 13, sign-off slack | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns | runs 09, 11 and 13, `make clock-tree` with extracted parasitics | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast) | runs 09, 11 and 13, `make clock-tree` | met |
+| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | runs 09, 11 and 13, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
 | idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical) | run 11, `make idle-power` with extracted parasitics | met |
-| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only) | run 11, sign-off ir, fed at the assumed TopMetal2 crossings | met |
+| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW) | runs 11 and 13, sign-off ir, fed at the assumed TopMetal2 crossings | met |
 | Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps | run 11, `make liberty-check` | met |
-| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | run 11, sign-off gatesim | met |
+| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11 and 13, sign-off gatesim | met |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
-| die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09 and 11, sign-off goals | met |
-| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy) | runs 09 and 11, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules were not run, and the GDS has no fill | runs 09, 11 and 12, sign-off drc and lvs | met without density (see Open items) |
+| die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
+| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps); release 1.2 places 39,399 cells with its 1,515 spares | runs 09, 11 and 13, sign-off size | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules fail on release 1.1's GDS, which has no fill, and were not run on release 1.2's | runs 09, 11, 12 and 13, sign-off drc and lvs | met without density (see Open items) |
+| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2 | run 13, `make spare-reach` | met |
 
-The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`.
+The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
 ## Open items
 
-`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops, which release 1.1 passes, and the twelve density rules that fail on release 1.1's GDS. These points remain open or unchecked:
+`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops, which releases 1.1 and 1.2 pass, and the twelve density rules that fail on release 1.1's GDS. These points remain open or unchecked:
 
 - No chip-level run places four instances with the hand-off views. The suggested column pitch in `doc/integration.rst` is an estimate.
 - The power and drop figures rest on the SRAMs' typical Liberty alone, whose power tables are scalar and give no leakage.
-- The GDS carries no metal, active or poly fill, and the sign-off's DRC leaves the kit's density rules out. Release 1.1's global densities are below the kit's minimums on Activ and on Metal1 to TopMetal1 (Metal5 12.6%, TopMetal1 13.1%), and 800 um windows on Metal2 to Metal5 fall below 25%, to 8.8% on Metal5 (run 12). The LEF abstract blocks every layer up to TopMetal1, so the chip cannot fill inside the outline from the abstract alone, and the timing has no fill capacitance in it (`doc/integration.rst`, Fill).
+- The GDS carries no metal, active or poly fill, and the sign-off's DRC leaves the kit's density rules out. The density rules were run on release 1.1's GDS and not on release 1.2's, whose spares add 0.9% of the core in cells. Release 1.1's global densities are below the kit's minimums on Activ and on Metal1 to TopMetal1 (Metal5 12.6%, TopMetal1 13.1%), and 800 um windows on Metal2 to Metal5 fall below 25%, to 8.8% on Metal5 (run 12). The LEF abstract blocks every layer up to TopMetal1, so the chip cannot fill inside the outline from the abstract alone, and the timing has no fill capacitance in it (`doc/integration.rst`, Fill).
 - The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The 380 rotator product registers rest on 64 random runs of 20,000 cycles (run 12), while the comparison with the synthesized netlist is a full proof.
 - The SRAM wrappers' simulation-only pin checks have no reset, and one mutant survives the bench (`doc/verification.rst`, Known weaknesses).
 - The ECO's strong drivers and its 0.5 ns window have been judged on one layout (runs 09 and 12 are the same layout).
-- Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, which the ECO accepted rather than prevented.
+- Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, and release 1.2's rerouted 435, 24 clock leaf nets among them (run 13). The ECOs accepted these reroutes rather than prevented them; the timing and the clock tree checks were run on the results.
+- No metal-only fix has been made with release 1.2's spares, so their reach rests on the derivation in `doc/floorplan.rst` (section Spare cells), not on a routed fix.
 - The view SDCs have been read by OpenSTA only.
 
 ## Using the repository
@@ -49,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. For release 1.2, which has no RTL of its own, it reads the sign-off configuration with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
