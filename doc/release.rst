@@ -13,7 +13,30 @@ There is no RTL change and no patch. ``eco/release_1_2.tcl`` works on release 1.
 ECO
 ~~~
 
-RUN13_TABLE
+Run 13 made release 1.2 on run 12's database of release 1.1:
+
+=============================== =========================================================================
+item                            result
+=============================== =========================================================================
+cells                           1,515 added: 101 clusters of a nor4, nor2, and4, or2, and2, nand2, inv,
+                                mux2, buf and scan register with three low ties for the gates and a low
+                                and a high tie beside the register; none removed, resized or moved;
+                                2,203 fill cells replaced by 1,223; 19,975 um2 of cells more
+reach                           every register within 125.2 um of a complete cluster, against 130 um
+nets rerouted                   940: the 505 new tie nets and 435 neighbouring nets that the detailed
+                                router moved, 24 clk_core leaf nets among them; one neighbour broke the
+                                antenna rule and passed when routed again
+timing                          setup +0.363 ns at slow as in release 1.1, hold +0.050 ns at fast
+                                (+0.051 in release 1.1); no ECO round was needed
+power                           85.33 mW on the workload, the spares' leakage included (+0.24 uW)
+release verdict                 SIGNOFF PASS with the release bars, 31 checks (frozen, goals and
+                                record included), the kit's extra DRC rules left out as at every release
+                                of over 10,000 cells
+own scripts                     RUN13_OWN_SHORT
+=============================== =========================================================================
+
+The first sign-off run of release 1.2 failed its frozen check on the 101 spare registers, which it counts as new flops in the clock tree and the logic, and its record check, since ``runs/signoff.csv`` had no row for the new level. The registers now stand under the frozen check's ``except`` with that reason, and a run with ``--record`` wrote the level's rows.
+
 
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,12 +61,42 @@ The sign-off's frozen check counted 1,515 cells added, none removed, resized or 
 Timing
 ------
 
-RUN13_TIMING
+======================== ============================ ============================
+figure (sign-off)        release 1.1 (run 12)         release 1.2 (run 13)
+======================== ============================ ============================
+setup, slow              +0.3629 ns                   +0.3628 ns
+setup, fast              +2.976 ns                    +2.976 ns
+hold, fast               +0.0508 ns                   +0.0505 ns
+hold, slow               +0.0922 ns                   +0.0910 ns
+clock latency, slow      2.0034 ns                    2.0037 ns
+clock skew (sign-off)    0.2863 ns                    0.2864 ns
+clock-pin slew           49.19 ps                     49.19 ps
+cell area                548,981 um2                  568,956 um2
+placed cells             37,884                       39,399
+wire length              2,145,034 um                 2,154,624 um
+power, workload          85.327 mW                    85.335 mW
+leakage                  9.52 uW                      9.75 uW
+static drop, VSS         0.91 mV (0.076%)             0.85 mV (0.070%)
+======================== ============================ ============================
+
+The setup margins by path class at slow (``eco/path_margins.tcl`` on the final database and the hand-off SPEF) are 0.363 ns on the SRAM read paths and 2.786 ns at the east output registers in release 1.2, against 0.363 and 2.793 ns in release 1.1. At fast, the worst path has 2.976 ns in both. The flow's own extraction of the ECO's database read +0.363 ns setup at slow and +0.050 ns hold at fast, with no slew, capacitance or fanout miss.
 
 Sign-off
 --------
 
-RUN13_SIGNOFF
+``signoff run signoff/kestrel_dbf_eco2.toml`` on the ECO's build first gave SIGNOFF FAIL with 29 checks passed. Its frozen check counted the 101 spare registers as added to the clock tree and to the logic (``spare_central_east_01_reg (added)`` and 100 more, the same list under both), while every spare gate and tie passed, and its record check found no row for the new level. The equivalence check proved release 1.2's netlist equal to release 1.1's synthesis netlist with the spares in it, and the comparison with the RTL left the same 380 rotator product registers to random cycles as in release 1.1.
+
+The spare registers then went under the frozen check's ``except``, with the reason that it prints and that their clock pins are tied and on no net of the tree (commit ea12b05). ``signoff run ... --only frozen,goals`` gave frozen PASS with 1,515 cells added, none moved, removed or resized, and 940 nets rerouted. A run with ``--record``, limited to the checks that give the recorded figures, wrote the level's 20 rows of ``runs/signoff.csv``, which equal the figures of the whole run. ``signoff run signoff/kestrel_dbf_eco2.toml --release`` then gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 219 s
+   PASS  frozen       8 of 8 items passed, 742 s
+   PASS  lvs          11 of 11 items passed, 1544 s
+   PASS  drc          3 of 3 items passed, 1610 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS kestrel_dbf_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 Own scripts
 -----------
