@@ -32,7 +32,8 @@ power                           85.33 mW on the workload, the spares' leakage in
 release verdict                 SIGNOFF PASS with the release bars, 31 checks (frozen, goals and
                                 record included), the kit's extra DRC rules left out as at every release
                                 of over 10,000 cells
-own scripts                     RUN13_OWN_SHORT
+own scripts                     scan shift, clock tree, idle power, Liberty check, view-sta and the
+                                spares' reach pass on the ECO's database and views
 =============================== =========================================================================
 
 The first sign-off run of release 1.2 failed its frozen check on the 101 spare registers, which it counts as new flops in the clock tree and the logic, and its record check, since ``runs/signoff.csv`` had no row for the new level. The registers now stand under the frozen check's ``except`` with that reason, and a run with ``--record`` wrote the level's rows.

@@ -173,12 +173,19 @@ script                         result                                           
 ``make idle-power``            pass, 4.6% of full load (2.051 mW against 44.959 mW)                      11
 ``make liberty-check``         pass, 0 of 622 arcs over, clock tree paths within 0.1 ps                  11
 ``make view-sta``              pass, 12 figures within 0.05 ps of the sign-off                           11
+``make scan-shift``            pass on release 1.2, 3,005 scan flops on the chains and the 101 spare     13
+                               registers on none
+``make clock-tree``,           pass on release 1.2, insertion 2.270 ns and skew 0.301 ns at slow;        13
+``make idle-power``            4.6% of full load (2.051 mW against 44.968 mW)
+``make liberty-check``,        pass on release 1.2, 622 arcs, worst 0.032 ns at slow; every figure        13
+``make view-sta``              within 1 ps of the sign-off
+``make spare-reach``           pass, farthest register 125.2 um from a complete cluster against 130 um   13
 ============================== ========================================================================= =====
 
 What was not run
 ----------------
 
-Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). No chip-level run places four instances with the hand-off views. The kit's density rules fail on release 1.1's GDS, which has no fill (run 12, and the Kestrel-DBF integration notes, section Fill).
+Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). Release 1.2's (``make spare-reach-bad``, ``reroutes-bad`` and ``scan-shift-spares-bad``) failed as they must on run 13's database; the others were not run again on it. No chip-level run places four instances with the hand-off views. The kit's density rules fail on release 1.1's GDS, which has no fill (run 12, and the Kestrel-DBF integration notes, section Fill).
 
 The testbench on the RTL does not cover these cases:
 

@@ -101,7 +101,28 @@ The spare registers then went under the frozen check's ``except``, with the reas
 Own scripts
 -----------
 
-RUN13_OWN
+``make eco2-own-signoff`` on the ECO's database and views, every check passing:
+
+============================== ==========================================================================
+check                          result
+============================== ==========================================================================
+``make scan-shift``            3,005 of 3,005 scan flops on the eight chains, as in release 1.1, and the
+                               101 spare registers outside them, none on a chain; SCAN PASS
+``make clock-tree``            clk_core insertion 2.270 ns and skew 0.301 ns at slow, 3,011 sinks with
+                               37 clock gates, as in release 1.1; skew 0.130 ns at fast (0.131)
+``make idle-power``            4.6% of full load (2.051 mW idle against 44.968 mW, standard cells at
+                               typical, the spares included)
+``make liberty-check``         622 arcs at each corner, worst 0.032 ns at slow (``bist_a_wen``); clock
+                               tree paths within 0.1 ps
+``make view-sta``              every mode and corner within 1 ps of the sign-off
+``make spare-reach``           101 clusters, all complete and tied; 3,044 registers, the farthest
+                               (``u_ramp.g_lane[0].ramp[15]``) 125.2 um from cluster
+                               ``channel_lower_east_01``, against 130 um
+``make spare-reach-bad``       fails as it must: with the east column's clusters left out, 1,630
+                               registers lie beyond the reach, up to 742.3 um
+``make reroutes-bad``          fails as it must when the ECO's new nets are not named
+``make scan-shift-spares-bad`` fails as it must with the spares not named: 101 scan flops on no chain
+============================== ==========================================================================
 
 Layout
 ------
