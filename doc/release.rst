@@ -88,7 +88,7 @@ own scripts                     scan shift, clock tree, idle power, Liberty chec
 
 The first sign-off run of release 1.1 failed only its frozen check, on a list of fill cells excepted by name, which the check does not count. With that list removed, the release run passed. Its DRC ran the kit's 590 main rules, since a release of over 10,000 cells leaves out the extra ones, and the first run had passed the 862 rules with the extra ones on the same GDS. The record of run 11 gives the figures.
 
-``make signoff`` builds release 1.0, then release 1.1 and then release 1.2 from a clean checkout, with each sign-off run and the own scripts on each final database. Run 12 ran that whole sequence from an empty build folder in 3 h 25 min. It gave every figure of runs 09 and 11 again, and the release run on its build gave SIGNOFF PASS with 31 checks.
+``make signoff`` builds release 1.0, then release 1.1 and then release 1.2 from a clean checkout, with each sign-off run and the own scripts on each final database. Run 12 ran the sequence of the first two, as it then stood, from an empty build folder in 3 h 25 min. It gave every figure of runs 09 and 11 again, and the release run on its build gave SIGNOFF PASS with 31 checks.
 
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
