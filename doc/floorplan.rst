@@ -191,9 +191,8 @@ kind             cell                     what it is for
                                           can also stitch it into a chain in metal
 ``buf``          ``sg13g2_buf_4``         a buffer for a long new net: 1.09 ns/pF at slow, so 1 mm of
                                           Metal3 (0.19 pF) adds about 0.2 ns
-``tielo0`` to    ``sg13g2_tielo``,        the cluster's own ties, which a fix of release 1.1's kind also
-``tielo3``,      ``sg13g2_tiehi``         needs
-``tiehi``
+ties             ``sg13g2_tielo``,        the cluster's own ties (kinds ``tielo0`` to ``tielo3`` and
+                 ``sg13g2_tiehi``         ``tiehi``), which a fix of release 1.1's kind also needs
 ================ ======================== ==============================================================
 
 Size 1 serves the gates, since a fix drives a few pins near its cluster. The gates have 21 inputs, and Liberty's fanout limit of 8 gives them three low ties. The register has a low and a high tie of its own beside it. A cluster is 15 cells and 197.8 um2.
