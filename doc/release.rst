@@ -36,6 +36,8 @@ own scripts                     scan shift, clock tree, idle power, Liberty chec
                                 spares' reach pass on the ECO's database and views
 =============================== =========================================================================
 
+Run 14 built all three releases with one ``make signoff`` from an empty build folder and gave run 13's layout, spare cell file and figures again; ``--release`` on its build gave SIGNOFF PASS with 31 checks (``runs/14-clean-rebuild.rst``).
+
 The first sign-off run of release 1.2 failed its frozen check on the 101 spare registers, which it counts as new flops in the clock tree and the logic, and its record check, since ``runs/signoff.csv`` had no row for the new level. The registers now stand under the frozen check's ``except`` with that reason, and a run with ``--record`` wrote the level's rows.
 
 
