@@ -4,7 +4,7 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
 
-**Status: release 1.2 is the current hand-off: release 1.1's layout with 101 clusters of spare cells, so that a later fix can change metal alone (`runs/13-release-1-2-spares.rst`, `doc/release.rst`).** Run 13 made it on run 12's database: `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS with 31 checks, and every own script passes on it. Its function, pins, outline, clock tree and placement are release 1.1's, as the sign-off's equivalence and frozen checks show, and every register lies within 125.2 um of a complete cluster against the derived reach of 130 um (`make spare-reach`). Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built releases 1.0 and 1.1 with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). Run 14 built all three releases with one `make signoff` from an empty build folder: release 1.0 SIGNOFF OPEN on its two listed rows, releases 1.1 and 1.2 SIGNOFF PASS, every own script passing, `--record` rewriting `runs/signoff.csv` with no change, and `--release` on its build SIGNOFF PASS for release 1.2. Its checkout was fast-forwarded three times before release 1.2's steps, with no input of releases 1.0 and 1.1 changed (`runs/14-clean-rebuild.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on release 1.1's GDS because it has no fill yet, and release 1.2's GDS has none either. They stand in `signoff/pending` under their own configuration (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
+**Status: release 1.2 is the current hand-off: release 1.1's layout with 101 clusters of spare cells, so that a later fix can change metal alone (`runs/13-release-1-2-spares.rst`, `doc/release.rst`).** Run 13 made it on run 12's database: `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS with 31 checks, and every own script passes on it. Its function, pins, outline, clock tree and placement are release 1.1's, as the sign-off's equivalence and frozen checks show (the frozen check takes the 101 spare registers as new flops of the clock tree and the logic, and they stand under its except with that reason), and every register lies within 125.2 um of a complete cluster against the derived reach of 130 um (`make spare-reach`). Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built releases 1.0 and 1.1 with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). Run 14 built all three releases with one `make signoff` from an empty build folder: release 1.0 SIGNOFF OPEN on its two listed rows, releases 1.1 and 1.2 SIGNOFF PASS, every own script passing, `--record` rewriting `runs/signoff.csv` with no change, and `--release` on its build SIGNOFF PASS for release 1.2. Its checkout was fast-forwarded three times before release 1.2's steps, with no input of releases 1.0 and 1.1 changed (`runs/14-clean-rebuild.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on release 1.1's GDS because it has no fill yet, and release 1.2's GDS has none either. They stand in `signoff/pending` under their own configuration (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
 
 ## Targets
 
