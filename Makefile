@@ -188,7 +188,8 @@ bench:
 # All three releases from the sources: release 1.0 to GDS and its views, the whole sign-off run and the
 # own scripts; the release 1.1 ECO on that database, its sign-off run, the own scripts and the density
 # rules on it; then the release 1.2 spares on release 1.1's database, its sign-off run, the own scripts
-# and the spares' reach. A sign-off run that ends OPEN exits 0, so an open item stops nothing here.
+# and the spares' reach, and the density rules on its GDS. A sign-off run that ends OPEN exits 0, so an
+# open item stops nothing here.
 .PHONY: signoff
 signoff: final views
 	status=0; \
@@ -201,17 +202,22 @@ signoff: final views
 	$(MAKE) eco2-final eco2-views eco2-pictures || exit 1; \
 	signoff run signoff/kestrel_dbf_eco2.toml --out build/signoff/eco2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco2-own-signoff || status=1; \
+	$(MAKE) eco2-density || status=1; \
 	exit $$status
 
-# The kit's density rules on release 1.1's GDS, which has no fill yet; the misses stand in signoff/pending.
-.PHONY: density
+# The kit's density rules on the GDS of releases 1.1 and 1.2, which have no fill yet; the misses stand in
+# signoff/pending.
+.PHONY: density eco2-density
 density:
 	signoff run signoff/kestrel_dbf_eco1_density.toml --only drc --out build/signoff/eco1_density -j 8
+eco2-density:
+	signoff run signoff/kestrel_dbf_eco2_density.toml --only drc --out build/signoff/eco2_density -j 8
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	signoff validate signoff/kestrel_dbf_eco2.toml
+	signoff validate signoff/kestrel_dbf_eco2_density.toml
 
 -include scripts/checks.mk
 include eco/eco1.mk

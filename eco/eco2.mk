@@ -2,13 +2,15 @@
 
 ECO2 := build/kestrel_dbf_eco2
 ECO2_CONFIG := eco/config_1_2.tcl
+OPENROAD_PYTHON := openroad -python -no_init -no_splash
 
 # Same scheme as the other releases' stamps: the hash of the inputs, rewritten only when it changes
 eco2_stamp = $(shell mkdir -p $(ECO2)/$1 && (echo $2; cat $2) | sha256sum > $(ECO2)/$1/inputs.new \
 	&& (cmp -s $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs || mv $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs); \
 	rm -f $(ECO2)/$1/inputs.new; echo $(ECO2)/$1/inputs)
 
-.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad
+.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad \
+	lef-antenna-bad
 
 eco2: $(ECO2)/eco/eco.odb
 eco2-final: $(ECO2)/final/final.gds
@@ -48,12 +50,30 @@ $(ECO2)/final/final.gds: $(ECO2)/final/final.odb $(call eco2_stamp,gds,flow/gds.
 		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" \
 		-rd def_file=$(ECO2)/final/final.def -rd gds_out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
-$(ECO2)/views/kestrel_dbf_pins.txt: $(ECO2)/final/final.odb $(call eco2_stamp,views,flow/views.tcl flow/view_sdc.tcl flow/scan_trace.tcl constraints/func.sdc constraints/shift.sdc)
-	mkdir -p $(@D)
+# The views of each corner, each in a session of its own. The LEF abstract then gets its pins' antenna
+# values (flow/lef_antenna.py); the abstract without them stays in $(ECO2)/lef_antenna.
+$(ECO2)/views/kestrel_dbf_pins.txt: $(ECO2)/final/final.odb $(call eco2_stamp,views,flow/views.tcl flow/view_sdc.tcl flow/scan_trace.tcl flow/lef_antenna.py constraints/func.sdc constraints/shift.sdc)
+	mkdir -p $(@D) $(ECO2)/lef_antenna
 	for corner in slow fast typical; do \
 		FLOW_CONFIG=$(ECO2_CONFIG) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 			|| (tail -20 $(@D)/views_$$corner.log; exit 1); \
 	done
+	mv $(@D)/kestrel_dbf.lef $(ECO2)/lef_antenna/kestrel_dbf_abstract.lef
+	LEF_DB=$< LEF_TECH=$(PLATFORM_DIR)/lef/sg13g2_tech.lef LEF_IN=$(ECO2)/lef_antenna/kestrel_dbf_abstract.lef \
+		LEF_OUT=$(@D)/kestrel_dbf.lef $(OPENROAD_PYTHON) flow/lef_antenna.py > $(ECO2)/lef_antenna/lef_antenna.log 2>&1 \
+		|| { grep "^lef-antenna" $(ECO2)/lef_antenna/lef_antenna.log; tail -5 $(ECO2)/lef_antenna/lef_antenna.log; exit 1; }
+	grep "^lef-antenna" $(ECO2)/lef_antenna/lef_antenna.log
+
+# The antenna step must fail when the abstract lacks one of the database's signal pins.
+lef-antenna-bad:
+	mkdir -p $(CHECK_BUILD)
+	sed '/^  PIN m_axis_tdata\[0\]$$/,/^  END m_axis_tdata\[0\]$$/d' $(ECO2)/lef_antenna/kestrel_dbf_abstract.lef \
+		> $(CHECK_BUILD)/lef_antenna_bad.lef
+	! grep -q "PIN m_axis_tdata\[0\]$$" $(CHECK_BUILD)/lef_antenna_bad.lef
+	! LEF_DB=$(ECO2)/final/final.odb LEF_TECH=$(PLATFORM_DIR)/lef/sg13g2_tech.lef LEF_IN=$(CHECK_BUILD)/lef_antenna_bad.lef \
+		LEF_OUT=$(CHECK_BUILD)/lef_antenna_bad_out.lef $(OPENROAD_PYTHON) flow/lef_antenna.py > $(CHECK_BUILD)/lef_antenna_bad.log 2>&1
+	grep "^lef-antenna" $(CHECK_BUILD)/lef_antenna_bad.log
+	grep -q "signal pins of the database are not in" $(CHECK_BUILD)/lef_antenna_bad.log
 
 # The spare cell file for a later metal-only fix
 $(ECO2)/views/kestrel_dbf_spares.txt: $(ECO2)/final/final.odb eco/spare_file.tcl
@@ -105,4 +125,4 @@ eco2-own-signoff: eco2-views
 	$(MAKE) own-signoff CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
 		CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
 		VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
-	$(MAKE) spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad
+	$(MAKE) spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad
