@@ -29,10 +29,17 @@ Halos and keep-outs
 
 The macro's standard-cell rows end 6.24 um inside its west and east edges and 7.56 um inside its south and north edges, so chip cells may abut the outline without a halo. The LEF abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline. TopMetal2 is left free for the chip's supply straps and for signals across the macro.
 
+Antennas
+--------
+
+Release 1.2's LEF abstract gives each signal pin the antenna values of the net that the pin joins inside the macro, written from the final database by ``flow/lef_antenna.py``: the gate area behind an input (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``), the diffusion of an output's driver and of any antenna diode on the net (``ANTENNADIFFAREA``), and the net's metal and cut area on each layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). The metal and cut areas count every shape of the net on a layer, overlaps included, so they are upper bounds. The LEF abstracts of releases 1.0 and 1.1 carry no antenna values, so an antenna check of the chip that reads them counts no gate behind this macro's inputs.
+
+In run 15, 134 inputs drive one delay cell of the hold repair (0.1092 um2 of gate) and 75 one buffer (0.1807 um2). ``clk_core``, ``pclk`` and ``test_mode`` have 1.4508, 2.9016 and 0.8905 um2. Three inputs (``s_axis_tuser[0]``, ``[2]`` and ``[3]``) also carry antenna diodes inside the macro, and the 14 inputs that no cell reads have no gate. Each of the 211 outputs is driven by a buffer with 0.7086 um2 of diffusion. Under the kit's cumulative ratio of 200 for a net without a diode, a gate of 0.1092 um2 allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, and a gate of 0.1807 um2 about 180 um, less the metal on the pin's layer that the LEF gives inside the macro. A longer chip wire into such a pin needs a diode beside the pin, which an antenna repair that reads these values can place. No chip-level antenna check has been run with them.
+
 Fill
 ----
 
-The macro's GDS has no fill on any layer, and every timing and drop figure of the macro was extracted without fill. The kit's density rules were run on release 1.1's GDS in run 12 (``make density``), and these fail:
+The macro's GDS has no fill on any layer, and every timing and drop figure of the macro was extracted without fill. The kit's density rules were run on release 1.1's GDS in run 12 (``make density``) and on release 1.2's in run 15 (``make eco2-density``). These fail on release 1.1's, and on release 1.2's within 0.2 points of the same figures (Activ 32.6%, Metal1 27.4%, Metal3 23.3%, and the Metal3 and Metal4 windows down to 18.1% and 11.3%):
 
 ============ ================================= ==========================================
 layer        global density over the die       800 x 800 um windows below 25%
@@ -47,7 +54,7 @@ TopMetal1    13.1% (at least 25%)              not a window rule
 TopMetal2    0% (at least 25%)                 not a window rule
 ============ ================================= ==========================================
 
-GatPoly (20.2% against at least 15%) and every maximum pass. The global figures count the die alone, so the chip's own density decides them, and TopMetal2 is the chip's layer. The window rules on Metal2 to Metal5 fail inside the outline and need fill there. A fill step that reads the LEF abstract leaves the outline empty, because the abstract blocks every layer up to TopMetal1. Until the macro carries its own fill, the chip must fill on the merged GDS, and the fill inside the outline adds wire capacitance that the macro's views do not include. The misses stand in ``signoff/pending`` under ``kestrel_dbf_eco1_density``.
+GatPoly (20.2% against at least 15%) and every maximum pass. The global figures count the die alone, so the chip's own density decides them, and TopMetal2 is the chip's layer. The window rules on Metal2 to Metal5 fail inside the outline and need fill there. A fill step that reads the LEF abstract leaves the outline empty, because the abstract blocks every layer up to TopMetal1. Until the macro carries its own fill, the chip must fill on the merged GDS, and the fill inside the outline adds wire capacitance that the macro's views do not include. The misses stand in ``signoff/pending`` under ``kestrel_dbf_eco1_density`` and ``kestrel_dbf_eco2_density``.
 
 Clocks
 ------
@@ -146,14 +153,15 @@ With those feed points and the activity of the testbench's workload run, the sig
 Hand-off views
 --------------
 
-``make eco1-final eco1-views`` writes release 1.1's views under ``build/kestrel_dbf_eco1/``, and ``make views`` writes release 1.0's under ``build/kestrel_dbf/views/``, with the GDS beside the final database of each. None of them is committed, since make rebuilds them from the committed sources. Release 1.1 keeps release 1.0's pins, outline and clock tree, so only the netlist, GDS, SPEF and Liberty views change between them.
+``make eco2-final eco2-views`` writes release 1.2's views under ``build/kestrel_dbf_eco2/``, ``make eco1-final eco1-views`` release 1.1's under ``build/kestrel_dbf_eco1/``, and ``make views`` release 1.0's under ``build/kestrel_dbf/views/``, with the GDS beside the final database of each. None of them is committed, since make rebuilds them from the committed sources. Release 1.1 keeps release 1.0's pins, outline and clock tree, so only the netlist, GDS, SPEF and Liberty views change between them. Release 1.2 keeps release 1.1's, adds the spare cell file, and gives the LEF abstract's pins their antenna values (section Antennas).
 
 ======================================== ==============================================================
 view                                     contents
 ======================================== ==============================================================
 ``final.gds``                            layout streamed with the kit's cell and SRAM layouts
 ``kestrel_dbf.lef``                      LEF abstract: outline, signal pins, TopMetal1 supply pins,
-                                         obstructions on Metal1 to Metal5 and TopMetal1
+                                         obstructions on Metal1 to Metal5 and TopMetal1; from release
+                                         1.2 on, the signal pins' antenna values
 ``kestrel_dbf_slow.lib``, ``_typical``,  Liberty at each corner, each written in a session with only
 ``_fast``                                that corner loaded
 ``kestrel_dbf.v``                        final netlist with the scan chains
@@ -163,9 +171,10 @@ view                                     contents
 same for ``_typical`` and ``_fast``
 ``kestrel_dbf_pins.txt``                 pin order: edge, order, layer and offset of every pin
 ``kestrel_dbf_scan.txt``                 scan chains: length, ports, clock, first and last flop
+``kestrel_dbf_spares.txt``               release 1.2's spare cells (section Spare cells)
 ======================================== ==============================================================
 
 Open items
 ----------
 
-The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.
+The instance pitch in the column rests on the channel estimate above, and no chip-level route, antenna check or four-instance timing run has been made with the views. The macro puts no antenna diode beside its input pins, apart from the three above, so the chip places those that its wires need. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.

@@ -44,12 +44,13 @@ The first sign-off run of release 1.2 failed its frozen check on the 101 spare r
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist, GDS, SPEF and Liberty views of release 1.2 replace those of release 1.1, and the spare cell file ``kestrel_dbf_spares.txt`` is new. They come from the ECO's database under ``build/kestrel_dbf_eco2/`` (``make eco2-final eco2-views``). The pins, the pin order, the outline and the clock tree (its cells, places and sinks) are release 1.1's, as the sign-off's frozen check shows, so the chip's floorplan, routing and clock balancing stay. The function is release 1.1's, so the chip's models and vectors stay. The 101 spare registers are outside the scan chains, whose lengths are unchanged.
+The netlist, GDS, SPEF, Liberty and LEF views of release 1.2 replace those of release 1.1, and the spare cell file ``kestrel_dbf_spares.txt`` is new. The LEF abstract keeps release 1.1's outline, pins and obstructions and adds each signal pin's antenna values (gate, diffusion, and metal and cut area by layer), which release 1.1's LEF lacked, so that the chip's antenna check counts the gates and drivers behind the macro's pins (the integration notes, section Antennas). They were added in run 15, which rebuilt only the views of run 14's database; every other view came out as in run 14, apart from the SPEF's date line. They come from the ECO's database under ``build/kestrel_dbf_eco2/`` (``make eco2-final eco2-views``). The pins, the pin order, the outline and the clock tree (its cells, places and sinks) are release 1.1's, as the sign-off's frozen check shows, so the chip's floorplan, routing and clock balancing stay. The function is release 1.1's, so the chip's models and vectors stay. The 101 spare registers are outside the scan chains, whose lengths are unchanged.
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The GDS carries no fill, as in release 1.1, and the kit's density rules were not run on release 1.2's GDS.
+* The GDS carries no fill, as in release 1.1, and the kit's density rules fail on it as on release 1.1's, with figures within 0.2 points of them (run 15, ``make eco2-density``; the twelve rows of ``kestrel_dbf_eco2_density`` in ``signoff/pending``).
+* The LEF's antenna values have not been read by a chip-level antenna check. The macro has antenna diodes on three inputs only, so the chip places a diode beside each pin whose wire needs one.
 * The detailed router rerouted 435 nets of release 1.1 beside the spares' tie nets, 24 clock leaf nets among them, which the ECO accepted rather than prevented; the timing and the clock tree checks were run on the result.
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers, as in release 1.1.
 * The power and the static drop are estimates, as in the earlier releases.

@@ -151,9 +151,14 @@ script                         checks
                                it fails if a start net is gone, changed pins or a new net is not the
                                ECO's. Fails when the ECO's new nets are not named
                                (``make reroutes-bad``).
+``flow/lef_antenna.py``        writes release 1.2's LEF abstract with each signal pin's antenna values
+                               and reads it back: it fails if a signal pin of the database is not in
+                               the abstract, an input that a cell reads has no gate, an output has
+                               no driver, or a value reads back other than written. Fails on the
+                               abstract with one output pin taken out (``make lef-antenna-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five and the last two on release 1.2. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five and the next two on release 1.2, and its views step runs the last. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -180,12 +185,14 @@ script                         result                                           
 ``make liberty-check``,        pass on release 1.2, 622 arcs, worst 0.032 ns at slow; every figure        13
 ``make view-sta``              within 1 ps of the sign-off
 ``make spare-reach``           pass, farthest register 125.2 um from a complete cluster against 130 um   13
+``flow/lef_antenna.py``        pass, 437 signal pins written and read back: 212 inputs with gate area,   15
+                               211 outputs with diffusion area, 14 unread inputs with none
 ============================== ========================================================================= =====
 
 What was not run
 ----------------
 
-Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). Release 1.2's (``make spare-reach-bad``, ``reroutes-bad`` and ``scan-shift-spares-bad``) failed as they must on run 13's database; the others were not run again on it. No chip-level run places four instances with the hand-off views. The kit's density rules fail on release 1.1's GDS, which has no fill (run 12, and the Kestrel-DBF integration notes, section Fill).
+Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). Release 1.2's (``make spare-reach-bad``, ``reroutes-bad`` and ``scan-shift-spares-bad``) failed as they must on run 13's database, and ``make lef-antenna-bad`` on run 14's (run 15); the others were not run again on it. No chip-level run places four instances with the hand-off views. The kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill (runs 12 and 15, and the Kestrel-DBF integration notes, section Fill).
 
 The testbench on the RTL does not cover these cases:
 

@@ -4,7 +4,7 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
 
-**Status: release 1.2 is the current hand-off: release 1.1's layout with 101 clusters of spare cells, so that a later fix can change metal alone (`runs/13-release-1-2-spares.rst`, `doc/release.rst`).** Run 13 made it on run 12's database: `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS with 31 checks, and every own script passes on it. Its function, pins, outline, clock tree and placement are release 1.1's, as the sign-off's equivalence and frozen checks show (the frozen check takes the 101 spare registers as new flops of the clock tree and the logic, and they stand under its except with that reason), and every register lies within 125.2 um of a complete cluster against the derived reach of 130 um (`make spare-reach`). Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built releases 1.0 and 1.1 with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). Run 14 built all three releases with one `make signoff` from an empty build folder: release 1.0 SIGNOFF OPEN on its two listed rows, releases 1.1 and 1.2 SIGNOFF PASS, every own script passing, `--record` rewriting `runs/signoff.csv` with no change, and `--release` on its build SIGNOFF PASS for release 1.2. Its checkout was fast-forwarded three times before release 1.2's steps, with no input of releases 1.0 and 1.1 changed (`runs/14-clean-rebuild.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on release 1.1's GDS because it has no fill yet, and release 1.2's GDS has none either. They stand in `signoff/pending` under their own configuration (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
+**Status: release 1.2 is the current hand-off: release 1.1's layout with 101 clusters of spare cells, so that a later fix can change metal alone (`runs/13-release-1-2-spares.rst`, `doc/release.rst`).** Run 13 made it on run 12's database: `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS with 31 checks, and every own script passes on it. Its function, pins, outline, clock tree and placement are release 1.1's, as the sign-off's equivalence and frozen checks show (the frozen check takes the 101 spare registers as new flops of the clock tree and the logic, and they stand under its except with that reason), and every register lies within 125.2 um of a complete cluster against the derived reach of 130 um (`make spare-reach`). Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built releases 1.0 and 1.1 with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). Run 14 built all three releases with one `make signoff` from an empty build folder: release 1.0 SIGNOFF OPEN on its two listed rows, releases 1.1 and 1.2 SIGNOFF PASS, every own script passing, `--record` rewriting `runs/signoff.csv` with no change, and `--release` on its build SIGNOFF PASS for release 1.2. Its checkout was fast-forwarded three times before release 1.2's steps, with no input of releases 1.0 and 1.1 changed (`runs/14-clean-rebuild.rst`). Run 15 gave release 1.2's LEF abstract the antenna values of each signal pin, which the chip's antenna check needs and which the earlier releases' LEF lacks, and changed no other view (`runs/15-lef-antenna-density.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on the GDS of releases 1.1 and 1.2 because neither has fill yet (runs 12 and 15). They stand in `signoff/pending` under their own configurations (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
 
 ## Targets
 
@@ -26,24 +26,25 @@ Figures name the run that made them (records in `runs/`). Run 11 is release 1.1,
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
 | about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps); release 1.2 places 39,399 cells with its 1,515 spares | runs 09, 11 and 13, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules fail on release 1.1's GDS, which has no fill, and were not run on release 1.2's | runs 09, 11, 12 and 13, sign-off drc and lvs | met without density (see Open items) |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill | runs 09, 11, 12, 13 and 15, sign-off drc and lvs | met without density (see Open items) |
 | spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2 | run 13, `make spare-reach` | met |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
 ## Open items
 
-`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops, which releases 1.1 and 1.2 pass, and the twelve density rules that fail on release 1.1's GDS. These points remain open or unchecked:
+`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops, which releases 1.1 and 1.2 pass, and the twelve density rules that fail on the GDS of releases 1.1 and 1.2. These points remain open or unchecked:
 
 - No chip-level run places four instances with the hand-off views. The suggested column pitch in `doc/integration.rst` is an estimate.
 - The power and drop figures rest on the SRAMs' typical Liberty alone, whose power tables are scalar and give no leakage.
-- The GDS carries no metal, active or poly fill, and the sign-off's DRC leaves the kit's density rules out. The density rules were run on release 1.1's GDS and not on release 1.2's, whose spares add 0.9% of the core in cells. Release 1.1's global densities are below the kit's minimums on Activ and on Metal1 to TopMetal1 (Metal5 12.6%, TopMetal1 13.1%), and 800 um windows on Metal2 to Metal5 fall below 25%, to 8.8% on Metal5 (run 12). The LEF abstract blocks every layer up to TopMetal1, so the chip cannot fill inside the outline from the abstract alone, and the timing has no fill capacitance in it (`doc/integration.rst`, Fill).
+- The GDS carries no metal, active or poly fill, and the sign-off's DRC leaves the kit's density rules out. Run apart on the GDS of releases 1.1 and 1.2, they fail alike: the global densities are below the kit's minimums on Activ and on Metal1 to TopMetal1 (Activ 32.6%, Metal5 12.6%, TopMetal1 13.1% on release 1.2), and 800 um windows on Metal2 to Metal5 fall below 25%, to 8.8% on Metal5 (runs 12 and 15). The LEF abstract blocks every layer up to TopMetal1, so the chip cannot fill inside the outline from the abstract alone, and the timing has no fill capacitance in it (`doc/integration.rst`, Fill).
 - The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The 380 rotator product registers rest on 64 random runs of 20,000 cycles (run 12), while the comparison with the synthesized netlist is a full proof.
 - The SRAM wrappers' simulation-only pin checks have no reset, and one mutant survives the bench (`doc/verification.rst`, Known weaknesses).
 - The ECO's strong drivers and its 0.5 ns window have been judged on one layout (runs 09 and 12 are the same layout).
 - Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, and release 1.2's rerouted 435, 24 clock leaf nets among them (run 13). The ECOs accepted these reroutes rather than prevented them; the timing and the clock tree checks were run on the results.
 - No metal-only fix has been made with release 1.2's spares, so their reach rests on the derivation in `doc/floorplan.rst` (section Spare cells), not on a routed fix.
-- The view SDCs have been read by OpenSTA only.
+- The view SDCs have been read by OpenSTA only, and release 1.2's LEF antenna values by OpenROAD's LEF reader only; no chip-level antenna check has used them. The macro has antenna diodes on three inputs alone, so an input that drives one delay cell (0.1092 um2 of gate, 134 inputs) or one buffer (0.1807 um2, 75 inputs) needs a diode in the chip beside the pin when the chip's wire to it on one layer is longer than about 110 um or 180 um, less the macro's own metal (`doc/integration.rst`, Antennas).
+- Releases 1.0 and 1.1's LEF abstracts carry no antenna values.
 
 ## Using the repository
 
@@ -51,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. For release 1.2, which has no RTL of its own, it reads the sign-off configuration with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. For release 1.2, which has no RTL of its own, it reads the sign-off configuration and the density configuration with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
@@ -59,11 +60,11 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make cts`, `route`, `extract`, `eco`, `final` | clock tree, routing with antenna repair, extraction per corner, the post-route ECO rounds, and the final database and GDS |
 | `make views` | release 1.0's hand-off views: LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC per mode and corner, the pin-order file and the scan chain file (the GDS comes from `make final`) |
 | `make eco1-final`, `eco1-views` | release 1.1: the patch on release 1.0's final database, its final database, GDS and views under `build/kestrel_dbf_eco1/` |
-| `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
-| `make signoff` | all three releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, the release 1.1 ECO with its sign-off run, own scripts and density rules, then the release 1.2 spares with their sign-off run, own scripts and reach check. It exits 0 when a sign-off run ends OPEN, as release 1.0's does, since the command exits 0 on an open item; read each run's verdict |
-| `make density` | the kit's density rules on release 1.1's GDS (`signoff/kestrel_dbf_eco1_density.toml`) |
+| `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
+| `make signoff` | all three releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, the release 1.1 ECO with its sign-off run, own scripts and density rules, then the release 1.2 spares with their sign-off run, own scripts, reach check and density rules. It exits 0 when a sign-off run ends OPEN, as release 1.0's does, since the command exits 0 on an open item; read each run's verdict |
+| `make density`, `make eco2-density` | the kit's density rules on the GDS of release 1.1 (`signoff/kestrel_dbf_eco1_density.toml`) and release 1.2 (`signoff/kestrel_dbf_eco2_density.toml`) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`) and the LEF antenna step's bad input (`make lef-antenna-bad`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
