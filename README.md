@@ -45,6 +45,7 @@ The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails 
 - No metal-only fix has been made with release 1.2's spares, so their reach rests on the derivation in `doc/floorplan.rst` (section Spare cells), not on a routed fix.
 - The view SDCs have been read by OpenSTA only, and release 1.2's LEF antenna values by OpenROAD's LEF reader only; no chip-level antenna check has used them. The macro has antenna diodes on three inputs alone, so an input that drives one delay cell (0.1092 um2 of gate, 134 inputs) or one buffer (0.1807 um2, 75 inputs) needs a diode in the chip beside the pin when the chip's wire to it on one layer is longer than about 110 um or 180 um, less the macro's own metal (`doc/integration.rst`, Antennas).
 - Releases 1.0 and 1.1's LEF abstracts carry no antenna values.
+- `make signoff` has not been run from an empty build folder since run 15 added the LEF antenna step and release 1.2's density rules to it; both were run on run 14's build.
 
 ## Using the repository
 
