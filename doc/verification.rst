@@ -156,9 +156,13 @@ script                         checks
                                the abstract, an input that a cell reads has no gate, an output has
                                no driver, or a value reads back other than written. Fails on the
                                abstract with one output pin taken out (``make lef-antenna-bad``).
+``make lef-antenna-top``       release 1.2's abstract in a stand-in chip of one instance and two Metal3
+                               nets into macro inputs (``tests/cases/lef_antenna_top.def``):
+                               OpenROAD's ``check_antennas`` must find the 400.4 um net alone, and
+                               must find neither with the abstract that has no antenna values.
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five and the next two on release 1.2, and its views step runs the last. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and the last on release 1.2, and its views step runs ``flow/lef_antenna.py``. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -187,6 +191,8 @@ script                         result                                           
 ``make spare-reach``           pass, farthest register 125.2 um from a complete cluster against 130 um   13
 ``flow/lef_antenna.py``        pass, 437 signal pins written and read back: 212 inputs with gate area,   15
                                211 outputs with diffusion area, 14 unread inputs with none
+``make lef-antenna-top``       pass, the 400.4 um net at a cumulative ratio of 732.78 against 200,      15
+                               the 20.4 um net clean; with the bare abstract neither is found
 ============================== ========================================================================= =====
 
 What was not run

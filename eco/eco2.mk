@@ -10,7 +10,7 @@ eco2_stamp = $(shell mkdir -p $(ECO2)/$1 && (echo $2; cat $2) | sha256sum > $(EC
 	rm -f $(ECO2)/$1/inputs.new; echo $(ECO2)/$1/inputs)
 
 .PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad \
-	lef-antenna-bad
+	lef-antenna-bad lef-antenna-top
 
 eco2: $(ECO2)/eco/eco.odb
 eco2-final: $(ECO2)/final/final.gds
@@ -63,6 +63,19 @@ $(ECO2)/views/kestrel_dbf_pins.txt: $(ECO2)/final/final.odb $(call eco2_stamp,vi
 		LEF_OUT=$(@D)/kestrel_dbf.lef $(OPENROAD_PYTHON) flow/lef_antenna.py > $(ECO2)/lef_antenna/lef_antenna.log 2>&1 \
 		|| { grep "^lef-antenna" $(ECO2)/lef_antenna/lef_antenna.log; tail -5 $(ECO2)/lef_antenna/lef_antenna.log; exit 1; }
 	grep "^lef-antenna" $(ECO2)/lef_antenna/lef_antenna.log
+
+# A chip's antenna check with release 1.2's abstract must find the 400 um net into a macro input and pass
+# the 20 um one; with the abstract that has no antenna values it finds neither, which is why the step exists.
+lef-antenna-top:
+	mkdir -p $(CHECK_BUILD)
+	FLOW_CONFIG=$(ECO2_CONFIG) LEF_MACRO=$(ECO2)/views/kestrel_dbf.lef $(OPENROAD) tests/cases/lef_antenna_top.tcl \
+		> $(CHECK_BUILD)/lef_antenna_top.log 2>&1 || { tail -5 $(CHECK_BUILD)/lef_antenna_top.log; exit 1; }
+	grep "^lef-antenna-top" $(CHECK_BUILD)/lef_antenna_top.log
+	grep -qx "lef-antenna-top: 1 violating nets: long_in" $(CHECK_BUILD)/lef_antenna_top.log
+	FLOW_CONFIG=$(ECO2_CONFIG) LEF_MACRO=$(ECO2)/lef_antenna/kestrel_dbf_abstract.lef $(OPENROAD) tests/cases/lef_antenna_top.tcl \
+		> $(CHECK_BUILD)/lef_antenna_top_bare.log 2>&1 || { tail -5 $(CHECK_BUILD)/lef_antenna_top_bare.log; exit 1; }
+	grep "^lef-antenna-top" $(CHECK_BUILD)/lef_antenna_top_bare.log
+	grep -qx "lef-antenna-top: 0 violating nets: " $(CHECK_BUILD)/lef_antenna_top_bare.log
 
 # The antenna step must fail when the abstract lacks one of the database's signal pins.
 lef-antenna-bad:
@@ -125,4 +138,4 @@ eco2-own-signoff: eco2-views
 	$(MAKE) own-signoff CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
 		CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
 		VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
-	$(MAKE) spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad
+	$(MAKE) spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top

@@ -32,13 +32,24 @@ clock buffers ``sg13g2_buf_16`` (clk_core, pclk) 2     1.4508 and 2.9016 um2
 no cell (unread inputs)                          14    none
 =============================================== ===== ================
 
-Under the kit's cumulative ratio of 200 for a net without a diode, 0.1092 um2 of gate allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, less the metal that the LEF gives on the pin's layer inside the macro. The integration notes now say this, and that the chip places the diodes that its wires need. No chip-level antenna check has been run with the new LEF.
+Under the kit's cumulative ratio of 200 for a net without a diode, 0.1092 um2 of gate allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, less the metal that the LEF gives on the pin's layer inside the macro. The integration notes now say this, and that the chip places the diodes that its wires need.
+
+To see a chip's check read the values, ``make lef-antenna-top`` places one instance in a stand-in chip (``tests/cases/lef_antenna_top.def``) with a 400.4 um and a 20.4 um Metal3 net into ``s_axis_tdata[0]`` and ``[1]``, and runs OpenROAD's ``check_antennas`` on each net. With release 1.2's abstract it found the long net and passed the short one::
+
+   Net: long_in
+     Pin:   u_macro/s_axis_tdata[0] (kestrel_dbf)
+       Layer: Metal3
+         Cumulative area ratio:  732.78
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+   lef-antenna-top: 1 violating nets: long_in
+
+With the abstract that has no antenna values it found neither (``lef-antenna-top: 0 violating nets``), which is the fault that the step removes. The ratio is the chip's wire alone over the pin's gate area (80.08 / 0.1092); OpenROAD's check does not add the partial metal areas of the macro's pin. No antenna check of a real chip has been run with the new LEF.
 
 The bad input, ``make lef-antenna-bad``, gives the step release 1.2's abstract with the pin ``m_axis_tdata[0]`` taken out, and the step failed as it must::
 
    lef-antenna: FAIL, 1 signal pins of the database are not in build/checks/lef_antenna_bad.lef, first m_axis_tdata[0]
 
-The rebuilt views were compared with run 14's. The LEF differs only in the added antenna lines, the three SPEF files only in their date line, and the Liberty, netlist, SDC, pin-order, scan chain and spare cell files are equal. ``make eco2-own-signoff`` then passed on them with run 14's figures: 3,005 of 3,005 scan flops on the chains and the 101 spare registers on none, insertion 2.270 ns and skew 0.301 ns at slow, idle power 4.6%, 622 Liberty arcs at each corner within bounds, view-sta within 1 ps at every corner, and the spares' reach. Each of release 1.2's bad inputs failed as it must, ``make lef-antenna-bad`` included. The sign-off of release 1.2 reads the database, the GDS and the synthesis netlist, none of which changed, so it was not run again.
+The rebuilt views were compared with run 14's. The LEF differs only in the added antenna lines, the three SPEF files only in their date line, and the Liberty, netlist, SDC, pin-order, scan chain and spare cell files are equal. ``make eco2-own-signoff`` then passed on them with run 14's figures: 3,005 of 3,005 scan flops on the chains and the 101 spare registers on none, insertion 2.270 ns and skew 0.301 ns at slow, idle power 4.6%, 622 Liberty arcs at each corner within bounds, view-sta within 1 ps at every corner, and the spares' reach. Each of release 1.2's bad inputs failed as it must, ``make lef-antenna-bad`` included. ``make lef-antenna-top`` was added after that run and was run on its own on the same views. The sign-off of release 1.2 reads the database, the GDS and the synthesis netlist, none of which changed, so it was not run again.
 
 Density rules on release 1.2's GDS
 ----------------------------------
@@ -76,4 +87,4 @@ with each of the twelve rules on its row. ``--only drc`` leaves every other chec
 Not run
 -------
 
-No fill was added, so the timing still has no fill capacitance in it. A fill of the macro's own would change its metal, its parasitics and its GDS, and so would be a release of its own with a new extraction and sign-off run. No chip-level antenna check or route has read the new LEF. The whole ``make signoff`` was not run again from an empty build folder after these changes; its new steps (the antenna step inside ``make eco2-views`` and ``make eco2-density``) were run on run 14's build.
+No fill was added, so the timing still has no fill capacitance in it. A fill of the macro's own would change its metal, its parasitics and its GDS, and so would be a release of its own with a new extraction and sign-off run. No real chip's antenna check or route has read the new LEF, only the stand-in of ``make lef-antenna-top``. The whole ``make signoff`` was not run again from an empty build folder after these changes; its new steps (the antenna step inside ``make eco2-views`` and ``make eco2-density``) were run on run 14's build.
