@@ -49,7 +49,13 @@ The bad input, ``make lef-antenna-bad``, gives the step release 1.2's abstract w
 
    lef-antenna: FAIL, 1 signal pins of the database are not in build/checks/lef_antenna_bad.lef, first m_axis_tdata[0]
 
-The rebuilt views were compared with run 14's. The LEF differs only in the added antenna lines, the three SPEF files only in their date line, and the Liberty, netlist, SDC, pin-order, scan chain and spare cell files are equal. ``make eco2-own-signoff`` then passed on them with run 14's figures: 3,005 of 3,005 scan flops on the chains and the 101 spare registers on none, insertion 2.270 ns and skew 0.301 ns at slow, idle power 4.6%, 622 Liberty arcs at each corner within bounds, view-sta within 1 ps at every corner, and the spares' reach. Each of release 1.2's bad inputs failed as it must, ``make lef-antenna-bad`` included. ``make lef-antenna-top`` was added after that run and was run on its own on the same views. The sign-off of release 1.2 reads the database, the GDS and the synthesis netlist, none of which changed, so it was not run again.
+The rebuilt views were compared with run 14's. The LEF differs only in the added antenna lines, the three SPEF files only in their date line, and the Liberty, netlist, SDC, pin-order, scan chain and spare cell files are equal. ``make eco2-own-signoff`` then passed on them with run 14's figures: 3,005 of 3,005 scan flops on the chains and the 101 spare registers on none, insertion 2.270 ns and skew 0.301 ns at slow, idle power 4.6%, 622 Liberty arcs at each corner within bounds, view-sta within 1 ps at every corner, and the spares' reach. Each of release 1.2's bad inputs failed as it must, ``make lef-antenna-bad`` included. ``make lef-antenna-top`` was added after that run and was run on its own on the same views. The sign-off of release 1.2 reads the database, the GDS and the synthesis netlist, none of which changed. ``signoff run signoff/kestrel_dbf_eco2.toml --release`` was run again on this build from commit 943fe7b, whose sign-off configuration and pending list for the level equal those of the final commit of this run, and gave::
+
+   PASS  frozen       8 of 8 items passed, 348 s
+   PASS  drc          3 of 3 items passed, 922 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS kestrel_dbf_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 Density rules on release 1.2's GDS
 ----------------------------------
