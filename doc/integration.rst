@@ -34,7 +34,7 @@ Antennas
 
 Release 1.2's LEF abstract gives each signal pin the antenna values of the net that the pin joins inside the macro, written from the final database by ``flow/lef_antenna.py``: the gate area behind an input (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``), the diffusion of an output's driver and of any antenna diode on the net (``ANTENNADIFFAREA``), and the net's metal and cut area on each layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). The metal and cut areas count every shape of the net on a layer, overlaps included, so they are upper bounds. The LEF abstracts of releases 1.0 and 1.1 carry no antenna values, so an antenna check of the chip that reads them counts no gate behind this macro's inputs.
 
-In run 15, 134 inputs drive one delay cell of the hold repair (0.1092 um2 of gate) and 75 one buffer (0.1807 um2). ``clk_core``, ``pclk`` and ``test_mode`` have 1.4508, 2.9016 and 0.8905 um2. Three inputs (``s_axis_tuser[0]``, ``[2]`` and ``[3]``) also carry antenna diodes inside the macro, and the 14 inputs that no cell reads have no gate. Each of the 211 outputs is driven by a buffer with 0.7086 um2 of diffusion. Under the kit's cumulative ratio of 200 for a net without a diode, a gate of 0.1092 um2 allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, and a gate of 0.1807 um2 about 180 um, less the metal on the pin's layer that the LEF gives inside the macro. A longer chip wire into such a pin needs a diode beside the pin, which an antenna repair that reads these values can place. In a stand-in chip with one instance and two Metal3 nets into macro inputs (``make lef-antenna-top``, run 15), OpenROAD's ``check_antennas`` finds the 400.4 um net at a cumulative ratio of 732.78 against 200, from the chip's wire and the pin's gate area alone, and passes the 20.4 um net. With release 1.1's kind of abstract, which has no antenna values, it finds neither. No antenna check of a real chip has been run with the values.
+In run 15, 134 inputs drive one delay cell of the hold repair (0.1092 um2 of gate) and 75 one buffer (0.1807 um2). ``clk_core``, ``pclk`` and ``test_mode`` have 1.4508, 2.9016 and 0.8905 um2. Three inputs (``s_axis_tuser[0]``, ``[2]`` and ``[3]``) also carry antenna diodes inside the macro, and the 14 inputs that no cell reads have no gate. Each of the 211 outputs is driven by a buffer with 0.7086 um2 of diffusion. Under the kit's cumulative ratio of 200 for a net without a diode, a gate of 0.1092 um2 allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, and a gate of 0.1807 um2 about 180 um, less the metal on the pin's layer that the LEF gives inside the macro. A longer chip wire into such a pin needs a diode beside the pin, which an antenna repair that reads these values can place. In a test top level with one instance and two Metal3 nets into macro inputs (``make lef-antenna-top``, run 15), OpenROAD's ``check_antennas`` finds the 400.4 um net at a cumulative ratio of 732.78 against 200, from the chip's wire and the pin's gate area alone, and passes the 20.4 um net. With release 1.1's kind of abstract, which has no antenna values, it finds neither. No antenna check of a real chip has been run with the values.
 
 Fill
 ----
@@ -177,4 +177,4 @@ same for ``_typical`` and ``_fast``
 Open items
 ----------
 
-The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views, and no antenna check beyond the stand-in above. The macro puts no antenna diode beside its input pins, apart from the three above, so the chip places those that its wires need. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.
+The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views, and no antenna check beyond the test top level above. The macro puts no antenna diode beside its input pins, apart from the three above, so the chip places those that its wires need. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.

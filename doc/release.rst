@@ -50,7 +50,7 @@ Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The GDS carries no fill, as in release 1.1, and the kit's density rules fail on it as on release 1.1's, with figures within 0.2 points of them (run 15, ``make eco2-density``; the twelve rows of ``kestrel_dbf_eco2_density`` in ``signoff/pending``).
-* The LEF's antenna values have been read by OpenROAD's antenna check in a stand-in chip with one instance and two nets only (``make lef-antenna-top``). The macro has antenna diodes on three inputs only, so the chip places a diode beside each pin whose wire needs one.
+* The LEF's antenna values have been read by OpenROAD's antenna check in a test top level with one instance and two nets only (``make lef-antenna-top``). The macro has antenna diodes on three inputs only, so the chip places a diode beside each pin whose wire needs one.
 * The detailed router rerouted 435 nets of release 1.1 beside the spares' tie nets, 24 clock leaf nets among them, which the ECO accepted rather than prevented; the timing and the clock tree checks were run on the result.
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers, as in release 1.1.
 * The power and the static drop are estimates, as in the earlier releases.

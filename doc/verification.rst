@@ -156,7 +156,7 @@ script                         checks
                                the abstract, an input that a cell reads has no gate, an output has
                                no driver, or a value reads back other than written. Fails on the
                                abstract with one output pin taken out (``make lef-antenna-bad``).
-``make lef-antenna-top``       release 1.2's abstract in a stand-in chip of one instance and two Metal3
+``make lef-antenna-top``       release 1.2's abstract in a test top level of one instance and two Metal3
                                nets into macro inputs (``tests/cases/lef_antenna_top.def``):
                                OpenROAD's ``check_antennas`` must find the 400.4 um net alone, and
                                must find neither with the abstract that has no antenna values.

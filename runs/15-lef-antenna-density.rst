@@ -34,7 +34,7 @@ no cell (unread inputs)                          14    none
 
 Under the kit's cumulative ratio of 200 for a net without a diode, 0.1092 um2 of gate allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, less the metal that the LEF gives on the pin's layer inside the macro. The integration notes now say this, and that the chip places the diodes that its wires need.
 
-To see a chip's check read the values, ``make lef-antenna-top`` places one instance in a stand-in chip (``tests/cases/lef_antenna_top.def``) with a 400.4 um and a 20.4 um Metal3 net into ``s_axis_tdata[0]`` and ``[1]``, and runs OpenROAD's ``check_antennas`` on each net. With release 1.2's abstract it found the long net and passed the short one::
+To see a chip's check read the values, ``make lef-antenna-top`` places one instance in a test top level (``tests/cases/lef_antenna_top.def``) with a 400.4 um and a 20.4 um Metal3 net into ``s_axis_tdata[0]`` and ``[1]``, and runs OpenROAD's ``check_antennas`` on each net. With release 1.2's abstract it found the long net and passed the short one::
 
    Net: long_in
      Pin:   u_macro/s_axis_tdata[0] (kestrel_dbf)
@@ -93,4 +93,4 @@ with each of the twelve rules on its row. ``--only drc`` leaves every other chec
 Not run
 -------
 
-No fill was added, so the timing still has no fill capacitance in it. A fill of the macro's own would change its metal, its parasitics and its GDS, and so would be a release of its own with a new extraction and sign-off run. No real chip's antenna check or route has read the new LEF, only the stand-in of ``make lef-antenna-top``. The whole ``make signoff`` was not run again from an empty build folder after these changes; its new steps (the antenna step inside ``make eco2-views`` and ``make eco2-density``) were run on run 14's build.
+No fill was added, so the timing still has no fill capacitance in it. A fill of the macro's own would change its metal, its parasitics and its GDS, and so would be a release of its own with a new extraction and sign-off run. No real chip's antenna check or route has read the new LEF, only the test top level of ``make lef-antenna-top``. The whole ``make signoff`` was not run again from an empty build folder after these changes; its new steps (the antenna step inside ``make eco2-views`` and ``make eco2-density``) were run on run 14's build.

@@ -1,4 +1,4 @@
-# Written for the project: a chip-level stand-in with one instance of the macro and two input nets on
+# Written for the project: a test top level with one instance of the macro and two input nets on
 # Metal3, one 400.4 um long into s_axis_tdata[0] and one 20.4 um long into s_axis_tdata[1]. With the
 # macro's antenna values, the long net breaks the kit's cumulative ratio of 200 and the short one does not.
 VERSION 5.8 ;

@@ -43,7 +43,7 @@ The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails 
 - The ECO's strong drivers and its 0.5 ns window have been judged on one layout (runs 09 and 12 are the same layout).
 - Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, and release 1.2's rerouted 435, 24 clock leaf nets among them (run 13). The ECOs accepted these reroutes rather than prevented them; the timing and the clock tree checks were run on the results.
 - No metal-only fix has been made with release 1.2's spares, so their reach rests on the derivation in `doc/floorplan.rst` (section Spare cells), not on a routed fix.
-- The view SDCs have been read by OpenSTA only, and release 1.2's LEF antenna values by OpenROAD's antenna check in a stand-in chip of one instance and two nets only (`make lef-antenna-top`). The macro has antenna diodes on three inputs alone, so an input that drives one delay cell (0.1092 um2 of gate, 134 inputs) or one buffer (0.1807 um2, 75 inputs) needs a diode in the chip beside the pin when the chip's wire to it on one layer is longer than about 110 um or 180 um, less the macro's own metal (`doc/integration.rst`, Antennas).
+- The view SDCs have been read by OpenSTA only, and release 1.2's LEF antenna values by OpenROAD's antenna check in a test top level of one instance and two nets only (`make lef-antenna-top`). The macro has antenna diodes on three inputs alone, so an input that drives one delay cell (0.1092 um2 of gate, 134 inputs) or one buffer (0.1807 um2, 75 inputs) needs a diode in the chip beside the pin when the chip's wire to it on one layer is longer than about 110 um or 180 um, less the macro's own metal (`doc/integration.rst`, Antennas).
 - Releases 1.0 and 1.1's LEF abstracts carry no antenna values.
 - `make signoff` has not been run from an empty build folder since run 15 added the LEF antenna step and release 1.2's density rules to it; both were run on run 14's build.
 
@@ -65,7 +65,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make signoff` | all three releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, the release 1.1 ECO with its sign-off run, own scripts and density rules, then the release 1.2 spares with their sign-off run, own scripts, reach check and density rules. It exits 0 when a sign-off run ends OPEN, as release 1.0's does, since the command exits 0 on an open item; read each run's verdict |
 | `make density`, `make eco2-density` | the kit's density rules on the GDS of release 1.1 (`signoff/kestrel_dbf_eco1_density.toml`) and release 1.2 (`signoff/kestrel_dbf_eco2_density.toml`) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`) the LEF antenna step's bad input (`make lef-antenna-bad`) and the stand-in chip's antenna check with the new abstract (`make lef-antenna-top`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
