@@ -6,7 +6,7 @@ Release 1.2 is the current hand-off. It adds spare cells to release 1.1's layout
 Release 1.2
 -----------
 
-Releases 1.0 and 1.1 carry no spare cells, so a fault found after the chip's base masks are made could only be mended with new base layers. Release 1.2 adds 101 clusters of spare gates, a spare register and their ties to release 1.1's routed layout, spread so that every register lies within 130 um of a complete cluster, the distance that a one-gate fix can add in new wire within the tightest setup margin of the block (0.363 ns at slow). A later fix can then change metal and vias alone. The mix, count, placement and reach are derived in the Kestrel-DBF floorplan notes, section Spare cells, and the integration notes describe the spare cell file and how a metal-only fix uses it.
+Releases 1.0 and 1.1 carry no spare cells, so a fault found after the chip's base masks are made could only be mended with new base layers. Release 1.2 adds 101 clusters of spare gates, a spare register and their ties to release 1.1's routed layout, spread so that every register lies within 130 um of a complete cluster, the distance that a one-gate fix can add in new wire within the tightest setup margin of the block (0.363 ns at slow). A later fix can then change metal and vias alone. The mix, count, placement and reach are derived in the Kestrel-DBF physical plan, section Spare cells, and the integration notes describe the spare cell file and how a metal-only fix uses it.
 
 There is no RTL change and no patch. ``eco/release_1_2.tcl`` works on release 1.1's final database and finds the regions and free sites by query. Every start cell is locked while the spares are legalized into free sites, and only fill gives way. Only the spares' tie nets are new. The sign-off configuration ``signoff/kestrel_dbf_eco2.toml`` takes release 1.1's RTL and synthesis netlist, so its equivalence check shows that the spares change no function, and its frozen check starts from release 1.1's final database.
 
@@ -36,7 +36,7 @@ own scripts                     scan shift, clock tree, idle power, Liberty chec
                                 spares' reach pass on the ECO's database and views
 =============================== =========================================================================
 
-Run 14 built all three releases with one ``make signoff`` from an empty build folder and gave run 13's layout, spare cell file and figures again; ``--release`` on its build gave SIGNOFF PASS with 31 checks (``runs/14-clean-rebuild.rst``).
+Run 14 built all three releases with one ``make signoff`` from an empty build folder. Release 1.0 ended SIGNOFF OPEN on its two rows of ``signoff/pending``, releases 1.1 and 1.2 gave SIGNOFF PASS, and every own script passed on each of them. Release 1.2's stage gave run 13's layout, spare cell file and figures again, and the sign-off's ``--record`` rewrote ``runs/signoff.csv`` with no change. The checkout was fast-forwarded three times before the first step of release 1.2, and none of those commits changed an input of releases 1.0 and 1.1. ``--release`` on run 14's build gave SIGNOFF PASS with 31 checks, and gave it again after run 15 had rebuilt the views with the LEF's antenna values (``runs/14-clean-rebuild.rst``, ``runs/15-lef-antenna-density.rst``).
 
 The first sign-off run of release 1.2 failed its frozen check on the 101 spare registers, which it counts as new flops in the clock tree and the logic, and its record check, since ``runs/signoff.csv`` had no row for the new level. The registers now stand under the frozen check's ``except`` with that reason, and a run with ``--record`` wrote the level's rows.
 
@@ -49,11 +49,17 @@ The netlist, GDS, SPEF, Liberty and LEF views of release 1.2 replace those of re
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The GDS carries no fill, as in release 1.1, and the kit's density rules fail on it as on release 1.1's, with figures within 0.2 points of them (run 15, ``make eco2-density``; the twelve rows of ``kestrel_dbf_eco2_density`` in ``signoff/pending``).
+* The GDS carries no fill, as in release 1.1, and the kit's density rules fail on it as on release 1.1's, with figures within 0.2 points of them (run 15, ``make eco2-density``; the twelve rows of ``kestrel_dbf_eco2_density`` in ``signoff/pending``). Until the macro carries fill of its own, the chip must fill on the merged GDS, and the macro's timing has no fill capacitance in it (the integration notes, section Fill).
+* No chip-level run places four instances with the views, so the column pitch in the integration notes is an estimate.
 * The LEF's antenna values have been read by OpenROAD's antenna check in a test top level with one instance and two nets only (``make lef-antenna-top``). The macro has antenna diodes on three inputs only, so the chip places a diode beside each pin whose wire needs one.
+* The view SDCs have been read by OpenSTA only (``make view-sta``).
 * The detailed router rerouted 435 nets of release 1.1 beside the spares' tie nets, 24 clock leaf nets among them, which the ECO accepted rather than prevented; the timing and the clock tree checks were run on the result.
+* No metal-only fix has been made with the spares, so their reach rests on the derivation in the Kestrel-DBF physical plan, section Spare cells, and not on a routed fix.
+* The post-route ECO's strong drivers and its 0.5 ns window have been judged on one layout only, because runs 09 and 12 gave the same layout, which releases 1.1 and 1.2 keep (Kestrel-DBF verification, section What was not run).
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers, as in release 1.1.
+* One mutant survives the testbench, and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
 * The power and the static drop are estimates, as in the earlier releases.
+* ``make signoff`` has not been run from an empty build folder since run 15 added the LEF antenna step (in ``make eco2-views``) and ``make eco2-density`` to it. Both steps were run on run 14's build.
 
 Release 1.1
 -----------
@@ -91,7 +97,7 @@ own scripts                     scan shift, clock tree, idle power, Liberty chec
 
 The first sign-off run of release 1.1 failed only its frozen check, on a list of fill cells excepted by name, which the check does not count. With that list removed, the release run passed. Its DRC ran the kit's 590 main rules, since a release of over 10,000 cells leaves out the extra ones, and the first run had passed the 862 rules with the extra ones on the same GDS. The record of run 11 gives the figures.
 
-``make signoff`` builds release 1.0, then release 1.1 and then release 1.2 from a clean checkout, with each sign-off run and the own scripts on each final database. Run 12 ran the sequence of the first two, as it then stood, from an empty build folder in 3 h 25 min. It gave every figure of runs 09 and 11 again, and the release run on its build gave SIGNOFF PASS with 31 checks.
+``make signoff`` builds release 1.0, then release 1.1 and then release 1.2 from a clean checkout, with each sign-off run and the own scripts on each final database. Run 12 ran the sequence of the first two, as it then stood, from an empty build folder in 3 h 25 min. It gave every figure of runs 09 and 11 again. Release 1.0's run ended SIGNOFF OPEN on ``test=bist``, as in run 10, and release 1.1's release run on the same build gave SIGNOFF PASS with 31 checks (``runs/12-clean-rebuild.rst``).
 
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +107,8 @@ The netlist, GDS, SPEF and Liberty views of release 1.1 replace those of release
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The GDS carries no fill, and the sign-off's DRC leaves the kit's density rules out. The densities of the drawn layers are below the kit's minimums (Kestrel-DBF integration notes, section Fill).
+* The GDS carries no fill, and the sign-off's DRC leaves the kit's density rules out. The densities of the drawn layers are below the kit's minimums (Kestrel-DBF integration notes, section Fill). Run apart on run 12's GDS, twelve density rules fail (``make density``), and they stand in ``signoff/pending`` under ``kestrel_dbf_eco1_density``.
+* The LEF abstract carries no antenna values, as release 1.0's, so an antenna check of the chip that reads it counts no gate behind the macro's inputs. Release 1.2's abstract has them.
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers. The comparison with the synthesized netlist is a full proof.
 * The power and the static drop are estimates, as in release 1.0.
 
@@ -188,6 +195,8 @@ At release 1.0 no sign-off item was open and ``signoff/pending`` had no row. The
 * The drop assumes the chip's TopMetal2 lines every 100 um as the integration notes give them. A wider pitch must be analysed again.
 * The column pitch of 1,465.68 um rests on an estimate of the routing channel for the 227 north-edge nets.
 * Two mutants survived the testbench at release 1.0 (one since run 12), and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
+
+Run 10 then added ``test=bist``, which fails on the frozen RTL, so release 1.0's own sign-off has ended SIGNOFF OPEN since then, on that case and on the coverage check that it stops (the two rows of ``kestrel_dbf`` in ``signoff/pending``). Runs 12 and 14 rebuilt release 1.0 with run 09's figures and that verdict. Release 1.1 mends the fault.
 
 What was not run
 ~~~~~~~~~~~~~~~~

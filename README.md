@@ -4,11 +4,13 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
 
-**Status: release 1.2 is the current hand-off: release 1.1's layout with 101 clusters of spare cells, so that a later fix can change metal alone (`runs/13-release-1-2-spares.rst`, `doc/release.rst`).** Run 13 made it on run 12's database: `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS with 31 checks, and every own script passes on it. Its function, pins, outline, clock tree and placement are release 1.1's, as the sign-off's equivalence and frozen checks show (the frozen check takes the 101 spare registers as new flops of the clock tree and the logic, and they stand under its except with that reason), and every register lies within 125.2 um of a complete cluster against the derived reach of 130 um (`make spare-reach`). Release 1.1 is a functional ECO on release 1.0's final database (`runs/11-release-1-1-eco.rst`): the rotator's outputs saturate to -2047 and +2047, and the SRAMs' BIST_EN pins fall at the first clock edge of a core reset. The RTL change is one patch in `eco/`, which make applies to a copy of the sources, so the RTL frozen at commit 065f2e2 and release 1.0's scripts are unchanged. Release 1.0 (run 09, SIGNOFF PASS) still builds exactly, but its own sign-off is now OPEN: the directed bench case of a core reset right after a BIST access fails on the frozen RTL (`test=bist`, run 10, in `signoff/pending`), and release 1.1 mends it. Release 1.0.1, which was to renew release 1.0's views and bench on the same layout, was therefore not made. Run 12 built releases 1.0 and 1.1 with one `make signoff` from an empty build folder and gave every figure of runs 09 and 11 again (`runs/12-clean-rebuild.rst`). Run 14 built all three releases with one `make signoff` from an empty build folder: release 1.0 SIGNOFF OPEN on its two listed rows, releases 1.1 and 1.2 SIGNOFF PASS, every own script passing, `--record` rewriting `runs/signoff.csv` with no change, and `--release` on its build SIGNOFF PASS for release 1.2. Its checkout was fast-forwarded three times before release 1.2's steps, with no input of releases 1.0 and 1.1 changed (`runs/14-clean-rebuild.rst`). Run 15 gave release 1.2's LEF abstract the antenna values of each signal pin, which the chip's antenna check needs and which the earlier releases' LEF lacks, and changed no other view (`runs/15-lef-antenna-density.rst`). The kit's density rules, which the sign-off leaves out unless asked, fail on the GDS of releases 1.1 and 1.2 because neither has fill yet (runs 12 and 15). They stand in `signoff/pending` under their own configurations (Open items). The core outline is 1728.96 x 1330.56 um (`core_size` in `flow/config.tcl`). The release notes are `doc/release.rst`.
+Release 1.2 is the current hand-off. It is release 1.1's routed layout with 101 clusters of spare cells, so that a later fix can change metal alone, and it keeps release 1.1's function, pins, outline and clock tree. `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS on it with 31 checks (runs 13, 14 and 15), and every own script passes. Release 1.1 makes the rotator saturate to -2047 and +2047 and mends a fault of the SRAMs' BIST_EN pins that keeps release 1.0's own sign-off OPEN (`test=bist` in `signoff/pending`). `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+
+The GDS has no fill, so the kit's density rules, which the sign-off leaves out unless asked, fail on it, and their misses stand in `signoff/pending` (`doc/integration.rst`, section Fill, says what the chip must do). No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). `make signoff` has not been run from an empty build folder since run 15 added two steps to it (`runs/15-lef-antenna-density.rst`). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (section Open items of release 1.2) and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Figures name the run that made them (records in `runs/`). Run 11 is release 1.1, the ECO on run 09's layout of the RTL at commit 065f2e2 with the back-end scripts of commit 3579814. Run 12 repeated each figure of runs 09 and 11 exactly. Run 13 is release 1.2, the spare cells on run 12's layout of release 1.1, and run 14 made every figure of runs 12 and 13 again from an empty build folder. Where a later run kept a figure, the runs are named together, and release 1.2's own figure follows where it differs.
+Each figure names the run that made it (runs 09, 11 and 13 made releases 1.0, 1.1 and 1.2, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and release 1.2's own figure follows where it differs.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
@@ -26,26 +28,10 @@ Figures name the run that made them (records in `runs/`). Run 11 is release 1.1,
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
 | about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps); release 1.2 places 39,399 cells with its 1,515 spares | runs 09, 11 and 13, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill | runs 09, 11, 12, 13 and 15, sign-off drc and lvs | met without density (see Open items) |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill | runs 09, 11, 12, 13 and 15, sign-off drc and lvs | met without density |
 | spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2 | run 13, `make spare-reach` | met |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
-
-## Open items
-
-`signoff/pending` holds release 1.0's open bench case (`test=bist`) and the coverage check that it stops, which releases 1.1 and 1.2 pass, and the twelve density rules that fail on the GDS of releases 1.1 and 1.2. These points remain open or unchecked:
-
-- No chip-level run places four instances with the hand-off views. The suggested column pitch in `doc/integration.rst` is an estimate.
-- The power and drop figures rest on the SRAMs' typical Liberty alone, whose power tables are scalar and give no leakage.
-- The GDS carries no metal, active or poly fill, and the sign-off's DRC leaves the kit's density rules out. Run apart on the GDS of releases 1.1 and 1.2, they fail alike: the global densities are below the kit's minimums on Activ and on Metal1 to TopMetal1 (Activ 32.6%, Metal5 12.6%, TopMetal1 13.1% on release 1.2), and 800 um windows on Metal2 to Metal5 fall below 25%, to 8.8% on Metal5 (runs 12 and 15). The LEF abstract blocks every layer up to TopMetal1, so the chip cannot fill inside the outline from the abstract alone, and the timing has no fill capacitance in it (`doc/integration.rst`, Fill).
-- The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The 380 rotator product registers rest on 64 random runs of 20,000 cycles (run 12), while the comparison with the synthesized netlist is a full proof.
-- The SRAM wrappers' simulation-only pin checks have no reset, and one mutant survives the bench (`doc/verification.rst`, Known weaknesses).
-- The ECO's strong drivers and its 0.5 ns window have been judged on one layout (runs 09 and 12 are the same layout).
-- Release 1.1's router also rerouted 26 neighbouring nets, two clock leaf nets among them, and release 1.2's rerouted 435, 24 clock leaf nets among them (run 13). The ECOs accepted these reroutes rather than prevented them; the timing and the clock tree checks were run on the results.
-- No metal-only fix has been made with release 1.2's spares, so their reach rests on the derivation in `doc/floorplan.rst` (section Spare cells), not on a routed fix.
-- The view SDCs have been read by OpenSTA only, and release 1.2's LEF antenna values by OpenROAD's antenna check in a test top level of one instance and two nets only (`make lef-antenna-top`). The macro has antenna diodes on three inputs alone, so an input that drives one delay cell (0.1092 um2 of gate, 134 inputs) or one buffer (0.1807 um2, 75 inputs) needs a diode in the chip beside the pin when the chip's wire to it on one layer is longer than about 110 um or 180 um, less the macro's own metal (`doc/integration.rst`, Antennas).
-- Releases 1.0 and 1.1's LEF abstracts carry no antenna values.
-- `make signoff` has not been run from an empty build folder since run 15 added the LEF antenna step and release 1.2's density rules to it; both were run on run 14's build.
 
 ## Using the repository
 
