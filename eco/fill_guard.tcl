@@ -1,0 +1,46 @@
+# Nets that release 1.3's fill keeps clear of, and the die's corners. The guarded nets are every net on
+# a path with less setup slack at slow than the guard's bound, timed on release 1.2's slow view
+# parasitics, and the clock nets where the settings ask for them.
+source $::env(FLOW_CONFIG)
+set out $build_dir/fill
+file mkdir $out
+
+read_db $start_db
+set block [ord::get_db_block]
+
+foreach lib $liberty(slow) { read_liberty $lib }
+read_spef $start_spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set guarded {}
+foreach net [$block getNets] {
+    if {$fill_guard_clock && [$net getSigType] eq "CLOCK"} { lappend guarded [$net getName] }
+}
+set clock_nets [llength $guarded]
+foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $fill_guard_slack} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "SIGNAL"} { lappend guarded [$db_net getName] }
+}
+foreach port [get_ports -filter "direction==input"] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "INF" || $slack >= $fill_guard_slack} continue
+    set db_net [[$block findBTerm [get_full_name $port]] getNet]
+    if {[$db_net getSigType] eq "SIGNAL"} { lappend guarded [$db_net getName] }
+}
+set guarded [lsort -unique $guarded]
+set file [open $out/guard_nets.txt w]
+puts $file [join $guarded \n]
+close $file
+puts "fill-guard: [llength $guarded] nets guarded from fill, $clock_nets of them clock nets, the rest below $fill_guard_slack ns of setup slack at slow"
+
+# die corners in um
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+set file [open $out/die.txt w]
+puts $file [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+close $file
