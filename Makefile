@@ -10,10 +10,11 @@ SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 
 # A fresh checkout gives every source a new date while build/ is kept, so each stage depends on a
 # stamp holding the hash of its own inputs and the settings. The stamp is rewritten only when that
-# hash changes.
-stamp = $(shell mkdir -p $(BUILD)/$1 && cat $2 $(FLOW_CONFIG) | sha256sum > $(BUILD)/$1/inputs.new \
-	&& (cmp -s $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs || mv $(BUILD)/$1/inputs.new $(BUILD)/$1/inputs); \
-	rm -f $(BUILD)/$1/inputs.new; echo $(BUILD)/$1/inputs)
+# hash changes. The new hash goes to a file named by the shell's process number, because the steps of
+# make signoff read these makefiles in several makes at once.
+stamp = $(shell mkdir -p $(BUILD)/$1 && cat $2 $(FLOW_CONFIG) | sha256sum > $(BUILD)/$1/inputs.$$$$ \
+	&& (cmp -s $(BUILD)/$1/inputs.$$$$ $(BUILD)/$1/inputs || mv $(BUILD)/$1/inputs.$$$$ $(BUILD)/$1/inputs); \
+	rm -f $(BUILD)/$1/inputs.$$$$; echo $(BUILD)/$1/inputs)
 
 .PHONY: synth floorplan scan pdn place cts route extract eco final views pictures drop-maps check-floorplan check-floorplan-bad \
 	check-constraints check-constraints-bad ci-flow
@@ -185,40 +186,88 @@ SIGNOFF := signoff run signoff/kestrel_dbf.toml
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 8
 
-# All three releases from the sources: release 1.0 to GDS and its views, the whole sign-off run and the
-# own scripts; the release 1.1 ECO on that database, its sign-off run, the own scripts and the density
-# rules on it; then the release 1.2 spares on release 1.1's database, its sign-off run, the own scripts
-# and the spares' reach, and the density rules on its GDS. A sign-off run that ends OPEN exits 0, so an
-# open item stops nothing here.
-.PHONY: signoff
-signoff: final views
-	status=0; \
-	$(SIGNOFF) --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-signoff || status=1; \
-	$(MAKE) eco1-final eco1-views eco1-synth || exit 1; \
-	signoff run signoff/kestrel_dbf_eco1.toml --out build/signoff/eco1 -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-own-signoff || status=1; \
-	$(MAKE) density || status=1; \
-	$(MAKE) eco2-final eco2-views eco2-pictures || exit 1; \
-	signoff run signoff/kestrel_dbf_eco2.toml --out build/signoff/eco2 -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco2-own-signoff || status=1; \
-	$(MAKE) eco2-density || status=1; \
-	exit $$status
+# Release 1.0's whole sign-off run
+.PHONY: full-signoff
+full-signoff: final
+	$(SIGNOFF) --out build/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The kit's density rules on the GDS of releases 1.1 and 1.2, which have no fill yet; the misses stand in
 # signoff/pending.
 .PHONY: density eco2-density
-density:
-	signoff run signoff/kestrel_dbf_eco1_density.toml --only drc --out build/signoff/eco1_density -j 8
-eco2-density:
-	signoff run signoff/kestrel_dbf_eco2_density.toml --only drc --out build/signoff/eco2_density -j 8
+density: eco1-final eco1-src
+	signoff run signoff/kestrel_dbf_eco1_density.toml --only drc --out build/signoff/eco1_density -j $(SIGNOFF_CORES)
+eco2-density: eco2-final eco1-src
+	signoff run signoff/kestrel_dbf_eco2_density.toml --only drc --out build/signoff/eco2_density -j $(SIGNOFF_CORES)
+
+# All four releases from the sources. The flow builds them as a chain, each ECO on the previous
+# release's final database: release 1.0 to GDS, then the release 1.1 ECO, the release 1.2 spares and
+# the release 1.3 fill. A release's sign-off run and density run start once its final layout is
+# written, beside the rest of the chain and the other releases' runs. Its own scripts wait for its
+# views and for its sign-off run, since view-sta compares the views with that run's report.
+#
+# The flow stages run 8 threads (flow/config.tcl), one stage after another, and make runs 4 jobs, which
+# leaves 3 beside the chain. Sign-off and density runs get -j 4, and the own scripts build their
+# simulations with 4. A run keeps about 3 busy on average, since most of its checks are single-threaded
+# and its drc check has four KLayout lanes. That gives 8 + 3 x 3 = 17 threads while the chain lasts and
+# at most 4 x 4 = 16 after it.
+#
+# Each step runs its target in a make of its own and keeps the exit code in build/signoff/status, so
+# that a release's own scripts still run after its sign-off run has failed. That make takes the step's
+# prerequisites as built (-o), so that a source edited during the run cannot start a second build of a
+# stage that another step is reading. The exit code of the make that runs the chain is kept too. A dry
+# run (make -n) keeps none. Each step's output is printed in one piece when it ends (--output-sync). At
+# the end every exit code is listed, and make signoff fails when one is not 0 or is missing. A sign-off
+# run that ends OPEN exits 0, so an open item stops nothing here.
+#
+# With --record in SIGNOFF_FLAGS, each of the four sign-off runs rewrites its own rows of
+# runs/signoff.csv as it ends. signoff help does not say that two runs may do this at once. The
+# installed version locks the file while it writes, but a version that does not could lose the rows of
+# one of two runs that end together. Check the file's diff before committing it.
+SIGNOFF_CORES := 4
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_STEPS := full-signoff eco1-signoff eco2-signoff eco3-signoff own-signoff eco1-own-signoff eco2-own-signoff \
+	eco3-own-signoff density eco2-density eco3-density
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j 4 -k --output-sync signoff-steps$(if $(dry_run),, ; echo $$? > $(SIGNOFF_STATUS)/chain)
+	status=0; for step in chain $(SIGNOFF_STEPS); do \
+		if [ -f $(SIGNOFF_STATUS)/$$step ]; then echo "signoff: $$step exit $$(cat $(SIGNOFF_STATUS)/$$step)"; \
+		else echo "signoff: $$step did not run"; fi; \
+		grep -qx 0 $(SIGNOFF_STATUS)/$$step 2>/dev/null || status=1; \
+	done; exit $$status
+
+# The chain comes first, so that its next stage gets the first free job.
+signoff-steps: eco3-final eco2-pictures eco3-pictures $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
+
+$(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
+	$(MAKE) $(@F) $(addprefix -o ,$(filter-out $(SIGNOFF_STATUS)/%,$^))$(if $(dry_run),, ; echo $$? > $@)
+
+# What each step waits for
+$(SIGNOFF_STATUS)/full-signoff: final
+$(SIGNOFF_STATUS)/eco1-signoff: eco1-final eco1-synth
+$(SIGNOFF_STATUS)/eco2-signoff: eco2-final eco1-synth
+$(SIGNOFF_STATUS)/eco3-signoff: eco3-final eco1-synth
+$(SIGNOFF_STATUS)/own-signoff: $(SIGNOFF_STATUS)/full-signoff views
+$(SIGNOFF_STATUS)/eco1-own-signoff: $(SIGNOFF_STATUS)/eco1-signoff eco1-views eco1-src
+$(SIGNOFF_STATUS)/eco2-own-signoff: $(SIGNOFF_STATUS)/eco2-signoff eco2-views eco1-src
+$(SIGNOFF_STATUS)/eco3-own-signoff: $(SIGNOFF_STATUS)/eco3-signoff eco3-views eco1-src
+$(SIGNOFF_STATUS)/density: eco1-final eco1-src
+$(SIGNOFF_STATUS)/eco2-density: eco2-final eco1-src
+$(SIGNOFF_STATUS)/eco3-density: eco3-final eco1-src
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	signoff validate signoff/kestrel_dbf_eco2.toml
 	signoff validate signoff/kestrel_dbf_eco2_density.toml
+	signoff validate signoff/kestrel_dbf_eco3.toml
+	signoff validate signoff/kestrel_dbf_eco3_density.toml
 
 -include scripts/checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk

@@ -5,11 +5,11 @@ ECO1_PATCH := eco/release_1_1.patch
 ECO1_SOURCES := design.json $(sort $(shell find rtl tb model tests constraints doc -type f -not -path '*/__pycache__/*'))
 
 # Same scheme as the release's stamps: the hash of the inputs, rewritten only when it changes
-eco1_stamp = $(shell mkdir -p $(ECO1)/$1 && (echo $2; cat $2) | sha256sum > $(ECO1)/$1/inputs.new \
-	&& (cmp -s $(ECO1)/$1/inputs.new $(ECO1)/$1/inputs || mv $(ECO1)/$1/inputs.new $(ECO1)/$1/inputs); \
-	rm -f $(ECO1)/$1/inputs.new; echo $(ECO1)/$1/inputs)
+eco1_stamp = $(shell mkdir -p $(ECO1)/$1 && (echo $2; cat $2) | sha256sum > $(ECO1)/$1/inputs.$$$$ \
+	&& (cmp -s $(ECO1)/$1/inputs.$$$$ $(ECO1)/$1/inputs || mv $(ECO1)/$1/inputs.$$$$ $(ECO1)/$1/inputs); \
+	rm -f $(ECO1)/$1/inputs.$$$$; echo $(ECO1)/$1/inputs)
 
-.PHONY: eco1-src eco1-synth eco1-tests eco1-bench eco1 eco1-final eco1-views eco1-pictures eco1-own-signoff
+.PHONY: eco1-src eco1-synth eco1-tests eco1-bench eco1 eco1-final eco1-views eco1-pictures eco1-signoff eco1-own-signoff
 
 eco1-src: $(ECO1)/src/patched
 eco1-synth: $(ECO1)/synth/synth.v
@@ -94,9 +94,15 @@ $(ECO1)/final/layout.png: $(ECO1)/final/final.odb eco/picture.tcl
 		PICTURE_HIDE="Nets/Power Nets/Ground" QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) eco/picture.tcl > $(@D)/layout_picture.log 2>&1
 
+# The release's sign-off run
+eco1-signoff: eco1-final eco1-synth
+	signoff run signoff/kestrel_dbf_eco1.toml --out build/signoff/eco1 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
 # The own scripts on the release 1.1 database and views
-eco1-own-signoff: eco1-views
-	$(MAKE) own-signoff CHECK_DB=$(ECO1)/final/final.odb CHECK_TREE_DB=$(ECO1)/final/final.odb \
+ECO1_CHECKS := build/checks/eco1
+
+eco1-own-signoff: eco1-views eco1-src
+	$(MAKE) own-signoff CHECK_BUILD=$(ECO1_CHECKS) CHECK_DB=$(ECO1)/final/final.odb CHECK_TREE_DB=$(ECO1)/final/final.odb \
 		CHECK_SPEF_DIR=$(ECO1)/views LIBERTY_VIEWS=$(ECO1)/views VIEW_STA_DIR=$(ECO1)/views \
 		VIEW_STA_REPORT=build/signoff/eco1/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json
 

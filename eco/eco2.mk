@@ -5,11 +5,11 @@ ECO2_CONFIG := eco/config_1_2.tcl
 OPENROAD_PYTHON := openroad -python -no_init -no_splash
 
 # Same scheme as the other releases' stamps: the hash of the inputs, rewritten only when it changes
-eco2_stamp = $(shell mkdir -p $(ECO2)/$1 && (echo $2; cat $2) | sha256sum > $(ECO2)/$1/inputs.new \
-	&& (cmp -s $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs || mv $(ECO2)/$1/inputs.new $(ECO2)/$1/inputs); \
-	rm -f $(ECO2)/$1/inputs.new; echo $(ECO2)/$1/inputs)
+eco2_stamp = $(shell mkdir -p $(ECO2)/$1 && (echo $2; cat $2) | sha256sum > $(ECO2)/$1/inputs.$$$$ \
+	&& (cmp -s $(ECO2)/$1/inputs.$$$$ $(ECO2)/$1/inputs || mv $(ECO2)/$1/inputs.$$$$ $(ECO2)/$1/inputs); \
+	rm -f $(ECO2)/$1/inputs.$$$$; echo $(ECO2)/$1/inputs)
 
-.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad \
+.PHONY: eco2 eco2-final eco2-views eco2-pictures eco2-signoff eco2-own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad \
 	lef-antenna-bad lef-antenna-top
 
 eco2: $(ECO2)/eco/eco.odb
@@ -64,29 +64,35 @@ $(ECO2)/views/kestrel_dbf_pins.txt: $(ECO2)/final/final.odb $(call eco2_stamp,vi
 		|| { grep "^lef-antenna" $(ECO2)/lef_antenna/lef_antenna.log; tail -5 $(ECO2)/lef_antenna/lef_antenna.log; exit 1; }
 	grep "^lef-antenna" $(ECO2)/lef_antenna/lef_antenna.log
 
+# Release 1.2's own scripts write into a folder of their own. The checks of the spares and the LEF
+# antenna values read release 1.2's build unless a later release that keeps them names its own.
+ECO2_CHECKS := build/checks/eco2
+SPARE_BUILD ?= $(ECO2)
+SPARE_CHECKS ?= $(ECO2_CHECKS)
+
 # A chip's antenna check with release 1.2's abstract must find the 400 um net into a macro input and pass
 # the 20 um one; with the abstract that has no antenna values it finds neither, which is why the step exists.
 lef-antenna-top:
-	mkdir -p $(CHECK_BUILD)
-	FLOW_CONFIG=$(ECO2_CONFIG) LEF_MACRO=$(ECO2)/views/kestrel_dbf.lef $(OPENROAD) tests/cases/lef_antenna_top.tcl \
-		> $(CHECK_BUILD)/lef_antenna_top.log 2>&1 || { tail -5 $(CHECK_BUILD)/lef_antenna_top.log; exit 1; }
-	grep "^lef-antenna-top" $(CHECK_BUILD)/lef_antenna_top.log
-	grep -qx "lef-antenna-top: 1 violating nets: long_in" $(CHECK_BUILD)/lef_antenna_top.log
-	FLOW_CONFIG=$(ECO2_CONFIG) LEF_MACRO=$(ECO2)/lef_antenna/kestrel_dbf_abstract.lef $(OPENROAD) tests/cases/lef_antenna_top.tcl \
-		> $(CHECK_BUILD)/lef_antenna_top_bare.log 2>&1 || { tail -5 $(CHECK_BUILD)/lef_antenna_top_bare.log; exit 1; }
-	grep "^lef-antenna-top" $(CHECK_BUILD)/lef_antenna_top_bare.log
-	grep -qx "lef-antenna-top: 0 violating nets: " $(CHECK_BUILD)/lef_antenna_top_bare.log
+	mkdir -p $(SPARE_CHECKS)
+	FLOW_CONFIG=$(ECO2_CONFIG) LEF_MACRO=$(SPARE_BUILD)/views/kestrel_dbf.lef $(OPENROAD) tests/cases/lef_antenna_top.tcl \
+		> $(SPARE_CHECKS)/lef_antenna_top.log 2>&1 || { tail -5 $(SPARE_CHECKS)/lef_antenna_top.log; exit 1; }
+	grep "^lef-antenna-top" $(SPARE_CHECKS)/lef_antenna_top.log
+	grep -qx "lef-antenna-top: 1 violating nets: long_in" $(SPARE_CHECKS)/lef_antenna_top.log
+	FLOW_CONFIG=$(ECO2_CONFIG) LEF_MACRO=$(SPARE_BUILD)/lef_antenna/kestrel_dbf_abstract.lef $(OPENROAD) tests/cases/lef_antenna_top.tcl \
+		> $(SPARE_CHECKS)/lef_antenna_top_bare.log 2>&1 || { tail -5 $(SPARE_CHECKS)/lef_antenna_top_bare.log; exit 1; }
+	grep "^lef-antenna-top" $(SPARE_CHECKS)/lef_antenna_top_bare.log
+	grep -qx "lef-antenna-top: 0 violating nets: " $(SPARE_CHECKS)/lef_antenna_top_bare.log
 
 # The antenna step must fail when the abstract lacks one of the database's signal pins.
 lef-antenna-bad:
-	mkdir -p $(CHECK_BUILD)
-	sed '/^  PIN m_axis_tdata\[0\]$$/,/^  END m_axis_tdata\[0\]$$/d' $(ECO2)/lef_antenna/kestrel_dbf_abstract.lef \
-		> $(CHECK_BUILD)/lef_antenna_bad.lef
-	! grep -q "PIN m_axis_tdata\[0\]$$" $(CHECK_BUILD)/lef_antenna_bad.lef
-	! LEF_DB=$(ECO2)/final/final.odb LEF_TECH=$(PLATFORM_DIR)/lef/sg13g2_tech.lef LEF_IN=$(CHECK_BUILD)/lef_antenna_bad.lef \
-		LEF_OUT=$(CHECK_BUILD)/lef_antenna_bad_out.lef $(OPENROAD_PYTHON) flow/lef_antenna.py > $(CHECK_BUILD)/lef_antenna_bad.log 2>&1
-	grep "^lef-antenna" $(CHECK_BUILD)/lef_antenna_bad.log
-	grep -q "signal pins of the database are not in" $(CHECK_BUILD)/lef_antenna_bad.log
+	mkdir -p $(SPARE_CHECKS)
+	sed '/^  PIN m_axis_tdata\[0\]$$/,/^  END m_axis_tdata\[0\]$$/d' $(SPARE_BUILD)/lef_antenna/kestrel_dbf_abstract.lef \
+		> $(SPARE_CHECKS)/lef_antenna_bad.lef
+	! grep -q "PIN m_axis_tdata\[0\]$$" $(SPARE_CHECKS)/lef_antenna_bad.lef
+	! LEF_DB=$(SPARE_BUILD)/final/final.odb LEF_TECH=$(PLATFORM_DIR)/lef/sg13g2_tech.lef LEF_IN=$(SPARE_CHECKS)/lef_antenna_bad.lef \
+		LEF_OUT=$(SPARE_CHECKS)/lef_antenna_bad_out.lef $(OPENROAD_PYTHON) flow/lef_antenna.py > $(SPARE_CHECKS)/lef_antenna_bad.log 2>&1
+	grep "^lef-antenna" $(SPARE_CHECKS)/lef_antenna_bad.log
+	grep -q "signal pins of the database are not in" $(SPARE_CHECKS)/lef_antenna_bad.log
 
 # The spare cell file for a later metal-only fix
 $(ECO2)/views/kestrel_dbf_spares.txt: $(ECO2)/final/final.odb eco/spare_file.tcl
@@ -105,37 +111,42 @@ $(ECO2)/final/layout.png: $(ECO2)/final/final.odb eco/picture.tcl
 
 # Every register within the reach of a complete, tied cluster, on release 1.2's final database
 spare-reach:
-	mkdir -p $(CHECK_BUILD)
-	FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(ECO2)/final/final.odb $(OPENROAD) scripts/spare_reach.tcl \
-		> $(CHECK_BUILD)/spare_reach.log 2>&1 || { grep "^spare-reach" $(CHECK_BUILD)/spare_reach.log | tail -15; exit 1; }
-	grep "^spare-reach" $(CHECK_BUILD)/spare_reach.log
+	mkdir -p $(SPARE_CHECKS)
+	FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(SPARE_BUILD)/final/final.odb $(OPENROAD) scripts/spare_reach.tcl \
+		> $(SPARE_CHECKS)/spare_reach.log 2>&1 || { grep "^spare-reach" $(SPARE_CHECKS)/spare_reach.log | tail -15; exit 1; }
+	grep "^spare-reach" $(SPARE_CHECKS)/spare_reach.log
 
 # The same database with the east region's clusters left out must fail.
 spare-reach-bad:
-	mkdir -p $(CHECK_BUILD)
-	! FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(ECO2)/final/final.odb SPARE_DROP='*_east' $(OPENROAD) scripts/spare_reach.tcl \
-		> $(CHECK_BUILD)/spare_reach_bad.log 2>&1
-	grep "^spare-reach" $(CHECK_BUILD)/spare_reach_bad.log | tail -4
-	grep -q "over the reach of" $(CHECK_BUILD)/spare_reach_bad.log
+	mkdir -p $(SPARE_CHECKS)
+	! FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(SPARE_BUILD)/final/final.odb SPARE_DROP='*_east' $(OPENROAD) scripts/spare_reach.tcl \
+		> $(SPARE_CHECKS)/spare_reach_bad.log 2>&1
+	grep "^spare-reach" $(SPARE_CHECKS)/spare_reach_bad.log | tail -4
+	grep -q "over the reach of" $(SPARE_CHECKS)/spare_reach_bad.log
 
 # The reroute count must fail when the ECO's new nets are not named, since they are then nets that the
 # start lacks.
 reroutes-bad:
-	mkdir -p $(CHECK_BUILD)
+	mkdir -p $(ECO2_CHECKS)
 	! python3 eco/reroutes.py $(ECO2)/eco/spares/start.def $(ECO2)/eco/spares/eco.def --new /dev/null \
-		--out $(CHECK_BUILD)/reroutes_bad.txt > $(CHECK_BUILD)/reroutes_bad.log 2>&1
-	grep -q "nets are new but not the ECO's" $(CHECK_BUILD)/reroutes_bad.log
+		--out $(ECO2_CHECKS)/reroutes_bad.txt > $(ECO2_CHECKS)/reroutes_bad.log 2>&1
+	grep -q "nets are new but not the ECO's" $(ECO2_CHECKS)/reroutes_bad.log
 
 # The scan shift check must fail on release 1.2's database when the spare registers are not named,
 # since they are scan flops on no chain.
 scan-shift-spares-bad: $(CHECK_CELLS)
-	mkdir -p $(CHECK_BUILD)
-	! SCAN_SPARES= scripts/scan_shift.sh $(ECO2)/final/final.odb > $(CHECK_BUILD)/scan_spares_bad.log 2>&1
-	grep -q "scan flops on no chain" $(CHECK_BUILD)/scan_spares_bad.log
+	mkdir -p $(SPARE_CHECKS)
+	! SCAN_OUT=$(SPARE_CHECKS)/scan_spares_bad CHECK_CELLS=$(CHECK_CELLS) SCAN_SPARES= scripts/scan_shift.sh $(SPARE_BUILD)/final/final.odb \
+		> $(SPARE_CHECKS)/scan_spares_bad.log 2>&1
+	grep -q "scan flops on no chain" $(SPARE_CHECKS)/scan_spares_bad.log
+
+# The release's sign-off run, with release 1.1's sources and netlist
+eco2-signoff: eco2-final eco1-synth
+	signoff run signoff/kestrel_dbf_eco2.toml --out build/signoff/eco2 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The own scripts on the release 1.2 database and views, and the reach of its spares
-eco2-own-signoff: eco2-views
-	$(MAKE) own-signoff CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
+eco2-own-signoff: eco2-views eco1-src
+	$(MAKE) own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top \
+		CHECK_BUILD=$(ECO2_CHECKS) CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
 		CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
 		VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
-	$(MAKE) spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top

@@ -1,6 +1,8 @@
 # Own sign-off checks: scan shift, clock tree, idle power and Liberty views
 
-CHECK_BUILD := build/checks
+# Each release has a folder of its own, given by its own-signoff, since make signoff runs the releases'
+# scripts side by side.
+CHECK_BUILD := build/checks/kestrel_dbf
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECK_CELLS := $(CHECK_BUILD)/cells/sg13g2_stdcell.v
@@ -31,29 +33,32 @@ $(CHECK_CELLS): $(CHECK_CELL_LIBERTY) tests/scan/sg13g2_slgcp_1.v
 	rm $@.body
 
 scan-shift: $(CHECK_CELLS)
-	SCAN_SPARES="$(CHECK_SPARES)" scripts/scan_shift.sh $(CHECK_DB)
+	SCAN_OUT=$(CHECK_BUILD)/scan CHECK_CELLS=$(CHECK_CELLS) SCAN_SPARES="$(CHECK_SPARES)" scripts/scan_shift.sh $(CHECK_DB)
 
 clock-tree:
 	CLOCK_DB=$(CHECK_TREE_DB) $(if $(CHECK_SPEF_DIR),CLOCK_SPEF_DIR=$(CHECK_SPEF_DIR)) \
 	    $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 idle-power: $(CHECK_CELLS)
-	DESIGN_JSON=$(CHECK_DESIGN_JSON) scripts/idle_power.sh $(CHECK_DB) $(firstword $(wildcard $(CHECK_SPEF_DIR)/*typical.spef))
+	POWER_OUT=$(CHECK_BUILD)/power CHECK_CELLS=$(CHECK_CELLS) DESIGN_JSON=$(CHECK_DESIGN_JSON) \
+	    scripts/idle_power.sh $(CHECK_DB) $(firstword $(wildcard $(CHECK_SPEF_DIR)/*typical.spef))
 
 liberty-check:
-	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(LIBERTY_VIEWS) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR))
+	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(LIBERTY_VIEWS) --out $(CHECK_BUILD)/liberty \
+	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR))
 
 own-signoff: scan-shift clock-tree idle-power liberty-check view-sta
 
 # Each check must fail on its known bad input. The scan netlists with two chains crossed or one cut
 # come from the same database, and the simulation must report the miss, not stop on its own.
 scan-shift-bad: $(CHECK_CELLS)
-	! scripts/scan_shift.sh $(CHECK_DB) swapped
+	! SCAN_OUT=$(CHECK_BUILD)/scan CHECK_CELLS=$(CHECK_CELLS) scripts/scan_shift.sh $(CHECK_DB) swapped
 	grep -q "^SCAN FAIL" $(CHECK_BUILD)/scan/sim_swapped.log
-	! scripts/scan_shift.sh $(CHECK_DB) cut
+	! SCAN_OUT=$(CHECK_BUILD)/scan CHECK_CELLS=$(CHECK_CELLS) scripts/scan_shift.sh $(CHECK_DB) cut
 	grep -q "^SCAN FAIL" $(CHECK_BUILD)/scan/sim_cut.log
 
 clock-tree-bad:
+	mkdir -p $(CHECK_BUILD)
 	! CLOCK_DB=$(CHECK_TREE_DB) CLOCK_INSERTION_NS=0.1 CLOCK_SKEW_NS=0.1 $(CHECK_OPENROAD) scripts/clock_tree.tcl \
 	    > $(CHECK_BUILD)/clock_tight.log 2>&1
 	grep -q "skew .* is over 0.100 ns" $(CHECK_BUILD)/clock_tight.log
@@ -69,7 +74,7 @@ idle-power-bad:
 # Views written from this checkout's own STA sessions, one corner each, to develop against until the
 # back end writes its own
 liberty-check-views:
-	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/views --write-views
+	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/views --out $(CHECK_BUILD)/liberty --write-views
 
 # A slow view with the setup of one input moved by 3% of the clk_core period must fail.
 liberty-check-bad:
@@ -78,7 +83,7 @@ liberty-check-bad:
 	python3 scripts/liberty_check.py --shift $(firstword $(wildcard $(LIBERTY_VIEWS)/*slow*.lib) \
 	    $(CHECK_BUILD)/liberty/views/kestrel_dbf_slow.lib) $(CHECK_BUILD)/liberty/bad/kestrel_dbf_slow.lib "s_axis_tdata[5]"
 	! python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/bad --corners slow \
-	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/bad.log
+	    --out $(CHECK_BUILD)/liberty/bad $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/bad.log
 	grep -q "FAIL slow setup s_axis_tdata\[5\]" $(CHECK_BUILD)/liberty/bad.log
 	# A slow view whose most loaded output pin has lost its capacitance must fail on that pin's
 	# clock-to-output arc, which the check looks up at the external load plus that capacitance.
@@ -88,7 +93,7 @@ liberty-check-bad:
 	    $(CHECK_BUILD)/liberty/views/kestrel_dbf_slow.lib) $(CHECK_BUILD)/liberty/unloaded/kestrel_dbf_slow.lib \
 	    | tail -1 > $(CHECK_BUILD)/liberty/unloaded/port.txt
 	! python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/unloaded --corners slow \
-	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/unloaded.log
+	    --out $(CHECK_BUILD)/liberty/unloaded $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/unloaded.log
 	grep -qF "FAIL slow output $$(cat $(CHECK_BUILD)/liberty/unloaded/port.txt) to clk_core" $(CHECK_BUILD)/liberty/unloaded.log
 
 	# A slow view whose latest clk_core insertion is 3% of the period late must fail on that arc.
@@ -97,7 +102,7 @@ liberty-check-bad:
 	python3 scripts/liberty_check.py --tree $(firstword $(wildcard $(LIBERTY_VIEWS)/*slow*.lib) \
 	    $(CHECK_BUILD)/liberty/views/kestrel_dbf_slow.lib) $(CHECK_BUILD)/liberty/tree/kestrel_dbf_slow.lib clk_core
 	! python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(CHECK_BUILD)/liberty/tree --corners slow \
-	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/tree.log
+	    --out $(CHECK_BUILD)/liberty/tree $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) > $(CHECK_BUILD)/liberty/tree.log
 	grep -q "FAIL slow insertion_max clk_core to clk_core" $(CHECK_BUILD)/liberty/tree.log
 
 # Hand-off views timed in OpenSTA against the last whole sign-off run, one session a corner

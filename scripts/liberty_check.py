@@ -281,7 +281,7 @@ def main():
     parser.add_argument("--db", default="build/kestrel_dbf/final/final.odb")
     parser.add_argument("--views", default="build/kestrel_dbf/views")
     parser.add_argument("--spef-dir", help="folder of *CORNER.spef files; without it parasitics are estimated")
-    parser.add_argument("--out", default="build/checks/liberty")
+    parser.add_argument("--out", default="build/checks/kestrel_dbf/liberty")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--write-views", action="store_true",
                         help="write a view of each corner from its STA session into --views first")

@@ -4,8 +4,8 @@ set -euo pipefail
 
 database=${1:?usage: scripts/scan_shift.sh DATABASE [netlist, or the broken swapped or cut]}
 variant=${2:-netlist}
-out=build/checks/scan
-cells=build/checks/cells/sg13g2_stdcell.v
+out=${SCAN_OUT:-build/checks/kestrel_dbf/scan}
+cells=${CHECK_CELLS:-build/checks/kestrel_dbf/cells/sg13g2_stdcell.v}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
 

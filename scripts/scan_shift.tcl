@@ -1,6 +1,6 @@
 # Scan chain lengths traced in a database, its netlist, and two broken copies of it
 set db [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/kestrel_dbf/final/final.odb"}]
-set out [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "build/checks/scan"}]
+set out [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "build/checks/kestrel_dbf/scan"}]
 set chain_count 8
 file mkdir $out
 
