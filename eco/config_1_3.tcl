@@ -5,7 +5,8 @@ set build_dir build/kestrel_dbf_eco3
 set start_db build/kestrel_dbf_eco2/final/final.odb
 
 # fill (doc/floorplan.rst, section Fill)
-# Nets on a path with less setup slack than this at slow, and every clock net, are kept clear of fill.
-set fill_guard_slack 0.6
+# Nets on a path with less setup slack at slow than the first bound get the near guard and those under
+# the second the wide one (eco/fill.py gives their distances). Clock nets get none.
+set fill_guard_slack {0.5 0.8}
 set fill_guard_clock 0
 set start_spef build/kestrel_dbf_eco2/views/kestrel_dbf_slow.spef

@@ -10,7 +10,8 @@ eco3_stamp = $(shell mkdir -p $(ECO3)/$1 && (echo $2; cat $2) | sha256sum > $(EC
 	&& (cmp -s $(ECO3)/$1/inputs.$$$$ $(ECO3)/$1/inputs || mv $(ECO3)/$1/inputs.$$$$ $(ECO3)/$1/inputs); \
 	rm -f $(ECO3)/$1/inputs.$$$$; echo $(ECO3)/$1/inputs)
 
-.PHONY: eco3-final eco3-views eco3-signoff eco3-own-signoff eco3-density eco3-pictures fill-timing fill-timing-bad
+.PHONY: eco3-final eco3-views eco3-signoff eco3-own-signoff eco3-density eco3-pictures fill-timing fill-timing-bad \
+	fill-nets fill-nets-bad
 
 eco3-final: $(ECO3)/final/final.gds
 eco3-views: $(ECO3)/views/kestrel_dbf_pins.txt
@@ -108,6 +109,25 @@ fill-timing-bad:
 	grep "^fill-timing:" $(FILL_TIMING)_unguarded/timing.log | tail -4
 	grep -q "^fill-timing: FAIL, .*spare reach" $(FILL_TIMING)_unguarded/timing.log
 
+# The sign-off's frozen check counts the database's fill as one rerouted net. Release 1.3's DEF must hold
+# release 1.2's nets and supply nets line for line, and a DEF with one net's route moved must fail.
+fill_nets = mkdir -p $2 \
+	&& sed -n '/^SPECIALNETS/,/^END NETS/p' $(ECO2)/final/final.def > $2/nets_start.def \
+	&& sed -n '/^SPECIALNETS/,/^END NETS/p' $1 > $2/nets_final.def \
+	&& test -s $2/nets_start.def \
+	&& cmp $2/nets_start.def $2/nets_final.def \
+	&& echo "fill-nets: $$(grep -c '^ *- ' $2/nets_final.def) nets and supply nets of $1 as in release 1.2"
+
+fill-nets:
+	$(call fill_nets,$(ECO3)/final/final.def,$(ECO3_CHECKS)/fill_nets)
+
+fill-nets-bad:
+	mkdir -p $(ECO3_CHECKS)/fill_nets_bad
+	awk '/^NETS/ { nets = 1 } nets && !moved && /ROUTED Metal2 \( [0-9]+ / { sub(/ROUTED Metal2 \( [0-9]+ /, "ROUTED Metal2 ( 1 "); moved = 1 } \
+		{ print }' $(ECO3)/final/final.def > $(ECO3_CHECKS)/fill_nets_bad/moved.def
+	! cmp -s $(ECO3)/final/final.def $(ECO3_CHECKS)/fill_nets_bad/moved.def
+	! { $(call fill_nets,$(ECO3_CHECKS)/fill_nets_bad/moved.def,$(ECO3_CHECKS)/fill_nets_bad); }
+
 eco3-signoff: eco3-final eco1-synth
 	signoff run signoff/kestrel_dbf_eco3.toml --out build/signoff/eco3 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
@@ -118,7 +138,7 @@ eco3-density: eco3-final eco1-src
 # timing with fill
 eco3-own-signoff: eco3-views eco1-src
 	$(MAKE) own-signoff spare-reach spare-reach-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top \
-		fill-timing fill-timing-bad \
+		fill-timing fill-timing-bad fill-nets fill-nets-bad \
 		CHECK_BUILD=$(ECO3_CHECKS) CHECK_DB=$(ECO3)/final/final.odb CHECK_TREE_DB=$(ECO3)/final/final.odb \
 		CHECK_SPEF_DIR=$(ECO3)/views LIBERTY_VIEWS=$(ECO3)/views VIEW_STA_DIR=$(ECO3)/views \
 		VIEW_STA_REPORT=build/signoff/eco3/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*' \

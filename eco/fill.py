@@ -22,8 +22,11 @@ LAYERS = {
     "Activ": (1, [(3.4, 3.4, 5.0, 5.0), (1.6, 1.6, 2.2, 2.2)], 1.5, 1.5, 0.6, False),
 }
 BASE_LAYERS = ["Activ"]
-# Fill keeps this far from a guarded net's wires on every metal layer.
-GUARD_KEEP_OFF = 3.0
+# Fill keeps the near guard's distance from a guarded net's wires on every metal layer, and the wide
+# guard's on their own layer and the layers above and below.
+STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+NEAR_GUARD = 5.0
+WIDE_GUARD = 1.5
 FILL_DATATYPE = 22
 PIN_DATATYPE = 2
 BOUNDARY = (189, 4)
@@ -147,13 +150,12 @@ for boxes in srams.values():
     for box in boxes:
         sram_region.insert(box)
 
-# wires of the guarded nets, on any layer
-guard_region = pya.Region()
+# wires of the guarded nets by guard and layer
+guarded = {}
 with open(guard) as stream:
     for line in stream:
-        layer, gx1, gy1, gx2, gy2 = line.split()
-        guard_region.insert(pya.Box(int(gx1), int(gy1), int(gx2), int(gy2)))
-guard_region = guard_region.sized(um(GUARD_KEEP_OFF))
+        layer, gx1, gy1, gx2, gy2, level = line.split()
+        guarded.setdefault((level, layer), pya.Region()).insert(pya.Box(int(gx1), int(gy1), int(gx2), int(gy2)))
 
 shapes = []
 report = []
@@ -169,7 +171,11 @@ for name in layers.split():
         blocked = drawn_region(layer).sized(um(keep_off)) + pin_region(layer).sized(um(pin_keep_off))
         if not over_srams:
             blocked += sram_region.sized(um(keep_off))
-        blocked += guard_region
+        for (level, other), region in guarded.items():
+            if level == "near":
+                blocked += region.sized(um(NEAR_GUARD))
+            elif abs(STACK.index(other) - STACK.index(name)) <= 1:
+                blocked += region.sized(um(WIDE_GUARD))
     fill = whole_tiles(sizes, inner - blocked, space)
 
     drawing = drawn_region(layer, drawing_only=True)

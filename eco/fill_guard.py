@@ -1,5 +1,5 @@
 # Wire shapes of the nets that the fill keeps clear of, from the database and the net list that
-# eco/release_1_3.tcl writes; one "layer x1 y1 x2 y2" line (database units) a shape
+# eco/fill_guard.tcl writes; one "layer x1 y1 x2 y2 guard" line (database units) a shape
 import os
 
 import odb
@@ -9,11 +9,12 @@ odb.read_db(database, os.environ["GUARD_DB"])
 block = database.getChip().getBlock()
 
 with open(os.environ["GUARD_NETS"]) as stream:
-    names = [line.split()[0] for line in stream if line.strip()]
+    guards = [line.split() for line in stream if line.strip()]
+names = [name for name, _ in guards]
 
 lines = []
 missing = []
-for name in names:
+for name, tier in guards:
     net = block.findNet(name)
     if net is None:
         missing.append(name)
@@ -31,7 +32,7 @@ for name in names:
             # a via's landings lie inside the guard of the wires that it joins
             if shape.isVia():
                 continue
-            lines.append(f"{shape.getTechLayer().getName()} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()}")
+            lines.append(f"{shape.getTechLayer().getName()} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()} {tier}")
 
 if missing:
     print(f"fill-guard: FAIL, {len(missing)} nets of the list are not in the database, first {missing[0]}")

@@ -12,30 +12,38 @@ foreach lib $liberty(slow) { read_liberty $lib }
 read_spef $start_spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set guarded {}
+lassign $fill_guard_slack near_slack wide_slack
+array set tier {}
 foreach net [$block getNets] {
-    if {$fill_guard_clock && [$net getSigType] eq "CLOCK"} { lappend guarded [$net getName] }
+    if {$fill_guard_clock && [$net getSigType] eq "CLOCK"} { set tier([$net getName]) near }
 }
-set clock_nets [llength $guarded]
+proc guard {name slack} {
+    global tier near_slack
+    set level [expr {$slack < $near_slack ? "near" : "wide"}]
+    if {![info exists tier($name)] || $level eq "near"} { set tier($name) $level }
+}
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
     set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack >= $fill_guard_slack} continue
+    if {$slack eq "INF" || $slack >= $wide_slack} continue
     set net [get_nets -of_objects $pin]
     if {$net eq ""} continue
     set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "SIGNAL"} { lappend guarded [$db_net getName] }
+    if {[$db_net getSigType] eq "SIGNAL"} { guard [$db_net getName] $slack }
 }
 foreach port [get_ports -filter "direction==input"] {
     set slack [get_property $port slack_max]
-    if {$slack eq "INF" || $slack >= $fill_guard_slack} continue
+    if {$slack eq "INF" || $slack >= $wide_slack} continue
     set db_net [[$block findBTerm [get_full_name $port]] getNet]
-    if {[$db_net getSigType] eq "SIGNAL"} { lappend guarded [$db_net getName] }
+    if {[$db_net getSigType] eq "SIGNAL"} { guard [$db_net getName] $slack }
 }
-set guarded [lsort -unique $guarded]
 set file [open $out/guard_nets.txt w]
-puts $file [join $guarded \n]
+set near 0
+foreach name [lsort [array names tier]] {
+    puts $file "$name $tier($name)"
+    if {$tier($name) eq "near"} { incr near }
+}
 close $file
-puts "fill-guard: [llength $guarded] nets guarded from fill, $clock_nets of them clock nets, the rest below $fill_guard_slack ns of setup slack at slow"
+puts "fill-guard: [array size tier] nets guarded from fill, $near near and the rest wide, below $near_slack and $wide_slack ns of setup slack at slow"
 
 # die corners in um
 set die [$block getDieArea]
