@@ -227,6 +227,98 @@ The stage takes the fill out of each window and slot, locks every start cell, le
 
 Scan. The spare registers are scan flops outside the eight chains, with SCE and SCD tied low, until a fix uses one. The scan figures count them apart: ``scripts/scan_shift.tcl`` requires every other scan flop on a chain and no spare on one.
 
+Fill
+----
+
+Release 1.3 fills the macro's own layout, so that its GDS meets the kit's density rules by itself and the chip swaps the GDS alone. The fill is found from release 1.2's final layout and changes no cell, net or wire. The metal fill is added to the database as fill shapes and to the GDS on each layer's fill datatype (22). The sign-off's routing check traces the database's fill for shorts, and its drc and density decks read the GDS. The active fill goes into the GDS alone, because the database has no Activ layer. TopMetal2 belongs to the chip and gets none.
+
+Rules. The kit's layout rules (IHP SG13G2 layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22, 5.23, 5.25 and 5.26) bind the macro as follows. Windows are 800 x 800 um, stepped by 400 um.
+
+============= ================ ================ ============================ ==================
+layer         global density   window density   fill shape                   fill space
+============= ================ ================ ============================ ==================
+Activ         35% to 55%       25% to 65%       1.0 to 5.0 um wide           0.42 um; 0.42 to
+                                                                             Activ, 1.1 to Cont
+                                                                             and GatPoly, 1.0 to
+                                                                             NWell edges
+GatPoly       at least 15%     none             0.7 to 5.0 um wide           0.8 um
+Metal1        35% to 60%       none             1.0 to 5.0 um wide           0.42 um, 0.42 to
+                                                                             Metal1
+Metal2 to     35% to 60%       25% to 75%       1.0 to 5.0 um wide           0.42 um, 0.42 to
+Metal5                                                                       the same metal
+TopMetal1     25% to 70%       none             5.0 to 10.0 um wide          3.0 um, 3.0 to
+                                                                             TopMetal1
+TopMetal2     25% to 70%       none             5.0 to 10.0 um wide          3.0 um
+============= ================ ================ ============================ ==================
+
+GatPoly already has 20.0% without fill (run 15), so it gets none, and the poly mask stays release 1.2's. The other layers are filled toward the middle of their range. Metal fill keeps at least 0.43 um from every other shape, which is the rule's 0.42 um on the 5 nm grid, and active fill keeps 0.6 um between its own tiles.
+
+Tiles. Every layer's fill is square or oblong tiles on a grid that starts at the die's lower left corner. A tile goes where it fits whole in the room that the keep-outs leave, the largest size first. Each size is then tried again on its grid moved by half a pitch, and the oblong tiles lie along the layer's wires (upright on Metal2 and Metal4). Because the grid is fixed to the die, a change in one place changes the fill only there, and the same layout always gives the same fill.
+
+=========== ============================================================ ===========================
+layer       tiles (um), largest first                                    keep-off from drawn metal
+=========== ============================================================ ===========================
+Metal1,     4.5 x 4.5, 2.0 x 2.0, 3.0 x 1.0, 1.0 x 1.0                   0.5 um
+Metal3,
+Metal5
+Metal2,     4.5 x 4.5, 2.0 x 2.0, 1.0 x 4.0, 1.0 x 2.0, 1.0 x 1.0         0.43 um on Metal2, 0.5 um on
+Metal4                                                                   Metal4
+TopMetal1   8.0 x 8.0, 5.0 x 5.0                                         3.0 um
+Activ       3.4 x 3.4, 1.6 x 1.6                                         1.5 um from cell outlines
+=========== ============================================================ ===========================
+
+Metal2 needs the rule's own spacing, because the standard cells' pin stubs and the vertical routing leave it little room between the SRAMs. In a trial with the same tiles and guard, 0.43 um gave it half a point more than 0.5 um, and the fill reaches 35.3% against the 35% minimum.
+
+Keep-outs. Fill stays off the following:
+
+* Cells. Active fill lies only outside the cell outlines, filler cells included, so no device layer lies over a cell. It keeps 1.5 um from every outline, which covers the cells' NWell overhang of up to 0.39 um plus the 1.0 um to NWell edges, and the 1.1 um to the cells' GatPoly and contacts. The outlines of release 1.2 are fixed, so the active fill does not change in a later metal-only fix.
+* SRAMs. Their own layout covers Metal1 to Metal4 at 37% to 47%, which already meets the density rules over them, and their LEF blocks those layers, so Metal1 to Metal4 fill keeps out of the SRAM outlines. Their layout has no Metal5 or TopMetal1, and the macro grid already runs Metal5 straps over them, so Metal5 and TopMetal1 fill covers them too. Without it the Metal5 windows over the buffer SRAM column would stay at 8.8%.
+* Pins. Fill keeps 2 um from each signal pin on its layer (4 um on TopMetal1), so that the chip's wire can reach the pin at the edge, and every layer keeps its keep-off from the die edge, so that the chip's shapes at the edge meet the fill spacing rules.
+* Wires and the supply grid. Every drawn shape, supply straps and rails included, keeps the layer's keep-off. The grid needs no more, because capacitance on a supply only adds decoupling.
+* Nets on the tightest paths. ``eco/fill_guard.tcl`` times release 1.2 at slow on its view parasitics and guards the nets of every path with less than 0.8 ns of setup slack (``fill_guard_slack`` in ``eco/config_1_3.tcl``), 2,046 nets. Fill keeps 1.5 um from their wires on the wire's own layer and the layers above and below. The 28 nets of paths under 0.5 ns, the buffer SRAMs' read data among them, are guarded at 5 um on every layer. ``eco/fill_guard.py`` takes the wires from the database. The reason is in Timing below.
+
+Timing. Floating fill couples each wire to ground through its own capacitance, so fill joined to VSS bounds what it adds. ``make fill-timing`` joins the fill to VSS in a copy of the final database, extracts it with the flow's extraction at every corner and times it against the same database without fill, then runs the clock tree check on those parasitics. The sign-off's own extraction reads no fill from a database, so this check stands in for it (integration notes, section Fill). On nets that run at least 80% of 50 um or more on one layer, the fill adds this much capacitance at slow in run 16:
+
+========== ===== ======================== ==========================
+layer      nets  added, median (90%)      share of the net's own,
+                                          median (90%)
+========== ===== ======================== ==========================
+Metal2     283   0.0106 (0.0210) fF/um    6.6% (14.8%)
+Metal3     1,416 0.0123 (0.0284) fF/um    6.6% (19.1%)
+Metal4     326   0.0183 (0.0417) fF/um    11.0% (33.3%)
+Metal5     492   0.0070 (0.0294) fF/um    3.4% (23.2%)
+========== ===== ======================== ==========================
+
+Over every net the fill adds 8.1% (393.1 to 424.8 pF at slow).
+
+A wire with fill on both sides and on the layers above and below gains up to a third of its capacitance, and a path loses the most where its wires are long and its drivers weak. In a trial on release 1.2's layout with fill at 0.5 um and no guard, the paths with 0.6 to 1.5 ns of setup slack at slow lost up to 0.36 ns, and the tightest slack fell from 0.363 to 0.233 ns, on the lane 0 buffer SRAM's B_MEN. Every target still held, but the spares' reach did not (below). In that trial every path with 0.8 ns or more kept at least 0.57 ns, so only the nets of paths under 0.8 ns are guarded. In a second trial with every such net guarded at 1.5 um on its own and the neighbouring layers, the buffer SRAM read path lost 10 ps (0.363 to 0.353 ns), so the nets under 0.5 ns get 5 um on every layer. With both guards the tightest path loses 1 ps:
+
+=============================== ================ ================ =============
+check (run 16)                  without fill     with fill bound  limit
+=============================== ================ ================ =============
+setup slack at slow             +0.363 ns        +0.362 ns        0
+setup slack at typical          +2.410 ns        +2.352 ns        0
+setup slack at fast             +2.976 ns        +2.941 ns        0
+hold slack at slow              +0.091 ns        +0.138 ns        0
+hold slack at typical           +0.079 ns        +0.106 ns        0
+hold slack at fast              +0.050 ns        +0.044 ns        0
+clk_core insertion at slow      2.270 ns         2.342 ns         2.7 ns
+clk_core skew at slow           0.301 ns         0.337 ns         0.6 ns
+clk_core skew at fast           0.130 ns         0.125 ns         0.6 ns
+=============================== ================ ================ =============
+
+The slack figures are the flow's timing (``flow/extract.tcl``), which gives the sign-off's figures without fill. The port budgets are part of these paths. The clock nets are not guarded, because the tree has 0.43 ns of room under its insertion limit and 0.30 ns under its skew limit, and the fill moves it by 0.07 and 0.04 ns.
+
+Spares' reach. The reach of 130 um (section Spare cells) rests on the tightest setup slack at slow and on Metal3's 0.190 fF/um. A metal-only fix removes the fill within 10 um of its new wires on every layer and fills that region again around them. With the fill taken out within 10 um of the guarded nets, the 149 of them that run mostly on Metal3 gain no capacitance that the extraction shows (0.0000 fF/um at the largest), so the new wire's capacitance is Metal3's own. With the tightest slack of 0.362 ns under fill, t(d) = 0.362 ns at d = 131.4 um, which is more than the farthest register's 125.2 um. With the same fill found with no net guarded (``make fill-timing-bad``) the tightest setup slack at slow falls to 0.152 ns and the reach to 7.3 um. ``make fill-timing`` works this out on every run and fails when the reach falls short, and ``make fill-timing-bad`` requires it to fail on the same fill found with no net guarded.
+
+Metal-only fixes. A later fix through the spares keeps the base layers exactly, active fill included, since the cell outlines do not move. It regenerates the metal fill around its own new wires only:
+
+1. Take the fix's new nets into the guard at 10 um on every layer.
+2. Find the fill of each layer again with ``eco/fill.py`` on the fixed layout. The grid is fixed to the die, so only tiles near the new wires change, and ``make fill-timing`` shows what changed.
+3. Replace the database's fill shapes and the GDS's datatype 22 on the metal layers. The active fill (Activ, datatype 22) stays as it is.
+
+Each layer's fill is also written to its own file (``build/kestrel_dbf_eco3/fill/LAYER.txt``, one rectangle a line in database units), so a fix can find the fill of a layer within a region without reading the GDS.
+
 Hand-off views
 --------------
 

@@ -39,22 +39,11 @@ In run 15, 134 inputs drive one delay cell of the hold repair (0.1092 um2 of gat
 Fill
 ----
 
-The macro's GDS has no fill on any layer, and every timing and drop figure of the macro was extracted without fill. The kit's density rules were run on release 1.1's GDS in run 12 (``make density``) and on release 1.2's in run 15 (``make eco2-density``). These fail on release 1.1's, and on release 1.2's within 0.2 points of the same figures (Activ 32.6%, Metal1 27.4%, Metal3 23.3%, and the Metal3 and Metal4 windows down to 18.1% and 11.3%):
+Release 1.3 carries its own fill on Activ and on Metal1 to TopMetal1 inside the outline, and its GDS meets the kit's density rules by itself except TopMetal2's global minimum (Kestrel-DBF physical plan, section Fill). The metal fill is also in the database and the DEF as fill shapes. Releases 1.0 to 1.2 have no fill, so a chip that uses them must fill over the macro on the merged GDS, which the LEF abstract does not allow from the abstract alone.
 
-============ ================================= ==========================================
-layer        global density over the die       800 x 800 um windows below 25%
-============ ================================= ==========================================
-Activ        32.5% (at least 35%)              none
-Metal1       27.2% (at least 35%)              none
-Metal2       19.4% (at least 35%)              10, down to 13.6%
-Metal3       23.2% (at least 35%)              7, down to 18.0%
-Metal4       20.3% (at least 35%)              8, down to 11.2%
-Metal5       12.6% (at least 35%)              12, down to 8.8%
-TopMetal1    13.1% (at least 25%)              not a window rule
-TopMetal2    0% (at least 25%)                 not a window rule
-============ ================================= ==========================================
+The chip must not add fill inside the outline on Activ, GatPoly or Metal1 to TopMetal1. The LEF abstract blocks those metal layers over the whole outline, so a fill step that reads it leaves them alone. The chip fills TopMetal2 over the macro as it likes, since the macro has no TopMetal2 and its global density is the chip's (25% to 70%). Outside the outline the chip fills as usual. The macro's fill keeps its layer's keep-off from the die edge (0.43 um on Metal2, 0.5 um on Metal1 and Metal3 to Metal5, 3.0 um on TopMetal1, 1.5 um on Activ), so the chip's shapes at the edge meet the kit's spacing to fill.
 
-GatPoly (20.2% against at least 15%) and every maximum pass. The global figures count the die alone, so the chip's own density decides them, and TopMetal2 is the chip's layer. The window rules on Metal2 to Metal5 fail inside the outline and need fill there. A fill step that reads the LEF abstract leaves the outline empty, because the abstract blocks every layer up to TopMetal1. Until the macro carries its own fill, the chip must fill on the merged GDS, and the fill inside the outline adds wire capacitance that the macro's views do not include. The misses stand in ``signoff/pending`` under ``kestrel_dbf_eco1_density`` and ``kestrel_dbf_eco2_density``.
+The hand-off SPEF and Liberty views of release 1.3 are release 1.2's and leave the fill out, because the extraction of the sign-off and of the views reads no fill from the database. ``make fill-timing`` bounds what the fill adds by timing the macro with its fill joined to VSS. In run 16 the bound takes the tightest setup slack at slow from 0.363 to 0.362 ns and the hold slack at fast from 0.050 to 0.044 ns, and the clk_core insertion at slow from 2.270 to 2.342 ns with its skew from 0.301 to 0.337 ns. The clock arcs of the Liberty views are therefore up to 0.072 ns early at slow against the filled layout, and the chip should keep that margin where it balances four instances against the views' insertion.
 
 Clocks
 ------

@@ -160,9 +160,19 @@ script                         checks
                                nets into macro inputs (``tests/cases/lef_antenna_top.def``):
                                OpenROAD's ``check_antennas`` must find the 400.4 um net alone, and
                                must find neither with the abstract that has no antenna values.
+``make fill-timing``           release 1.3's fill joined to VSS: setup and hold at slow, typical and
+                               fast against the same database without fill, the clock tree check on
+                               those parasitics, the added capacitance by layer, and the spares' reach
+                               with a fix's wires kept 10 um from fill. It stands in for the sign-off's
+                               timing, whose extraction reads no fill. Fails on the same fill found with
+                               no net guarded (``make fill-timing-bad``), whose reach falls short.
+``make fill-nets``             release 1.3's DEF holds release 1.2's nets and supply nets line for line.
+                               It stands in for the sign-off's count of rerouted nets, which takes the
+                               fill for one. Fails on the DEF with one Metal2 route moved
+                               (``make fill-nets-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and the last on release 1.2, and its views step runs ``flow/lef_antenna.py``. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, and the last two rows with their bad inputs. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -186,12 +196,12 @@ script                         result                                           
                                registers on none
 ``make clock-tree``,           pass on release 1.2, insertion 2.270 ns and skew 0.301 ns at slow;        13
 ``make idle-power``            4.6% of full load (2.051 mW against 44.968 mW)
-``make liberty-check``,        pass on release 1.2, 622 arcs, worst 0.032 ns at slow; every figure        13
+``make liberty-check``,        pass on release 1.2, 622 arcs, worst 0.032 ns at slow; every figure       13
 ``make view-sta``              within 1 ps of the sign-off
 ``make spare-reach``           pass, farthest register 125.2 um from a complete cluster against 130 um   13
 ``flow/lef_antenna.py``        pass, 437 signal pins written and read back: 212 inputs with gate area,   15
                                211 outputs with diffusion area, 14 unread inputs with none
-``make lef-antenna-top``       pass, the 400.4 um net at a cumulative ratio of 732.78 against 200,      15
+``make lef-antenna-top``       pass, the 400.4 um net at a cumulative ratio of 732.78 against 200,       15
                                the 20.4 um net clean; with the bare abstract neither is found
 ============================== ========================================================================= =====
 

@@ -67,8 +67,8 @@ $(ECO3)/views/kestrel_dbf_pins.txt: $(ECO3)/final/final.odb $(call eco3_stamp,vi
 	FLOW_CONFIG=$(ECO3_CONFIG) $(OPENROAD) eco/spare_file.tcl > $(@D)/spare_file.log 2>&1 \
 		|| (tail -20 $(@D)/spare_file.log; exit 1)
 
-# A picture of one region with its fill, in the spine column between the lane 0 and lane 1 buffers
-FILL_PICTURE_WINDOW := 720 240 780 285
+# A picture of one region with its fill, in the east column at the central strip's height
+FILL_PICTURE_WINDOW := 1450 600 1510 645
 eco3-pictures: $(ECO3)/final/fill.png
 
 $(ECO3)/final/fill.png: $(ECO3)/final/final.gds eco/fill_picture.py
