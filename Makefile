@@ -259,6 +259,10 @@ $(SIGNOFF_STATUS)/density: eco1-final eco1-src
 $(SIGNOFF_STATUS)/eco2-density: eco2-final eco1-src
 $(SIGNOFF_STATUS)/eco3-density: eco3-final eco1-src
 
+# The earlier releases' own scripts wait for the chain's end too. Make hands a free job to any step that
+# is ready, and in run 16 they took the jobs that release 1.3's sign-off run, the longest path, needed.
+$(SIGNOFF_STATUS)/own-signoff $(SIGNOFF_STATUS)/eco1-own-signoff $(SIGNOFF_STATUS)/eco2-own-signoff: | eco3-final
+
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
