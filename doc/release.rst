@@ -1,7 +1,69 @@
 Kestrel-DBF releases
 ====================
 
-Release 1.2 is the current hand-off. It adds spare cells to release 1.1's layout and changes no function. Release 1.1 changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+Release 1.3 is the current hand-off. It adds fill to release 1.2's layout and changes no cell, net or function. Release 1.2 adds spare cells to release 1.1's layout and changes no function. Release 1.1 changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+
+Release 1.3
+-----------
+
+Releases 1.1 and 1.2 carry no fill, so the kit's density rules fail on their GDS, and a chip that used them would have to fill over the macro on the merged GDS, adding capacitance that the macro's views do not count. Release 1.3 adds fill to release 1.2's routed layout on Activ and on Metal1 to TopMetal1, without moving a cell or changing a wire, so that the macro meets the density rules on its own GDS. TopMetal2 belongs to the chip and gets none. The rules, tiles, keep-outs, timing and the way a later metal-only fix regenerates the fill are derived in the Kestrel-DBF physical plan, section Fill.
+
+There is no RTL change and no patch. ``eco/fill_guard.tcl`` finds the nets on the tightest paths, ``eco/fill.py`` finds each layer's fill in release 1.2's GDS, and ``eco/release_1_3.tcl`` adds the metal fill to release 1.2's final database as fill shapes. The GDS is release 1.2's with every layer's fill in its top cell. The sign-off configuration ``signoff/kestrel_dbf_eco3.toml`` takes release 1.1's RTL and synthesis netlist, and its frozen check starts from release 1.2's final database and holds ports, netlist, pins, pin order, outline, clock tree, placement, logic and every via layer. It does not hold the base layers. The database's are unchanged, but the active fill changes the Activ mask in the GDS.
+
+Fill
+~~~~
+
+The fill of run 16, from ``build/kestrel_dbf_eco3/fill/fill.rpt``. The densities are the stage's own estimates, which count an SRAM's shapes as its mean density over its outline; the kit's deck gives the figures of the results table below.
+
+=========== ============= ============== ================= ==========
+layer       fill shapes   density before density after     lowest
+                                                           800 um window
+=========== ============= ============== ================= ==========
+Activ       12,806        32.6%          37.4%             36.7%
+Metal1      72,538        27.4%          37.3%             36.3%
+Metal2      78,809        19.4%          35.3%             27.2%
+Metal3      63,214        23.3%          38.2%             28.5%
+Metal4      78,268        22.2%          44.1%             34.8%
+Metal5      147,817       12.6%          53.1%             46.5%
+TopMetal1   7,719         13.1%          32.2%             30.8%
+=========== ============= ============== ================= ==========
+
+Masks. The Activ mask and the Metal1 to TopMetal1 masks change. GatPoly, the implants, the wells, the contacts and every via mask stay as in release 1.2, and TopVia2 and TopMetal2 carry nothing of the macro's. The Metal4 estimate counts the SRAMs' Metal4 pins with their drawing, so it lies about two points over the deck's figure.
+
+Run 16 made release 1.3 from an empty build folder:
+
+=============================== =========================================================================
+item                            result
+=============================== =========================================================================
+cells, nets                     none added, removed, resized or moved, and no net rerouted: the frozen
+                                check passes its 13 items, and ``make fill-nets`` finds release 1.2's
+                                nets and supply nets line for line
+fill                            454,816 metal fill shapes in the database and the GDS, 12,806 active
+                                fill shapes in the GDS
+density rules                   OPEN on TopMetal2's global density alone, its row in ``signoff/pending``, in a trial run on the same fill; every other global and window rule passes (Activ 37.4%, Metal2 35.3%, TopMetal1 32.2%); run 16's own density run was still running at landing
+timing, sign-off                release 1.2's parasitics and slack: setup +0.363 ns at slow, hold
+                                +0.050 ns at fast
+timing, fill joined to VSS      setup +0.362 ns at slow, hold +0.044 ns at fast, clk_core insertion
+                                2.342 ns and skew 0.337 ns at slow (``make fill-timing``)
+spares' reach under fill        131.4 um against the farthest register's 125.2 um
+sign-off verdict                SIGNOFF OPEN, 28 checks pass and goals is open on ``nets_rerouted`` alone, the ``tool:`` row; drc, lvs and routing pass with the fill
+own scripts                     those of releases 1.0 and 1.1 pass in run 16, and those of releases 1.2 and 1.3 were still running at landing; ``make fill-timing`` and ``make fill-nets`` ran on the same fill in the trials, where they pass and their bad inputs fail
+=============================== =========================================================================
+
+What the chip must update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the GDS. The database's DEF now lists the metal fill, and ``make eco3-views`` writes the LEF, Liberty, SPEF, netlist, SDC, pin-order, scan and spare cell files again from it: every view equals release 1.2's, the SPEF files apart from their date line (run 16). The pins, the pin order, the outline and the clock tree are release 1.2's, as the frozen check shows. The chip must not fill inside the outline on Activ to TopMetal1, and it fills TopMetal2 over the macro as it likes (the integration notes, section Fill). The hand-off SPEF and Liberty views leave the fill out, because the extraction reads no fill from the database, so the chip should allow for the bound that ``make fill-timing`` gives.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* TopMetal2's global density is 0% against the kit's 25%, because TopMetal2 is the chip's layer (``kestrel_dbf_eco3_density`` in ``signoff/pending``).
+* The sign-off's timing leaves the fill out. Its extraction of release 1.3's database, fill shapes included, gives release 1.2's parasitics at every corner, so the sign-off's slack, the hand-off SPEF and the Liberty views are release 1.2's. ``make fill-timing`` stands in with the fill joined to VSS, which bounds what floating fill adds, and the row ``fill-timing`` in ``signoff/pending`` says so.
+* The sign-off's frozen comparison counts the database's fill as one rerouted net against the derived goal of none, although the start and final DEFs' nets and supply nets are equal line for line. ``make fill-nets`` compares them and stands in, and the goal's miss stays in ``signoff/pending`` with a ``tool:`` reason, so release 1.3's sign-off ends OPEN.
+* The added capacitance is bounded, not extracted as floating fill, since no extraction here models floating metal.
+* One ``make signoff`` from an empty build folder (run 16) takes about four and a half hours, not the four that were aimed at. Make gave the earlier releases' own scripts the jobs that release 1.3's last stages needed, and the Makefile now holds them until the chain has ended, which has not been run yet.
+* Every open item of release 1.2 below still holds, apart from the fill.
 
 Release 1.2
 -----------
@@ -59,7 +121,7 @@ Open items of release 1.2
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers, as in release 1.1.
 * One mutant survives the testbench, and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
 * The power and the static drop are estimates, as in the earlier releases.
-* ``make signoff`` has not been run from an empty build folder since run 15 added the LEF antenna step (in ``make eco2-views``) and ``make eco2-density`` to it. Both steps were run on run 14's build.
+* Run 15 added the LEF antenna step (in ``make eco2-views``) and ``make eco2-density`` to ``make signoff`` on run 14's build. Run 16 then ran both from an empty build folder, with release 1.2's verdicts of run 14.
 
 Release 1.1
 -----------

@@ -59,3 +59,23 @@ kestrel_dbf_eco2,setup_slack_ns,0.362836
 kestrel_dbf_eco2,synth_cells,28624
 kestrel_dbf_eco2,timed_endpoints,16435
 kestrel_dbf_eco2,wire_length_um,2.15462e+06
+kestrel_dbf_eco3,bench_cycles,8081
+kestrel_dbf_eco3,bench_idle_end_ns,31803.9
+kestrel_dbf_eco3,bench_idle_start_ns,11811.9
+kestrel_dbf_eco3,bench_latency_cycles,8
+kestrel_dbf_eco3,bench_throughput_msps,480.19
+kestrel_dbf_eco3,bench_workload_end_ns,64736.6
+kestrel_dbf_eco3,bench_workload_start_ns,23161.6
+kestrel_dbf_eco3,cell_area_um2,568956
+kestrel_dbf_eco3,core_area_um2,2.30049e+06
+kestrel_dbf_eco3,die_area_um2,2.34342e+06
+kestrel_dbf_eco3,excepted_endpoints,2796
+kestrel_dbf_eco3,exceptions,16
+kestrel_dbf_eco3,hold_slack_ns,0.050455
+kestrel_dbf_eco3,max_delays_ns,68.33
+kestrel_dbf_eco3,period_ns,8.33
+kestrel_dbf_eco3,power_mw,85.335
+kestrel_dbf_eco3,setup_slack_ns,0.362836
+kestrel_dbf_eco3,synth_cells,28624
+kestrel_dbf_eco3,timed_endpoints,16435
+kestrel_dbf_eco3,wire_length_um,2.15462e+06

@@ -4,20 +4,20 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
 
-Release 1.2 is the current hand-off. It is release 1.1's routed layout with 101 clusters of spare cells, so that a later fix can change metal alone, and it keeps release 1.1's function, pins, outline and clock tree. `signoff run signoff/kestrel_dbf_eco2.toml --release` gives SIGNOFF PASS on it with 31 checks (runs 13, 14 and 15), and every own script passes. Release 1.1 makes the rotator saturate to -2047 and +2047 and mends a fault of the SRAMs' BIST_EN pins that keeps release 1.0's own sign-off OPEN (`test=bist` in `signoff/pending`). `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.3 is the current hand-off. It is release 1.2's routed layout with fill on Activ and on Metal1 to TopMetal1, so that the GDS meets the kit's density rules by itself, and it changes no cell, net or wire of release 1.2, whose spare cells, function, pins, outline and clock tree it keeps. Its GDS passes every density rule but TopMetal2's global minimum, which is the chip's layer (a trial on run 16's fill, `runs/16-fill.rst`). The sign-off reads no fill into its timing and counts the fill as one rerouted net, so release 1.3 stays OPEN on a `tool:` row in `signoff/pending`, and `make fill-timing` and `make fill-nets` stand in (section Tools). With the fill joined to VSS, which bounds its capacitance, the tightest setup slack at slow is 0.362 ns and the hold slack at fast 0.044 ns. Release 1.2 signs off with SIGNOFF PASS, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-The GDS has no fill, so the kit's density rules, which the sign-off leaves out unless asked, fail on it, and their misses stand in `signoff/pending` (`doc/integration.rst`, section Fill, says what the chip must do). No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). `make signoff` has not been run from an empty build folder since run 15 added two steps to it (`runs/15-lef-antenna-density.rst`). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (section Open items of release 1.2) and `doc/verification.rst` (section Known weaknesses).
+Run 16 built all four releases with one `make signoff` from an empty build folder: release 1.0 ends OPEN on its two listed rows, releases 1.1 and 1.2 PASS and release 1.3 OPEN on its `tool:` row. It took about four and a half hours rather than the four that were aimed at, and its last steps, release 1.3's own scripts and density run, were still running when this was written (`runs/16-fill.rst`). No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (sections Open items of release 1.3 and 1.2) and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11 and 13 made releases 1.0, 1.1 and 1.2, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and release 1.2's own figure follows where it differs.
+Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0, 1.1, 1.2 and 1.3, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register | runs 09, 11 and 13, sign-off slack | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050) | runs 09, 11 and 13, sign-off slack | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns | runs 09, 11 and 13, `make clock-tree` with extracted parasitics | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast) | runs 09, 11 and 13, `make clock-tree` | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.362 ns | runs 09, 11, 13 and 16, sign-off slack; run 16 trial, `make fill-timing` | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.044) | runs 09, 11, 13 and 16, sign-off slack; run 16 trial, `make fill-timing` | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.342 ns) | runs 09, 11 and 13, `make clock-tree` with extracted parasitics; run 16 trial, `make fill-timing` | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.337 slow) | runs 09, 11 and 13, `make clock-tree`; run 16 trial, `make fill-timing` | met |
 | clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | runs 09, 11 and 13, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
@@ -28,8 +28,8 @@ Each figure names the run that made it (runs 09, 11 and 13 made releases 1.0, 1.
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
 | about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps); release 1.2 places 39,399 cells with its 1,515 spares | runs 09, 11 and 13, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill | runs 09, 11, 12, 13 and 15, sign-off drc and lvs | met without density |
-| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2 | run 13, `make spare-reach` | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); release 1.3's GDS meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15 and 16, sign-off drc and lvs, density runs | met, density on release 1.3 |
+| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 131.4 um | run 13, `make spare-reach`; run 16 trial, `make fill-timing` | met |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
@@ -39,7 +39,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. For release 1.2, which has no RTL of its own, it reads the sign-off configuration and the density configuration with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. For releases 1.2 and 1.3, which have no RTL of their own, it reads their sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
@@ -48,10 +48,11 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make views` | release 1.0's hand-off views: LEF abstract, Liberty at slow, typical and fast, netlist, SPEF, SDC per mode and corner, the pin-order file and the scan chain file (the GDS comes from `make final`) |
 | `make eco1-final`, `eco1-views` | release 1.1: the patch on release 1.0's final database, its final database, GDS and views under `build/kestrel_dbf_eco1/` |
 | `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
-| `make signoff` | all three releases from a clean checkout: release 1.0 to GDS with its sign-off run and own scripts, the release 1.1 ECO with its sign-off run, own scripts and density rules, then the release 1.2 spares with their sign-off run, own scripts, reach check and density rules. It exits 0 when a sign-off run ends OPEN, as release 1.0's does, since the command exits 0 on an open item; read each run's verdict |
-| `make density`, `make eco2-density` | the kit's density rules on the GDS of release 1.1 (`signoff/kestrel_dbf_eco1_density.toml`) and release 1.2 (`signoff/kestrel_dbf_eco2_density.toml`) |
+| `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
+| `make signoff` | all four releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, four at a time. It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict |
+| `make density`, `make eco2-density`, `make eco3-density` | the kit's density rules on the GDS of releases 1.1, 1.2 and 1.3 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff`, `make eco3-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), and release 1.3's the timing with fill (`make fill-timing`) and the nets against release 1.2's (`make fill-nets`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
@@ -61,7 +62,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in `$FLOW_HOME`.
 
-Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. No item needs that at present. The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
+Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. Two items of release 1.3 need that. The sign-off's extraction reads no fill from the database, so its timing leaves release 1.3's fill out, and `make fill-timing` times the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts the database's fill as one rerouted net, and `make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line. The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
 
 ## Documents
 
@@ -69,9 +70,9 @@ Where the sign-off command cannot serve this design, the item stays open in `sig
 |---|---|
 | `doc/spec.rst` | the specification: function, arithmetic, pipeline, commit, BIST, resets, clocks |
 | `doc/interface.rst` | ports, registers and the outcome of every collision |
-| `doc/floorplan.rst` | outline, decks, pins, power grid, clock plan and spare cells with their derivations |
+| `doc/floorplan.rst` | outline, decks, pins, power grid, clock plan, spare cells and fill with their derivations |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/verification.rst` | the model, the testbench runs and the own scripts, with results |
 | `doc/integration.rst` | what the chip needs to place four instances: pins, pitch, clocks, port timing, resets, BIST, scan, spare cells, power and the views |
-| `doc/release.rst` | releases 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
+| `doc/release.rst` | releases 1.3, 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
 | `runs/` | one table of flow runs and a record of each run that decided something |
