@@ -277,7 +277,7 @@ Keep-outs. Fill stays off the following:
 * Wires and the supply grid. Every drawn shape, supply straps and rails included, keeps the layer's keep-off. The grid needs no more, because capacitance on a supply only adds decoupling.
 * Nets on the tightest paths. ``eco/fill_guard.tcl`` times release 1.2 at slow on its view parasitics and guards the nets of every path with less than 0.8 ns of setup slack (``fill_guard_slack`` in ``eco/config_1_3.tcl``), 2,046 nets. Fill keeps 1.5 um from their wires on the wire's own layer and the layers above and below. The 28 nets of paths under 0.5 ns, the buffer SRAMs' read data among them, are guarded at 5 um on every layer. ``eco/fill_guard.py`` takes the wires from the database. The reason is in Timing below.
 
-Timing. Floating fill couples each wire to ground through its own capacitance, so fill joined to VSS bounds what it adds. ``make fill-timing`` joins the fill to VSS in a copy of the final database, extracts it with the flow's extraction at every corner and times it against the same database without fill, then runs the clock tree check on those parasitics. The sign-off's own extraction reads no fill from a database, so this check stands in for it (integration notes, section Fill). On nets that run at least 80% of 50 um or more on one layer, the fill adds this much capacitance at slow (run 16, from the trial on the same fill):
+Timing. Floating fill couples each wire to ground through its own capacitance, so fill joined to VSS bounds what it adds. ``make fill-timing`` joins the fill to VSS in a copy of the final database, extracts it with the flow's extraction at every corner and times it against the same database without fill, then runs the clock tree check on those parasitics. The sign-off's own extraction reads no fill from a database, so this check stands in for it (integration notes, section Fill). On nets that run at least 80% of 50 um or more on one layer, the fill adds this much capacitance at slow in run 16:
 
 ========== ===== ======================== ==========================
 layer      nets  added, median (90%)      share of the net's own,
@@ -294,7 +294,7 @@ Over every net the fill adds 8.1% (393.1 to 424.8 pF at slow).
 A wire with fill on both sides and on the layers above and below gains up to a third of its capacitance, and a path loses the most where its wires are long and its drivers weak. In a trial on release 1.2's layout with fill at 0.5 um and no guard, the paths with 0.6 to 1.5 ns of setup slack at slow lost up to 0.36 ns, and the tightest slack fell from 0.363 to 0.233 ns, on the lane 0 buffer SRAM's B_MEN. Every target still held, but the spares' reach did not (below). In that trial every path with 0.8 ns or more kept at least 0.57 ns, so only the nets of paths under 0.8 ns are guarded. In a second trial with every such net guarded at 1.5 um on its own and the neighbouring layers, the buffer SRAM read path lost 10 ps (0.363 to 0.353 ns), so the nets under 0.5 ns get 5 um on every layer. With both guards the tightest path loses 1 ps:
 
 =============================== ================ ================ =============
-check (run 16 trial)            without fill     with fill bound  limit
+check (run 16)                  without fill     with fill bound  limit
 =============================== ================ ================ =============
 setup slack at slow             +0.363 ns        +0.362 ns        0
 setup slack at typical          +2.410 ns        +2.352 ns        0

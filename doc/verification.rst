@@ -203,12 +203,18 @@ script                         result                                           
                                211 outputs with diffusion area, 14 unread inputs with none
 ``make lef-antenna-top``       pass, the 400.4 um net at a cumulative ratio of 732.78 against 200,       15
                                the 20.4 um net clean; with the bare abstract neither is found
+``make fill-timing``           pass on release 1.3, setup 0.362 ns at slow and hold 0.044 ns at fast     16
+                               with the fill joined to VSS, reach 131.4 um; 7.3 um with no guard
+``make fill-nets``             pass, 38,554 nets and supply nets as in release 1.2                       16
+``make scan-shift``,           pass on release 1.3 with release 1.2's figures                            16
+``make clock-tree``,
+``make idle-power``
 ============================== ========================================================================= =====
 
 What was not run
 ----------------
 
-Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). Release 1.2's (``make spare-reach-bad``, ``reroutes-bad`` and ``scan-shift-spares-bad``) failed as they must on run 13's database, and ``make lef-antenna-bad`` on run 14's (run 15); the others were not run again on it. No chip-level run places four instances with the hand-off views. The kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill (runs 12 and 15, and the Kestrel-DBF integration notes, section Fill).
+Runs 09 and 12 are the only whole runs with the current ECO script, and they gave the same layout, so its margin and its strong drivers on slow stages have been judged on one layout. The own scripts' bad inputs (``make own-signoff-bad``) all failed as they must on run 09's database and views, the Liberty check's new one at ``bist_b_dout[5]`` (0.194 ns apart). Release 1.2's (``make spare-reach-bad``, ``reroutes-bad`` and ``scan-shift-spares-bad``) failed as they must on run 13's database, and ``make lef-antenna-bad`` on run 14's (run 15); the others were not run again on it. No chip-level run places four instances with the hand-off views. The kit's density rules fail on the GDS of releases 1.1 and 1.2, which have no fill (runs 12 and 15), and pass on release 1.3's but for TopMetal2's global minimum (run 16, and the Kestrel-DBF integration notes, section Fill).
 
 The testbench on the RTL does not cover these cases:
 

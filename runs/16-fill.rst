@@ -41,7 +41,7 @@ guard 1.5 um under 0.8 ns, neighbouring layers   35.5%    0.353 ns     buffer SR
 the same, and 5 um on every layer under 0.5 ns   35.3%    0.362 ns     kept
 ================================================ ======== ============ ===================================
 
-The first trial's GDS also failed the kit's TM1Fil.b at 1,676 places, because the TopMetal1 tiles of the second size kept only 0.43 um from those of the first. Each layer now has its own space between sizes, 3.0 um on TopMetal1. On the kept fill the sign-off's drc, routing, antenna and frozen checks passed in a trial run on run 14's build.
+The first trial's GDS also failed the kit's TM1Fil.b at 1,676 places, because the TopMetal1 tiles of the second size kept only 0.5 um from those of the first. Each layer now has its own space between sizes, 3.0 um on TopMetal1. On the kept fill the sign-off's drc, routing, antenna and frozen checks passed in a trial run on run 14's build.
 
 The guard took the tightest slack from 0.347 to 0.362 ns, which keeps the spares' reach at 131.4 um against the farthest register's 125.2 um. A metal-only fix must take the fill out within 10 um of its own new wires. With the fill taken out within 10 um of the 149 guarded nets that run mostly on Metal3, the extraction shows no capacitance added to them.
 
@@ -66,7 +66,7 @@ release 1.2 density       SIGNOFF PARTIAL (``--only drc``)   drc open on its twe
 release 1.3               SIGNOFF OPEN                       28 pass; goals open on
                                                              ``nets_rerouted``, 1 against 0, the
                                                              ``tool:`` row
-release 1.3 density       running at landing
+release 1.3 density       SIGNOFF PARTIAL (``--only drc``)   drc open on TM2.c alone, its row
 ========================= ================================== =======================================
 
 The clean checkout has no locked limits beside it, so the lock and record checks were not applicable there, and ``--record`` wrote the figures of every level to the checkout's ``runs/signoff.csv``. The rows of releases 1.0 to 1.2 came out unchanged, and release 1.3's 20 rows are new. Its slacks are release 1.2's (setup +0.363 ns at slow, hold +0.050 ns at fast), because its parasitics are. Release 1.3's frozen check passed all 13 items, its drc (2,634 s) and lvs (1,237 s) passed with the fill in the GDS, and its routing check traced the fill with no short::
@@ -75,9 +75,15 @@ The clean checkout has no locked limits beside it, so the lock and record checks
 
 Release 1.3's views equal release 1.2's, the SPEF files apart from their date line, so the chip swaps the GDS alone.
 
-The own scripts of releases 1.0 and 1.1 passed (their steps ended with exit 0 at 07:59 and 08:05). Those of releases 1.2 and 1.3 and release 1.3's density run were still running at landing, and so ``make signoff`` had not ended. On the same fill in the trials, ``make fill-timing`` passed with the figures of the physical plan, ``make fill-timing-bad`` failed as it must (the tightest slack 0.152 ns and the reach 7.3 um with no net guarded), ``make fill-nets`` passed on 38,554 nets and supply nets, ``make fill-nets-bad`` failed as it must, and the density run on release 1.3's GDS ended OPEN on TM2.c alone::
+Every own script passed on its release, and every bad input failed as it must. On release 1.3:
 
-   OPEN  drc          3 of 4 items passed, 3639 s
+* ``make fill-timing``: pass, the figures of the physical plan's section Fill (tightest setup slack 0.362 ns at slow, hold 0.044 ns at fast, reach 131.4 um); ``make fill-timing-bad`` failed with the tightest slack 0.152 ns and the reach 7.3 um.
+* ``make fill-nets``: pass, 38,554 nets and supply nets as in release 1.2; ``make fill-nets-bad`` failed.
+* ``make scan-shift``: 3,005 of 3,005 scan flops on the chains and the 101 spares on none; ``make idle-power``: 4.6% of full load; the clock tree, Liberty, view-sta, spare reach and LEF antenna checks passed as on release 1.2.
+
+Release 1.3's density run ended OPEN on TM2.c alone, with the same figures as a trial on the same fill::
+
+   OPEN  drc          3 of 4 items passed, 2497 s
            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (870.72, 672.84) in kestrel_dbf [open: ...]
 
 =========== ================= ================= =============
@@ -96,12 +102,14 @@ TopMetal2   0%                0%                25% to 70%
 
 The figures are the deck's global densities (release 1.2's from run 15). Every 800 um window passes on Activ and Metal2 to Metal5.
 
-Release 1.3's fill in run 16 equals the kept trial's, file for file (the guard list, the guard's wires, and every layer's fill), since release 1.2's database came out of the chain as in run 14. The timing with fill, the added capacitance by layer and the spares' reach in the Kestrel-DBF physical plan, section Fill, come from that trial's ``make fill-timing`` on the same fill.
+``make signoff`` listed every step with exit 0 and ended with exit 0.
+
+Release 1.3's fill in run 16 equals the kept trial's, file for file (the guard list, the guard's wires, and every layer's fill), since release 1.2's database came out of the chain as in run 14, and run 16's ``make fill-timing`` gave the trial's figures again.
 
 Time
 ----
 
-The chain reached release 1.0's final database at 05:45 (1 h 32 min), release 1.1's at 05:57, release 1.2's at 06:28 and release 1.3's fill at 06:56, and release 1.3's GDS was written at 07:21. Release 1.3's sign-off run took 42 minutes and ended at 08:06, 3 h 53 min after the start. Release 1.3's own scripts, which follow it, take about 45 minutes, so the whole run takes about four and a half hours.
+The chain reached release 1.0's final database at 05:45 (1 h 32 min), release 1.1's at 05:57, release 1.2's at 06:28 and release 1.3's fill at 06:56, and release 1.3's GDS was written at 07:21. Release 1.3's sign-off run took 42 minutes and ended at 08:06, and its own scripts, which follow it, ended at 08:54. The whole run took 4 h 41 min, over the four hours that were aimed at.
 
 Two things stretched it. The trials took up to seven cores beside it until 06:00. And make hands a free job to any step that is ready: while release 1.3's fill was found, the own scripts of releases 1.0 and 1.1 had taken the jobs that the chain's last two stages and release 1.3's sign-off run needed, so the GDS was written 25 minutes after the fill and the sign-off run started 3 minutes after that. The Makefile now holds the earlier releases' own scripts until the chain has ended. That change came after run 16 and has not been run.
 

@@ -4,9 +4,9 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
 
-Release 1.3 is the current hand-off. It is release 1.2's routed layout with fill on Activ and on Metal1 to TopMetal1, so that the GDS meets the kit's density rules by itself, and it changes no cell, net or wire of release 1.2, whose spare cells, function, pins, outline and clock tree it keeps. Its GDS passes every density rule but TopMetal2's global minimum, which is the chip's layer (a trial on run 16's fill, `runs/16-fill.rst`). The sign-off reads no fill into its timing and counts the fill as one rerouted net, so release 1.3 stays OPEN on a `tool:` row in `signoff/pending`, and `make fill-timing` and `make fill-nets` stand in (section Tools). With the fill joined to VSS, which bounds its capacitance, the tightest setup slack at slow is 0.362 ns and the hold slack at fast 0.044 ns. Release 1.2 signs off with SIGNOFF PASS, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.3 is the current hand-off. It is release 1.2's routed layout with fill on Activ and on Metal1 to TopMetal1, so that the GDS meets the kit's density rules by itself, and it changes no cell, net or wire of release 1.2, whose spare cells, function, pins, outline and clock tree it keeps. Its GDS passes every density rule but TopMetal2's global minimum, which is the chip's layer (run 16). The sign-off reads no fill into its timing and counts the fill as one rerouted net, so release 1.3 stays OPEN on a `tool:` row in `signoff/pending`, and `make fill-timing` and `make fill-nets` stand in (section Tools). With the fill joined to VSS, which bounds its capacitance, the tightest setup slack at slow is 0.362 ns and the hold slack at fast 0.044 ns. Release 1.2 signs off with SIGNOFF PASS, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-Run 16 built all four releases with one `make signoff` from an empty build folder: release 1.0 ends OPEN on its two listed rows, releases 1.1 and 1.2 PASS and release 1.3 OPEN on its `tool:` row. It took about four and a half hours rather than the four that were aimed at, and its last steps, release 1.3's own scripts and density run, were still running when this was written (`runs/16-fill.rst`). No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (sections Open items of release 1.3 and 1.2) and `doc/verification.rst` (section Known weaknesses).
+Run 16 built all four releases with one `make signoff` from an empty build folder: release 1.0 ends OPEN on its two listed rows, releases 1.1 and 1.2 PASS and release 1.3 OPEN on its `tool:` row. Every own script passed, and `make signoff` ended with exit 0 after 4 h 41 min, over the four hours that were aimed at (`runs/16-fill.rst`). No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (sections Open items of release 1.3 and 1.2) and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
@@ -14,10 +14,10 @@ Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.362 ns | runs 09, 11, 13 and 16, sign-off slack; run 16 trial, `make fill-timing` | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.044) | runs 09, 11, 13 and 16, sign-off slack; run 16 trial, `make fill-timing` | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.342 ns) | runs 09, 11 and 13, `make clock-tree` with extracted parasitics; run 16 trial, `make fill-timing` | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.337 slow) | runs 09, 11 and 13, `make clock-tree`; run 16 trial, `make fill-timing` | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.362 ns | runs 09, 11, 13 and 16, sign-off slack; run 16, `make fill-timing` | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.044) | runs 09, 11, 13 and 16, sign-off slack; run 16, `make fill-timing` | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.342 ns) | runs 09, 11 and 13, `make clock-tree` with extracted parasitics; run 16, `make fill-timing` | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.337 slow) | runs 09, 11 and 13, `make clock-tree`; run 16, `make fill-timing` | met |
 | clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | runs 09, 11 and 13, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
@@ -29,7 +29,7 @@ Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
 | about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps); release 1.2 places 39,399 cells with its 1,515 spares | runs 09, 11 and 13, sign-off size | met |
 | DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); release 1.3's GDS meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15 and 16, sign-off drc and lvs, density runs | met, density on release 1.3 |
-| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 131.4 um | run 13, `make spare-reach`; run 16 trial, `make fill-timing` | met |
+| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 131.4 um | run 13, `make spare-reach`; run 16, `make fill-timing` | met |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
