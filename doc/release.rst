@@ -46,7 +46,7 @@ timing, sign-off                release 1.2's parasitics and slack: setup +0.363
 timing, fill joined to VSS      setup +0.362 ns at slow, hold +0.044 ns at fast, clk_core insertion
                                 2.342 ns and skew 0.337 ns at slow (``make fill-timing``)
 spares' reach under fill        131.4 um against the farthest register's 125.2 um
-sign-off verdict                SIGNOFF OPEN, 28 checks pass and goals is open on ``nets_rerouted`` alone, the ``tool:`` row; drc, lvs and routing pass with the fill
+sign-off verdict                SIGNOFF OPEN, 28 checks pass and goals is open on ``nets_rerouted`` alone, the ``tool:`` row; drc, lvs and routing pass with the fill. With the release bars, under which nothing may be open, it fails on that row alone (29 checks pass)
 own scripts                     every one passes on every release, ``make fill-timing`` and ``make fill-nets`` among them, and every bad input fails as it must
 =============================== =========================================================================
 

@@ -117,7 +117,14 @@ A picture of one region with its fill, made by ``make eco3-pictures`` (Metal2 bl
 
 .. image:: 16-fill.png
 
-What was not run
-----------------
+Release bars and what was not run
+---------------------------------
 
-``signoff run signoff/kestrel_dbf_eco3.toml --release`` was not run. Release 1.3's run ends OPEN on its ``tool:`` row, so the release bars, under which nothing may be open, cannot pass. The fill's capacitance is bounded with the fill joined to VSS, and no extraction of floating fill was run. No chip-level run reads release 1.3's views.
+``signoff run signoff/kestrel_dbf_eco3.toml --release`` ran on run 16's build after the run, in its checkout, which has no locked limits beside it. It failed on the open row alone, since nothing may be open under the release bars, and every other check passed, the record of release 1.3's figures included::
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 1 (at most 0) [open: tool: 1 against the derived 0; ...]
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL kestrel_dbf_eco3 (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
+
+The fill's capacitance is bounded with the fill joined to VSS, and no extraction of floating fill was run. No chip-level run reads release 1.3's views.
