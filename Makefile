@@ -202,14 +202,23 @@ eco2-density: eco2-final eco1-src
 # All four releases from the sources. The flow builds them as a chain, each ECO on the previous
 # release's final database: release 1.0 to GDS, then the release 1.1 ECO, the release 1.2 spares and
 # the release 1.3 fill. A release's sign-off run and density run start once its final layout is
-# written, beside the rest of the chain and the other releases' runs. Its own scripts wait for its
-# views and for its sign-off run, since view-sta compares the views with that run's report.
+# written, beside the rest of the chain and the other releases' runs. Its own scripts start once its
+# views are written, and view-sta, which compares the views with the sign-off run's report, once that
+# run has ended.
 #
-# The flow stages run 8 threads (flow/config.tcl), one stage after another, and make runs 4 jobs, which
-# leaves 3 beside the chain. Sign-off and density runs get -j 4, and the own scripts build their
-# simulations with 4. A run keeps about 3 busy on average, since most of its checks are single-threaded
-# and its drc check has four KLayout lanes. That gives 8 + 3 x 3 = 17 threads while the chain lasts and
-# at most 4 x 4 = 16 after it.
+# The chain is the longest path, then release 1.3's sign-off run, density run and own scripts. Make has
+# no priorities: when a job ends, it may hand the free job to any step that is ready, ahead of the
+# chain's next stage (in run 16 the release 1.3 database waited 26 minutes for one, for a stage of 12
+# seconds). So make runs more jobs than the steps that can be ready beside the chain, and the CPU is
+# shared by priority instead: the chain and release 1.3's steps run at normal priority, and the steps of
+# releases 1.0 to 1.2 at nice $(SIGNOFF_NICE), so that they take the cores that those leave idle. The
+# own scripts of releases 1.0 to 1.2 wait for the chain's end as well, which keeps the steps that can be
+# ready beside the chain to five sign-off and density runs and a picture or views.
+#
+# The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
+# get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the
+# load average and the memory in use once a minute, and each step's start and end are kept beside its
+# exit code.
 #
 # Each step runs its target in a make of its own and keeps the exit code in build/signoff/status, so
 # that a release's own scripts still run after its sign-off run has failed. That make takes the step's
@@ -224,44 +233,54 @@ eco2-density: eco2-final eco1-src
 # installed version locks the file while it writes, but a version that does not could lose the rows of
 # one of two runs that end together. Check the file's diff before committing it.
 SIGNOFF_CORES := 4
+SIGNOFF_JOBS := 7
+SIGNOFF_NICE := 10
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_STEPS := full-signoff eco1-signoff eco2-signoff eco3-signoff own-signoff eco1-own-signoff eco2-own-signoff \
-	eco3-own-signoff density eco2-density eco3-density
+SIGNOFF_LATE := eco3-signoff eco3-density eco3-own-scripts eco3-view-sta
+SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff density eco2-density own-scripts view-sta eco1-own-scripts \
+	eco1-view-sta eco2-own-scripts eco2-view-sta
+SIGNOFF_STEPS := $(SIGNOFF_LATE) $(SIGNOFF_EARLY)
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff signoff-steps $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j 4 -k --output-sync signoff-steps$(if $(dry_run),, ; echo $$? > $(SIGNOFF_STATUS)/chain)
+	$(if $(dry_run),,(while :; do echo "$$(date +%T) load $$(cut -d' ' -f1-3 /proc/loadavg) used_gb $$(free -g | awk '/^Mem:/ { print $$3 }')"; \
+		sleep 60; done) > $(SIGNOFF_STATUS)/load.txt 2>&1 & sampler=$$!;) \
+	$(MAKE) -j $(SIGNOFF_JOBS) -k --output-sync signoff-steps$(if $(dry_run),, ; echo $$? > $(SIGNOFF_STATUS)/chain; kill $$sampler)
 	status=0; for step in chain $(SIGNOFF_STEPS); do \
-		if [ -f $(SIGNOFF_STATUS)/$$step ]; then echo "signoff: $$step exit $$(cat $(SIGNOFF_STATUS)/$$step)"; \
+		if [ -f $(SIGNOFF_STATUS)/$$step ]; then echo "signoff: $$step exit $$(cat $(SIGNOFF_STATUS)/$$step)" \
+			"$$(cat $(SIGNOFF_STATUS)/$$step.time 2>/dev/null | tr '\n' ' ')"; \
 		else echo "signoff: $$step did not run"; fi; \
 		grep -qx 0 $(SIGNOFF_STATUS)/$$step 2>/dev/null || status=1; \
 	done; exit $$status
 
-# The chain comes first, so that its next stage gets the first free job.
+# The chain comes first.
 signoff-steps: eco3-final eco2-pictures eco3-pictures $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
 
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
-	$(MAKE) $(@F) $(addprefix -o ,$(filter-out $(SIGNOFF_STATUS)/%,$^))$(if $(dry_run),, ; echo $$? > $@)
+	$(if $(dry_run),,echo "start $$(date +%T)" > $@.time;) \
+	$(if $(filter $(SIGNOFF_EARLY),$(@F)),nice -n $(SIGNOFF_NICE)) $(MAKE) $(@F) \
+		$(addprefix -o ,$(filter-out $(SIGNOFF_STATUS)/%,$^))$(if $(dry_run),, ; echo $$? > $@; echo "end $$(date +%T)" >> $@.time)
 
 # What each step waits for
 $(SIGNOFF_STATUS)/full-signoff: final
 $(SIGNOFF_STATUS)/eco1-signoff: eco1-final eco1-synth
 $(SIGNOFF_STATUS)/eco2-signoff: eco2-final eco1-synth
 $(SIGNOFF_STATUS)/eco3-signoff: eco3-final eco1-synth
-$(SIGNOFF_STATUS)/own-signoff: $(SIGNOFF_STATUS)/full-signoff views
-$(SIGNOFF_STATUS)/eco1-own-signoff: $(SIGNOFF_STATUS)/eco1-signoff eco1-views eco1-src
-$(SIGNOFF_STATUS)/eco2-own-signoff: $(SIGNOFF_STATUS)/eco2-signoff eco2-views eco1-src
-$(SIGNOFF_STATUS)/eco3-own-signoff: $(SIGNOFF_STATUS)/eco3-signoff eco3-views eco1-src
 $(SIGNOFF_STATUS)/density: eco1-final eco1-src
 $(SIGNOFF_STATUS)/eco2-density: eco2-final eco1-src
 $(SIGNOFF_STATUS)/eco3-density: eco3-final eco1-src
-
-# The earlier releases' own scripts wait for the chain's end too. Make hands a free job to any step that
-# is ready, and in run 16 they took the jobs that release 1.3's sign-off run, the longest path, needed.
-$(SIGNOFF_STATUS)/own-signoff $(SIGNOFF_STATUS)/eco1-own-signoff $(SIGNOFF_STATUS)/eco2-own-signoff: | eco3-final
+$(SIGNOFF_STATUS)/own-scripts: views
+$(SIGNOFF_STATUS)/eco1-own-scripts: eco1-views eco1-src
+$(SIGNOFF_STATUS)/eco2-own-scripts: eco2-views eco1-src
+$(SIGNOFF_STATUS)/eco3-own-scripts: eco3-views eco1-src
+$(SIGNOFF_STATUS)/view-sta: $(SIGNOFF_STATUS)/full-signoff views
+$(SIGNOFF_STATUS)/eco1-view-sta: $(SIGNOFF_STATUS)/eco1-signoff eco1-views
+$(SIGNOFF_STATUS)/eco2-view-sta: $(SIGNOFF_STATUS)/eco2-signoff eco2-views
+$(SIGNOFF_STATUS)/eco3-view-sta: $(SIGNOFF_STATUS)/eco3-signoff eco3-views
+$(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts: | eco3-final
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci

@@ -101,10 +101,19 @@ eco1-signoff: eco1-final eco1-synth
 # The own scripts on the release 1.1 database and views
 ECO1_CHECKS := build/checks/eco1
 
+ECO1_CHECK_VARS := CHECK_BUILD=$(ECO1_CHECKS) CHECK_DB=$(ECO1)/final/final.odb CHECK_TREE_DB=$(ECO1)/final/final.odb \
+	CHECK_SPEF_DIR=$(ECO1)/views LIBERTY_VIEWS=$(ECO1)/views VIEW_STA_DIR=$(ECO1)/views \
+	VIEW_STA_REPORT=build/signoff/eco1/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json
+
+# All of them, and for make signoff the two parts: the scripts that read the views alone, and view-sta,
+# which reads the sign-off run's report too
+.PHONY: eco1-own-scripts eco1-view-sta
 eco1-own-signoff: eco1-views eco1-src
-	$(MAKE) own-signoff CHECK_BUILD=$(ECO1_CHECKS) CHECK_DB=$(ECO1)/final/final.odb CHECK_TREE_DB=$(ECO1)/final/final.odb \
-		CHECK_SPEF_DIR=$(ECO1)/views LIBERTY_VIEWS=$(ECO1)/views VIEW_STA_DIR=$(ECO1)/views \
-		VIEW_STA_REPORT=build/signoff/eco1/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json
+	$(MAKE) own-signoff $(ECO1_CHECK_VARS)
+eco1-own-scripts: eco1-views eco1-src
+	$(MAKE) own-scripts $(ECO1_CHECK_VARS)
+eco1-view-sta: eco1-views
+	$(MAKE) view-sta $(ECO1_CHECK_VARS)
 
 # What CI runs on release 1.1: the copy's model and vectors, its synthesis held to the constraints, and
 # the bench, coverage and mutants on the patched RTL

@@ -145,8 +145,17 @@ eco2-signoff: eco2-final eco1-synth
 	signoff run signoff/kestrel_dbf_eco2.toml --out build/signoff/eco2 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The own scripts on the release 1.2 database and views, and the reach of its spares
+ECO2_CHECK_VARS := CHECK_BUILD=$(ECO2_CHECKS) CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
+	CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
+	VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
+ECO2_OWN := own-scripts spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top
+
+# All of them, and for make signoff the two parts: the scripts that read the views alone, and view-sta,
+# which reads the sign-off run's report too
+.PHONY: eco2-own-scripts eco2-view-sta
 eco2-own-signoff: eco2-views eco1-src
-	$(MAKE) own-signoff spare-reach spare-reach-bad reroutes-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top \
-		CHECK_BUILD=$(ECO2_CHECKS) CHECK_DB=$(ECO2)/final/final.odb CHECK_TREE_DB=$(ECO2)/final/final.odb \
-		CHECK_SPEF_DIR=$(ECO2)/views LIBERTY_VIEWS=$(ECO2)/views VIEW_STA_DIR=$(ECO2)/views \
-		VIEW_STA_REPORT=build/signoff/eco2/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*'
+	$(MAKE) $(ECO2_OWN) view-sta $(ECO2_CHECK_VARS)
+eco2-own-scripts: eco2-views eco1-src
+	$(MAKE) $(ECO2_OWN) $(ECO2_CHECK_VARS)
+eco2-view-sta: eco2-views
+	$(MAKE) view-sta $(ECO2_CHECK_VARS)

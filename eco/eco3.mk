@@ -85,9 +85,13 @@ fill_timing = rm -rf $2 && mkdir -p $2/none $2/bound \
 	&& $(call extract_corners,$(ECO3)/final/final.odb,$2/none) \
 	&& $(call extract_corners,$2/bound.odb,$2/bound) \
 	&& { CLOCK_DB=$2/bound.odb CLOCK_SPEF_DIR=$2/bound $(CHECK_OPENROAD) scripts/clock_tree.tcl > $2/clock_tree.log 2>&1; true; } \
-	&& python3 eco/fill_timing.py $2 $3 $(ECO3_CHECKS)/spare_reach.log
+	&& python3 eco/fill_timing.py $2 $3 $(SPARE_CHECKS)/spare_reach.log
 
+# Both read the spares' reach from spare-reach, which make may run beside other targets: hence the
+# prerequisite.
 FILL_TIMING := $(ECO3_CHECKS)/fill_timing
+fill-timing fill-timing-bad: spare-reach
+
 fill-timing:
 	$(call fill_timing,$(FILL_LAYERS:%=$(ECO3)/fill/%.txt),$(FILL_TIMING),$(ECO3)/fill/guard_nets.txt)
 
@@ -136,10 +140,19 @@ eco3-density: eco3-final eco1-src
 
 # The own scripts on release 1.3's database and views, the spares' and the LEF antenna checks, and the
 # timing with fill
+ECO3_CHECK_VARS := CHECK_BUILD=$(ECO3_CHECKS) CHECK_DB=$(ECO3)/final/final.odb CHECK_TREE_DB=$(ECO3)/final/final.odb \
+	CHECK_SPEF_DIR=$(ECO3)/views LIBERTY_VIEWS=$(ECO3)/views VIEW_STA_DIR=$(ECO3)/views \
+	VIEW_STA_REPORT=build/signoff/eco3/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*' \
+	SPARE_BUILD=$(ECO3) SPARE_CHECKS=$(ECO3_CHECKS)
+ECO3_OWN := own-scripts spare-reach spare-reach-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top \
+	fill-timing fill-timing-bad fill-nets fill-nets-bad
+
+# All of them, and for make signoff the two parts: the scripts that read the views alone, and view-sta,
+# which reads the sign-off run's report too
+.PHONY: eco3-own-scripts eco3-view-sta
 eco3-own-signoff: eco3-views eco1-src
-	$(MAKE) own-signoff spare-reach spare-reach-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top \
-		fill-timing fill-timing-bad fill-nets fill-nets-bad \
-		CHECK_BUILD=$(ECO3_CHECKS) CHECK_DB=$(ECO3)/final/final.odb CHECK_TREE_DB=$(ECO3)/final/final.odb \
-		CHECK_SPEF_DIR=$(ECO3)/views LIBERTY_VIEWS=$(ECO3)/views VIEW_STA_DIR=$(ECO3)/views \
-		VIEW_STA_REPORT=build/signoff/eco3/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*' \
-		SPARE_BUILD=$(ECO3) SPARE_CHECKS=$(ECO3_CHECKS)
+	$(MAKE) $(ECO3_OWN) view-sta $(ECO3_CHECK_VARS)
+eco3-own-scripts: eco3-views eco1-src
+	$(MAKE) $(ECO3_OWN) $(ECO3_CHECK_VARS)
+eco3-view-sta: eco3-views
+	$(MAKE) view-sta $(ECO3_CHECK_VARS)

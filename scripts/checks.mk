@@ -19,7 +19,7 @@ CHECK_SPARES ?=
 # the design whose bench the netlist runs in the idle-power check
 CHECK_DESIGN_JSON ?= design.json
 
-.PHONY: scan-shift clock-tree idle-power liberty-check own-signoff
+.PHONY: scan-shift clock-tree idle-power liberty-check own-scripts own-signoff
 .PHONY: scan-shift-bad clock-tree-bad idle-power-bad liberty-check-bad liberty-check-views own-signoff-bad
 
 # The kit's flop models gave wrong shifts in the netlist under Verilator (their primitive flops race
@@ -47,7 +47,10 @@ liberty-check:
 	python3 scripts/liberty_check.py --db $(CHECK_DB) --views $(LIBERTY_VIEWS) --out $(CHECK_BUILD)/liberty \
 	    $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR))
 
-own-signoff: scan-shift clock-tree idle-power liberty-check view-sta
+# view-sta compares the views with the release's sign-off run, so make signoff runs it as a step of its own
+# after that run, and the other scripts beside it.
+own-scripts: scan-shift clock-tree idle-power liberty-check
+own-signoff: own-scripts view-sta
 
 # Each check must fail on its known bad input. The scan netlists with two chains crossed or one cut
 # come from the same database, and the simulation must report the miss, not stop on its own.
