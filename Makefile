@@ -201,10 +201,10 @@ eco2-density: eco2-final eco1-src
 
 # All four releases from the sources. The flow builds them as a chain, each ECO on the previous
 # release's final database: release 1.0 to GDS, then the release 1.1 ECO, the release 1.2 spares and
-# the release 1.3 fill. A release's sign-off run and density run start once its final layout is
-# written, beside the rest of the chain and the other releases' runs. Its own scripts start once its
-# views are written, and view-sta, which compares the views with the sign-off run's report, once that
-# run has ended.
+# the release 1.3 fill. A release's sign-off run starts once its final layout is written, beside the
+# rest of the chain and the other releases' runs, and its density run once the sign-off run has ended.
+# Its own scripts start once its views are written, and view-sta, which compares the views with the
+# sign-off run's report, once that run has ended.
 #
 # The chain is the longest path, then release 1.3's sign-off run, density run and own scripts. Make has
 # no priorities: when a job ends, it may hand the free job to any step that is ready, ahead of the
@@ -213,7 +213,7 @@ eco2-density: eco2-final eco1-src
 # shared by priority instead: the chain and release 1.3's steps run at normal priority, and the steps of
 # releases 1.0 to 1.2 at nice $(SIGNOFF_NICE), so that they take the cores that those leave idle. The
 # own scripts of releases 1.0 to 1.2 wait for the chain's end as well, which keeps the steps that can be
-# ready beside the chain to five sign-off and density runs and a picture or views.
+# ready beside the chain to a few sign-off and density runs, view-sta, a picture or views.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the
@@ -281,6 +281,13 @@ $(SIGNOFF_STATUS)/eco1-view-sta: $(SIGNOFF_STATUS)/eco1-signoff eco1-views
 $(SIGNOFF_STATUS)/eco2-view-sta: $(SIGNOFF_STATUS)/eco2-signoff eco2-views
 $(SIGNOFF_STATUS)/eco3-view-sta: $(SIGNOFF_STATUS)/eco3-signoff eco3-views
 $(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts: | eco3-final
+
+# A release's density run waits for its sign-off run, which bounds the memory. Each run takes up to
+# about 12 GB in its drc check (four KLayout lanes and the run itself), and in run 17, where they did
+# not wait, seven runs overlapped at 12:00 and left 2 GB of the 47 free.
+$(SIGNOFF_STATUS)/density: | $(SIGNOFF_STATUS)/eco1-signoff
+$(SIGNOFF_STATUS)/eco2-density: | $(SIGNOFF_STATUS)/eco2-signoff
+$(SIGNOFF_STATUS)/eco3-density: | $(SIGNOFF_STATUS)/eco3-signoff
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
