@@ -30,7 +30,7 @@ TopMetal1   7,719         13.1%          32.2%             30.8%
 
 Masks. The Activ mask and the Metal1 to TopMetal1 masks change. GatPoly, the implants, the wells, the contacts and every via mask stay as in release 1.2, and TopVia2 and TopMetal2 carry nothing of the macro's. The Metal4 estimate counts the SRAMs' Metal4 pins with their drawing, so it lies about two points over the deck's figure.
 
-Run 16 made release 1.3 from an empty build folder:
+Run 16 made release 1.3 from an empty build folder, and run 17 made it again with the same database and figures:
 
 =============================== =========================================================================
 item                            result
@@ -62,7 +62,8 @@ Open items of release 1.3
 * The sign-off's timing leaves the fill out. Its extraction of release 1.3's database, fill shapes included, gives release 1.2's parasitics at every corner, so the sign-off's slack, the hand-off SPEF and the Liberty views are release 1.2's. ``make fill-timing`` stands in with the fill joined to VSS, which bounds what floating fill adds, and the row ``fill-timing`` in ``signoff/pending`` says so.
 * The sign-off's frozen comparison counts the database's fill as one rerouted net against the derived goal of none, although the start and final DEFs' nets and supply nets are equal line for line. ``make fill-nets`` compares them and stands in, and the goal's miss stays in ``signoff/pending`` with a ``tool:`` reason, so release 1.3's sign-off ends OPEN.
 * The added capacitance is bounded, not extracted as floating fill, since no extraction here models floating metal.
-* One ``make signoff`` from an empty build folder (run 16) took 4 h 41 min, not the four hours that were aimed at. Make gave the earlier releases' own scripts the jobs that release 1.3's last stages needed, and the Makefile now holds them until the chain has ended, which has not been run yet.
+* One ``make signoff`` from an empty build folder took 3 h 41 min in run 17, with every verdict and recorded figure of run 16. At its peak 45 GB of the machine's 47 were in use, with seven sign-off and density runs at once. Each density run now waits for its release's sign-off run, which has not been run yet.
+* Under a stricter reading of the kit's antenna rule, three nets into SRAM inputs reach cumulative ratios of 221.4 to 232.7 against 200 inside release 1.3's GDS, where the sign-off's antenna check passes (a probe, the integration notes, section Antennas).
 * Every open item of release 1.2 below still holds, apart from the fill.
 
 Release 1.2

@@ -234,6 +234,8 @@ Until run 12 a third mutant survived, ``u_apb_reset.stage1`` stuck at 1, which r
 
 The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The other 380 are the product registers of the four rotators, whose multipliers the proof does not finish, and they rest on 64 random runs of 20,000 cycles with no difference (run 12, and the reports of runs 09 and 11). The final netlist is proved equal to the synthesized one in full, and every bench run, with its bit-exact check of every output sample, passes on both netlists.
 
+The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck, run once as a probe on release 1.3's GDS, finds three nets into SRAM inputs at cumulative ratios of 221.4, 229.7 and 232.7 against 200, where the driver joins the net only on Metal4 or a higher layer (the integration notes, section Antennas, and the record of run 17). No project check covers this, and the nets were not mended.
+
 The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
 
 Every simulation uses the kit's behavioural SRAM models, so the write-through on port A and the SRAM read timing in simulation are those of the models. At the fast corner the SRAMs are timed with a colder view than the standard cells (see the physical plan, section Budgets).

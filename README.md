@@ -6,11 +6,11 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 Release 1.3 is the current hand-off. It is release 1.2's routed layout with fill on Activ and on Metal1 to TopMetal1, so that the GDS meets the kit's density rules by itself, and it changes no cell, net or wire of release 1.2, whose spare cells, function, pins, outline and clock tree it keeps. Its GDS passes every density rule but TopMetal2's global minimum, which is the chip's layer (run 16). The sign-off reads no fill into its timing and counts the fill as one rerouted net, so release 1.3 stays OPEN on a `tool:` row in `signoff/pending`, and `make fill-timing` and `make fill-nets` stand in (section Tools). With the fill joined to VSS, which bounds its capacitance, the tightest setup slack at slow is 0.362 ns and the hold slack at fast 0.044 ns. Release 1.2 signs off with SIGNOFF PASS, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-Run 16 built all four releases with one `make signoff` from an empty build folder: release 1.0 ends OPEN on its two listed rows, releases 1.1 and 1.2 PASS and release 1.3 OPEN on its `tool:` row. Every own script passed, and `make signoff` ended with exit 0 after 4 h 41 min, over the four hours that were aimed at (`runs/16-fill.rst`). No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (sections Open items of release 1.3 and 1.2) and `doc/verification.rst` (section Known weaknesses).
+Run 17 built all four releases with one `make signoff` from an empty build folder in 3 h 41 min: release 1.0 ends OPEN on its two listed rows, releases 1.1 and 1.2 PASS and release 1.3 OPEN on its `tool:` row, as in run 16. Every own script passed and `make signoff` ended with exit 0 (`runs/17-make-signoff.rst`). Its memory peaked at 45 GB of 47, and the density runs now wait for the sign-off runs, a change not yet run. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (sections Open items of release 1.3 and 1.2) and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0, 1.1, 1.2 and 1.3, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`.
+Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0, 1.1, 1.2 and 1.3, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 17 rebuilt all four releases from an empty build folder and gave every recorded figure again.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
