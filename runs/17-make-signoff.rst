@@ -87,16 +87,20 @@ Antenna probe
 
 The sign-off's antenna check reads the routed database. The kit's antenna deck (``antenna.drc``) and the stricter copy that ``signoff help closing`` gives, in which a diffusion protects a gate only where a layer up to the one being etched joins them, were run once on release 1.3's GDS of run 16 (15 and 18 minutes). Neither deck is part of the sign-off, and neither is in the repository.
 
-============================ ========== ============ =========================================
-gate                         kit deck   stricter     where
-============================ ========== ============ =========================================
-hold16175, ``bist_b_addr[0]`` 201.3      201.3        delay cell at the north edge, port net
-lane 1 alignment SRAM        none       221.4        gates inside the SRAM, at (104.8, 365.5)
-lane 1 trim table SRAM       none       229.7        gates inside the SRAM, at (1057.7, 382.3)
-lane 1 alignment SRAM        none       232.7        gates inside the SRAM, at (352.0, 404.0)
-============================ ========== ============ =========================================
+=================== ================================= ========= ========= ======================================
+net                 pin                               kit deck  stricter  gate marked
+=================== ================================= ========= ========= ======================================
+``bist_b_addr[0]``  the macro's port                  201.3     201.3     hold16175, a delay cell at the north
+                                                                          edge
+net11202            lane 1 alignment SRAM,            none      221.4     inside the SRAM at (104.8, 365.5)
+                    ``A_BIST_DIN[5]``
+net15973            lane 1 trim table SRAM,           none      229.7     inside the SRAM at (1057.7, 382.3)
+                    ``B_ADDR[0]``
+net15928            lane 1 alignment SRAM,            none      232.7     inside the SRAM at (352.0, 404.0)
+                    ``A_BIST_ADDR[4]``
+=================== ================================= ========= ========= ======================================
 
-The figures are cumulative ratios against the limit of 200. The port net's driver is the chip's, so the macro's GDS alone shows no diffusion on it. On the three SRAM nets the SRAM's metal behind the pin counts, and the stricter copy finds no diffusion up to Metal3 on one and up to Metal4 on two. The kit's SRAM layouts alone pass the stricter copy. OpenROAD's ``check_antennas`` does not add an SRAM pin's own metal: it reports a Metal2 ratio of 26 at lane 1's ``A_ADDR[5]``, while the SRAM's LEF gives that pin 13.27 um2 of Metal2, a ratio of 66 by itself. ``signoff help closing`` lets a ratio of up to 220 stand under the stricter reading, and two of the three SRAM nets exceed that. The nets were located by their gates only, and none was mended, since a diode changes the base layers.
+The figures are cumulative ratios against the limit of 200. The port net's driver is the chip's, so the macro's GDS alone shows no diffusion on it. On the three SRAM nets the SRAM's metal behind the pin counts, and the stricter copy finds no diffusion up to Metal3 on one and up to Metal4 on two. The kit's SRAM layouts alone pass the stricter copy. OpenROAD's ``check_antennas`` does not add an SRAM pin's own metal: it reports a Metal2 ratio of 26 at lane 1's ``A_ADDR[5]``, while the SRAM's LEF gives that pin 13.27 um2 of Metal2, a ratio of 66 by itself. ``signoff help closing`` lets a ratio of up to 220 stand under the stricter reading, and two of the three SRAM nets exceed that. Each SRAM net was found by tracing the GDS from the marked gate up to Metal4 in KLayout and taking the SRAM pin where its Metal2 leaves the SRAM. Their drivers are the repair buffers place11202, wire15974 and wire15929. None was mended, since a diode changes the base layers.
 
 Not run
 -------
