@@ -290,7 +290,7 @@ $(SIGNOFF_STATUS)/eco2-density: | $(SIGNOFF_STATUS)/eco2-signoff
 $(SIGNOFF_STATUS)/eco3-density: | $(SIGNOFF_STATUS)/eco3-signoff
 
 # The test command: what CI runs on every landing
-test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci
+test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci net-match-cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	signoff validate signoff/kestrel_dbf_eco2.toml
 	signoff validate signoff/kestrel_dbf_eco2_density.toml
@@ -301,3 +301,4 @@ test ci: model-test vectors-check rom-check four-state array-sim check-floorplan
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk

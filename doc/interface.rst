@@ -82,23 +82,23 @@ A transfer ends with ``apb_pslverr`` high, no effect and read data zero in these
 * it is a trim access while STATUS.BIST_ACTIVE is set,
 * the core is in reset, as seen through a two-flop synchronizer of ``core_rst_n`` on pclk.
 
-Reserved bits read as zero and ignore writes. A write to STATUS is ignored and ends without error. A write returns zero read data.
+Reserved bits read as zero and ignore writes. A write to STATUS ends without error and changes nothing but the SATURATED flags that it clears. A write returns zero read data.
 
 Registers
 ---------
 
-=============== ============ ====== ==================================================================
-address         name         access contents
-=============== ============ ====== ==================================================================
-0x000           CTRL         RW     commit control (fields below)
-0x004           STATUS       RO     block state (fields below)
-0x008           BEAM_ENABLE  RW     [7:0] shadow enable of beams 7 to 0
-0x100 + 16b     SLOPE        RW     [19:0] shadow slope of beam b
-0x104 + 16b     OFFSET       RW     [19:0] shadow offset of beam b
-0x108 + 16b     DRIFT        RW     [19:0] shadow drift of beam b
-0x10C + 16b     DELAY        RW     [1:0] shadow delay of beam b in frames
-0x800 + 4n      TRIM         RW     [15:0] shadow trim entry n = 128 x lane + 16 x beam + group
-=============== ============ ====== ==================================================================
+=============== ============ ======= ==================================================================
+address         name         access  contents
+=============== ============ ======= ==================================================================
+0x000           CTRL         RW      commit control (fields below)
+0x004           STATUS       RO, W1C block state (fields below), SATURATED cleared by writing 1
+0x008           BEAM_ENABLE  RW      [7:0] shadow enable of beams 7 to 0
+0x100 + 16b     SLOPE        RW      [19:0] shadow slope of beam b
+0x104 + 16b     OFFSET       RW      [19:0] shadow offset of beam b
+0x108 + 16b     DRIFT        RW      [19:0] shadow drift of beam b
+0x10C + 16b     DELAY        RW      [1:0] shadow delay of beam b in frames
+0x800 + 4n      TRIM         RW      [15:0] shadow trim entry n = 128 x lane + 16 x beam + group
+=============== ============ ======= ==================================================================
 
 Every other address, 0x00C for example, is unmapped. Beam registers and BEAM_ENABLE read back the shadow value. A write to OFFSET marks the beam, so that the next commit loads its accumulator with the new offset. A TRIM read returns the entry in the shadow half.
 
@@ -124,6 +124,8 @@ bit    STATUS field     meaning
 4      BIST_ACTIVE      the registered ``bist_en`` or either of its two delayed copies is set
 5      STREAM_SYNC      a sof beat has been accepted since reset or BIST
 11:8   SLOT_VALID       one bit per buffer slot
+15:12  SATURATED        one sticky flag per rotator lane, bit 12 + n for lane n, set when E8 takes
+                        a sample that lane n clipped. Write 1 to clear a flag, and 0 to leave it.
 ====== ================ ==========================================================================
 
 BIST_ACTIVE marks the window in which beats are ignored and trim accesses fail. Every register except TRIM resets to zero on ``core_rst_n``. The TRIM entries are SRAM words, which no reset clears, so they read back unknown data until written.
@@ -206,6 +208,18 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
    * - BIST and a pending commit
      - The commit is kept and taken by the first accepted sof beat after BIST.
      - ``test=bist``
+   * - SATURATED flag set and cleared on one edge
+     - The flag stays set.
+     - ``test=apb``, saturation cases
+   * - STATUS write on the edge that takes a commit
+     - The write clears the flags that it names, and the commit is taken as usual. Neither affects the other.
+     - ``test=apb``, saturation cases
+   * - STATUS write during BIST
+     - Executed as usual, so it clears the flags that it names. BIST neither sets nor clears a flag, and a beat accepted before the window that leaves during it sets its lane's flag.
+     - ``test=apb``, saturation cases
+   * - STATUS write while the core is in reset
+     - The write ends with pslverr and has no effect. The reset clears every flag.
+     - ``test=apb``, saturation cases
    * - ``core_rst_n`` and traffic
      - Beats on the port while the core is in reset are ignored. Beats in the pipeline are lost without an output beat, and ``m_axis_*`` go to zero at once. The buffer words being written around the assertion are not defined.
      - ``test=resets``, ``test=malformed``

@@ -89,6 +89,24 @@ Each lane multiplies its sample ``x = I + jQ`` by ``C + jS``. The angle turns co
 
 A disabled beam, a read from an invalid slot and zero input all give zero samples, since ``rnd(0) = 0``.
 
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+STATUS.SATURATED (bits 15:12) shows software which lanes have clipped since it last cleared them. It holds one sticky flag per rotator lane, bit ``12 + n`` for lane ``n``. Lane ``n``'s flag is set at every clk_core edge at which the east output register (E8) takes a sample whose I or Q part lane ``n`` clipped, that is, where ``rnd`` gave a value above 2047 or below -2047. A rounded value of exactly -2048 counts, since it leaves as -2047. The flag therefore rises at the edge at which the clipped sample appears on ``m_axis_tdata`` with ``m_axis_tvalid`` high. In the example above, ``I = Q = -2048`` at ``a = 128`` sets the flag of the lane that carries the sample.
+
+Only samples that leave on the east port set a flag. Ignored beats (before the first sof beat, in the BIST window and while the core is in reset) never reach E8, and a disabled beam carries zero samples, which never clip. A beat that was accepted before a BIST window and leaves during it sets its flag as usual.
+
+A flag holds until it is cleared. The core reset clears all four asynchronously, like every core register. Software clears flag ``n`` by writing STATUS with bit ``12 + n`` set, and a 0 leaves its flag as it is. For example, writing 0x4000 clears lane 2's flag alone, and 0xF000 clears all four. The write changes no other field or state and ends without error, and the other STATUS bits stay read-only. We chose write-one-to-clear because a spare-cell fix can build it from the existing decode of a STATUS write and one data bit per lane, and because software can then clear one lane without a read-modify-write race.
+
+A STATUS read executed at an edge returns the flags as they were just before that edge, like every other STATUS bit. Where a clear meets another request, the outcome is as follows:
+
+* A flag that is set and cleared at the same edge stays set, so no clip is lost.
+* A STATUS write executed on the edge that takes a commit clears the flags that it names, and the commit is taken as usual. Neither affects the other.
+* A STATUS write during BIST is executed as usual and clears. BIST itself neither sets nor clears a flag.
+* A STATUS write while the core is in reset ends with ``apb_pslverr`` and has no effect, like every access then, and the reset clears the flags anyway.
+
+Releases 1.0 to 1.3 have no flags, and STATUS[15:12] reads zero there (Kestrel-DBF releases, section Release 1.4).
+
 Trim tables
 ~~~~~~~~~~~
 
@@ -164,7 +182,7 @@ bank gate  shadow and active beam registers, enables, trim control an APB reques
            and port A capture, APB read data, BIST read-back       in E1, a commit is pending, or BIST is active
 ========== ======================================================= ==============================================
 
-The E1 registers, the ``frame_sync`` register, the commit arm, the BIST input registers, the core side of the APB bridge, the synchronizers and the SRAM clock pins run on the free-running clock. Load enables there become register-level gates in synthesis. With no beats and pclk running, only those registers and the APB handshake are clocked, and the SRAMs hold ``MEN`` low.
+The E1 registers, the ``frame_sync`` register, the commit arm, the saturation flags, the BIST input registers, the core side of the APB bridge, the synchronizers and the SRAM clock pins run on the free-running clock. Load enables there become register-level gates in synthesis. With no beats and pclk running, only those registers and the APB handshake are clocked, and the SRAMs hold ``MEN`` low.
 
 Floorplan
 ---------
@@ -231,7 +249,7 @@ Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once
 * Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect.
 * Accesses in cycle ``x - 1`` and earlier take effect, and one in cycle ``x`` is dropped.
 
-Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is still written and read normally. STATUS.BIST_ACTIVE is set in cycles ``k + 1`` to ``x + 2``. BIST makes every buffer slot invalid and clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN. A STATUS read executed from cycle ``k + 2`` on shows these bits clear, and they stay clear until a sof beat, a flip or a trim write sets them again. BIST keeps TRIM_HALF and a pending commit. A trim access over APB while BIST_ACTIVE is set ends with ``apb_pslverr`` and has no effect. Other APB accesses are executed as usual.
+Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is still written and read normally. STATUS.BIST_ACTIVE is set in cycles ``k + 1`` to ``x + 2``. BIST makes every buffer slot invalid and clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN. A STATUS read executed from cycle ``k + 2`` on shows these bits clear, and they stay clear until a sof beat, a flip or a trim write sets them again. BIST keeps TRIM_HALF, the SATURATED flags and a pending commit. A trim access over APB while BIST_ACTIVE is set ends with ``apb_pslverr`` and has no effect. Other APB accesses are executed as usual.
 
 Start after reset or BIST
 -------------------------
