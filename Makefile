@@ -199,20 +199,20 @@ density: eco1-final eco1-src
 eco2-density: eco2-final eco1-src
 	signoff run signoff/kestrel_dbf_eco2_density.toml --only drc --out build/signoff/eco2_density -j $(SIGNOFF_CORES)
 
-# All four releases from the sources. The flow builds them as a chain, each ECO on the previous
-# release's final database: release 1.0 to GDS, then the release 1.1 ECO, the release 1.2 spares and
-# the release 1.3 fill. A release's sign-off run starts once its final layout is written, beside the
+# All five releases from the sources. The flow builds them as a chain, each ECO on the previous
+# release's final database: release 1.0 to GDS, then the release 1.1 ECO, the release 1.2 spares, the
+# release 1.3 fill and the release 1.4 metal fix. A release's sign-off run starts once its final layout is written, beside the
 # rest of the chain and the other releases' runs, and its density run once the sign-off run has ended.
 # Its own scripts start once its views are written, and view-sta, which compares the views with the
 # sign-off run's report, once that run has ended.
 #
-# The chain is the longest path, then release 1.3's sign-off run, density run and own scripts. Make has
+# The chain is the longest path, then release 1.4's sign-off run, density run and own scripts. Make has
 # no priorities: when a job ends, it may hand the free job to any step that is ready, ahead of the
 # chain's next stage (in run 16 the release 1.3 database waited 26 minutes for one, for a stage of 12
 # seconds). So make runs more jobs than the steps that can be ready beside the chain, and the CPU is
-# shared by priority instead: the chain and release 1.3's steps run at normal priority, and the steps of
-# releases 1.0 to 1.2 at nice $(SIGNOFF_NICE), so that they take the cores that those leave idle. The
-# own scripts of releases 1.0 to 1.2 wait for the chain's end as well, which keeps the steps that can be
+# shared by priority instead: the chain and release 1.4's steps run at normal priority, and the steps of
+# releases 1.0 to 1.3 at nice $(SIGNOFF_NICE), so that they take the cores that those leave idle. The
+# own scripts of releases 1.0 to 1.3 wait for the chain's end as well, which keeps the steps that can be
 # ready beside the chain to a few sign-off and density runs, view-sta, a picture or views.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
@@ -228,7 +228,7 @@ eco2-density: eco2-final eco1-src
 # the end every exit code is listed, and make signoff fails when one is not 0 or is missing. A sign-off
 # run that ends OPEN exits 0, so an open item stops nothing here.
 #
-# With --record in SIGNOFF_FLAGS, each of the four sign-off runs rewrites its own rows of
+# With --record in SIGNOFF_FLAGS, each of the five sign-off runs rewrites its own rows of
 # runs/signoff.csv as it ends. signoff help does not say that two runs may do this at once. The
 # installed version locks the file while it writes, but a version that does not could lose the rows of
 # one of two runs that end together. Check the file's diff before committing it.
@@ -236,9 +236,9 @@ SIGNOFF_CORES := 4
 SIGNOFF_JOBS := 7
 SIGNOFF_NICE := 10
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_LATE := eco3-signoff eco3-density eco3-own-scripts eco3-view-sta
-SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff density eco2-density own-scripts view-sta eco1-own-scripts \
-	eco1-view-sta eco2-own-scripts eco2-view-sta
+SIGNOFF_LATE := eco4-signoff eco4-density eco4-own-scripts eco4-view-sta
+SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density own-scripts \
+	view-sta eco1-own-scripts eco1-view-sta eco2-own-scripts eco2-view-sta eco3-own-scripts eco3-view-sta
 SIGNOFF_STEPS := $(SIGNOFF_LATE) $(SIGNOFF_EARLY)
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -257,7 +257,7 @@ signoff:
 	done; exit $$status
 
 # The chain comes first.
-signoff-steps: eco3-final eco2-pictures eco3-pictures $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
+signoff-steps: eco4-final eco2-pictures eco3-pictures eco4-pictures $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
 
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
 	$(if $(dry_run),,echo "start $$(date +%T)" > $@.time;) \
@@ -269,25 +269,32 @@ $(SIGNOFF_STATUS)/full-signoff: final
 $(SIGNOFF_STATUS)/eco1-signoff: eco1-final eco1-synth
 $(SIGNOFF_STATUS)/eco2-signoff: eco2-final eco1-synth
 $(SIGNOFF_STATUS)/eco3-signoff: eco3-final eco1-synth
+$(SIGNOFF_STATUS)/eco4-signoff: eco4-final eco4-synth
 $(SIGNOFF_STATUS)/density: eco1-final eco1-src
 $(SIGNOFF_STATUS)/eco2-density: eco2-final eco1-src
 $(SIGNOFF_STATUS)/eco3-density: eco3-final eco1-src
+$(SIGNOFF_STATUS)/eco4-density: eco4-final eco4-src
 $(SIGNOFF_STATUS)/own-scripts: views
 $(SIGNOFF_STATUS)/eco1-own-scripts: eco1-views eco1-src
 $(SIGNOFF_STATUS)/eco2-own-scripts: eco2-views eco1-src
 $(SIGNOFF_STATUS)/eco3-own-scripts: eco3-views eco1-src
+$(SIGNOFF_STATUS)/eco4-own-scripts: eco4-views eco4-src
 $(SIGNOFF_STATUS)/view-sta: $(SIGNOFF_STATUS)/full-signoff views
 $(SIGNOFF_STATUS)/eco1-view-sta: $(SIGNOFF_STATUS)/eco1-signoff eco1-views
 $(SIGNOFF_STATUS)/eco2-view-sta: $(SIGNOFF_STATUS)/eco2-signoff eco2-views
 $(SIGNOFF_STATUS)/eco3-view-sta: $(SIGNOFF_STATUS)/eco3-signoff eco3-views
-$(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts: | eco3-final
+$(SIGNOFF_STATUS)/eco4-view-sta: $(SIGNOFF_STATUS)/eco4-signoff eco4-views
+$(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts \
+	$(SIGNOFF_STATUS)/eco3-own-scripts: | eco4-final
 
-# A release's density run waits for its sign-off run, which bounds the memory. Each run takes up to
-# about 12 GB in its drc check (four KLayout lanes and the run itself), and in run 17, where they did
-# not wait, seven runs overlapped at 12:00 and left 2 GB of the 47 free.
+# A release's density run waits for its sign-off run and for the previous release's density run, which
+# bounds the memory. Each run takes up to about 12 GB in its drc check (four KLayout lanes and the run
+# itself), and in run 17, where they did not wait, seven runs overlapped at 12:00 and left 2 GB of the 47
+# free.
 $(SIGNOFF_STATUS)/density: | $(SIGNOFF_STATUS)/eco1-signoff
-$(SIGNOFF_STATUS)/eco2-density: | $(SIGNOFF_STATUS)/eco2-signoff
-$(SIGNOFF_STATUS)/eco3-density: | $(SIGNOFF_STATUS)/eco3-signoff
+$(SIGNOFF_STATUS)/eco2-density: | $(SIGNOFF_STATUS)/eco2-signoff $(SIGNOFF_STATUS)/density
+$(SIGNOFF_STATUS)/eco3-density: | $(SIGNOFF_STATUS)/eco3-signoff $(SIGNOFF_STATUS)/eco2-density
+$(SIGNOFF_STATUS)/eco4-density: | $(SIGNOFF_STATUS)/eco4-signoff $(SIGNOFF_STATUS)/eco3-density
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci net-match-cases

@@ -113,3 +113,45 @@ Second review
      - serious
      - The path gate stays open while a beat is in E1 to E8 and while ``m_axis_tvalid`` is high. SRAM clock pins are on the free-running clock, and the bank gate opens for APB accesses and BIST.
      - ``test=bursts``, ``test=bist``
+
+Cases of release 1.4
+--------------------
+
+Release 1.4 adds the saturation flags as a metal-only change through the spare cells (Kestrel-DBF releases, section Release 1.4). The table gives each case that the change must handle, the rule that now holds, and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - id
+     - case
+     - rule
+     - covered by
+   * - F1
+     - A lane clips on the same edge as a STATUS write that clears its flag.
+     - The flag stays set.
+     - ``test=apb``, saturation cases (the write moved cycle by cycle across the clipped beat's E8 edge)
+   * - F2
+     - A STATUS write executes on the edge that takes a commit.
+     - The write clears the flags it names, and the commit is taken as usual.
+     - ``test=apb``, saturation cases
+   * - F3
+     - A STATUS write during BIST, and a clipped beat accepted before the window that leaves during it.
+     - The write clears, and the beat sets its lane's flag. BIST neither sets nor clears a flag.
+     - ``test=apb``, saturation cases
+   * - F4
+     - A STATUS write while the core is in reset.
+     - The write ends with ``apb_pslverr`` and has no effect, and the reset clears every flag.
+     - ``test=apb``, saturation cases
+   * - F5
+     - Three SRAM input nets of release 1.3 break the stricter antenna deck (ratios 221.4 to 232.7 against 200).
+     - Release 1.4 routes them again in metal, with jumpers where the router's check asks for them, and no gate inside the macro may break that deck.
+     - ``make antenna-strict`` on release 1.4's GDS, ``make antenna-strict-bad`` on release 1.3's, run 18
+   * - F6
+     - The fix's new and rerouted wires cross release 1.3's metal fill.
+     - The fill is made again by release 1.3's script, and may differ from release 1.3's only within 15 um of a changed wire. The active fill must not change.
+     - ``eco/fill_regions.py`` and the Activ comparison in ``make eco4-final``, run 18
+   * - F7
+     - The frozen comparison counts the fill as one rerouted net beside the nets.
+     - Each release's ``nets_rerouted`` goal is derived from its stage's lists before the run, and counts the fill as one.
+     - sign-off goals of releases 1.3 and 1.4, run 18

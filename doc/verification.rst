@@ -102,6 +102,27 @@ sign-off verdict                SIGNOFF PASS with the release bars, 31 checks   
 
 The mutants that survive are those of release 1.0 (see Known weaknesses), since the patch does not touch that logic. Two survived in run 11 and one in run 12, after the new section of ``test=resets``.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's patch (``eco/release_1_4.patch``, on release 1.1's patched copy) gives the reference model and the testbench's own model the four SATURATED flags, and grows ``tests/test_model.py`` from 78 to 195 checks: each lane alone for each of the four clip directions, the neighbouring values that reach exactly 2047 or -2047 without clipping, a set and a clear on one edge, disabled beams, beats before the first sof beat, BIST and the reset. The testbench's model sets a flag at the output register's edge, eight cycles after its beat enters.
+
+The directed saturation cases run after ``test=apb``, from a fresh reset, so that the bench keeps its twelve runs (the sign-off allows at most twelve). They clip each lane alone in I and Q, high and low, and require that only that lane's flag sets and that a STATUS read shows it. They clear each flag by writing one, check that a written 0 leaves a flag and that the write changes no other state, and work through the collision rows of the interface notes: a STATUS write moved cycle by cycle across a clipped beat's E8 edge (the flag must stay set when both fall on one edge), a STATUS write on a commit edge, a STATUS write during BIST with a clipped beat accepted before the window that leaves inside it, and a write while the core is in reset. The random runs fill the trims by BIST first, pick random lanes that never clip, clear flags at random during traffic and in idle, and fail unless some flag was compared both set and clear. A flag whose value is uncertain, because a clear's transfer spans a set or a lane uses an unknown trim, is not compared until a later set, clear or read settles it.
+
+================================ ============================================================ =====
+check (release 1.4)              result                                                       run
+================================ ============================================================ =====
+bench on the patched RTL         12 of 12 runs pass                                           18
+``tests/test_model.py``          195 checks pass                                              18
+coverage                         100% of lines (618) and branches (441)                       18
+mutants, all modules             30 of 30 caught                                              18
+mutants, control logic           19 of 20 caught                                              18
+bench on release 1.1's RTL       fails in the saturation cases ("SATURATED reads 0000,        18
+                                 expected 0001"), ``test=workload`` and ``test=random``
+================================ ============================================================ =====
+
+The one mutant that survives is release 1.0's (see Known weaknesses). Six further mutant draws (seeds 2 to 7) caught every mutant in the flag logic, and their survivors all lie in release 1.0 and 1.1 logic.
+
 The power and drop figures are estimates. The SRAM power comes from the kit's typical Liberty only, whose SRAM power tables are scalar and give no leakage, and the activity comes from a simulation without cell delays, so glitch power is left out. The drop is fed at the assumed TopMetal2 crossings that the integration notes give.
 
 Own scripts
@@ -235,6 +256,8 @@ Until run 12 a third mutant survived, ``u_apb_reset.stage1`` stuck at 1, which r
 The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The other 380 are the product registers of the four rotators, whose multipliers the proof does not finish, and they rest on 64 random runs of 20,000 cycles with no difference (run 12, and the reports of runs 09 and 11). The final netlist is proved equal to the synthesized one in full, and every bench run, with its bit-exact check of every output sample, passes on both netlists.
 
 The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck, run once as a probe on release 1.3's GDS, finds three nets into SRAM inputs at cumulative ratios of 221.4, 229.7 and 232.7 against 200, where the driver joins the net only on Metal4 or a higher layer (the integration notes, section Antennas, and the record of run 17). No project check covers this, and the nets were not mended.
+
+Release 1.4's bench leaves some points open. Its sweep of a STATUS write across the commit edge finds that edge from a CTRL write, so it assumes that STATUS and CTRL writes with the same timing execute on the same clock edge, which holds in the bridge but which the specification does not state. In the random runs a flag goes unchecked for a while after a clear that overlaps traffic, and its first read is taken as its value. A STATUS read now passes when each flag bit fits the value at the start or at the end of the read, where the whole word used to fit one of them. The "no effect" of a STATUS write while the core is in reset cannot be seen, because the reset clears the flags anyway, so only the pslverr is checked.
 
 The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
 

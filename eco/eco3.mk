@@ -78,11 +78,13 @@ $(ECO3)/final/fill.png: $(ECO3)/final/final.gds eco/fill_picture.py
 # Timing with the fill joined to VSS, which bounds the capacitance that floating fill adds, against the
 # same database without it, both through the flow's extraction and timing, one session a corner; then
 # the clock tree on the fill's parasitics and the spares' reach with the guard's wire capacitance.
+# Arguments: fill files, output folder, guarded nets, and the database and settings when not release
+# 1.3's.
 fill_timing = rm -rf $2 && mkdir -p $2/none $2/bound \
-	&& FLOW_CONFIG=$(ECO3_CONFIG) FILL_DB=$(ECO3)/final/final.odb FILL_SHAPES="$1" FILL_BOUND_DB=$2/bound.odb \
+	&& FLOW_CONFIG=$(or $5,$(ECO3_CONFIG)) FILL_DB=$(or $4,$(ECO3)/final/final.odb) FILL_SHAPES="$1" FILL_BOUND_DB=$2/bound.odb \
 		$(OPENROAD) eco/fill_bound.tcl > $2/bound.log 2>&1 \
 	&& grep "^fill-bound:" $2/bound.log \
-	&& $(call extract_corners,$(ECO3)/final/final.odb,$2/none) \
+	&& $(call extract_corners,$(or $4,$(ECO3)/final/final.odb),$2/none) \
 	&& $(call extract_corners,$2/bound.odb,$2/bound) \
 	&& { CLOCK_DB=$2/bound.odb CLOCK_SPEF_DIR=$2/bound $(CHECK_OPENROAD) scripts/clock_tree.tcl > $2/clock_tree.log 2>&1; true; } \
 	&& python3 eco/fill_timing.py $2 $3 $(SPARE_CHECKS)/spare_reach.log

@@ -201,19 +201,41 @@ antenna-strict-bad: eco3-final
 ECO4_FILL_TIMING := $(ECO4_CHECKS)/fill_timing
 .PHONY: eco4-fill-timing
 eco4-fill-timing: eco4-final
-	$(MAKE) spare-reach $(ECO4_CHECK_VARS)
+	$(MAKE) spare-reach $(ECO4_CHECK_VARS) || true
 	$(call fill_timing,$(FILL_LAYERS:%=$(ECO4)/fill/%.txt),$(ECO4_FILL_TIMING),$(ECO3)/fill/guard_nets.txt,$(ECO4)/final/final.odb,$(ECO4_CONFIG))
 
-# The own scripts on release 1.4's database and views
+# The Liberty views against the macro's timing with the fill joined to VSS too, since the views' own
+# parasitics leave the fill out
+.PHONY: eco4-liberty-fill
+eco4-liberty-fill:
+	python3 scripts/liberty_check.py --db $(ECO4_FILL_TIMING)/bound.odb --views $(ECO4)/views \
+		--out $(ECO4_CHECKS)/liberty_fill --spef-dir $(ECO4_FILL_TIMING)/bound
+
+# The own scripts on release 1.4's database and views. Each runs when another fails (-k), so that the
+# step reports them all. The fill timing reads the spares' reach, so it runs that check itself, and a
+# miss there fails the reach check alone.
 ECO4_CHECK_VARS := CHECK_BUILD=$(ECO4_CHECKS) CHECK_DB=$(ECO4)/final/final.odb CHECK_TREE_DB=$(ECO4)/final/final.odb \
 	CHECK_SPEF_DIR=$(ECO4)/views LIBERTY_VIEWS=$(ECO4)/views VIEW_STA_DIR=$(ECO4)/views \
 	VIEW_STA_REPORT=build/signoff/eco4/report.json CHECK_DESIGN_JSON=$(ECO4)/src/design.json CHECK_SPARES='spare_*' \
 	SPARE_BUILD=$(ECO4) SPARE_CHECKS=$(ECO4_CHECKS)
 
+ECO4_OWN := own-scripts spare-reach antenna-strict antenna-strict-bad eco4-fill-timing eco4-liberty-fill
+
 .PHONY: eco4-own-signoff eco4-own-scripts eco4-view-sta
 eco4-own-signoff: eco4-views eco4-src
-	$(MAKE) own-scripts spare-reach antenna-strict antenna-strict-bad eco4-fill-timing view-sta $(ECO4_CHECK_VARS)
+	$(MAKE) -k $(ECO4_OWN) view-sta $(ECO4_CHECK_VARS)
 eco4-own-scripts: eco4-views eco4-src
-	$(MAKE) own-scripts spare-reach antenna-strict antenna-strict-bad eco4-fill-timing $(ECO4_CHECK_VARS)
+	$(MAKE) -k $(ECO4_OWN) $(ECO4_CHECK_VARS)
 eco4-view-sta: eco4-views
 	$(MAKE) view-sta $(ECO4_CHECK_VARS)
+
+# A picture of lane 0's flag register and its cluster, with the fix's new wires and the fill made
+# again around them
+ECO4_PICTURE_WINDOW := 975 955 1035 1000
+.PHONY: eco4-pictures
+eco4-pictures: $(ECO4)/final/patch.png
+
+$(ECO4)/final/patch.png: $(ECO4)/final/final.gds eco/fill_picture.py
+	klayout -b -r eco/fill_picture.py -rd gds_in=$< -rd png_out=$@ -rd window="$(ECO4_PICTURE_WINDOW)" -rd layers=Metal4 \
+		> $(@D)/patch_picture.log 2>&1 \
+		|| { tail -10 $(@D)/patch_picture.log; exit 1; }

@@ -1,5 +1,5 @@
-# A picture of one region of release 1.3's GDS with its fill: klayout -b -r with -rd gds_in, png_out and
-# window (x1 y1 x2 y2 in um)
+# A picture of one region of a GDS with its fill: klayout -b -r with -rd gds_in, png_out and window
+# (x1 y1 x2 y2 in um), and layers=Metal4 to show Metal4 too
 import pya
 
 view = pya.LayoutView()
@@ -9,10 +9,12 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
 
-# cell outlines, then Metal2 and Metal3 with their fill in lighter shades
-for layer, datatype, colour, name in [(189, 4, 0x808080, "cell outlines"), (10, 0, 0x2060c0, "Metal2"),
-                                      (10, 22, 0x90b8f0, "Metal2 fill"), (30, 0, 0xc02020, "Metal3"),
-                                      (30, 22, 0xf0a0a0, "Metal3 fill")]:
+# cell outlines, then Metal2 and Metal3 (and Metal4 where asked) with their fill in lighter shades
+shown = [(189, 4, 0x808080, "cell outlines"), (10, 0, 0x2060c0, "Metal2"), (10, 22, 0x90b8f0, "Metal2 fill"),
+         (30, 0, 0xc02020, "Metal3"), (30, 22, 0xf0a0a0, "Metal3 fill")]
+if "Metal4" in globals().get("layers", ""):
+    shown += [(50, 0, 0x20a040, "Metal4"), (50, 22, 0xa0e0b0, "Metal4 fill")]
+for layer, datatype, colour, name in shown:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layer}/{datatype}@1"
     properties.name = name

@@ -18,13 +18,20 @@ write_verilog $out/netlist.v
 source flow/scan_trace.tcl
 
 # Spare registers (SCAN_SPARES, a name pattern) stand outside the chains until a fix uses one, so they
-# are counted apart and must be on no chain.
+# are counted apart and must be on no chain. A spare whose D pin a fix has taken off its tie is a scan
+# flop like any other.
 set spare_pattern [expr {[info exists ::env(SCAN_SPARES)] ? $::env(SCAN_SPARES) : ""}]
 set scan_flops 0
 set spare_flops {}
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]}]
+}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]] && [tied [$inst findITerm D]]} {
         lappend spare_flops $inst
     } else {
         incr scan_flops

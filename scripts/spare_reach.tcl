@@ -70,6 +70,34 @@ if {![dict size $clusters]} {
     exit 1
 }
 
+# A cluster of which a fix has used a spare is no longer complete. Its used register counts as a
+# register of the macro.
+proc is_used {inst} {
+    global spare_prefix
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![string match "*_tie*" [$inst getName]]} { return 1 }
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "${spare_prefix}_*_tie*" [[$driver getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+set used_clusters {}
+dict for {cluster members} $clusters {
+    set used [lmap inst [dict values $members] { expr {[is_used $inst] ? [$inst getName] : [continue]} }]
+    if {![llength $used]} continue
+    lappend used_clusters $cluster
+    if {[dict exists $members reg] && [is_used [dict get $members reg]]} { lappend registers [dict get $members reg] }
+    set clusters [dict remove $clusters $cluster]
+}
+if {[llength $used_clusters]} {
+    puts "spare-reach: [llength $used_clusters] clusters used by a fix and left out: [join [lsort $used_clusters] { }]"
+}
+
 # connections
 # Each input of a spare is tied, through a tie cell of its own cluster, to its level in the mix; each
 # output is open; each spare is dont_touch and on both supplies.
@@ -117,7 +145,7 @@ dict for {cluster members} $clusters {
     }
     lappend complete $cluster
 }
-puts "spare-reach: [dict size $clusters] clusters, [llength $complete] complete, $spares spare cells"
+puts "spare-reach: [expr {[dict size $clusters] + [llength $used_clusters]}] clusters, [llength $complete] complete, $spares spare cells"
 
 # reach
 # The distance from a register to a cluster is the Manhattan distance from the register's centre to
