@@ -297,12 +297,15 @@ $(SIGNOFF_STATUS)/eco3-density: | $(SIGNOFF_STATUS)/eco3-signoff $(SIGNOFF_STATU
 $(SIGNOFF_STATUS)/eco4-density: | $(SIGNOFF_STATUS)/eco4-signoff $(SIGNOFF_STATUS)/eco3-density
 
 # The test command: what CI runs on every landing
-test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci net-match-cases
+test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci eco4-ci \
+	net-match-cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	signoff validate signoff/kestrel_dbf_eco2.toml
 	signoff validate signoff/kestrel_dbf_eco2_density.toml
 	signoff validate signoff/kestrel_dbf_eco3.toml
 	signoff validate signoff/kestrel_dbf_eco3_density.toml
+	signoff validate signoff/kestrel_dbf_eco4.toml
+	signoff validate signoff/kestrel_dbf_eco4_density.toml
 
 -include scripts/checks.mk
 include eco/eco1.mk

@@ -13,7 +13,7 @@ eco4-src: $(ECO4)/src/patched
 eco4-synth: $(ECO4)/synth/synth.v
 
 # Release 1.1's patched copy, then this release's patch on it, with no fuzz
-$(ECO4)/src/patched: $(ECO1)/src/patched $(call eco4_stamp,patch,$(ECO1_SOURCES) $(ECO1_PATCH) $(ECO4_PATCHES))
+$(ECO4)/src/patched: $(ECO1)/src/patched $(call eco4_stamp,src_inputs,$(ECO1_SOURCES) $(ECO1_PATCH) $(ECO4_PATCHES))
 	rm -rf $(ECO4)/src $(ECO4)/patch.log
 	mkdir -p $(ECO4)/src
 	cd $(ECO1)/src && cp --parents $(ECO1_SOURCES) $(CURDIR)/$(ECO4)/src
@@ -115,12 +115,16 @@ $(ECO4)/layout/layout.gds: $(ECO4)/layout/layout.odb $(call eco4_stamp,layout_gd
 		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" \
 		-rd def_file=$(ECO4)/layout/layout.def -rd gds_out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
-# Fill made again over the whole die by release 1.3's script, with release 1.3's guarded nets; it must
-# differ from release 1.3's only near the fix's wires, and the active fill not at all
-$(ECO4)/fill/fill.rpt: $(ECO4)/layout/layout.gds $(ECO3)/fill/fill.rpt $(call eco4_stamp,fill,eco/fill.py eco/fill_guard.py eco/fill_regions.py)
+# Fill made again over the whole die by release 1.3's script, with release 1.3's guarded nets and the
+# fix's nets under the wide guard, which keeps fill off their own layer and the layers beside it (the
+# near guard on every layer would take about 6% of each layer, where Metal2 has 0.35 points to spare).
+# It must differ from release 1.3's only near the fix's wires, and the active fill not at all.
+$(ECO4)/fill/fill.rpt: $(ECO4)/layout/layout.gds $(ECO3)/fill/fill.rpt $(call eco4_stamp,fill_inputs,eco/fill.py eco/fill_guard.py eco/fill_regions.py)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	GUARD_DB=$(ECO4)/layout/layout.odb GUARD_NETS=$(ECO3)/fill/guard_nets.txt GUARD_SHAPES=$(@D)/guard_shapes.txt \
+	(cat $(ECO3)/fill/guard_nets.txt; awk 'NR == FNR { guarded[$$1] = 1; next } !/^#/ && !($$1 in guarded) { print $$1, "wide" }' \
+		$(ECO3)/fill/guard_nets.txt $(ECO4)/patch/changed_nets.txt) > $(@D)/guard_nets.txt
+	GUARD_DB=$(ECO4)/layout/layout.odb GUARD_NETS=$(@D)/guard_nets.txt GUARD_SHAPES=$(@D)/guard_shapes.txt \
 		$(OPENROAD_PYTHON) eco/fill_guard.py > $(@D)/fill_guard.log 2>&1 || { tail -10 $(@D)/fill_guard.log; exit 1; }
 	grep "^fill-guard:" $(@D)/fill_guard.log
 	pids=; for layer in $(FILL_LAYERS); do \
@@ -186,7 +190,7 @@ antenna_strict = mkdir -p $2 \
 	&& sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $2/strict.drc \
 	&& ! cmp -s $2/strict.drc $(ANTENNA_DECKS)/antenna.drc \
-	&& klayout -b -r $2/strict.drc -rd input=$1 -rd topcell=kestrel_dbf -rd report=$2/antenna.lyrdb > $2/klayout.log 2>&1 \
+	&& klayout -b -r $2/strict.drc -rd input=$(CURDIR)/$1 -rd topcell=kestrel_dbf -rd report=$(CURDIR)/$2/antenna.lyrdb > $2/klayout.log 2>&1 \
 	&& ANTENNA_REPORT=$2/antenna.lyrdb ANTENNA_DB=$3 $(OPENROAD_PYTHON) scripts/antenna_strict.py
 
 .PHONY: antenna-strict antenna-strict-bad
@@ -229,13 +233,13 @@ eco4-own-scripts: eco4-views eco4-src
 eco4-view-sta: eco4-views
 	$(MAKE) view-sta $(ECO4_CHECK_VARS)
 
-# A picture of lane 0's flag register and its cluster, with the fix's new wires and the fill made
-# again around them
-ECO4_PICTURE_WINDOW := 975 955 1035 1000
+# A picture of the flag registers' row beside the APB registers, with the fix's wires in black over
+# Metal2 to Metal4 and the fill made again around them
+ECO4_PICTURE_WINDOW := 980 900 1140 1020
 .PHONY: eco4-pictures
 eco4-pictures: $(ECO4)/final/patch.png
 
-$(ECO4)/final/patch.png: $(ECO4)/final/final.gds eco/fill_picture.py
+$(ECO4)/final/patch.png: $(ECO4)/final/final.gds eco/fill_picture.py eco/fix_boxes.py
+	python3 eco/fix_boxes.py $(ECO4)/final/final.def $(ECO4)/patch/changed_nets.txt $(@D)/fix_boxes.txt --tech-lef $(TECH_LEF)
 	klayout -b -r eco/fill_picture.py -rd gds_in=$< -rd png_out=$@ -rd window="$(ECO4_PICTURE_WINDOW)" -rd layers=Metal4 \
-		> $(@D)/patch_picture.log 2>&1 \
-		|| { tail -10 $(@D)/patch_picture.log; exit 1; }
+		-rd highlight=$(@D)/fix_boxes.txt > $(@D)/patch_picture.log 2>&1 || { tail -10 $(@D)/patch_picture.log; exit 1; }

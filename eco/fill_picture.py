@@ -1,5 +1,5 @@
 # A picture of one region of a GDS with its fill: klayout -b -r with -rd gds_in, png_out and window
-# (x1 y1 x2 y2 in um), and layers=Metal4 to show Metal4 too
+# (x1 y1 x2 y2 in um), layers=Metal4 to show Metal4 too, and highlight, a file of boxes to draw in black
 import pya
 
 view = pya.LayoutView()
@@ -22,6 +22,22 @@ for layer, datatype, colour, name in shown:
     properties.frame_color = colour
     properties.dither_pattern = 0 if datatype == 22 else 1
     properties.transparent = datatype != 22
+    view.insert_layer(view.end_layers(), properties)
+
+# the wires of a fix, from a file of "x1 y1 x2 y2" boxes in database units, drawn on top in black
+if "highlight" in globals():
+    layout = view.cellview(0).layout()
+    marked = layout.layer(255, 0)
+    top = view.cellview(0).cell
+    with open(highlight) as stream:
+        for line in stream:
+            top.shapes(marked).insert(pya.Box(*[int(value) for value in line.split()]))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "255/0@1"
+    properties.name = "fix"
+    properties.fill_color = 0x000000
+    properties.frame_color = 0x000000
+    properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 
 x1, y1, x2, y2 = [float(value) for value in window.split()]

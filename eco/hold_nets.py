@@ -173,7 +173,8 @@ def splice(args):
     extra = [name for name in set(routed) - changed if "+ ROUTED" in routed[name] or name not in nets]
     if extra:
         fail(f"the scratch DEF routes {len(extra)} nets that did not change: {sorted(extra)[:10]}")
-    unrouted = [name for name in changed if "+ ROUTED" not in routed[name]]
+    # a net left with one pin, such as a tie net that gave every input to the fix, has no wire
+    unrouted = [name for name in changed if "+ ROUTED" not in routed[name] and routed[name].count("( ") > 1]
     if unrouted:
         fail(f"{len(unrouted)} changed nets have no wiring: {unrouted[:10]}")
     body = "".join(routed[name] if name in changed else entry for name, entry in nets.items())

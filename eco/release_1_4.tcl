@@ -394,17 +394,14 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-# A tie net whose every input moved to the fix is removed, and its tie cell stays with an open output.
+# A tie net whose every input moved to the fix keeps its tie cell's output and no wire.
+set emptied 0
 foreach name [dict keys $changed] {
     set net [dict get $changed $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    if {[llength [$net getITerms]] < 2} {
-        foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 0 }
-        puts "eco4: $name left with [llength [$net getITerms]] pin, removed"
-        odb::dbNet_destroy $net
-        dict unset changed $name
-    }
+    if {[llength [$net getITerms]] < 2} { incr emptied }
 }
+puts "eco4: $emptied tie nets left with their tie cell alone"
 set file [open $out/changed_nets.txt w]
 puts $file "# nets that release 1.4 routes, written by eco/release_1_4.tcl"
 foreach name [lsort [dict keys $changed]] { puts $file $name }

@@ -11,22 +11,21 @@ gds = "build/kestrel_dbf_eco4/final/final.gds"
 
 # The fix changes connections and wires alone, on release 1.3's final database: no cell moves, and every
 # base layer stays. Its wires and vias lie on Metal1 to Metal5 and Via1 to Via4, and the fill that it
-# makes again on Metal2 to Metal5 alone, so TopVia1 and TopMetal1 are held. The four flag registers are
+# makes again on Metal1 to TopMetal1, so TopVia1 is held. The four flag registers are
 # spare registers that join the free-running core clock's leaves, so the clock tree gains those four
 # sinks and nothing else.
 [frozen]
 start = "build/kestrel_dbf_eco3/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["TopVia1", "TopMetal1"]
+layers = ["TopVia1"]
 except = ["spare_channel_upper_trim_01_reg", "spare_channel_upper_trim_02_reg", "spare_channel_upper_trim_03_reg",
     "spare_channel_upper_trim_04_reg"]
 reason = "release 1.4 makes the saturation flags from spare cells in metal alone; the four spare registers that hold the flags are new sinks of the free-running core clock"
 
 # Derived in runs/18-release-1-4.rst from the stage's lists: no cell is added, removed, resized or
-# moved. The rerouted nets are the 178 that the stage routes (the fix's 72 new nets, 43 spare tie nets
-# that give up pins, 48 nets that the fix joins, 12 held nets that the router had to move and the three
-# SRAM input nets of the antenna fix), the 11 tie nets that the fix empties and removes, and one for the
-# fill.
+# moved. The rerouted nets are the 189 that the stage changes (the fix's 72 new nets, 54 spare tie nets
+# that give up inputs, 11 of them all, 48 nets that the fix joins, 12 held nets that the router had to
+# move and the three SRAM input nets of the antenna fix), and one for the fill.
 [[goal]]
 figure = "cells_added"
 max = 0
