@@ -9,6 +9,23 @@ read_def $::env(ECO4_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Masters with a clock pin are sequential, as linking a netlist marks them. A database read from DEF
+# has no such mark, and the own checks find the registers by it.
+foreach lib $liberty(slow) { read_liberty $lib }
+set sequential 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        foreach pin [get_lib_pins -quiet */[$master getName]/*] {
+            if {[get_property $pin is_clock]} {
+                $master setSequential 1
+                incr sequential
+                break
+            }
+        }
+    }
+}
+puts "eco4: $sequential masters marked sequential"
+
 # The spares that the fix leaves free and their tie nets stay out of every later repair, as in
 # release 1.2. DEF carries no such mark.
 set used [dict create]
