@@ -319,6 +319,8 @@ Metal-only fixes. A later fix through the spares keeps the base layers exactly, 
 
 Each layer's fill is also written to its own file (``build/kestrel_dbf_eco3/fill/LAYER.txt``, one rectangle a line in database units), so a fix can find the fill of a layer within a region without reading the GDS.
 
+Release 1.4 is the first such fix, and it departs from step 1. Its new wiring is about 15 mm long, and the near guard on every layer would take about 6% of each layer's area, where Metal2 has 0.35 points above its minimum. Its nets take the wide guard instead (1.5 um on their own layer and the layers beside it), which keeps Metal2 at 35.30% by the stage's estimate. Without any guard on them, the fill joined to VSS took the tightest setup slack at slow to +0.037 ns (run 18). ``eco/fill_regions.py`` checks step 2 on every build: every fill shape that differs from release 1.3's lies within 15 um of a changed wire, and the active fill is release 1.3's.
+
 Hand-off views
 --------------
 

@@ -36,7 +36,7 @@ Release 1.2's LEF abstract gives each signal pin the antenna values of the net t
 
 In run 15, 134 inputs drive one delay cell of the hold repair (0.1092 um2 of gate) and 75 one buffer (0.1807 um2). ``clk_core``, ``pclk`` and ``test_mode`` have 1.4508, 2.9016 and 0.8905 um2. Three inputs (``s_axis_tuser[0]``, ``[2]`` and ``[3]``) also carry antenna diodes inside the macro, and the 14 inputs that no cell reads have no gate. Each of the 211 outputs is driven by a buffer with 0.7086 um2 of diffusion. Under the kit's cumulative ratio of 200 for a net without a diode, a gate of 0.1092 um2 allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, and a gate of 0.1807 um2 about 180 um, less the metal on the pin's layer that the LEF gives inside the macro. A longer chip wire into such a pin needs a diode beside the pin, which an antenna repair that reads these values can place. In a test top level with one instance and two Metal3 nets into macro inputs (``make lef-antenna-top``, run 15), OpenROAD's ``check_antennas`` finds the 400.4 um net at a cumulative ratio of 732.78 against 200, from the chip's wire and the pin's gate area alone, and passes the 20.4 um net. With release 1.1's kind of abstract, which has no antenna values, it finds neither. No antenna check of a real chip has been run with the values.
 
-The sign-off's antenna check reads the routed database and passes on every release. As a probe, the kit's own antenna deck and a stricter copy of it were run once on release 1.3's GDS of run 16 (record of run 17). In the stricter copy, made as ``signoff help closing`` gives it, a diffusion protects a gate only where a layer up to the one being etched joins them. The kit's deck marks one net, the input ``bist_b_addr[0]``, at a cumulative ratio of 201.3 against 200. Inside the macro that net joins only the gate of a hold delay cell, and its driver is the chip's. The stricter copy marks the same net and three nets at SRAM inputs, at 221.4 and 232.7 on lane 1's alignment buffer SRAM (``A_BIST_DIN[5]`` and ``A_BIST_ADDR[4]``) and at 229.7 on lane 1's trim table SRAM (``B_ADDR[0]``). On those nets the SRAM's own metal behind the pin counts, and the driver joins only on Metal4 or a higher layer. OpenROAD's ``check_antennas`` does not add the metal that an SRAM's LEF gives behind a pin. At lane 1's ``A_ADDR[5]``, for example, it reports a Metal2 ratio of 26, while the SRAM's LEF gives that pin 13.27 um2 of Metal2, a ratio of 66 by itself. The same notes let a ratio of up to 220 stand under the stricter reading, which 229.7 and 232.7 exceed. The three nets were not mended, since a diode is a base-layer change. The chip's wire into ``bist_b_addr[0]`` must be protected within the chip, for example by a diode beside the pin.
+The sign-off's antenna check reads the routed database and passes on every release. As a probe, the kit's own antenna deck and a stricter copy of it were run once on release 1.3's GDS of run 16 (record of run 17). In the stricter copy, made as ``signoff help closing`` gives it, a diffusion protects a gate only where a layer up to the one being etched joins them. The kit's deck marks one net, the input ``bist_b_addr[0]``, at a cumulative ratio of 201.3 against 200. Inside the macro that net joins only the gate of a hold delay cell, and its driver is the chip's. The stricter copy marks the same net and three nets at SRAM inputs, at 221.4 and 232.7 on lane 1's alignment buffer SRAM (``A_BIST_DIN[5]`` and ``A_BIST_ADDR[4]``) and at 229.7 on lane 1's trim table SRAM (``B_ADDR[0]``). On those nets the SRAM's own metal behind the pin counts, and the driver joins only on Metal4 or a higher layer. OpenROAD's ``check_antennas`` does not add the metal that an SRAM's LEF gives behind a pin. At lane 1's ``A_ADDR[5]``, for example, it reports a Metal2 ratio of 26, while the SRAM's LEF gives that pin 13.27 um2 of Metal2, a ratio of 66 by itself. The same notes let a ratio of up to 220 stand under the stricter reading, which 229.7 and 232.7 exceed. A diode would be a base-layer change, so release 1.4 mends the three nets in metal. It routes them again with the fix's nets, globally on Metal4 and Metal5, and the stricter copy then finds none of them over the ratio. ``make antenna-strict`` runs the stricter copy on every build of release 1.4's GDS and fails on any gate inside the macro over the ratio. In run 18 it marks only ``bist_b_addr[0]`` (201.3), whose driver is the chip's, and ``make antenna-strict-bad`` shows it failing on release 1.3's GDS with the three SRAM nets. The chip's wire into ``bist_b_addr[0]`` must be protected within the chip, for example by a diode beside the pin.
 
 Fill
 ----
@@ -121,16 +121,18 @@ The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. Aft
 Scan
 ----
 
-The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 09). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
+The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 09). In release 1.4 the four saturation flags join chain 5, which then holds 424 (run 18). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
 
 Release 1.2 adds 101 spare registers (``sg13g2_sdfrbpq_1``, named ``spare_*_reg``), which stand outside the eight chains until a fix uses one: their SCE and SCD pins are tied low and their clock pins are tied. The chain lengths above are unchanged, and the chip's test patterns need no change for release 1.2.
 
 Spare cells
 -----------
 
-Release 1.2 carries 101 clusters of spare cells, so that a later fix can change metal and vias alone (``doc/floorplan.rst``, section Spare cells). The hand-off views include the spare cell file ``kestrel_dbf_spares.txt``, written by ``eco/spare_file.tcl`` from the final database. Each line gives a spare's instance name, cell, lower-left corner in um, orientation, cluster, kind, and the tie net on each input. Every cluster holds a ``nor4``, ``nor2``, ``and4``, ``or2``, ``and2``, ``nand2``, ``inv`` (size 2), ``mux2``, ``buf`` (size 4) and a scan register with asynchronous reset (``reg``), three low ties for the gates and a low and a high tie beside the register. Every input is on a tie of its own cluster, every output is open, and the spares and their tie nets are ``dont_touch``.
+Release 1.2 carries 101 clusters of spare cells, so that a later fix can change metal and vias alone (``doc/floorplan.rst``, section Spare cells). The hand-off views include the spare cell file ``kestrel_dbf_spares.txt``, written by ``eco/spare_file.tcl`` from the final database. Each line gives a spare's instance name, cell, lower-left corner in um, orientation, cluster, kind, state (``free`` or ``used``) and the net on each input, which is a tie of its own cluster while the spare is free. Every cluster holds a ``nor4``, ``nor2``, ``and4``, ``or2``, ``and2``, ``nand2``, ``inv`` (size 2), ``mux2``, ``buf`` (size 4) and a scan register with asynchronous reset (``reg``), three low ties for the gates and a low and a high tie beside the register. Every input is on a tie of its own cluster, every output is open, and the spares and their tie nets are ``dont_touch``.
 
-A metal-only fix is expected to go as follows. Pick the nearest cluster with the needed kind from the file, by the register or net that the fix touches. Every register of the macro lies within 130 um (Manhattan, centre to centre) of every cell of some cluster, and a fix that puts one spare gate ahead of a register's input within that distance adds at most 0.36 ns at slow, the tightest setup margin of the macro. Disconnect the spare's inputs from its tie nets, connect them and its output to the fix's nets, and leave the tie cells in place for the inputs that stay tied. A spare register keeps its tie on RESET_B until the fix needs the reset; its clock pin then joins the clk_core leaf net of the registers it works with, and its SCD and SCE pins can join a chain in metal. Route only the changed nets, as ``eco/release_1_2.tcl`` does, and hold the base layers with a ``[frozen]`` check on ``base_layers``. The timing, power and views then come from the new database, as for release 1.2.
+A metal-only fix is expected to go as follows. Pick the nearest cluster with the needed kind from the file, by the register or net that the fix touches. Every register of the macro lies within 130 um (Manhattan, centre to centre) of every cell of some cluster, and a fix that puts one spare gate ahead of a register's input within that distance adds at most 0.36 ns at slow, the tightest setup margin of the macro. Disconnect the spare's inputs from its tie nets, connect them and its output to the fix's nets, and leave the tie cells in place for the inputs that stay tied. A spare register keeps its tie on RESET_B until the fix needs the reset; its clock pin then joins the clk_core leaf net of the registers it works with, and its SCD and SCE pins can join a chain in metal. Route only the changed nets, and hold the base layers with a ``[frozen]`` check on ``base_layers``. The timing, power and views then come from the new database, as for release 1.2.
+
+Release 1.4 used the file in this way for the saturation flags (Kestrel-DBF releases, section Release 1.4). ``eco/release_1_4.tcl`` reads release 1.3's spare cell file and picks every spare by query: for each lane the free cluster nearest to the rotator's clip nets, which the net finder gives with their drivers' places, four clusters beside the free-running clock's register leaves for the flags, given to the lanes so that the runs from the rotators are short, and a buffer every 300 um or less on the way between them. It uses 72 spares in 25 clusters: 4 registers, 19 buffers, 12 mux2, 10 and2, 9 nor2, 5 or2, 4 and4, 4 nand2, 4 inverters and one nor4. A tie net that gives every input to the fix keeps its tie cell and no wire. Only the fix's nets are routed, with every other net held as special wiring in a scratch session (``eco/hold_nets.py``, ``eco/route_patch.tcl``), and a held net that the router cannot keep clear of is freed and routed again in the next round (12 in run 18). Release 1.4's spare cell file marks the 72 spares as used, and 76 complete clusters are left for a later fix. ``make spare-reach`` gives the reach over the complete clusters that are left.
 
 Power
 -----
@@ -168,4 +170,4 @@ same for ``_typical`` and ``_fast``
 Open items
 ----------
 
-The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views, and no antenna check beyond the test top level above. The macro puts no antenna diode beside its input pins, apart from the three above, so the chip places those that its wires need. Three nets into SRAM inputs inside the macro exceed the kit's antenna ratio under the stricter reading of section Antennas, and were not mended. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.
+The instance pitch in the column rests on the channel estimate above, and no chip-level route or four-instance timing run has been made with the views, and no antenna check beyond the test top level above. The macro puts no antenna diode beside its input pins, apart from the three above, so the chip places those that its wires need. In releases 1.2 and 1.3, three nets into SRAM inputs inside the macro exceed the kit's antenna ratio under the stricter reading of section Antennas. Release 1.4 mends them in metal. The view SDCs have been read by OpenSTA only (``make view-sta``), which gives the macro's own worst slack from them within 1 ps.

@@ -193,7 +193,7 @@ script                         checks
                                (``make fill-nets-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, and the last two rows with their bad inputs. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, and the last two rows with their bad inputs. ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In run 18 the spares' reach, the timing with fill (on the reach alone) and the views against it missed, and each stands in ``signoff/pending``. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -255,7 +255,7 @@ Until run 12 a third mutant survived, ``u_apb_reset.stage1`` stuck at 1, which r
 
 The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The other 380 are the product registers of the four rotators, whose multipliers the proof does not finish, and they rest on 64 random runs of 20,000 cycles with no difference (run 12, and the reports of runs 09 and 11). The final netlist is proved equal to the synthesized one in full, and every bench run, with its bit-exact check of every output sample, passes on both netlists.
 
-The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck, run once as a probe on release 1.3's GDS, finds three nets into SRAM inputs at cumulative ratios of 221.4, 229.7 and 232.7 against 200, where the driver joins the net only on Metal4 or a higher layer (the integration notes, section Antennas, and the record of run 17). No project check covers this, and the nets were not mended.
+The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck finds three nets into SRAM inputs of releases 1.2 and 1.3 at cumulative ratios of 221.4, 229.7 and 232.7 against 200 (the integration notes, section Antennas). Release 1.4 mends them, and ``make antenna-strict`` now runs that copy on release 1.4's GDS. It tells which pin of an SRAM a marked gate belongs to only by the nearest pins, so it names candidates there.
 
 Release 1.4's bench leaves some points open. Its sweep of a STATUS write across the commit edge finds that edge from a CTRL write, so it assumes that STATUS and CTRL writes with the same timing execute on the same clock edge, which holds in the bridge but which the specification does not state. In the random runs a flag goes unchecked for a while after a clear that overlaps traffic, and its first read is taken as its value. A STATUS read now passes when each flag bit fits the value at the start or at the end of the read, where the whole word used to fit one of them. The "no effect" of a STATUS write while the core is in reset cannot be seen, because the reset clears the flags anyway, so only the pslverr is checked.
 

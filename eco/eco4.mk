@@ -206,7 +206,10 @@ ECO4_FILL_TIMING := $(ECO4_CHECKS)/fill_timing
 .PHONY: eco4-fill-timing
 eco4-fill-timing: eco4-final
 	$(MAKE) spare-reach $(ECO4_CHECK_VARS) || true
-	$(call fill_timing,$(FILL_LAYERS:%=$(ECO4)/fill/%.txt),$(ECO4_FILL_TIMING),$(ECO3)/fill/guard_nets.txt,$(ECO4)/final/final.odb,$(ECO4_CONFIG))
+	$(call fill_timing,$(FILL_LAYERS:%=$(ECO4)/fill/%.txt),$(ECO4_FILL_TIMING),$(ECO4)/fill/guard_nets.txt,$(ECO4)/final/final.odb,$(ECO4_CONFIG))
+
+# The reach figure comes from release 1.4's own spare reach.
+eco4-fill-timing: SPARE_CHECKS = $(ECO4_CHECKS)
 
 # The Liberty views against the macro's timing with the fill joined to VSS too, since the views' own
 # parasitics leave the fill out

@@ -79,3 +79,23 @@ kestrel_dbf_eco3,setup_slack_ns,0.362836
 kestrel_dbf_eco3,synth_cells,28624
 kestrel_dbf_eco3,timed_endpoints,16435
 kestrel_dbf_eco3,wire_length_um,2.15462e+06
+kestrel_dbf_eco4,bench_cycles,8081
+kestrel_dbf_eco4,bench_idle_end_ns,31803.9
+kestrel_dbf_eco4,bench_idle_start_ns,11811.9
+kestrel_dbf_eco4,bench_latency_cycles,8
+kestrel_dbf_eco4,bench_throughput_msps,480.19
+kestrel_dbf_eco4,bench_workload_end_ns,64736.6
+kestrel_dbf_eco4,bench_workload_start_ns,23161.6
+kestrel_dbf_eco4,cell_area_um2,568956
+kestrel_dbf_eco4,core_area_um2,2.30049e+06
+kestrel_dbf_eco4,die_area_um2,2.34342e+06
+kestrel_dbf_eco4,excepted_endpoints,2804
+kestrel_dbf_eco4,exceptions,16
+kestrel_dbf_eco4,hold_slack_ns,0.049868
+kestrel_dbf_eco4,max_delays_ns,68.33
+kestrel_dbf_eco4,period_ns,8.33
+kestrel_dbf_eco4,power_mw,85.4191
+kestrel_dbf_eco4,setup_slack_ns,0.336591
+kestrel_dbf_eco4,synth_cells,28981
+kestrel_dbf_eco4,timed_endpoints,16459
+kestrel_dbf_eco4,wire_length_um,2.16896e+06

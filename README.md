@@ -2,11 +2,11 @@
 
 Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It delays each beam by 0 to 3 whole frames in SRAM and rotates every subband by a per-beam linear phase ramp with a per-subband trim, at four samples per cycle (480 Msamples/s at 120 MHz). It is hardened as one flat macro, `kestrel_dbf`, in IHP SG13G2 with eight two-port SRAMs, and four instances stack in a column between the analysis and synthesis banks.
 
-![routed layout of release 1.2 with the spare cells highlighted, supply grid hidden](runs/13-spares.png)
+![release 1.4: the fix's wires (black) through the flag registers' row beside the APB registers, over Metal2 to Metal4 and their fill](runs/18-patch.png)
 
-Release 1.3 is the current hand-off. It is release 1.2's routed layout with fill on Activ and on Metal1 to TopMetal1, so that the GDS meets the kit's density rules by itself, and it changes no cell, net or wire of release 1.2, whose spare cells, function, pins, outline and clock tree it keeps. Its GDS passes every density rule but TopMetal2's global minimum, which is the chip's layer (run 16). The sign-off reads no fill into its timing and counts the fill as one rerouted net, so release 1.3 stays OPEN on a `tool:` row in `signoff/pending`, and `make fill-timing` and `make fill-nets` stand in (section Tools). With the fill joined to VSS, which bounds its capacitance, the tightest setup slack at slow is 0.362 ns and the hold slack at fast 0.044 ns. Release 1.2 signs off with SIGNOFF PASS, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. Its sign-off gives SIGNOFF PASS, with the release bars too (run 18). Releases 1.1 to 1.3 sign off with SIGNOFF PASS, release 1.3's with the release bars too, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-Run 17 built all four releases with one `make signoff` from an empty build folder in 3 h 41 min: release 1.0 ends OPEN on its two listed rows, releases 1.1 and 1.2 PASS and release 1.3 OPEN on its `tool:` row, as in run 16. Every own script passed and `make signoff` ended with exit 0 (`runs/17-make-signoff.rst`). Its memory peaked at 45 GB of 47, and the density runs now wait for the sign-off runs, a change not yet run. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and OpenROAD's antenna check has read the LEF's antenna values only in a test top level (`doc/integration.rst`, sections Antennas and Open items). The power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, section Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` (sections Open items of release 1.3 and 1.2) and `doc/verification.rst` (section Known weaknesses).
+No single `make signoff` has built all five releases yet, so its time and memory peak with release 1.4 are not measured (run 17 built four in 3 h 41 min, with 45 GB of 47 in use). The sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 72 spares in 25 clusters, and 569 registers now lie beyond 130 um of a complete cluster (the farthest at 341.9 um). With its fill joined to VSS its tightest setup slack at slow is +0.057 ns, on its STATUS read path, so the spares have no reach under fill, and 11 of the Liberty views' 622 arcs miss that timing by more than 2% of the period. These three misses stand in `signoff/pending`. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
@@ -14,22 +14,23 @@ Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.362 ns | runs 09, 11, 13 and 16, sign-off slack; run 16, `make fill-timing` | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.044) | runs 09, 11, 13 and 16, sign-off slack; run 16, `make fill-timing` | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.342 ns) | runs 09, 11 and 13, `make clock-tree` with extracted parasitics; run 16, `make fill-timing` | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.337 slow) | runs 09, 11 and 13, `make clock-tree`; run 16, `make fill-timing` | met |
-| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over | runs 09, 11 and 13, sign-off clocks | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.362 ns; release 1.4: +0.337 ns, from `u_apb_if.ack_flag` into a clock gate's enable, and +0.75 ns on the new flags | runs 09, 11, 13 and 16, sign-off slack; run 16, `make fill-timing`; run 18, sign-off slack and flow extraction | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.044; release 1.4: +0.050, and +0.21 ns on its new scan links in shift mode) | runs 09, 11, 13, 16 and 18, sign-off slack; run 16, `make fill-timing` | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.342 ns; release 1.4: 2.272 ns) | runs 09, 11, 13 and 18, `make clock-tree` with extracted parasitics; run 16, `make fill-timing` | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.337 slow; release 1.4: 0.303 slow, 0.164 typical, 0.130 fast) | runs 09, 11, 13 and 18, `make clock-tree`; run 16, `make fill-timing` | met |
+| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over (release 1.4: 49.0 ps, 0 of 3,009) | runs 09, 11, 13 and 18, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
-| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical) | run 11, `make idle-power` with extracted parasitics | met |
-| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW) | runs 11 and 13, sign-off ir, fed at the assumed TopMetal2 crossings | met |
-| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps | run 11, `make liberty-check` | met |
-| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11 and 13, sign-off gatesim | met |
+| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical; release 1.4: 2.084 mW against 45.052 mW) | runs 11 and 18, `make idle-power` with extracted parasitics | met |
+| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW); release 1.4: 0.066% and 0.071%, 85.42 mW | runs 11, 13 and 18, sign-off ir, fed at the assumed TopMetal2 crossings | met |
+| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Release 1.4: the same against the sign-off's timing; against its timing with the fill joined to VSS, 11 arcs over, the largest 0.329 ns at `scan_out[0]` | run 11, `make liberty-check`; run 18, `make liberty-check` and `make eco4-liberty-fill` | met without fill; missed with release 1.4's fill, listed in `signoff/pending` |
+| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11, 13 and 18, sign-off gatesim | met |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
-| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps); release 1.2 places 39,399 cells with its 1,515 spares | runs 09, 11 and 13, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); release 1.3's GDS meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15 and 16, sign-off drc and lvs, density runs | met, density on release 1.3 |
-| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 131.4 um | run 13, `make spare-reach`; run 16, `make fill-timing` | met |
+| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps; 28,981 for release 1.4's copy); release 1.2 places 39,399 cells with its 1,515 spares, which release 1.4 keeps, 72 of them now in use | runs 09, 11, 13 and 18, sign-off size | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the GDS of releases 1.3 and 1.4 meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15, 16 and 18, sign-off drc and lvs, density runs | met, density on releases 1.3 and 1.4 |
+| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.2 and 1.3: three SRAM input nets at 221.4 to 232.7 against 200; release 1.4: none, and the port net `bist_b_addr[0]` at 201.3 | run 17 (probe), run 18, `make antenna-strict` | met on release 1.4 |
+| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 131.4 um. Release 1.4 uses 72 spares in 25 clusters, and 569 of its 3,048 registers, latches and clock gates lie beyond 130 um of the 76 complete clusters left, the farthest at 341.9 um | run 13, `make spare-reach`; run 16, `make fill-timing`; run 18, `make spare-reach` | met for releases 1.2 and 1.3; missed by release 1.4, listed in `signoff/pending` |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
@@ -39,7 +40,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. For releases 1.2 and 1.3, which have no RTL of their own, it reads their sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. It does the same for release 1.4's patch, and runs the net finder's own cases (`make net-match-cases`). For releases 1.2 to 1.4 it reads the sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
@@ -49,10 +50,11 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco1-final`, `eco1-views` | release 1.1: the patch on release 1.0's final database, its final database, GDS and views under `build/kestrel_dbf_eco1/` |
 | `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
-| `make signoff` | all four releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, four at a time. It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict |
-| `make density`, `make eco2-density`, `make eco3-density` | the kit's density rules on the GDS of releases 1.1, 1.2 and 1.3 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
+| `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
+| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist. It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict |
+| `make density`, `make eco2-density`, `make eco3-density`, `make eco4-density` | the kit's density rules on the GDS of releases 1.1 to 1.4 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff`, `make eco2-own-signoff`, `make eco3-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), and release 1.3's the timing with fill (`make fill-timing`) and the nets against release 1.2's (`make fill-nets`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco4-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`) and the nets against release 1.2's (`make fill-nets`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
@@ -62,7 +64,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in `$FLOW_HOME`.
 
-Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. Two items of release 1.3 need that. The sign-off's extraction reads no fill from the database, so its timing leaves release 1.3's fill out, and `make fill-timing` times the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts the database's fill as one rerouted net, and `make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line. The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
+Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. One item needs that. The sign-off's extraction reads no fill from the database, so its timing leaves the fill of releases 1.3 and 1.4 out, and `make fill-timing` and `make eco4-fill-timing` time the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts a database's fill as one rerouted net beside the nets, so each release's goal counts it (`make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line). The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
 
 ## Documents
 
