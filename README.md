@@ -10,7 +10,7 @@ No single `make signoff` has built all five releases yet, so its time and memory
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0, 1.1, 1.2 and 1.3, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 17 rebuilt all four releases from an empty build folder and gave every recorded figure again.
+Each figure names the run that made it (runs 09, 11, 13, 16 and 18 made releases 1.0 to 1.4, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 17 rebuilt releases 1.0 to 1.3 from an empty build folder and gave every recorded figure again, and run 18 built release 1.4 on that build.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
