@@ -201,23 +201,30 @@ eco2-density: eco2-final eco1-src
 
 # All five releases from the sources. The flow builds them as a chain, each ECO on the previous
 # release's final database: release 1.0 to GDS, then the release 1.1 ECO, the release 1.2 spares, the
-# release 1.3 fill and the release 1.4 metal fix. A release's sign-off run starts once its final layout is written, beside the
-# rest of the chain and the other releases' runs, and its density run once the sign-off run has ended.
-# Its own scripts start once its views are written, and view-sta, which compares the views with the
-# sign-off run's report, once that run has ended.
+# release 1.3 fill and the release 1.4 metal fix. A release's sign-off run and density run start once
+# its final layout is written, beside the rest of the chain and the other releases' runs, and releases
+# 1.3 and 1.4 get a run under the release bars once their sign-off run has ended (it compares the figures
+# with the rows that the sign-off run writes under --record). A release's own scripts start once its
+# views are written, and view-sta, which compares the views with the sign-off run's report, once that
+# run has ended.
 #
-# The chain is the longest path, then release 1.4's sign-off run, density run and own scripts. Make has
-# no priorities: when a job ends, it may hand the free job to any step that is ready, ahead of the
+# The chain is the longest path, then release 1.4's sign-off run, release-bar run and own scripts. Make
+# has no priorities: when a job ends, it may hand the free job to any step that is ready, ahead of the
 # chain's next stage (in run 16 the release 1.3 database waited 26 minutes for one, for a stage of 12
 # seconds). So make runs more jobs than the steps that can be ready beside the chain, and the CPU is
 # shared by priority instead: the chain and release 1.4's steps run at normal priority, and the steps of
 # releases 1.0 to 1.3 at nice $(SIGNOFF_NICE), so that they take the cores that those leave idle. The
-# own scripts of releases 1.0 to 1.3 wait for the chain's end as well, which keeps the steps that can be
-# ready beside the chain to a few sign-off and density runs, view-sta, a picture or views.
+# own scripts of releases 1.0 to 1.3 wait for the chain's end as well.
+#
+# Memory: each sign-off, density or release-bar run takes up to about 12 GB in its drc check (four
+# KLayout lanes and the run itself); in run 17 seven of them overlapped and left 2 GB of the 47 free.
+# These runs therefore wait for a slot (scripts/slot.sh): releases 1.0 to 1.3 share
+# $(SIGNOFF_EARLY_SLOTS) slots and release 1.4 has $(SIGNOFF_LATE_SLOTS) of its own, so that its runs never wait for the
+# earlier releases'. A step that waits for a slot holds a make job and no core, hence the job count.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the
-# load average and the memory in use once a minute, and each step's start and end are kept beside its
+# load average and the memory in use (MB) every 20 s, and each step's start and end are kept beside its
 # exit code.
 #
 # Each step runs its target in a make of its own and keeps the exit code in build/signoff/status, so
@@ -226,19 +233,24 @@ eco2-density: eco2-final eco1-src
 # stage that another step is reading. The exit code of the make that runs the chain is kept too. A dry
 # run (make -n) keeps none. Each step's output is printed in one piece when it ends (--output-sync). At
 # the end every exit code is listed, and make signoff fails when one is not 0 or is missing. A sign-off
-# run that ends OPEN exits 0, so an open item stops nothing here.
+# run that ends OPEN exits 0, so an open item stops nothing here; a release-bar run fails on any open
+# item.
 #
 # With --record in SIGNOFF_FLAGS, each of the five sign-off runs rewrites its own rows of
 # runs/signoff.csv as it ends. signoff help does not say that two runs may do this at once. The
 # installed version locks the file while it writes, but a version that does not could lose the rows of
 # one of two runs that end together. Check the file's diff before committing it.
 SIGNOFF_CORES := 4
-SIGNOFF_JOBS := 7
+SIGNOFF_JOBS := 14
 SIGNOFF_NICE := 10
+SIGNOFF_EARLY_SLOTS := 2
+SIGNOFF_LATE_SLOTS := 2
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_LATE := eco4-signoff eco4-density eco4-own-scripts eco4-view-sta
-SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density own-scripts \
-	view-sta eco1-own-scripts eco1-view-sta eco2-own-scripts eco2-view-sta eco3-own-scripts eco3-view-sta
+SIGNOFF_LATE := eco4-signoff eco4-density eco4-release eco4-own-scripts eco4-view-sta
+SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
+	own-scripts view-sta eco1-own-scripts eco1-view-sta eco2-own-scripts eco2-view-sta eco3-own-scripts eco3-view-sta
+SIGNOFF_HEAVY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
+	eco4-signoff eco4-density eco4-release
 SIGNOFF_STEPS := $(SIGNOFF_LATE) $(SIGNOFF_EARLY)
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -246,8 +258,8 @@ dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(if $(dry_run),,(while :; do echo "$$(date +%T) load $$(cut -d' ' -f1-3 /proc/loadavg) used_gb $$(free -g | awk '/^Mem:/ { print $$3 }')"; \
-		sleep 60; done) > $(SIGNOFF_STATUS)/load.txt 2>&1 & sampler=$$!;) \
+	$(if $(dry_run),,(while :; do echo "$$(date +%T) load $$(cut -d' ' -f1-3 /proc/loadavg) used_mb $$(free -m | awk '/^Mem:/ { print $$3 }')"; \
+		sleep 20; done) > $(SIGNOFF_STATUS)/load.txt 2>&1 & sampler=$$!;) \
 	$(MAKE) -j $(SIGNOFF_JOBS) -k --output-sync signoff-steps$(if $(dry_run),, ; echo $$? > $(SIGNOFF_STATUS)/chain; kill $$sampler)
 	status=0; for step in chain $(SIGNOFF_STEPS); do \
 		if [ -f $(SIGNOFF_STATUS)/$$step ]; then echo "signoff: $$step exit $$(cat $(SIGNOFF_STATUS)/$$step)" \
@@ -261,6 +273,7 @@ signoff-steps: eco4-final eco2-pictures eco3-pictures eco4-pictures $(SIGNOFF_ST
 
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
 	$(if $(dry_run),,echo "start $$(date +%T)" > $@.time;) \
+	$(if $(filter $(SIGNOFF_HEAVY),$(@F)),scripts/slot.sh $(SIGNOFF_STATUS)/$(if $(filter $(SIGNOFF_EARLY),$(@F)),early $(SIGNOFF_EARLY_SLOTS),late $(SIGNOFF_LATE_SLOTS))) \
 	$(if $(filter $(SIGNOFF_EARLY),$(@F)),nice -n $(SIGNOFF_NICE)) $(MAKE) $(@F) \
 		$(addprefix -o ,$(filter-out $(SIGNOFF_STATUS)/%,$^))$(if $(dry_run),, ; echo $$? > $@; echo "end $$(date +%T)" >> $@.time)
 
@@ -287,14 +300,9 @@ $(SIGNOFF_STATUS)/eco4-view-sta: $(SIGNOFF_STATUS)/eco4-signoff eco4-views
 $(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts \
 	$(SIGNOFF_STATUS)/eco3-own-scripts: | eco4-final
 
-# A release's density run waits for its sign-off run and for the previous release's density run, which
-# bounds the memory. Each run takes up to about 12 GB in its drc check (four KLayout lanes and the run
-# itself), and in run 17, where they did not wait, seven runs overlapped at 12:00 and left 2 GB of the 47
-# free.
-$(SIGNOFF_STATUS)/density: | $(SIGNOFF_STATUS)/eco1-signoff
-$(SIGNOFF_STATUS)/eco2-density: | $(SIGNOFF_STATUS)/eco2-signoff $(SIGNOFF_STATUS)/density
-$(SIGNOFF_STATUS)/eco3-density: | $(SIGNOFF_STATUS)/eco3-signoff $(SIGNOFF_STATUS)/eco2-density
-$(SIGNOFF_STATUS)/eco4-density: | $(SIGNOFF_STATUS)/eco4-signoff $(SIGNOFF_STATUS)/eco3-density
+# A release-bar run compares the figures with the rows that the release's sign-off run writes.
+$(SIGNOFF_STATUS)/eco3-release: eco3-final eco1-synth | $(SIGNOFF_STATUS)/eco3-signoff
+$(SIGNOFF_STATUS)/eco4-release: eco4-final eco4-synth | $(SIGNOFF_STATUS)/eco4-signoff
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci eco4-ci \

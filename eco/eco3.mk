@@ -137,6 +137,12 @@ fill-nets-bad:
 eco3-signoff: eco3-final eco1-synth
 	signoff run signoff/kestrel_dbf_eco3.toml --out build/signoff/eco3 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# Release 1.3 under the release bars: nothing may be open, and the record check compares the
+# figures with its rows in runs/signoff.csv.
+.PHONY: eco3-release
+eco3-release: eco3-final eco1-synth
+	signoff run signoff/kestrel_dbf_eco3.toml --release --out build/signoff/eco3_release -j $(SIGNOFF_CORES)
+
 eco3-density: eco3-final eco1-src
 	signoff run signoff/kestrel_dbf_eco3_density.toml --only drc --out build/signoff/eco3_density -j $(SIGNOFF_CORES)
 

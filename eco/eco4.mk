@@ -180,6 +180,12 @@ $(ECO4)/views/kestrel_dbf_pins.txt: $(ECO4)/final/final.odb $(call eco4_stamp,vi
 eco4-signoff: eco4-final eco4-synth
 	signoff run signoff/kestrel_dbf_eco4.toml --out build/signoff/eco4 -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# Release 1.4 under the release bars: nothing may be open, and the record check compares the
+# figures with its rows in runs/signoff.csv.
+.PHONY: eco4-release
+eco4-release: eco4-final eco4-synth
+	signoff run signoff/kestrel_dbf_eco4.toml --release --out build/signoff/eco4_release -j $(SIGNOFF_CORES)
+
 eco4-density: eco4-final eco4-src
 	signoff run signoff/kestrel_dbf_eco4_density.toml --only drc --out build/signoff/eco4_density -j $(SIGNOFF_CORES)
 
