@@ -218,9 +218,13 @@ eco2-density: eco2-final eco1-src
 #
 # Memory: each sign-off, density or release-bar run takes up to about 12 GB in its drc check (four
 # KLayout lanes and the run itself); in run 17 seven of them overlapped and left 2 GB of the 47 free.
-# These runs therefore wait for a slot (scripts/slot.sh): releases 1.0 to 1.3 share
-# $(SIGNOFF_EARLY_SLOTS) slots and release 1.4 has $(SIGNOFF_LATE_SLOTS) of its own, so that its runs never wait for the
-# earlier releases'. A step that waits for a slot holds a make job and no core, hence the job count.
+# These runs therefore wait for a slot (scripts/slot.sh): releases 1.0 to 1.3 share SIGNOFF_EARLY_SLOTS
+# slots and release 1.4 has SIGNOFF_LATE_SLOTS of its own, so that its runs never wait for the earlier
+# releases'. A step that waits for a slot holds a make job and no core, hence the job count. The own
+# scripts are not slotted, and each release's run in parallel under make's job server. In run 19 the
+# memory in use still reached 41.8 GB, with four slotted runs and the own scripts of every release with
+# their simulations' builds at once, so the steps of releases 1.0 to 1.3 also run with their OOM score
+# raised by SIGNOFF_OOM (choom): if the memory runs out, one of theirs is ended, not one of release 1.4's.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the
@@ -243,6 +247,7 @@ eco2-density: eco2-final eco1-src
 SIGNOFF_CORES := 4
 SIGNOFF_JOBS := 14
 SIGNOFF_NICE := 10
+SIGNOFF_OOM := 500
 SIGNOFF_EARLY_SLOTS := 2
 SIGNOFF_LATE_SLOTS := 2
 SIGNOFF_STATUS := build/signoff/status
@@ -274,7 +279,7 @@ signoff-steps: eco4-final eco2-pictures eco3-pictures eco4-pictures $(SIGNOFF_ST
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
 	$(if $(dry_run),,echo "start $$(date +%T)" > $@.time;) \
 	$(if $(filter $(SIGNOFF_HEAVY),$(@F)),scripts/slot.sh $(SIGNOFF_STATUS)/$(if $(filter $(SIGNOFF_EARLY),$(@F)),early $(SIGNOFF_EARLY_SLOTS),late $(SIGNOFF_LATE_SLOTS))) \
-	$(if $(filter $(SIGNOFF_EARLY),$(@F)),nice -n $(SIGNOFF_NICE)) $(MAKE) $(@F) \
+	$(if $(filter $(SIGNOFF_EARLY),$(@F)),nice -n $(SIGNOFF_NICE) choom -n $(SIGNOFF_OOM) --) $(MAKE) $(@F) \
 		$(addprefix -o ,$(filter-out $(SIGNOFF_STATUS)/%,$^))$(if $(dry_run),, ; echo $$? > $@; echo "end $$(date +%T)" >> $@.time)
 
 # What each step waits for

@@ -115,6 +115,13 @@ fill-timing-bad:
 	grep "^fill-timing:" $(FILL_TIMING)_unguarded/timing.log | tail -4
 	grep -q "^fill-timing: FAIL, .*spare reach" $(FILL_TIMING)_unguarded/timing.log
 
+# The Liberty views against the macro's timing with the fill joined to VSS too, since the views' own
+# parasitics leave the fill out. It reads fill-timing's database and parasitics.
+.PHONY: eco3-liberty-fill
+eco3-liberty-fill: fill-timing
+	python3 scripts/liberty_check.py --db $(FILL_TIMING)/bound.odb --views $(ECO3)/views \
+		--out $(ECO3_CHECKS)/liberty_fill --spef-dir $(FILL_TIMING)/bound
+
 # The sign-off's frozen check counts the database's fill as one rerouted net. Release 1.3's DEF must hold
 # release 1.2's nets and supply nets line for line, and a DEF with one net's route moved must fail.
 fill_nets = mkdir -p $2 \
@@ -153,7 +160,7 @@ ECO3_CHECK_VARS := CHECK_BUILD=$(ECO3_CHECKS) CHECK_DB=$(ECO3)/final/final.odb C
 	VIEW_STA_REPORT=build/signoff/eco3/report.json CHECK_DESIGN_JSON=$(ECO1)/src/design.json CHECK_SPARES='spare_*' \
 	SPARE_BUILD=$(ECO3) SPARE_CHECKS=$(ECO3_CHECKS)
 ECO3_OWN := own-scripts spare-reach spare-reach-bad scan-shift-spares-bad lef-antenna-bad lef-antenna-top \
-	fill-timing fill-timing-bad fill-nets fill-nets-bad
+	fill-timing fill-timing-bad fill-nets fill-nets-bad eco3-liberty-fill
 
 # All of them, and for make signoff the two parts: the scripts that read the views alone, and view-sta,
 # which reads the sign-off run's report too

@@ -224,21 +224,28 @@ eco4-liberty-fill:
 	python3 scripts/liberty_check.py --db $(ECO4_FILL_TIMING)/bound.odb --views $(ECO4)/views \
 		--out $(ECO4_CHECKS)/liberty_fill --spef-dir $(ECO4_FILL_TIMING)/bound
 
-# The own scripts on release 1.4's database and views. Each runs when another fails (-k), so that the
-# step reports them all. The fill timing reads the spares' reach, so it runs that check itself, and a
-# miss there fails the reach check alone.
+# The own scripts on release 1.4's database and views. Each runs when another fails, so that the step
+# reports them all. They run in three phases, since make signoff runs them under its job server, where
+# make would otherwise start them side by side: the checks that read the views and the GDS alone, then
+# the fill timing, which reads the spares' reach (and runs that check itself when called alone), then
+# the Liberty views against the fill timing's parasitics. A miss of the reach fails the reach check
+# alone. In run 19, before the phases, the Liberty check started before the fill timing had written its
+# typical and fast parasitics, and failed on them.
 ECO4_CHECK_VARS := CHECK_BUILD=$(ECO4_CHECKS) CHECK_DB=$(ECO4)/final/final.odb CHECK_TREE_DB=$(ECO4)/final/final.odb \
 	CHECK_SPEF_DIR=$(ECO4)/views LIBERTY_VIEWS=$(ECO4)/views VIEW_STA_DIR=$(ECO4)/views \
 	VIEW_STA_REPORT=build/signoff/eco4/report.json CHECK_DESIGN_JSON=$(ECO4)/src/design.json CHECK_SPARES='spare_*' \
 	SPARE_BUILD=$(ECO4) SPARE_CHECKS=$(ECO4_CHECKS)
 
-ECO4_OWN := own-scripts spare-reach antenna-strict antenna-strict-bad eco4-fill-timing eco4-liberty-fill
+ECO4_OWN_FIRST := own-scripts spare-reach antenna-strict antenna-strict-bad
 
 .PHONY: eco4-own-signoff eco4-own-scripts eco4-view-sta
+eco4_own = status=0; $(MAKE) -k $(ECO4_OWN_FIRST) $1 $(ECO4_CHECK_VARS) || status=1; \
+	$(MAKE) eco4-fill-timing $(ECO4_CHECK_VARS) || status=1; \
+	$(MAKE) eco4-liberty-fill $(ECO4_CHECK_VARS) || status=1; exit $$status
 eco4-own-signoff: eco4-views eco4-src
-	$(MAKE) -k $(ECO4_OWN) view-sta $(ECO4_CHECK_VARS)
+	$(call eco4_own,view-sta)
 eco4-own-scripts: eco4-views eco4-src
-	$(MAKE) -k $(ECO4_OWN) $(ECO4_CHECK_VARS)
+	$(call eco4_own)
 eco4-view-sta: eco4-views
 	$(MAKE) view-sta $(ECO4_CHECK_VARS)
 
