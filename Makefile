@@ -225,6 +225,10 @@ eco2-density: eco2-final eco1-src
 # memory in use still reached 41.8 GB, with four slotted runs and the own scripts of every release with
 # their simulations' builds at once, so the steps of releases 1.0 to 1.3 also run with their OOM score
 # raised by SIGNOFF_OOM (choom): if the memory runs out, one of theirs is ended, not one of release 1.4's.
+# Release 1.4 has one slot since run 19, where it had two: its sign-off and density runs overlapped in
+# the 19 minutes over 38 GB, and the earlier releases' runs ended 1 h 05 min after release 1.4's last,
+# so one slot would have taken about 6 GB off the peak (the density run's KLayout lanes and the run
+# itself at 22:01) and added nothing to the run's time. This has not been run.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the
@@ -249,7 +253,7 @@ SIGNOFF_JOBS := 14
 SIGNOFF_NICE := 10
 SIGNOFF_OOM := 500
 SIGNOFF_EARLY_SLOTS := 2
-SIGNOFF_LATE_SLOTS := 2
+SIGNOFF_LATE_SLOTS := 1
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LATE := eco4-signoff eco4-density eco4-release eco4-own-scripts eco4-view-sta
 SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
@@ -308,6 +312,9 @@ $(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATU
 # A release-bar run compares the figures with the rows that the release's sign-off run writes.
 $(SIGNOFF_STATUS)/eco3-release: eco3-final eco1-synth | $(SIGNOFF_STATUS)/eco3-signoff
 $(SIGNOFF_STATUS)/eco4-release: eco4-final eco4-synth | $(SIGNOFF_STATUS)/eco4-signoff
+
+# Release 1.4's density run waits for its sign-off run, so that the one slot goes to the sign-off first.
+$(SIGNOFF_STATUS)/eco4-density: | $(SIGNOFF_STATUS)/eco4-signoff
 
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci eco4-ci \

@@ -67,10 +67,10 @@ Open items of release 1.4
 
 * Release 1.4 uses 72 spares in 25 of the 101 clusters, and a cluster with one spare in use no longer counts as complete. 569 of the 3,048 registers, latches and clock gates now lie beyond 130 um of a complete cluster, the farthest (``u_out_stage.m_axis_tdata[31]``) at 341.9 um. The limit stays, and the miss stands in ``signoff/pending`` (``eco4-spare-reach``). A stage that took its repeaters from clusters already in use would have left more clusters whole.
 * With release 1.4's fill joined to VSS, every timing, slew and clock tree check passes, but the tightest setup slack at slow is +0.057 ns, from ``u_apb_if.core_address[3]`` to ``core_rdata[12]`` through the fix's STATUS read decode (+0.46 ns without fill). That leaves a later fix no reach under fill (``eco4-fill-timing``).
-* Against that timing with fill, 11 of the Liberty views' 622 arcs lie beyond 2% of the period, all scan ports and three data outputs, the largest 0.329 ns at ``scan_out[0]`` at slow (``eco4-liberty-fill``). Against the sign-off's timing, which leaves the fill out, none does. The same comparison was not run on release 1.3.
+* Against that timing with fill, 11 of the Liberty views' 622 arcs lie beyond 2% of the period, all scan ports and three data outputs, the largest 0.329 ns at ``scan_out[0]`` at slow (``eco4-liberty-fill``). Against the sign-off's timing, which leaves the fill out, none does. Each of these ports reaches its register by one net of 451 to 1,164 um that is not guarded from fill (run 19). The same comparison on release 1.3 finds 13 arcs, the largest 0.362 ns (``eco3-liberty-fill``, run 19).
 * The worst setup path of the sign-off moved from +0.363 to +0.337 ns, from ``u_apb_if.ack_flag`` into a clock gate's enable, since lane 3's flag now takes that register's output as its scan input.
 * The fix's nets take the fill's wide guard, not the physical plan's 10 um on every layer, which would have taken about 6% of each layer.
-* No ``make signoff`` of all five releases has been run, so its time and memory peak are not measured.
+* One ``make signoff`` from an empty build folder built all five releases in run 19, in 4 h 31 min, and gave every verdict above and every recorded figure again, with release 1.4's database byte for byte as run 18 made it. Its memory peaked at 41.8 GB of the machine's 47, with four sign-off and density runs and the own scripts of every release at once. Release 1.4's two runs now share one slot, which by run 19's step times takes about 6 GB off the peak and no time; that has not been run.
 * ``eco/net_match.py`` finds its nets by simulation alone; the sign-off's equivalence check proves the result.
 * Every open item of release 1.3 above still holds, apart from the three antenna nets.
 
@@ -131,9 +131,10 @@ Open items of release 1.3
 
 * TopMetal2's global density is 0% against the kit's 25%, because TopMetal2 is the chip's layer (``kestrel_dbf_eco3_density`` in ``signoff/pending``).
 * The sign-off's timing leaves the fill out. Its extraction of release 1.3's database, fill shapes included, gives release 1.2's parasitics at every corner, so the sign-off's slack, the hand-off SPEF and the Liberty views are release 1.2's. ``make fill-timing`` stands in with the fill joined to VSS, which bounds what floating fill adds, and the row ``fill-timing`` in ``signoff/pending`` says so.
-* The sign-off's frozen comparison counts the database's fill as one rerouted net against the derived goal of none, although the start and final DEFs' nets and supply nets are equal line for line. ``make fill-nets`` compares them and stands in, and the goal's miss stays in ``signoff/pending`` with a ``tool:`` reason, so release 1.3's sign-off ends OPEN.
+* The sign-off's frozen comparison counts the database's fill as one rerouted net, although the start and final DEFs' nets and supply nets are equal line for line (``make fill-nets``). Since run 18 the ``nets_rerouted`` goal counts it, derived as 1, and release 1.3's sign-off gives SIGNOFF PASS, with the release bars too (runs 18 and 19).
 * The added capacitance is bounded, not extracted as floating fill, since no extraction here models floating metal.
-* One ``make signoff`` from an empty build folder took 3 h 41 min in run 17, with every verdict and recorded figure of run 16. At its peak 45 GB of the machine's 47 were in use, with seven sign-off and density runs at once. Each density run now waits for its release's sign-off run, which has not been run yet.
+* One ``make signoff`` from an empty build folder took 3 h 41 min for four releases in run 17 and 4 h 31 min for five in run 19 (release 1.4, above).
+* Against release 1.3's timing with its fill joined to VSS, 13 of the Liberty views' 622 arcs lie beyond 2% of the period, 11 at slow and 2 at typical, the largest 0.362 ns at ``scan_out[0]``; the views are release 1.2's, without fill (``eco3-liberty-fill`` in ``signoff/pending``, run 19).
 * Under a stricter reading of the kit's antenna rule, three nets into SRAM inputs reach cumulative ratios of 221.4 to 232.7 against 200 inside release 1.3's GDS, where the sign-off's antenna check passes (a probe, the integration notes, section Antennas).
 * Every open item of release 1.2 below still holds, apart from the fill.
 

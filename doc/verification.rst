@@ -193,7 +193,7 @@ script                         checks
                                (``make fill-nets-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, and the last two rows with their bad inputs. ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In run 18 the spares' reach, the timing with fill (on the reach alone) and the views against it missed, and each stands in ``signoff/pending``. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 and 19 the spares' reach, the timing with fill (on the reach alone) and the views against it missed, and each stands in ``signoff/pending``. In run 19 the views of release 1.3 against its timing with fill missed too (13 arcs), and stand there as well. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -230,6 +230,13 @@ script                         result                                           
 ``make scan-shift``,           pass on release 1.3 with release 1.2's figures                            16
 ``make clock-tree``,
 ``make idle-power``
+own scripts, 1.0 to 1.3        pass, with the figures of runs 09 to 16, in one ``make signoff``           19
+``make eco3-liberty-fill``     fail on release 1.3 (by hand on run 19's build): 13 of 622 arcs beyond    19
+                               0.167 ns, the largest 0.362 ns at ``scan_out[0]`` at slow
+release 1.4's own scripts      as in run 18: scan shift, clock tree, idle power, the Liberty views        19
+                               against the sign-off's timing, view-sta and the stricter antenna deck
+                               pass; the spares' reach, the timing with fill and the views against it
+                               (11 arcs, run by hand after a start before its inputs) fail
 ============================== ========================================================================= =====
 
 What was not run

@@ -4,13 +4,13 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![release 1.4: the fix's wires (black) through the flag registers' row beside the APB registers, over Metal2 to Metal4 and their fill](runs/18-patch.png)
 
-Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. Its sign-off gives SIGNOFF PASS, with the release bars too (run 18). Releases 1.1 to 1.3 sign off with SIGNOFF PASS, release 1.3's with the release bars too, and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. One `make signoff` from an empty build folder builds all five releases (run 19, 4 h 31 min): release 1.4 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.3 (release 1.3 with the release bars too), and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-No single `make signoff` has built all five releases yet, so its time and memory peak with release 1.4 are not measured (run 17 built four in 3 h 41 min, with 45 GB of 47 in use). The sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 72 spares in 25 clusters, and 569 registers now lie beyond 130 um of a complete cluster (the farthest at 341.9 um). With its fill joined to VSS its tightest setup slack at slow is +0.057 ns, on its STATUS read path, so the spares have no reach under fill, and 11 of the Liberty views' 622 arcs miss that timing by more than 2% of the period. These three misses stand in `signoff/pending`. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
+Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 72 spares in 25 clusters, and 569 registers now lie beyond 130 um of a complete cluster (the farthest at 341.9 um). With its fill joined to VSS its tightest setup slack at slow is +0.057 ns, on its STATUS read path, so the spares have no reach under fill. Against the timing with fill, 11 of the Liberty views' 622 arcs of release 1.4 and 13 of release 1.3 miss by more than 2% of the period, on port nets that run up to 1.2 mm unguarded from the fill. These four misses stand in `signoff/pending`. `make signoff` peaked at 41.8 GB of the machine's 47 in run 19, and the change meant to lower that peak has not been run. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13, 16 and 18 made releases 1.0 to 1.4, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 17 rebuilt releases 1.0 to 1.3 from an empty build folder and gave every recorded figure again, and run 18 built release 1.4 on that build.
+Each figure names the run that made it (runs 09, 11, 13, 16 and 18 made releases 1.0 to 1.4, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 19 rebuilt all five releases from an empty build folder with one `make signoff` and gave every recorded figure again, with release 1.3's and release 1.4's databases byte for byte as runs 16 and 18 made them.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Each figure names the run that made it (runs 09, 11, 13, 16 and 18 made releases
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
 | idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical; release 1.4: 2.084 mW against 45.052 mW) | runs 11 and 18, `make idle-power` with extracted parasitics | met |
 | static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW); release 1.4: 0.066% and 0.071%, 85.42 mW | runs 11, 13 and 18, sign-off ir, fed at the assumed TopMetal2 crossings | met |
-| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Release 1.4: the same against the sign-off's timing; against its timing with the fill joined to VSS, 11 arcs over, the largest 0.329 ns at `scan_out[0]` | run 11, `make liberty-check`; run 18, `make liberty-check` and `make eco4-liberty-fill` | met without fill; missed with release 1.4's fill, listed in `signoff/pending` |
+| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Release 1.4: the same against the sign-off's timing; against its timing with the fill joined to VSS, 11 arcs over, the largest 0.329 ns at `scan_out[0]`; release 1.3 against its timing with fill, 13 arcs over, the largest 0.362 ns | run 11, `make liberty-check`; runs 18 and 19, `make liberty-check` and `make eco4-liberty-fill`; run 19, `make eco3-liberty-fill` (by hand) | met without fill; missed with the fill of releases 1.3 and 1.4, listed in `signoff/pending` |
 | netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11, 13 and 18, sign-off gatesim | met |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
@@ -51,10 +51,10 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
-| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist. It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict |
+| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 and 1.4 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one for release 1.4). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In run 19 it failed on release 1.4's own scripts alone, on their three listed misses |
 | `make density`, `make eco2-density`, `make eco3-density`, `make eco4-density` | the kit's density rules on the GDS of releases 1.1 to 1.4 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco4-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`) and the nets against release 1.2's (`make fill-nets`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco4-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`) |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
@@ -76,5 +76,5 @@ Where the sign-off command cannot serve this design, the item stays open in `sig
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/verification.rst` | the model, the testbench runs and the own scripts, with results |
 | `doc/integration.rst` | what the chip needs to place four instances: pins, pitch, clocks, port timing, resets, BIST, scan, spare cells, power and the views |
-| `doc/release.rst` | releases 1.3, 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
+| `doc/release.rst` | releases 1.4, 1.3, 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
 | `runs/` | one table of flow runs and a record of each run that decided something |
