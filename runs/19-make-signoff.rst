@@ -1,7 +1,7 @@
 Run 19: all five releases in one make signoff
 =============================================
 
-Run 19 is one ``make signoff SIGNOFF_FLAGS=--record`` at aa805aa, in a clean clone with an empty build folder, on all 15 cores, from 19:19:17 to 23:49:50 (4 h 31 min). It built releases 1.0 to 1.4 as one chain, ran each release's sign-off run, density run and own scripts beside it, and ran releases 1.3 and 1.4 under the release bars as steps of their own. Beside it ran one CI run of the same commit at nice 10 (19:45 to 19:58, passed) and, by hand, the Liberty views against the timing with fill of releases 1.3 and 1.4 (below).
+Run 19 is one ``make signoff SIGNOFF_FLAGS=--record`` at aa805aa, in a clean clone with an empty build folder, on all 15 cores, from 19:19:17 to 23:49:50 (4 h 31 min). It built releases 1.0 to 1.4 as one chain, ran each release's sign-off run, density run and own scripts beside it, and ran releases 1.3 and 1.4 under the release bars as steps of their own. Beside it ran one CI run of the same commit at nice 10 (19:45 to 19:58, passed), and after it one of b0a71c4 (23:51 to 00:05, passed) and, by hand, the Liberty views against the timing with fill of releases 1.3 and 1.4 (below).
 
 What changed in make signoff
 ----------------------------
@@ -87,7 +87,7 @@ The own scripts of releases 1.0 to 1.3 passed, release 1.3's timing with fill wi
 
 The Liberty check against release 1.4's timing with fill ran too early. Under make's job server it started at 22:13:50, while the fill timing was still extracting, compared the slow corner and failed on the typical and fast ones for want of their parasitics. Run by hand once the fill timing had ended (``make eco4-liberty-fill`` on this build), it gave run 18's result: 11 of 622 arcs beyond 2% of the period, 9 at slow and 2 at typical, the largest 0.329 ns at ``scan_out[0]``. Release 1.4's own scripts now run in three phases, the checks that read the views and the GDS, then the fill timing, then the Liberty views against it.
 
-The same comparison on release 1.3, run by hand on this build (the command of ``make eco3-liberty-fill``, which is now among release 1.3's own scripts), finds 13 of 622 arcs beyond 2% of the period, 11 at slow and 2 at typical, the largest 0.362 ns at ``scan_out[0]`` at slow; its clock insertion in the views is 0.067 ns short of the timing with fill at slow. The arcs that miss on release 1.4 are the outputs ``scan_out[0]``, ``[1]``, ``[5]`` and ``[6]``, ``m_axis_tdata[12]`` and ``[68]`` and ``bist_a_dout[8]``, and the setup of ``scan_in[1]`` and ``[5]``; release 1.3 adds ``bist_b_dout[27]`` and the hold of ``scan_in[1]``. Read from release 1.4's database, each of these ports is joined to its register by one unbuffered net that spans 451 to 1,164 um (half-perimeter), from the register to the port's buffer (``scan_out[0]`` and ``m_axis_tdata[12]`` share one, chain 0's last register), driven by a register of the smallest size. None of these nets is among the guarded nets, so fill lies as close to them as its keep-off allows. Other ports with nets as long, ``scan_out[2]`` and ``[4]`` (1,294 and 1,095 um), stay within the bound, and no layer-by-layer reading of why was made. Both misses stand in ``signoff/pending``.
+The same comparison on release 1.3, run by hand on this build (the command of ``make eco3-liberty-fill``, which is now among release 1.3's own scripts), finds 13 of 622 arcs beyond 2% of the period, 11 at slow and 2 at typical, the largest 0.362 ns at ``scan_out[0]`` at slow; its clock insertion in the views is 0.067 ns short of the timing with fill at slow. After the run, ``make eco3-liberty-fill`` itself ran on this build at b0a71c4, the fill timing first (passed, with run 16's figures), and failed on the same 13 arcs. The arcs that miss on release 1.4 are the outputs ``scan_out[0]``, ``[1]``, ``[5]`` and ``[6]``, ``m_axis_tdata[12]`` and ``[68]`` and ``bist_a_dout[8]``, and the setup of ``scan_in[1]`` and ``[5]``; release 1.3 adds ``bist_b_dout[27]`` and the hold of ``scan_in[1]``. Read from release 1.4's database, each of these ports is joined to its register by one unbuffered net that spans 451 to 1,164 um (half-perimeter), from the register to the port's buffer (``scan_out[0]`` and ``m_axis_tdata[12]`` share one, chain 0's last register), driven by a register of the smallest size. None of these nets is among the guarded nets, so fill lies as close to them as its keep-off allows. Other ports with nets as long, ``scan_out[2]`` and ``[4]`` (1,294 and 1,095 um), stay within the bound, and no layer-by-layer reading of why was made. Both misses stand in ``signoff/pending``.
 
 The tool row again
 ------------------
