@@ -9,4 +9,7 @@ set start_db build/kestrel_dbf_eco2/final/final.odb
 # the second the wide one (eco/fill.py gives their distances). Clock nets get none.
 set fill_guard_slack {0.5 0.8}
 set fill_guard_clock 0
+# Nets between a port and its register routed this long (um) or longer get the wide guard on their wires
+# on Metal4 and above (eco/fill_guard_ports.py).
+set fill_guard_port_length 200
 set start_spef build/kestrel_dbf_eco2/views/kestrel_dbf_slow.spef

@@ -19,10 +19,12 @@ eco3-views: $(ECO3)/views/kestrel_dbf_pins.txt
 # The nets that the fill keeps clear of and their wires, then each layer's fill in a KLayout session of
 # its own, side by side, from release 1.2's GDS
 $(ECO3)/fill/fill.rpt: $(ECO2)/final/final.odb $(ECO2)/final/final.gds $(ECO2)/views/kestrel_dbf_pins.txt \
-		$(call eco3_stamp,fill,eco/fill_guard.tcl eco/fill_guard.py eco/fill.py $(ECO3_CONFIG) eco/config_1_2.tcl constraints/func.sdc)
+		$(call eco3_stamp,fill,eco/fill_guard.tcl eco/fill_guard_ports.py eco/fill_guard.py eco/fill.py $(ECO3_CONFIG) eco/config_1_2.tcl constraints/func.sdc)
 	rm -f $(@D)/*.txt $(@D)/*.rpt $(@D)/*.log
 	FLOW_CONFIG=$(ECO3_CONFIG) $(OPENROAD) eco/fill_guard.tcl > $(@D)/fill_guard.log 2>&1 \
 		|| { tail -20 $(@D)/fill_guard.log; exit 1; }
+	GUARD_DB=$(ECO2)/final/final.odb GUARD_NETS=$(@D)/guard_nets.txt GUARD_PORT_LENGTH=$(@D)/port_guard_length.txt \
+		$(OPENROAD_PYTHON) eco/fill_guard_ports.py >> $(@D)/fill_guard.log 2>&1 || { tail -10 $(@D)/fill_guard.log; exit 1; }
 	GUARD_DB=$(ECO2)/final/final.odb GUARD_NETS=$(@D)/guard_nets.txt GUARD_SHAPES=$(@D)/guard_shapes.txt \
 		$(OPENROAD_PYTHON) eco/fill_guard.py >> $(@D)/fill_guard.log 2>&1 || { tail -10 $(@D)/fill_guard.log; exit 1; }
 	grep "^fill-guard:" $(@D)/fill_guard.log

@@ -4,6 +4,8 @@ import os
 
 import odb
 
+LOWER = ("Metal1", "Metal2", "Metal3")
+
 database = odb.dbDatabase.create()
 odb.read_db(database, os.environ["GUARD_DB"])
 block = database.getChip().getBlock()
@@ -32,7 +34,15 @@ for name, tier in guards:
             # a via's landings lie inside the guard of the wires that it joins
             if shape.isVia():
                 continue
-            lines.append(f"{shape.getTechLayer().getName()} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()} {tier}")
+            layer = shape.getTechLayer().getName()
+            # the upper guard is the wide guard on Metal4 and above (eco/fill_guard_ports.py)
+            if tier == "upper":
+                if layer in LOWER:
+                    continue
+                level = "wide"
+            else:
+                level = tier
+            lines.append(f"{layer} {shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()} {level}")
 
 if missing:
     print(f"fill-guard: FAIL, {len(missing)} nets of the list are not in the database, first {missing[0]}")

@@ -45,6 +45,11 @@ foreach name [lsort [array names tier]] {
 close $file
 puts "fill-guard: [array size tier] nets guarded from fill, $near near and the rest wide, below $near_slack and $wide_slack ns of setup slack at slow"
 
+# the port guard's length for eco/fill_guard_ports.py
+set file [open $out/port_guard_length.txt w]
+puts $file $fill_guard_port_length
+close $file
+
 # die corners in um
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]

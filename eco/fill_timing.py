@@ -137,7 +137,9 @@ for layer in sorted(by_layer):
 # corner is extracted again.
 if not guard_nets.exists():
     fail(f"no guard net list {guard_nets}")
-guarded = {line.split()[0] for line in guard_nets.read_text().splitlines() if line.strip()}
+# The upper guard leaves a net's Metal3 wires unguarded (eco/fill_guard_ports.py), so its nets are no
+# measure of a guarded Metal3 wire.
+guarded = {line.split()[0] for line in guard_nets.read_text().splitlines() if line.strip() and line.split()[1] != "upper"}
 guard_shapes = guard_nets.with_name("guard_shapes.txt")
 if not guard_shapes.exists():
     fail(f"no guard shapes {guard_shapes}")
