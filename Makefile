@@ -228,7 +228,9 @@ eco2-density: eco2-final eco1-src
 # Release 1.4 has one slot since run 19, where it had two: its sign-off and density runs overlapped in
 # the 19 minutes over 38 GB, and the earlier releases' runs ended 1 h 05 min after release 1.4's last,
 # so one slot would have taken about 6 GB off the peak (the density run's KLayout lanes and the run
-# itself at 22:01) and added nothing to the run's time. This has not been run.
+# itself at 22:01) and added nothing to the run's time. Run 20 ran it: release 1.4's last run ended
+# 10 minutes before the run did (3 h 53 min), but the memory peaked at 42.9 GB all the same, with three
+# slotted runs and the own scripts of all five releases (below).
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the
@@ -244,6 +246,12 @@ eco2-density: eco2-final eco1-src
 # run that ends OPEN exits 0, so an open item stops nothing here; a release-bar run fails on any open
 # item.
 #
+# The own scripts of all five releases run side by side, and in run 20 the memory peaked at 42.9 GB
+# while they built their simulations (five Verilator builds of about 1.5 GB each, with their compilers,
+# beside three slotted runs). Their Verilator builds (scan shift and idle power) therefore take a slot
+# of a third pool, SIGNOFF_BUILD_SLOTS of them (BUILD_POOL and BUILD_SLOTS in the scripts' settings).
+# This has not been run in a make signoff.
+#
 # With --record in SIGNOFF_FLAGS, each of the five sign-off runs rewrites its own rows of
 # runs/signoff.csv as it ends. signoff help does not say that two runs may do this at once. The
 # installed version locks the file while it writes, but a version that does not could lose the rows of
@@ -254,6 +262,7 @@ SIGNOFF_NICE := 10
 SIGNOFF_OOM := 500
 SIGNOFF_EARLY_SLOTS := 2
 SIGNOFF_LATE_SLOTS := 1
+SIGNOFF_BUILD_SLOTS := 2
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LATE := eco4-signoff eco4-density eco4-release eco4-own-scripts eco4-view-sta
 SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
@@ -283,7 +292,8 @@ signoff-steps: eco4-final eco2-pictures eco3-pictures eco4-pictures $(SIGNOFF_ST
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
 	$(if $(dry_run),,echo "start $$(date +%T)" > $@.time;) \
 	$(if $(filter $(SIGNOFF_HEAVY),$(@F)),scripts/slot.sh $(SIGNOFF_STATUS)/$(if $(filter $(SIGNOFF_EARLY),$(@F)),early $(SIGNOFF_EARLY_SLOTS),late $(SIGNOFF_LATE_SLOTS))) \
-	$(if $(filter $(SIGNOFF_EARLY),$(@F)),nice -n $(SIGNOFF_NICE) choom -n $(SIGNOFF_OOM) --) $(MAKE) $(@F) \
+	$(if $(filter $(SIGNOFF_EARLY),$(@F)),nice -n $(SIGNOFF_NICE) choom -n $(SIGNOFF_OOM) --) \
+		env BUILD_POOL=$(SIGNOFF_STATUS)/build BUILD_SLOTS=$(SIGNOFF_BUILD_SLOTS) $(MAKE) $(@F) \
 		$(addprefix -o ,$(filter-out $(SIGNOFF_STATUS)/%,$^))$(if $(dry_run),, ; echo $$? > $@; echo "end $$(date +%T)" >> $@.time)
 
 # What each step waits for

@@ -155,3 +155,7 @@ Release 1.4 adds the saturation flags as a metal-only change through the spare c
      - The frozen comparison counts the fill as one rerouted net beside the nets.
      - Each release's ``nets_rerouted`` goal is derived from its stage's lists before the run, and counts the fill as one.
      - sign-off goals of releases 1.3 and 1.4, run 18
+   * - F8
+     - Fill beside a long net between a port and its register moves the port's arc, and the Liberty views leave the fill out.
+     - Every such net routed 200 um or longer gets the wide guard on its wires on Metal4 and above, and the views stay within 2% of the period of the timing with the fill joined to VSS.
+     - ``make eco3-liberty-fill`` and ``make eco4-liberty-fill``, run 20; both failed in run 19, on the fill without that guard

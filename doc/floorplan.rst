@@ -278,39 +278,39 @@ Keep-outs. Fill stays off the following:
 * Nets on the tightest paths. ``eco/fill_guard.tcl`` times release 1.2 at slow on its view parasitics and guards the nets of every path with less than 0.8 ns of setup slack (``fill_guard_slack`` in ``eco/config_1_3.tcl``), 2,046 nets. Fill keeps 1.5 um from their wires on the wire's own layer and the layers above and below. The 28 nets of paths under 0.5 ns, the buffer SRAMs' read data among them, are guarded at 5 um on every layer. ``eco/fill_guard.py`` takes the wires from the database. The reason is in Timing below.
 * Long port nets. The Liberty views are written from parasitics without fill, so fill on a long net between a port and its register moves the port's arc in the views, whatever the path's slack. In run 19, with only the two guards above, 13 of release 1.3's 622 arcs lay beyond 2% of the period (0.167 ns) from the timing with the fill joined to VSS, the largest 0.362 ns at ``scan_out[0]`` at slow. Each of those ports reaches its register by one unbuffered net of 451 to 1,164 um, driven by a register of the smallest size, and the fill added up to 52 fF to it (0.045 fF/um). ``eco/fill_guard_ports.py`` therefore guards every net between a port and its first cell past the port's buffers that is routed 200 um or longer (``fill_guard_port_length``), 131 nets in run 20. The length comes from the bound: of its 0.167 ns the clock arcs took 0.067 ns at slow in run 19, and the 0.100 ns left buys about 17 fF at the 5.7 kohm that ``scan_out[0]``'s register showed (0.295 ns for 52 fF), which the fill adds to about 390 um of wire; 200 um keeps about half of it. These nets get the wide guard on their wires on Metal4 and above only, where two thirds of their length runs: the same guard on their Metal2 and Metal3 wires took Metal2 from 35.33% to 34.71%, below its 35% minimum, in a trial in run 20, and on Metal4 and above it leaves Metal2 as it was.
 
-Timing. Floating fill couples each wire to ground through its own capacitance, so fill joined to VSS bounds what it adds. ``make fill-timing`` joins the fill to VSS in a copy of the final database, extracts it with the flow's extraction at every corner and times it against the same database without fill, then runs the clock tree check on those parasitics. The sign-off's own extraction reads no fill from a database, so this check stands in for it (integration notes, section Fill). On nets that run at least 80% of 50 um or more on one layer, the fill adds this much capacitance at slow in run 16:
+Timing. Floating fill couples each wire to ground through its own capacitance, so fill joined to VSS bounds what it adds. ``make fill-timing`` joins the fill to VSS in a copy of the final database, extracts it with the flow's extraction at every corner and times it against the same database without fill, then runs the clock tree check on those parasitics. The sign-off's own extraction reads no fill from a database, so this check stands in for it (integration notes, section Fill). On nets that run at least 80% of 50 um or more on one layer, the fill adds this much capacitance at slow in run 20, with every guard above:
 
 ========== ===== ======================== ==========================
 layer      nets  added, median (90%)      share of the net's own,
                                           median (90%)
 ========== ===== ======================== ==========================
-Metal2     283   0.0106 (0.0210) fF/um    6.6% (14.8%)
-Metal3     1,416 0.0123 (0.0284) fF/um    6.6% (19.1%)
-Metal4     326   0.0183 (0.0417) fF/um    11.0% (33.3%)
-Metal5     492   0.0070 (0.0294) fF/um    3.4% (23.2%)
+Metal2     283   0.0098 (0.0205) fF/um    6.2% (14.5%)
+Metal3     1,416 0.0114 (0.0277) fF/um    6.0% (18.5%)
+Metal4     326   0.0159 (0.0372) fF/um    9.2% (30.4%)
+Metal5     492   0.0064 (0.0277) fF/um    3.0% (22.9%)
 ========== ===== ======================== ==========================
 
-Over every net the fill adds 8.1% (393.1 to 424.8 pF at slow).
+Over every net the fill adds 7.4% (393.1 to 422.0 pF at slow). Without the port guard (run 16) it added 8.1% (424.8 pF).
 
-A wire with fill on both sides and on the layers above and below gains up to a third of its capacitance, and a path loses the most where its wires are long and its drivers weak. In a trial on release 1.2's layout with fill at 0.5 um and no guard, the paths with 0.6 to 1.5 ns of setup slack at slow lost up to 0.36 ns, and the tightest slack fell from 0.363 to 0.233 ns, on the lane 0 buffer SRAM's B_MEN. Every target still held, but the spares' reach did not (below). In that trial every path with 0.8 ns or more kept at least 0.57 ns, so only the nets of paths under 0.8 ns are guarded. In a second trial with every such net guarded at 1.5 um on its own and the neighbouring layers, the buffer SRAM read path lost 10 ps (0.363 to 0.353 ns), so the nets under 0.5 ns get 5 um on every layer. With both guards the tightest path loses 1 ps:
+A wire with fill on both sides and on the layers above and below gains up to a third of its capacitance, and a path loses the most where its wires are long and its drivers weak. In a trial on release 1.2's layout with fill at 0.5 um and no guard, the paths with 0.6 to 1.5 ns of setup slack at slow lost up to 0.36 ns, and the tightest slack fell from 0.363 to 0.233 ns, on the lane 0 buffer SRAM's B_MEN. Every target still held, but the spares' reach did not (below). In that trial every path with 0.8 ns or more kept at least 0.57 ns, so only the nets of paths under 0.8 ns are guarded. In a second trial with every such net guarded at 1.5 um on its own and the neighbouring layers, the buffer SRAM read path lost 10 ps (0.363 to 0.353 ns), so the nets under 0.5 ns get 5 um on every layer. With both guards the tightest path lost 1 ps in run 16, and with the port guard as well it loses 2 ps (run 20):
 
 =============================== ================ ================ =============
-check (run 16)                  without fill     with fill bound  limit
+check (run 20)                  without fill     with fill bound  limit
 =============================== ================ ================ =============
-setup slack at slow             +0.363 ns        +0.362 ns        0
-setup slack at typical          +2.410 ns        +2.352 ns        0
-setup slack at fast             +2.976 ns        +2.941 ns        0
-hold slack at slow              +0.091 ns        +0.138 ns        0
-hold slack at typical           +0.079 ns        +0.106 ns        0
-hold slack at fast              +0.050 ns        +0.044 ns        0
-clk_core insertion at slow      2.270 ns         2.342 ns         2.7 ns
-clk_core skew at slow           0.301 ns         0.337 ns         0.6 ns
+setup slack at slow             +0.363 ns        +0.361 ns        0
+setup slack at typical          +2.410 ns        +2.360 ns        0
+setup slack at fast             +2.976 ns        +2.947 ns        0
+hold slack at slow              +0.091 ns        +0.128 ns        0
+hold slack at typical           +0.079 ns        +0.100 ns        0
+hold slack at fast              +0.050 ns        +0.045 ns        0
+clk_core insertion at slow      2.270 ns         2.312 ns         2.7 ns
+clk_core skew at slow           0.301 ns         0.315 ns         0.6 ns
 clk_core skew at fast           0.130 ns         0.125 ns         0.6 ns
 =============================== ================ ================ =============
 
-The slack figures are the flow's timing (``flow/extract.tcl``), which gives the sign-off's figures without fill. The port budgets are part of these paths. The clock nets are not guarded, because the tree has 0.43 ns of room under its insertion limit and 0.30 ns under its skew limit, and the fill moves it by 0.07 and 0.04 ns.
+The slack figures are the flow's timing (``flow/extract.tcl``), which gives the sign-off's figures without fill. The port budgets are part of these paths. The clock nets are not guarded, because the tree has 0.43 ns of room under its insertion limit and 0.30 ns under its skew limit, and the fill moves it by 0.04 and 0.01 ns (run 20; 0.07 and 0.04 ns in run 16, before the port guard).
 
-Spares' reach. The reach of 130 um (section Spare cells) rests on the tightest setup slack at slow and on Metal3's 0.190 fF/um. A metal-only fix removes the fill within 10 um of its new wires on every layer and fills that region again around them. With the fill taken out within 10 um of the guarded nets, the 149 of them that run mostly on Metal3 gain no capacitance that the extraction shows (0.0000 fF/um at the largest), so the new wire's capacitance is Metal3's own. The long port nets are left out of this measure, since their Metal3 wires are not guarded. With the tightest slack of 0.362 ns under fill, t(d) = 0.362 ns at d = 131.4 um, which is more than the farthest register's 125.2 um. With the same fill found with no net guarded (``make fill-timing-bad``) the tightest setup slack at slow falls to 0.152 ns and the reach to 7.3 um. ``make fill-timing`` works this out on every run and fails when the reach falls short, and ``make fill-timing-bad`` requires it to fail on the same fill found with no net guarded.
+Spares' reach. The reach of 130 um (section Spare cells) rests on the tightest setup slack at slow and on Metal3's 0.190 fF/um. A metal-only fix removes the fill within 10 um of its new wires on every layer and fills that region again around them. With the fill taken out within 10 um of the guarded nets, the 149 of them that run mostly on Metal3 gain no capacitance that the extraction shows (0.0000 fF/um at the largest), so the new wire's capacitance is Metal3's own. The long port nets are left out of this measure, since their Metal3 wires are not guarded. With the tightest slack of 0.361 ns under fill, t(d) = 0.361 ns at d = 130.8 um, which is more than the farthest register's 125.2 um (run 20; 0.362 ns and 131.4 um in run 16). With the same fill found with no net guarded (``make fill-timing-bad``) the tightest setup slack at slow falls to 0.152 ns and the reach to 7.3 um. ``make fill-timing`` works this out on every run and fails when the reach falls short, and ``make fill-timing-bad`` requires it to fail on the same fill found with no net guarded.
 
 Metal-only fixes. A later fix through the spares keeps the base layers exactly, active fill included, since the cell outlines do not move. It regenerates the metal fill around its own new wires only:
 

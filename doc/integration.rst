@@ -45,7 +45,7 @@ Release 1.3 carries its own fill on Activ and on Metal1 to TopMetal1 inside the 
 
 The chip must not add fill inside the outline on Activ, GatPoly or Metal1 to TopMetal1. The LEF abstract blocks those metal layers over the whole outline, so a fill step that reads it leaves them alone. The chip fills TopMetal2 over the macro as it likes, since the macro has no TopMetal2 and its global density is the chip's (25% to 70%). Outside the outline the chip fills as usual. The macro's fill keeps its layer's keep-off from the die edge (0.43 um on Metal2, 0.5 um on Metal1 and Metal3 to Metal5, 3.0 um on TopMetal1, 1.5 um on Activ), so the chip's shapes at the edge meet the kit's spacing to fill.
 
-The hand-off SPEF and Liberty views of release 1.3 are release 1.2's and leave the fill out, because the extraction of the sign-off and of the views reads no fill from the database. ``make fill-timing`` bounds what the fill adds by timing the macro with its fill joined to VSS. In run 16 the bound takes the tightest setup slack at slow from 0.363 to 0.362 ns and the hold slack at fast from 0.050 to 0.044 ns, and the clk_core insertion at slow from 2.270 to 2.342 ns with its skew from 0.301 to 0.337 ns. The clock arcs of the Liberty views are therefore up to 0.072 ns early at slow against the filled layout, and the chip should keep that margin where it balances four instances against the views' insertion. The port arcs differ more. Against the timing with the fill joined to VSS (run 19), 13 of release 1.3's 622 arcs and 11 of release 1.4's lie beyond 2% of the period, the largest 0.36 and 0.33 ns at ``scan_out[0]`` at slow, all of them ports whose register reaches the port's buffer by one unguarded net of 451 to 1,164 um: the outputs ``scan_out[0]``, ``[1]``, ``[5]`` and ``[6]``, ``m_axis_tdata[12]`` and ``[68]`` and ``bist_a_dout[8]`` (release 1.3 also ``bist_b_dout[27]``) come later, and ``scan_in[1]`` and ``[5]`` need their data earlier than the views say. The views are optimistic on each of these arcs but release 1.3's hold of ``scan_in[1]``, where they ask 0.22 ns more than the filled layout needs, and the chip should time those ports with that margin added (``signoff/pending``, ``eco3-liberty-fill`` and ``eco4-liberty-fill``).
+The hand-off SPEF and Liberty views of release 1.3 are release 1.2's and leave the fill out, because the extraction of the sign-off and of the views reads no fill from the database. ``make fill-timing`` bounds what the fill adds by timing the macro with its fill joined to VSS. In run 20 the bound takes the tightest setup slack at slow from 0.363 to 0.361 ns and the hold slack at fast from 0.050 to 0.045 ns, and the clk_core insertion at slow from 2.270 to 2.312 ns with its skew from 0.301 to 0.315 ns. Since run 20 the fill also keeps off every net of 200 um or more between a port and its register (Kestrel-DBF physical plan, section Fill), and every arc of the Liberty views of releases 1.3 and 1.4 lies within 2% of the period (0.167 ns) of the timing with the fill joined to VSS (``make eco3-liberty-fill``, ``make eco4-liberty-fill``), as it does of the sign-off's timing. The views are early against the filled layout on every arc that differs most: the clock insertion by up to 0.039 ns at slow, and the outputs by up to 0.158 ns (release 1.3) and 0.153 ns (release 1.4), both at ``scan_out[1]`` at slow. The chip should keep that margin where it times those ports or balances four instances against the views' insertion. In run 19, before the port guard, 13 of release 1.3's 622 arcs and 11 of release 1.4's lay beyond the bound, by up to 0.362 ns at ``scan_out[0]``.
 
 Clocks
 ------

@@ -54,7 +54,8 @@ scan                            chain 5 grows from 420 to 424 flops, every chain
 sign-off verdict                SIGNOFF PASS, 30 checks; with the release bars SIGNOFF PASS, 31 checks
 own scripts                     scan shift, clock tree, idle power (4.6%), the Liberty views against the
                                 sign-off's timing, view-sta and the stricter antenna deck pass; the
-                                spares' reach, the timing with fill and the views against it miss (below)
+                                spares' reach, the timing with fill and the views against it miss (below;
+                                the views pass since run 20)
 =============================== =========================================================================
 
 What the chip must update
@@ -66,11 +67,11 @@ Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Release 1.4 uses 72 spares in 25 of the 101 clusters, and a cluster with one spare in use no longer counts as complete. 569 of the 3,048 registers, latches and clock gates now lie beyond 130 um of a complete cluster, the farthest (``u_out_stage.m_axis_tdata[31]``) at 341.9 um. The limit stays, and the miss stands in ``signoff/pending`` (``eco4-spare-reach``). A stage that took its repeaters from clusters already in use would have left more clusters whole.
-* With release 1.4's fill joined to VSS, every timing, slew and clock tree check passes, but the tightest setup slack at slow is +0.057 ns, from ``u_apb_if.core_address[3]`` to ``core_rdata[12]`` through the fix's STATUS read decode (+0.46 ns without fill). That leaves a later fix no reach under fill (``eco4-fill-timing``).
-* Against that timing with fill, 11 of the Liberty views' 622 arcs lie beyond 2% of the period, all scan ports and three data outputs, the largest 0.329 ns at ``scan_out[0]`` at slow (``eco4-liberty-fill``). Against the sign-off's timing, which leaves the fill out, none does. Each of these ports reaches its register by one net of 451 to 1,164 um that is not guarded from fill (run 19). The same comparison on release 1.3 finds 13 arcs, the largest 0.362 ns (``eco3-liberty-fill``, run 19).
+* With release 1.4's fill joined to VSS, every timing, slew and clock tree check passes, but the tightest setup slack at slow is +0.079 ns (run 20; +0.057 ns in runs 18 and 19), from ``u_apb_if.core_address[3]`` to ``core_rdata[12]`` through the fix's read mux (+0.49 ns without fill, by the flow's extraction). The fill takes 0.41 ns from that path on release 1.3's nets of the register read mux, which had too much slack in release 1.2 to be guarded. That leaves a later fix no reach under fill (``eco4-fill-timing``).
+* Since run 20 the fill keeps off the long port nets (release 1.3, below), and the Liberty views lie within 2% of the period of the timing with the fill joined to VSS on all 622 arcs, the largest difference 0.153 ns at ``scan_out[1]`` at slow (``make eco4-liberty-fill``). In runs 18 and 19, before that guard, 11 arcs missed, by up to 0.329 ns at ``scan_out[0]``. Run 20 made release 1.4 again on that fill: its cells, nets, wires and sign-off figures are run 18's, its fill (436,667 metal shapes, Metal2 at 35.30%) differs from release 1.3's only within 15 um of the fix's wires, and its density runs fail on TopMetal2's global density alone.
 * The worst setup path of the sign-off moved from +0.363 to +0.337 ns, from ``u_apb_if.ack_flag`` into a clock gate's enable, since lane 3's flag now takes that register's output as its scan input.
 * The fix's nets take the fill's wide guard, not the physical plan's 10 um on every layer, which would have taken about 6% of each layer.
-* One ``make signoff`` from an empty build folder built all five releases in run 19, in 4 h 31 min, and gave every verdict above and every recorded figure again, with release 1.4's database byte for byte as run 18 made it. Its memory peaked at 41.8 GB of the machine's 47, with four sign-off and density runs and the own scripts of every release at once. Release 1.4's two runs now share one slot, which by run 19's step times takes about 6 GB off the peak and no time; that has not been run.
+* One ``make signoff`` from an empty build folder built all five releases in run 19, in 4 h 31 min, and in run 20, in 3 h 53 min, and gave every verdict above and every recorded figure again. Its memory peaked at 41.8 GB of the machine's 47 in run 19 and at 42.9 GB in run 20, where release 1.4's runs had one slot and the peak came with three slotted runs and the own scripts of all five releases building their simulations at once. Those builds now take a slot of a pool of two, which has not been run.
 * ``eco/net_match.py`` finds its nets by simulation alone; the sign-off's equivalence check proves the result.
 * Every open item of release 1.3 above still holds, apart from the three antenna nets.
 
@@ -121,6 +122,8 @@ sign-off verdict                SIGNOFF OPEN, 28 checks pass and goals is open o
 own scripts                     every one passes on every release, ``make fill-timing`` and ``make fill-nets`` among them, and every bad input fails as it must
 =============================== =========================================================================
 
+Run 20 made release 1.3 again with one change to the fill: it also keeps off the 131 nets between a port and its register that are routed 200 um or longer, on their wires on Metal4 and above (the Kestrel-DBF physical plan, section Fill), because in run 19 the Liberty views missed the timing with fill on 13 arcs at such ports. Every cell, net and wire is as before, and so are the sign-off's figures, since its extraction reads no fill. The fill is 440,492 metal shapes and the same 12,806 active ones; the density rules fail on TopMetal2's global density alone (Metal2 35.3%, TopMetal1 31.5%). With the fill joined to VSS, setup is +0.361 ns at slow and hold +0.045 ns at fast, clk_core insertion 2.312 ns and skew 0.315 ns at slow, and the spares' reach 130.8 um. The Liberty views lie within 2% of the period of that timing on all 622 arcs, the largest difference 0.158 ns at ``scan_out[1]`` at slow (``make eco3-liberty-fill``). The sign-off gives SIGNOFF PASS, with the release bars too, and every own script passes. A chip that took release 1.3's GDS before run 20 takes it again; every other view is unchanged.
+
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -133,8 +136,8 @@ Open items of release 1.3
 * The sign-off's timing leaves the fill out. Its extraction of release 1.3's database, fill shapes included, gives release 1.2's parasitics at every corner, so the sign-off's slack, the hand-off SPEF and the Liberty views are release 1.2's. ``make fill-timing`` stands in with the fill joined to VSS, which bounds what floating fill adds, and the row ``fill-timing`` in ``signoff/pending`` says so.
 * The sign-off's frozen comparison counts the database's fill as one rerouted net, although the start and final DEFs' nets and supply nets are equal line for line (``make fill-nets``). Since run 18 the ``nets_rerouted`` goal counts it, derived as 1, and release 1.3's sign-off gives SIGNOFF PASS, with the release bars too (runs 18 and 19).
 * The added capacitance is bounded, not extracted as floating fill, since no extraction here models floating metal.
-* One ``make signoff`` from an empty build folder took 3 h 41 min for four releases in run 17 and 4 h 31 min for five in run 19 (release 1.4, above).
-* Against release 1.3's timing with its fill joined to VSS, 13 of the Liberty views' 622 arcs lie beyond 2% of the period, 11 at slow and 2 at typical, the largest 0.362 ns at ``scan_out[0]``; the views are release 1.2's, without fill (``eco3-liberty-fill`` in ``signoff/pending``, run 19).
+* One ``make signoff`` from an empty build folder took 3 h 41 min for four releases in run 17, and 4 h 31 min and 3 h 53 min for five in runs 19 and 20 (release 1.4, above).
+* The Liberty views are release 1.2's, without fill. Against the timing with the fill joined to VSS they are early by up to 0.158 ns on an output arc and 0.039 ns on the clock insertion at slow (run 20), within the 2% bound; the chip should keep that margin (the integration notes, section Fill). Before run 20's port guard they missed on 13 arcs, by up to 0.362 ns (run 19).
 * Under a stricter reading of the kit's antenna rule, three nets into SRAM inputs reach cumulative ratios of 221.4 to 232.7 against 200 inside release 1.3's GDS, where the sign-off's antenna check passes (a probe, the integration notes, section Antennas).
 * Every open item of release 1.2 below still holds, apart from the fill.
 

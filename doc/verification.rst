@@ -193,7 +193,7 @@ script                         checks
                                (``make fill-nets-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 and 19 the spares' reach, the timing with fill (on the reach alone) and the views against it missed, and each stands in ``signoff/pending``. In run 19 the views of release 1.3 against its timing with fill missed too (13 arcs), and stand there as well. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 to 20 the spares' reach and the timing with fill (on the reach alone) missed, and each stands in ``signoff/pending``. In runs 18 and 19 the views against that timing missed too, and in run 19 those of release 1.3 (13 arcs), on long port nets that the fill did not keep off; since run 20 the fill keeps off them, and both pass. Their failure in run 19 is the Liberty check's failure on a bad input, the fill without that guard. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -226,6 +226,8 @@ script                         result                                           
                                the 20.4 um net clean; with the bare abstract neither is found
 ``make fill-timing``           pass on release 1.3, setup 0.362 ns at slow and hold 0.044 ns at fast     16
                                with the fill joined to VSS, reach 131.4 um; 7.3 um with no guard
+``make fill-timing``           pass on release 1.3 with the port guard, setup 0.361 ns at slow and hold  20
+                               0.045 ns at fast with the fill joined to VSS, reach 130.8 um
 ``make fill-nets``             pass, 38,554 nets and supply nets as in release 1.2                       16
 ``make scan-shift``,           pass on release 1.3 with release 1.2's figures                            16
 ``make clock-tree``,
@@ -233,10 +235,15 @@ script                         result                                           
 own scripts, 1.0 to 1.3        pass, with the figures of runs 09 to 16, in one ``make signoff``           19
 ``make eco3-liberty-fill``     fail on release 1.3 (by hand on run 19's build): 13 of 622 arcs beyond    19
                                0.167 ns, the largest 0.362 ns at ``scan_out[0]`` at slow
-release 1.4's own scripts      as in run 18: scan shift, clock tree, idle power, the Liberty views        19
-                               against the sign-off's timing, view-sta and the stricter antenna deck
-                               pass; the spares' reach, the timing with fill and the views against it
-                               (11 arcs, run by hand after a start before its inputs) fail
+own scripts, 1.0 to 1.3        pass, with the figures of runs 09 to 16 and release 1.3's timing with     20
+                               fill above, in one ``make signoff``
+``make eco3-liberty-fill``     pass on release 1.3 with the port guard: 0 of 622 arcs beyond 0.167 ns,   20
+                               the largest 0.158 ns at ``scan_out[1]`` at slow
+release 1.4's own scripts      scan shift, clock tree, idle power, the Liberty views against the         20
+                               sign-off's timing and against the timing with fill (0 of 622 beyond,
+                               the largest 0.153 ns; 11 arcs in run 19), view-sta and the stricter
+                               antenna deck pass; the spares' reach and the timing with fill (setup
+                               +0.079 ns at slow, reach 0 um) fail, both listed
 ============================== ========================================================================= =====
 
 What was not run

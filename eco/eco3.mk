@@ -77,6 +77,19 @@ $(ECO3)/final/fill.png: $(ECO3)/final/final.gds eco/fill_picture.py
 	klayout -b -r eco/fill_picture.py -rd gds_in=$< -rd png_out=$@ -rd window="$(FILL_PICTURE_WINDOW)" > $(@D)/fill_picture.log 2>&1 \
 		|| { tail -10 $(@D)/fill_picture.log; exit 1; }
 
+# A picture of the long net from chain 0's last register to the buffer of scan_out[0] and
+# m_axis_tdata[12] (in black), on Metal4 with the fill that the port guard keeps off it
+PORT_PICTURE_NET := net15156
+PORT_PICTURE_WINDOW := 1600 900 1652 939
+eco3-pictures: $(ECO3)/final/port_guard.png
+
+$(ECO3)/final/port_guard.png: $(ECO3)/final/final.gds eco/fill_picture.py eco/fix_boxes.py
+	echo $(PORT_PICTURE_NET) > $(@D)/port_net.txt
+	python3 eco/fix_boxes.py $(ECO3)/final/final.def $(@D)/port_net.txt $(@D)/port_boxes.txt \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+	klayout -b -r eco/fill_picture.py -rd gds_in=$< -rd png_out=$@ -rd window="$(PORT_PICTURE_WINDOW)" -rd layers=Metal4 \
+		-rd highlight=$(@D)/port_boxes.txt > $(@D)/port_picture.log 2>&1 || { tail -10 $(@D)/port_picture.log; exit 1; }
+
 # Timing with the fill joined to VSS, which bounds the capacitance that floating fill adds, against the
 # same database without it, both through the flow's extraction and timing, one session a corner; then
 # the clock tree on the fill's parasitics and the spares' reach with the guard's wire capacitance.

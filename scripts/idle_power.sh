@@ -27,7 +27,10 @@ bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 includes=$(python3 -c 'import json, sys; print(" ".join("-I" + folder for folder in json.load(open(sys.argv[1]))["bench"]["inc"]))' $design_json)
 # Every signal is kept public. The optimized build of this netlist stalled at the first APB access
 # until the testbench's APB copies of run 05, and this build was kept as it was measured before.
-verilator --binary --timing --trace --trace-underscore --public-flat-rw -j 4 --output-groups 4 \
+# make signoff bounds the Verilator builds that run at once (BUILD_POOL, BUILD_SLOTS; scripts/scan_shift.sh).
+build_slot=()
+[ -z "${BUILD_POOL:-}" ] || build_slot=(scripts/slot.sh "$BUILD_POOL" "${BUILD_SLOTS:-2}")
+"${build_slot[@]}" verilator --binary --timing --trace --trace-underscore --public-flat-rw -j 4 --output-groups 4 \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -DFUNCTIONAL \
     --timescale 1ns/1ps $includes --Mdir $out/obj -o sim $bench scripts/idle_power.sv $out/netlist.v \
     $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \

@@ -19,8 +19,12 @@ grep "^scan-shift:" $out/trace.log
 test -s $out/$variant.v
 test -f $cells
 
-# Verilator build
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+# Verilator build. make signoff runs every release's own scripts side by side and bounds the builds
+# that run at once by a pool of slots (BUILD_POOL, BUILD_SLOTS; scripts/slot.sh), since each takes up to
+# 1.5 GB and its compiler more.
+build_slot=()
+[ -z "${BUILD_POOL:-}" ] || build_slot=(scripts/slot.sh "$BUILD_POOL" "${BUILD_SLOTS:-2}")
+"${build_slot[@]}" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --x-assign unique --x-initial unique --top-module scan_shift_tb \
     --Mdir $out/obj_$variant -o sim tests/scan/scan_shift_tb.sv $out/$variant.v \
     $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
