@@ -82,7 +82,7 @@ Memory
 
 ``build/signoff/status/load.txt`` sampled the memory in use every 20 s. The peak was 42.9 GB of the 47 at 03:42:19 (41.8 GB in run 19), above 40 GB for 17 samples (03:37 to 03:45) and above 38 GB for 34 (about 11 minutes, 03:34 to 03:47; 19 minutes in run 19). Then three slotted runs overlapped (release 1.1's density run and the sign-off runs of releases 1.3 and 1.4) with the own scripts of all five releases, which had started together at 03:23. At 03:44 the largest processes were the two sign-off runs' main processes (6.1 and 6.0 GB), four KLayout lanes of 1.6 to 2.3 GB and five Verilator builds of about 1.5 GB each (four at nice 10, of releases 1.0 to 1.3, and one of release 1.4), with their compilers. So the one slot of release 1.4 took its density run out of the peak, as meant, but the peak moved to the own scripts' builds. Nothing was ended for want of memory.
 
-After the run, make signoff puts the own scripts' Verilator builds (scan shift and idle power) in a pool of two slots of their own (``SIGNOFF_BUILD_SLOTS``, ``BUILD_POOL`` in ``scripts/scan_shift.sh`` and ``scripts/idle_power.sh``). This has not been run in a make signoff.
+After the run, make signoff puts the own scripts' Verilator builds (scan shift and idle power) in a pool of two slots of their own (``SIGNOFF_BUILD_SLOTS``, ``BUILD_POOL`` in ``scripts/scan_shift.sh`` and ``scripts/idle_power.sh``). This has not been run in a make signoff. ``make scan-shift`` on release 1.0's database of the copy, with a pool of one slot, took its slot, built and passed; CI of 8d2a864, which carries the change, passed (05:14 to 05:27), though CI runs neither script.
 
 Still open
 ----------
