@@ -1,8 +1,9 @@
 # Release 1.4 on release 1.3's final database: the per-lane saturation flags from spare cells, by
 # connections alone. No cell is added, removed, moved or resized. Each lane's clip term is built beside
-# its rotator from nets that the rotator already has, and travels through spare buffers to a flag
-# register beside the APB registers, which sits on the free-running core clock and takes E8's valid
-# there.
+# its rotator from nets that the rotator already has, in one cluster, and travels through spare
+# repeaters to a flag register beside the APB registers, which sits on the free-running core clock and
+# takes E8's valid there. The repeaters are chosen to leave the fewest registers beyond the spares'
+# reach.
 #
 #   clipped = high_real | high_imag | (minimum_real & !rotated[0]) | (minimum_imag & !rotated[12])
 #
@@ -88,12 +89,77 @@ proc cluster_point {cluster} {
     return [centre [find_inst [dict get $::clusters $cluster reg]]]
 }
 set taken [dict create]
+set broken [dict create]
 proc take {cluster kind} {
     set name [dict get $::clusters $cluster $kind]
     if {[dict exists $::taken $name]} { error "eco4: spare $name taken twice" }
     dict set ::taken $name 1
+    dict set ::broken $cluster 1
     return [find_inst $name]
 }
+
+# A cluster with one spare in use no longer counts as complete in the spares' reach (make spare-reach),
+# so the repeaters are taken where they leave the fewest registers beyond the reach. For each register,
+# the clusters whose farthest member lies within the reach, as the reach check measures it; the cost of
+# a cluster's first spare is the number of registers that it alone still covers.
+set covers [dict create]
+set register_covers {}
+set reach [dbu $spare_reach]
+dict for {cluster members} $clusters {
+    dict set cluster_centres $cluster [lmap name [dict values $members] { centre [find_inst $name] }]
+    dict set covers $cluster {}
+}
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}_*" [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    lassign [centre $inst] x y
+    set near_clusters {}
+    dict for {cluster points} $cluster_centres {
+        set far 0
+        foreach point $points {
+            set gap [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$gap > $far} { set far $gap }
+            if {$far > $reach} break
+        }
+        if {$far <= $reach} {
+            lappend near_clusters $cluster
+            dict lappend covers $cluster [llength $register_covers]
+        }
+    }
+    lappend register_covers $near_clusters
+}
+proc damage {cluster} {
+    if {[dict exists $::broken $cluster]} { return 0 }
+    set count 0
+    foreach register [dict get $::covers $cluster] {
+        set alone 1
+        foreach other [lindex $::register_covers $register] {
+            if {$other ne $cluster && ![dict exists $::broken $other]} { set alone 0; break }
+        }
+        incr count $alone
+    }
+    return $count
+}
+proc beyond_reach {} {
+    set count 0
+    foreach near_clusters $::register_covers {
+        set left 0
+        foreach cluster $near_clusters {
+            if {![dict exists $::broken $cluster]} { set left 1; break }
+        }
+        if {!$left} { incr count }
+    }
+    return $count
+}
+proc before {a b} {
+    foreach x $a y $b {
+        if {$x < $y} { return 1 }
+        if {$x > $y} { return 0 }
+    }
+    return 0
+}
+puts "eco4: [llength $register_covers] registers within the reach of [dict size $clusters] clusters"
 proc free_cluster {point kinds {skip {}}} {
     set best ""
     dict for {cluster members} $::clusters {
@@ -200,16 +266,22 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set high_real [nearest_candidate real_high_$lane inverted [driver_point [find_net eco1_lane${lane}_real_minimum]]]
     set high_imag [nearest_candidate imag_high_$lane inverted [driver_point $high_real]]
     set here [driver_point $high_real]
-    set near [free_cluster $here {mux2 nor2 and2 nand2 buf}]
-    set other [free_cluster [cluster_point $near] {mux2} [list $near]]
-    lappend used_clusters $near $other
+    set near [free_cluster $here {mux2 inv and4 nor2 and2 nand2 buf}]
+    lappend used_clusters $near
     set low_real [take $near mux2]
     hook $low_real A0 [find_net eco1_lane${lane}_real_minimum]
     hook $low_real S [find_net "g_lane\[$lane\].u_rotator.rotated\[0\]"]
     set low_real_net [drive $low_real X eco4_lane${lane}_low_real]
-    set low_imag [take $other mux2]
-    hook $low_imag A0 [find_net eco1_lane${lane}_imag_minimum]
-    hook $low_imag S [find_net "g_lane\[$lane\].u_rotator.rotated\[12\]"]
+    # the imaginary part in the same cluster, as minimum & !rotated[12], where a second cluster's mux
+    # would take that cluster out of the reach
+    set gate [take $near inv]
+    hook $gate A [find_net "g_lane\[$lane\].u_rotator.rotated\[12\]"]
+    set rotated_not [drive $gate Y eco4_lane${lane}_rotated_12_not]
+    set low_imag [take $near and4]
+    hook $low_imag A [find_net eco1_lane${lane}_imag_minimum]
+    hook $low_imag B $rotated_not
+    hook $low_imag C $rotated_not
+    hook $low_imag D $rotated_not
     set low_imag_net [drive $low_imag X eco4_lane${lane}_low_imag]
     set gate [take $near nor2]
     hook $gate A $low_real_net
@@ -271,6 +343,76 @@ set lane_home [lindex $best 0]
 lappend used_clusters {*}$lane_home
 puts [format "eco4: flag clusters %s of %s, longest run %.0f um" [join $lane_home " "] [join $homes " "] [um [lindex $best 1]]]
 
+# The repeaters of one clip term, from the cluster that makes it to its flag's cluster: hops of at most
+# the repeater reach, each at least a quarter of it nearer the flag, through clusters with a free
+# buffer, or else a free AND or OR gate. Of the paths whose estimated delay lies within
+# repeater_delay_allowance of the fastest, the one that leaves the fewest registers beyond the spares'
+# reach (the sum of each cluster's cost as the lane starts), then the fastest. A hop's delay is
+# estimated from its driver and its wire (repeater_delay: intrinsic ns and ns/pF; repeater_wire_cap).
+proc hop_delay {kind length} {
+    lassign [dict get $::repeater_delay [expr {$kind eq "buf" ? "buf" : "gate"}]] intrinsic slope
+    return [expr {$intrinsic + $slope * ($::repeater_wire_cap * [um $length] + $::repeater_pin_cap)}]
+}
+proc repeater_path {start goal skip} {
+    set reach [dbu $::repeater_reach]
+    set nodes {}
+    dict for {cluster members} $::clusters {
+        if {$cluster in $skip} continue
+        foreach kind {buf and2 or2} {
+            if {![dict exists $::taken [dict get $members $kind]]} {
+                set point [cluster_point $cluster]
+                lappend nodes [list $cluster $kind $point [distance $point $goal] [damage $cluster]]
+                break
+            }
+        }
+    }
+    # labels {damage delay path} at the start and at each node, taken in order of falling distance
+    set labels [dict create start [list [list 0 0.0 {}]]]
+    set order [concat [list [list start buf $start [distance $start $goal] 0]] [lsort -integer -decreasing -index 3 $nodes]]
+    set finished {}
+    foreach node $order {
+        lassign $node name kind point left
+        if {![dict exists $labels $name]} continue
+        if {$left <= $reach} {
+            foreach label [dict get $labels $name] {
+                lassign $label cost delay path
+                lappend finished [list $cost [expr {$delay + [hop_delay $kind $left]}] $path]
+            }
+            continue
+        }
+        foreach next $order {
+            lassign $next next_name next_kind next_point next_left next_cost
+            if {$next_name eq "start" || $next_left > $left - $reach / 4} continue
+            set hop [distance $point $next_point]
+            if {$hop > $reach} continue
+            foreach label [dict get $labels $name] {
+                lassign $label cost delay path
+                set candidate [list [expr {$cost + $next_cost}] [expr {$delay + [hop_delay $kind $hop]}] \
+                    [concat $path [list $next_name $next_kind]]]
+                # keep the labels that no other beats on both cost and delay
+                set kept {}
+                set beaten 0
+                foreach other [expr {[dict exists $labels $next_name] ? [dict get $labels $next_name] : {}}] {
+                    if {[lindex $other 0] <= [lindex $candidate 0] && [lindex $other 1] <= [lindex $candidate 1]} { set beaten 1; break }
+                    if {!([lindex $candidate 0] <= [lindex $other 0] && [lindex $candidate 1] <= [lindex $other 1])} { lappend kept $other }
+                }
+                if {!$beaten} { dict set labels $next_name [concat $kept [list $candidate]] }
+            }
+        }
+    }
+    if {![llength $finished]} { error "eco4: no spare repeaters within $::repeater_reach um reach the flag" }
+    set fastest [lindex [lsort -real -index 1 $finished] 0 1]
+    set best ""
+    foreach label $finished {
+        if {[lindex $label 1] > $fastest + $::repeater_delay_allowance} continue
+        if {$best eq "" || [lindex $label 0] < [lindex $best 0] || ([lindex $label 0] == [lindex $best 0] && [lindex $label 1] < [lindex $best 1])} {
+            set best $label
+        }
+    }
+    puts [format "eco4: repeaters with an estimated %.2f ns, the fastest %.2f ns, cost %d" [lindex $best 1] $fastest [lindex $best 0]]
+    return [lindex $best 2]
+}
+
 # Lanes 3 and 2 come in along the APB registers' row, where lanes 0 and 1 would otherwise take the
 # spare buffers first, so they are wired first.
 foreach lane {3 2 1 0} {
@@ -283,40 +425,18 @@ foreach lane {3 2 1 0} {
     # the leaf with the fewest loads, to keep the leaves' skew apart as little as possible
     set leaf [lindex [lsort -command {apply {{a b} {expr {[loads $a] - [loads $b]}}}} $leaves] 0]
 
-    # repeaters where the clip term runs far: spare buffers, and a spare AND or OR gate with its inputs
-    # joined where no buffer is in reach
-    set point [cluster_point $near]
-    set goal [cluster_point $home]
+    # repeaters where the clip term runs far: a spare buffer, or a spare AND or OR gate with its inputs
+    # joined (repeater_path)
     set step 0
-    while {[distance $point $goal] > [dbu $repeater_reach]} {
-        set best ""
-        foreach kinds {buf {and2 or2}} {
-            dict for {cluster members} $clusters {
-                if {$cluster in $lane_home} continue
-                foreach kind $kinds {
-                    if {[dict exists $taken [dict get $members $kind]]} continue
-                    set spot [cluster_point $cluster]
-                    set hop [distance $point $spot]
-                    set left [distance $spot $goal]
-                    if {$hop > [dbu $repeater_reach] || $left > [distance $point $goal] - [dbu [expr {$repeater_reach / 4}]]} continue
-                    if {$best eq "" || $left < [lindex $best 2]} { set best [list $cluster $kind $left] }
-                    break
-                }
-            }
-            if {$best ne ""} break
-        }
-        if {$best eq ""} { error "eco4: lane $lane has no spare repeater within $repeater_reach um on its way" }
-        lassign $best cluster kind
+    set hops {}
+    foreach {cluster kind} [repeater_path [cluster_point $near] [cluster_point $home] $lane_home] {
         set repeater [take $cluster $kind]
-        if {$kind eq "buf"} {
-            hook $repeater A $event
-        } else {
-            hook $repeater A $event
-            hook $repeater B $event
-        }
+        hook $repeater A $event
+        if {$kind ne "buf"} { hook $repeater B $event }
         set event [drive $repeater X eco4_lane${lane}_clipped_[incr step]]
-        set point [cluster_point $cluster]
+        lappend hops "$cluster $kind"
     }
+    puts "eco4: lane $lane repeaters [join $hops {, }]"
 
     set flag [take $home reg]
     set flag_net [drive $flag Q eco4_lane${lane}_saturated]
@@ -406,6 +526,6 @@ set file [open $out/changed_nets.txt w]
 puts $file "# nets that release 1.4 routes, written by eco/release_1_4.tcl"
 foreach name [lsort [dict keys $changed]] { puts $file $name }
 close $file
-puts "eco4: [dict size $changed] nets to route, [dict size $taken] spares used"
+puts "eco4: [dict size $changed] nets to route, [dict size $taken] spares used in [dict size $broken] clusters, [beyond_reach] of [llength $register_covers] registers left beyond the reach of a complete cluster"
 write_db $out/patched.odb
 write_def $out/patched.def

@@ -22,10 +22,11 @@ except = ["spare_channel_upper_trim_01_reg", "spare_channel_upper_trim_02_reg", 
     "spare_channel_upper_trim_04_reg"]
 reason = "release 1.4 makes the saturation flags from spare cells in metal alone; the four spare registers that hold the flags are new sinks of the free-running core clock"
 
-# Derived in runs/18-release-1-4.rst from the stage's lists: no cell is added, removed, resized or
-# moved. The rerouted nets are the 189 that the stage changes (the fix's 72 new nets, 54 spare tie nets
-# that give up inputs, 11 of them all, 48 nets that the fix joins, 12 held nets that the router had to
-# move and the three SRAM input nets of the antenna fix), and one for the fill.
+# Derived in runs/21-make-signoff.rst from the stage's lists, as run on run 20's release 1.3 before the
+# run: no cell is added, removed, resized or moved. The rerouted nets are the 185 that the stage
+# changes (the fix's 77 new nets, 50 spare tie nets that give up inputs, 13 of them all, 48 nets that
+# the fix joins, 7 other held nets that the router had to move and the three SRAM input nets of the
+# antenna fix), and one for the fill.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 190
+max = 186
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
