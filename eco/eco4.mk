@@ -100,8 +100,9 @@ $(ECO4)/patch/routed.def: $(ECO4)/match/net_match.txt $(ECO3)/views/kestrel_dbf_
 	test -f $@ || { echo "eco4: routing of the fix ends with violations after three rounds, see $(@D)/drc.rpt"; exit 1; }
 	cat $(@D)/freed_nets.txt
 
-# The routed nets put back into the patched DEF, without the old fill, and read into a database
-$(ECO4)/layout/layout.odb: $(ECO4)/patch/routed.def $(call eco4_stamp,layout,eco/release_1_4_final.tcl)
+# The routed nets put back into the patched DEF, without the old fill, and read into a database. Each
+# pair of a net's collinear wires that meet end to end is made one wire first (eco/hold_nets.py).
+$(ECO4)/layout/layout.odb: $(ECO4)/patch/routed.def $(call eco4_stamp,layout,eco/release_1_4_final.tcl eco/hold_nets.py)
 	mkdir -p $(@D)
 	python3 eco/hold_nets.py splice $(ECO4)/patch/patched.def $(ECO4)/patch/changed_nets.txt $< $(@D)/spliced.def --no-fill
 	FLOW_CONFIG=$(ECO4_CONFIG) ECO4_DEF=$(@D)/spliced.def ECO4_USED=$(ECO4)/patch/spares_used.txt FILL_SHAPES= \

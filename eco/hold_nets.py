@@ -41,6 +41,61 @@ def entries(body):
     return result
 
 
+SEGMENT = re.compile(r"^(\S+) \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)$")
+
+
+def merge_segments(entry):
+    """The entry with each pair of collinear wires of one layer that meet end to end made one wire.
+    The database's wire ordering leaves such a pair in two pieces where several wires meet at that end,
+    and the extraction then sees an open (run 21's trial of release 1.4)."""
+    head, found, routing = entry.partition("+ ROUTED ")
+    if not found:
+        return entry, 0
+    routing, semicolon, tail = routing.rpartition(";")
+    elements = [element.strip() for element in re.split(r"\s+NEW\s+", routing.strip())]
+    segments = {}
+    for index, element in enumerate(elements):
+        match = SEGMENT.match(element)
+        if match:
+            layer, x1, y1, x2, y2 = match.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            segments[index] = (layer, (int(x1), int(y1)), (int(x2), int(y2)))
+    merged = 0
+    joined = True
+    while joined:
+        joined = False
+        for first in sorted(segments):
+            for second in sorted(segments):
+                if second == first or segments[first][0] != segments[second][0]:
+                    continue
+                layer, a1, a2 = segments[first]
+                _, b1, b2 = segments[second]
+                points = {a1, a2} & {b1, b2}
+                if len(points) != 1:
+                    continue
+                vertical = a1[0] == a2[0] == b1[0] == b2[0]
+                horizontal = a1[1] == a2[1] == b1[1] == b2[1]
+                if not (vertical or horizontal):
+                    continue
+                ends = sorted({a1, a2, b1, b2} - points)
+                if len(ends) != 2:
+                    continue
+                segments[first] = (layer, ends[0], ends[1])
+                del segments[second]
+                elements[second] = None
+                merged += 1
+                joined = True
+                break
+            if joined:
+                break
+    for index, (layer, (x1, y1), (x2, y2)) in segments.items():
+        elements[index] = f"{layer} ( {x1} {y1} ) ( {x2} {y2} )"
+    kept = [element for element in elements if element is not None]
+    routing = "\n      NEW ".join(kept)
+    return f"{head}+ ROUTED {routing} ;{tail}", merged
+
+
 def layer_widths(lef_path):
     """Routing layer to its default width and wire extension in DEF units"""
     text = open(lef_path).read()
@@ -177,6 +232,10 @@ def splice(args):
     unrouted = [name for name in changed if "+ ROUTED" not in routed[name] and routed[name].count("( ") > 1]
     if unrouted:
         fail(f"{len(unrouted)} changed nets have no wiring: {unrouted[:10]}")
+    merged = 0
+    for name in changed:
+        routed[name], count = merge_segments(routed[name])
+        merged += count
     body = "".join(routed[name] if name in changed else entry for name, entry in nets.items())
     pieces = [(parts["NETS"][0], parts["NETS"][1], f"NETS {len(nets)} ;\n" + body + "END NETS\n")]
     if args.no_fill and "FILLS" in parts:
@@ -185,7 +244,8 @@ def splice(args):
     for begin, finish, replacement in sorted(pieces, reverse=True):
         output = output[:begin] + replacement + output[finish:]
     open(args.out, "w").write(output)
-    print(f"hold-nets: {len(changed)} routed nets spliced into {args.out}, {len(nets) - len(changed)} nets as they were")
+    print(f"hold-nets: {len(changed)} routed nets spliced into {args.out}, {len(nets) - len(changed)} nets as they were, "
+          f"{merged} pairs of wires joined end to end")
 
 
 def held(args):
