@@ -146,16 +146,24 @@ Release 1.4 adds the saturation flags as a metal-only change through the spare c
    * - F5
      - Three SRAM input nets of release 1.3 break the stricter antenna deck (ratios 221.4 to 232.7 against 200).
      - Release 1.4 routes them again in metal, with jumpers where the router's check asks for them, and no gate inside the macro may break that deck.
-     - ``make antenna-strict`` on release 1.4's GDS, ``make antenna-strict-bad`` on release 1.3's, run 18
+     - ``make antenna-strict`` on release 1.4's GDS, ``make antenna-strict-bad`` on release 1.3's, runs 18 and 21
    * - F6
      - The fix's new and rerouted wires cross release 1.3's metal fill.
      - The fill is made again by release 1.3's script, and may differ from release 1.3's only within 15 um of a changed wire. The active fill must not change.
-     - ``eco/fill_regions.py`` and the Activ comparison in ``make eco4-final``, run 18
+     - ``eco/fill_regions.py`` and the Activ comparison in ``make eco4-final``, runs 18 and 21
    * - F7
      - The frozen comparison counts the fill as one rerouted net beside the nets.
      - Each release's ``nets_rerouted`` goal is derived from its stage's lists before the run, and counts the fill as one.
-     - sign-off goals of releases 1.3 and 1.4, run 18
+     - sign-off goals of releases 1.3 and 1.4, run 18; release 1.4's goal derived again for run 21 (186)
    * - F8
      - Fill beside a long net between a port and its register moves the port's arc, and the Liberty views leave the fill out.
      - Every such net routed 200 um or longer gets the wide guard on its wires on Metal4 and above, and the views stay within 2% of the period of the timing with the fill joined to VSS.
      - ``make eco3-liberty-fill`` and ``make eco4-liberty-fill``, run 20; both failed in run 19, on the fill without that guard
+   * - F9
+     - A cluster with one spare in use no longer counts toward the reach of a later fix, and the fix's repeaters each take a spare.
+     - Each lane's clip term is made within one cluster, and the repeaters follow the path that leaves the fewest registers beyond 130 um of a complete cluster, among the paths whose estimated delay lies within 0.25 ns of the fastest. The limit stays, and the registers left beyond it are listed.
+     - ``make spare-reach`` on release 1.4, run 21 (210 registers beyond, 569 in run 20); the miss stands in ``signoff/pending``
+   * - F10
+     - A routed net read back from DEF is ordered into a tree by the database, which left one net in two pieces where four wires met at one point, and the extraction then loses part of it.
+     - The splice joins each pair of a net's collinear wires that meet end to end, and the sign-off's parasitics must find every loaded net whole.
+     - sign-off parasitics of release 1.4, run 21; failed on ``spare_channel_upper_east_03_low0`` in a trial of c69ce86, before the join

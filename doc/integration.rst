@@ -121,7 +121,7 @@ The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. Aft
 Scan
 ----
 
-The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 09). In release 1.4 the four saturation flags join chain 5, which then holds 424 (run 18). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
+The macro has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and ``test_mode`` high. Seven chains hold 420 or 421 flops on clk_core and chain 7 holds the 63 pclk flops (run 09). In release 1.4 the four saturation flags join chain 5, which then holds 424 (runs 18 and 21). No chain inverts. The scan chain file of the hand-off views gives each chain's length, ports, clock and first and last flop, traced in the final database.
 
 Release 1.2 adds 101 spare registers (``sg13g2_sdfrbpq_1``, named ``spare_*_reg``), which stand outside the eight chains until a fix uses one: their SCE and SCD pins are tied low and their clock pins are tied. The chain lengths above are unchanged, and the chip's test patterns need no change for release 1.2.
 
@@ -132,7 +132,7 @@ Release 1.2 carries 101 clusters of spare cells, so that a later fix can change 
 
 A metal-only fix is expected to go as follows. Pick the nearest cluster with the needed kind from the file, by the register or net that the fix touches. Every register of the macro lies within 130 um (Manhattan, centre to centre) of every cell of some cluster, and a fix that puts one spare gate ahead of a register's input within that distance adds at most 0.36 ns at slow, the tightest setup margin of the macro. Disconnect the spare's inputs from its tie nets, connect them and its output to the fix's nets, and leave the tie cells in place for the inputs that stay tied. A spare register keeps its tie on RESET_B until the fix needs the reset; its clock pin then joins the clk_core leaf net of the registers it works with, and its SCD and SCE pins can join a chain in metal. Route only the changed nets, and hold the base layers with a ``[frozen]`` check on ``base_layers``. The timing, power and views then come from the new database, as for release 1.2.
 
-Release 1.4 used the file in this way for the saturation flags (Kestrel-DBF releases, section Release 1.4). ``eco/release_1_4.tcl`` reads release 1.3's spare cell file and picks every spare by query: for each lane the free cluster nearest to the rotator's clip nets, which the net finder gives with their drivers' places, four clusters beside the free-running clock's register leaves for the flags, given to the lanes so that the runs from the rotators are short, and a buffer every 300 um or less on the way between them. It uses 72 spares in 25 clusters: 4 registers, 19 buffers, 12 mux2, 10 and2, 9 nor2, 5 or2, 4 and4, 4 nand2, 4 inverters and one nor4. A tie net that gives every input to the fix keeps its tie cell and no wire. Only the fix's nets are routed, with every other net held as special wiring in a scratch session (``eco/hold_nets.py``, ``eco/route_patch.tcl``), and a held net that the router cannot keep clear of is freed and routed again in the next round (12 in run 18). Release 1.4's spare cell file marks the 72 spares as used, and 76 complete clusters are left for a later fix. ``make spare-reach`` gives the reach over the complete clusters that are left.
+Release 1.4 used the file in this way for the saturation flags (Kestrel-DBF releases, section Release 1.4). ``eco/release_1_4.tcl`` reads release 1.3's spare cell file and picks every spare by query: for each lane the free cluster nearest to the rotator's clip nets, which the net finder gives with their drivers' places, and which makes the lane's whole clip term, four clusters beside the free-running clock's register leaves for the flags, given to the lanes so that the runs from the rotators are short, and repeaters every 300 um or less on the way between them. Because a cluster with one spare in use no longer counts toward the reach of a later fix, the repeaters follow the path that leaves the fewest registers beyond 130 um of a complete cluster, among those whose estimated delay lies within 0.25 ns of the fastest. The fix uses 77 spares in 21 clusters: 4 registers, 17 buffers, 11 and2, 9 nor2, 8 mux2, 8 inverters, 8 and4, 7 or2, 4 nand2 and one nor4. A tie net that gives every input to the fix keeps its tie cell and no wire. Only the fix's nets are routed, with every other net held as special wiring in a scratch session (``eco/hold_nets.py``, ``eco/route_patch.tcl``), and a held net that the router cannot keep clear of is freed and routed again in the next round (8 in run 21). Release 1.4's spare cell file marks the 77 spares as used, and 80 complete clusters are left for a later fix. ``make spare-reach`` gives the reach over them: 210 of the 3,048 registers, latches and clock gates lie beyond 130 um of a complete cluster, the farthest at 305.5 um (run 21), so a later fix near those registers must allow for the longer wire or take a spare from a cluster already in use.
 
 Power
 -----

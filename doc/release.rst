@@ -10,68 +10,70 @@ The gateway sets its gains by beam, and until now clipping in a rotator showed u
 
 The RTL, model and bench changes are one patch on release 1.1's patched sources (``eco/release_1_4.patch``, applied by ``make eco4-src``). The RTL adds exactly four registers, ``u_beam_regs.saturated[3:0]``, on the free-running core clock. ``eco/release_1_4.tcl`` builds the same logic from spare cells on release 1.3's final database:
 
-* Beside each rotator, the lane's clip term is made from nets that the rotator already has: the inverted high-side terms of I and Q, which ``eco/net_match.py`` finds by simulating release 1.3's netlist, and release 1.1's detectors of an output of -2048 before the -2047 rule, which hold for every rounded value up to -2047. ``rotated[0]`` tells -2047 apart, so ``clip = high_I | high_Q | (minimum_I & !rotated[0]) | (minimum_Q & !rotated[12])``. A spare mux2 makes each low term, and a nor2, an and2 and a nand2 join them, driven away by the cluster's own buffer.
-* The clip term runs to its flag through spare repeaters at most 300 um apart, which keeps each wire under the antenna ratio at the next gate's input. Fourteen are buffers, and three are AND or OR gates with their inputs joined, where no buffer lay in reach.
+* Beside each rotator, the lane's clip term is made from nets that the rotator already has: the inverted high-side terms of I and Q, which ``eco/net_match.py`` finds by simulating release 1.3's netlist, and release 1.1's detectors of an output of -2048 before the -2047 rule, which hold for every rounded value up to -2047. ``rotated[0]`` tells -2047 apart, so ``clip = high_I | high_Q | (minimum_I & !rotated[0]) | (minimum_Q & !rotated[12])``. The whole term is made in one cluster: its mux2 makes the real low term, its inverter and and4 the imaginary one, and a nor2, an and2 and a nand2 join them, driven away by the cluster's own buffer.
+* The clip term runs to its flag through spare repeaters at most 300 um apart, which keeps each wire under the antenna ratio at the next gate's input. A repeater is a buffer or an AND or OR gate with its inputs joined. A cluster with one spare in use no longer counts toward the reach of a later fix, so the stage takes the path that leaves the fewest registers beyond 130 um of a complete cluster, among the paths whose estimated delay lies within 0.25 ns of the fastest (``repeater_path`` in ``eco/release_1_4.tcl``). Twelve repeaters are buffers and six are gates.
 * Each flag is a spare scan register beside the APB registers, on one of the free-running clock's two register leaves there, and reset by a net of the core reset's tree. A spare and4 takes the clip term with E8's valid, which a spare buffer beside ``u_out_stage.valid[7]`` copies, and an or2, a nor2, an inverter and an and2 make the set, hold and clear. One nor2 and one nor4 decode a STATUS write and a STATUS read as they execute, and a spare mux2 before each of ``u_apb_if.core_rdata[15:12]`` passes the flag while a STATUS read executes, when the old data is 0.
 * Each flag joins a scan chain after a register on its own clock leaf, by rewiring that register's scan output. Shift-mode hold holds at fast with at least 0.21 ns on the new links.
 
-Routing holds every other net exactly. ``eco/hold_nets.py`` writes a scratch DEF in which every routed net that the fix leaves alone is a special net with its wires as special wiring, ``eco/route_patch.tcl`` routes the fix's nets there (globally on Metal4 and Metal5 only, with jumpers against half the antenna ratio), and the routed nets are spliced back. A held net that the router cannot keep clear of is freed and routed again in the next round. The three SRAM input nets of release 1.3 that break the stricter antenna deck are among the routed nets. The metal fill is made again over the whole die by release 1.3's script, with the fix's nets under the wide guard (no fill within 1.5 um on their own layer and the layers beside it), and ``eco/fill_regions.py`` fails unless every difference from release 1.3's fill lies within 15 um of a changed wire. The active fill must come out equal to release 1.3's, and it does.
+Routing holds every other net exactly. ``eco/hold_nets.py`` writes a scratch DEF in which every routed net that the fix leaves alone is a special net with its wires as special wiring, ``eco/route_patch.tcl`` routes the fix's nets there (globally on Metal4 and Metal5 only, with jumpers against half the antenna ratio), and the routed nets are spliced back. The splice joins each pair of a net's collinear wires that meet end to end, because the database's wire ordering left one net in two pieces where four wires met at one point, and the extraction then lost part of it. A held net that the router cannot keep clear of is freed and routed again in the next round. The three SRAM input nets of release 1.3 that break the stricter antenna deck are among the routed nets. The metal fill is made again over the whole die by release 1.3's script, with the fix's nets under the wide guard (no fill within 1.5 um on their own layer and the layers beside it), and ``eco/fill_regions.py`` fails unless every difference from release 1.3's fill lies within 15 um of a changed wire. The active fill must come out equal to release 1.3's, and it does.
 
-The sign-off configuration ``signoff/kestrel_dbf_eco4.toml`` takes release 1.4's patched RTL and its synthesis netlist, so that equivalence proves the patch. Its frozen check starts from release 1.3's final database and holds ports, pins, pin order, outline, placement, base layers and TopVia1, and the clock tree but for the four flag registers, which are new sinks. Its goals allow no cell added, removed, resized or moved, and 190 rerouted nets, derived in the record of run 18: the 189 that the stage changes (72 new nets of the fix, 54 spare tie nets that give up inputs, 11 of them all, 48 nets that the fix joins, 12 held nets that the router moved and the three antenna nets) and one for the fill.
+The sign-off configuration ``signoff/kestrel_dbf_eco4.toml`` takes release 1.4's patched RTL and its synthesis netlist, so that equivalence proves the patch. Its frozen check starts from release 1.3's final database and holds ports, pins, pin order, outline, placement, base layers and TopVia1, and the clock tree but for the four flag registers, which are new sinks. Its goals allow no cell added, removed, resized or moved, and 186 rerouted nets, derived in the record of run 21 from the stage as run on run 20's release 1.3: the 185 that the stage changes (77 new nets of the fix, 50 spare tie nets that give up inputs, 13 of them all, 48 nets that the fix joins, 7 other held nets that the router moved and the three antenna nets) and one for the fill.
 
 ECO
 ~~~
 
-Run 18 made release 1.4 on run 17's database of release 1.3. The figures are from that run's last build of the stage and its sign-off runs:
+Run 21 made release 1.4 on its own release 1.3, which is run 20's byte for byte, in one ``make signoff`` from an empty build folder. The figures are from that run:
 
 =============================== =========================================================================
 item                            result
 =============================== =========================================================================
-cells                           none added, removed, resized or moved (frozen check, 10 items)
-nets                            190 rerouted against the derived 190: the stage's 189 and the fill
-spares                          72 used in 25 clusters, 1,443 left free, 76 clusters complete
+cells                           none added, removed, resized or moved (frozen check, 9 items)
+nets                            186 rerouted against the derived 186: the stage's 185 and the fill
+spares                          77 used in 21 clusters, 1,438 left free, 80 clusters complete
 masks                           Metal1 to Metal5, Via1 to Via4 and TopMetal1 change; the base layers and
                                 TopVia1 do not
-fill                            Metal1 to TopMetal1 made again within 15 um of the fix's wires, 434,475
-                                shapes and the active fill as in release 1.3; Metal2 at 35.30% by the
-                                stage's estimate
+fill                            Metal1 to TopMetal1 made again within 15 um of the fix's wires, 436,530
+                                metal shapes and the active fill as in release 1.3; Metal2 at 35.30% by
+                                the stage's estimate
 density rules                   OPEN on TopMetal2's global density alone, its row in ``signoff/pending``; every other global and window rule passes, Metal2's global minimum among them
 equivalence                     3,009 registers and 203 outputs of the final netlist proved equal to
                                 the patched RTL's synthesis
-timing, sign-off                setup +0.337 ns at slow, from ``u_apb_if.ack_flag`` into a clock gate's
+timing, sign-off                setup +0.335 ns at slow, from ``u_apb_if.ack_flag`` into a clock gate's
                                 enable (release 1.3: +0.363 ns on an SRAM read); hold +0.050 ns at fast
-new paths (flow extraction)     flags' D pins +0.75 to +1.28 ns of setup at slow, read data registers
-                                +0.46 ns and more; scan links +0.21 ns of hold at fast in shift mode
+new paths (sign-off parasitics) flags' D pins +0.66 to +1.00 ns of setup at slow (lanes 3, 2, 1 and 0:
+                                +0.848, +0.745, +0.655 and +1.004; run 20: +0.796, +0.752, +1.009 and
+                                +1.278), read data registers +0.485 ns and more; the eight new scan
+                                links +0.210 to +0.356 ns of hold at fast in shift mode
 clock tree                      4 sinks added on the free-running clock's register leaves, clk_core
-                                insertion 2.272 ns and skew 0.303 ns at slow (release 1.3: 2.270 and
-                                0.301), clock-pin slew 49.0 ps at typical
+                                insertion 2.272 ns and skew 0.305 ns at slow (release 1.3: 2.270 and
+                                0.301), clock-pin slew 49.0 ps at typical, port skew 0.160 ns at slow
 drop, power                     VDD 0.066%, VSS 0.071%, 85.42 mW on the workload (estimate, SRAMs at
                                 typical only)
 antennas                        sign-off: 0 nets; stricter deck (``make antenna-strict``): only the port
                                 net ``bist_b_addr[0]`` at 201.3, the chip's
 scan                            chain 5 grows from 420 to 424 flops, every chain shifts (``make
                                 scan-shift``)
-sign-off verdict                SIGNOFF PASS, 30 checks; with the release bars SIGNOFF PASS, 31 checks
-own scripts                     scan shift, clock tree, idle power (4.6%), the Liberty views against the
-                                sign-off's timing, view-sta and the stricter antenna deck pass; the
-                                spares' reach, the timing with fill and the views against it miss (below;
-                                the views pass since run 20)
+sign-off verdict                SIGNOFF PASS, 29 checks passed; with the release bars 30
+own scripts                     scan shift, clock tree, idle power, the Liberty views against the
+                                sign-off's timing and against the timing with fill, view-sta and the
+                                stricter antenna deck pass; the spares' reach and the timing with fill
+                                miss (below)
 =============================== =========================================================================
 
 What the chip must update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The GDS, the netlist, the SPEF and Liberty views, the scan chain file and the spare cell file, from ``make eco4-final eco4-views``. The masks that change are Metal1 to Metal5 and Via1 to Via4, which carry the fix's wires and vias, and TopMetal1, whose fill changes next to them: ten in all. Every base layer and TopVia1 stay as in release 1.3. The pins, the pin order, the outline and the port timing budgets are release 1.3's, as the frozen check shows. The chip's register map gains STATUS[15:12], and its software clears a lane's flag by writing one to it. The four flags join scan chain 5, which grows from 420 to 424 flops, so the chip's test patterns change for that chain. The spare cell file marks the 72 spares that release 1.4 uses, and a later fix must pick from the free ones (the integration notes, section Spare cells).
+The GDS, the netlist, the SPEF and Liberty views, the scan chain file and the spare cell file, from ``make eco4-final eco4-views``. The masks that change are Metal1 to Metal5 and Via1 to Via4, which carry the fix's wires and vias, and TopMetal1, whose fill changes next to them: ten in all. Every base layer and TopVia1 stay as in release 1.3. The pins, the pin order, the outline and the port timing budgets are release 1.3's, as the frozen check shows. The chip's register map gains STATUS[15:12], and its software clears a lane's flag by writing one to it. The four flags join scan chain 5, which grows from 420 to 424 flops, so the chip's test patterns change for that chain. The spare cell file marks the 77 spares that release 1.4 uses, and a later fix must pick from the free ones (the integration notes, section Spare cells).
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Release 1.4 uses 72 spares in 25 of the 101 clusters, and a cluster with one spare in use no longer counts as complete. 569 of the 3,048 registers, latches and clock gates now lie beyond 130 um of a complete cluster, the farthest (``u_out_stage.m_axis_tdata[31]``) at 341.9 um. The limit stays, and the miss stands in ``signoff/pending`` (``eco4-spare-reach``). A stage that took its repeaters from clusters already in use would have left more clusters whole.
-* With release 1.4's fill joined to VSS, every timing, slew and clock tree check passes, but the tightest setup slack at slow is +0.079 ns (run 20; +0.057 ns in runs 18 and 19), from ``u_apb_if.core_address[3]`` to ``core_rdata[12]`` through the fix's read mux (+0.49 ns without fill, by the flow's extraction). The fill takes 0.41 ns from that path on release 1.3's nets of the register read mux, which had too much slack in release 1.2 to be guarded. That leaves a later fix no reach under fill (``eco4-fill-timing``).
-* Since run 20 the fill keeps off the long port nets (release 1.3, below), and the Liberty views lie within 2% of the period of the timing with the fill joined to VSS on all 622 arcs, the largest difference 0.153 ns at ``scan_out[1]`` at slow (``make eco4-liberty-fill``). In runs 18 and 19, before that guard, 11 arcs missed, by up to 0.329 ns at ``scan_out[0]``. Run 20 made release 1.4 again on that fill: its cells, nets, wires and sign-off figures are run 18's, its fill (436,667 metal shapes, Metal2 at 35.30%) differs from release 1.3's only within 15 um of the fix's wires, and its density runs fail on TopMetal2's global density alone.
-* The worst setup path of the sign-off moved from +0.363 to +0.337 ns, from ``u_apb_if.ack_flag`` into a clock gate's enable, since lane 3's flag now takes that register's output as its scan input.
+* Release 1.4 uses 77 spares in 21 of the 101 clusters, and a cluster with one spare in use no longer counts as complete. 210 of the 3,048 registers, latches and clock gates now lie beyond 130 um of a complete cluster, the farthest (``u_trim_table.trim_written``) at 305.5 um (run 21). The limit stays, and the miss stands in ``signoff/pending`` (``eco4-spare-reach``). Until run 20 the stage took the nearest free buffer for each repeater and a second cluster's mux for each imaginary low term, and used 72 spares in 25 clusters, which left 569 registers beyond, the farthest at 341.9 um. Any fix that uses a spare takes its cluster out of the count, so the reach of 130 um cannot hold for every register after one.
+* With release 1.4's fill joined to VSS, every timing, slew and clock tree check passes, but the tightest setup slack at slow is +0.096 ns (run 21; +0.079 ns in run 20), from ``u_apb_if.core_address[3]`` to ``core_rdata[12]`` through the fix's read mux (+0.485 ns without fill). The fill takes 0.39 ns from that path on release 1.3's nets of the register read mux, which had too much slack in release 1.2 to be guarded: release 1.3's guard took the nets of paths under 0.8 ns of setup slack. The fix's fill regeneration changes the fill only within 15 um of the fix's wires, so these nets keep release 1.3's fill. That leaves a later fix no reach under fill (``eco4-fill-timing``).
+* Since run 20 the fill keeps off the long port nets (release 1.3, below), and the Liberty views lie within 2% of the period of the timing with the fill joined to VSS on all 622 arcs (``make eco4-liberty-fill``). In runs 18 and 19, before that guard, 11 arcs missed, by up to 0.329 ns at ``scan_out[0]``.
+* The worst setup path of the sign-off moved from +0.363 to +0.335 ns, from ``u_apb_if.ack_flag`` into a clock gate's enable, since lane 3's flag now takes that register's output as its scan input.
 * The fix's nets take the fill's wide guard, not the physical plan's 10 um on every layer, which would have taken about 6% of each layer.
-* One ``make signoff`` from an empty build folder built all five releases in run 19, in 4 h 31 min, and in run 20, in 3 h 53 min, and gave every verdict above and every recorded figure again. Its memory peaked at 41.8 GB of the machine's 47 in run 19 and at 42.9 GB in run 20, where release 1.4's runs had one slot and the peak came with three slotted runs and the own scripts of all five releases building their simulations at once. Those builds now take a slot of a pool of two, which has not been run.
+* One ``make signoff`` from an empty build folder built all five releases in run 21 in 4 h 15 min (run 19: 4 h 31 min; run 20: 3 h 53 min) and gave every verdict above. Its memory peaked at 34.0 GB of the machine's 47, where it peaked at 41.8 GB in run 19 and 42.9 GB in run 20, before the own scripts' simulation builds took slots of a pool of two. That pool makes the own scripts end later: release 1.4's ended 8 minutes after the last slotted run.
 * ``eco/net_match.py`` finds its nets by simulation alone; the sign-off's equivalence check proves the result.
 * Every open item of release 1.3 above still holds, apart from the three antenna nets.
 

@@ -193,7 +193,7 @@ script                         checks
                                (``make fill-nets-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 to 20 the spares' reach and the timing with fill (on the reach alone) missed, and each stands in ``signoff/pending``. In runs 18 and 19 the views against that timing missed too, and in run 19 those of release 1.3 (13 arcs), on long port nets that the fill did not keep off; since run 20 the fill keeps off them, and both pass. Their failure in run 19 is the Liberty check's failure on a bad input, the fill without that guard. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 to 21 the spares' reach and the timing with fill (on the reach alone) missed, and each stands in ``signoff/pending``. In runs 18 and 19 the views against that timing missed too, and in run 19 those of release 1.3 (13 arcs), on long port nets that the fill did not keep off; since run 20 the fill keeps off them, and both pass. Their failure in run 19 is the Liberty check's failure on a bad input, the fill without that guard. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -244,6 +244,13 @@ release 1.4's own scripts      scan shift, clock tree, idle power, the Liberty v
                                the largest 0.153 ns; 11 arcs in run 19), view-sta and the stricter
                                antenna deck pass; the spares' reach and the timing with fill (setup
                                +0.079 ns at slow, reach 0 um) fail, both listed
+own scripts, 1.0 to 1.3        pass again, with the same figures as in run 20                            21
+release 1.4's own scripts      with the spares chosen for reach: scan shift, clock tree, idle power,     21
+                               the Liberty views against the sign-off's timing and against the timing
+                               with fill (0 of 622 beyond, the largest 0.157 ns), view-sta and the
+                               stricter antenna deck pass; the spares' reach (210 registers beyond,
+                               the farthest at 305.5 um) and the timing with fill (setup +0.096 ns at
+                               slow, reach 0 um) fail, both listed
 ============================== ========================================================================= =====
 
 What was not run

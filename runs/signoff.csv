@@ -91,11 +91,11 @@ kestrel_dbf_eco4,core_area_um2,2.30049e+06
 kestrel_dbf_eco4,die_area_um2,2.34342e+06
 kestrel_dbf_eco4,excepted_endpoints,2804
 kestrel_dbf_eco4,exceptions,16
-kestrel_dbf_eco4,hold_slack_ns,0.049868
+kestrel_dbf_eco4,hold_slack_ns,0.049571
 kestrel_dbf_eco4,max_delays_ns,68.33
 kestrel_dbf_eco4,period_ns,8.33
-kestrel_dbf_eco4,power_mw,85.4191
-kestrel_dbf_eco4,setup_slack_ns,0.336591
+kestrel_dbf_eco4,power_mw,85.4199
+kestrel_dbf_eco4,setup_slack_ns,0.334764
 kestrel_dbf_eco4,synth_cells,28981
 kestrel_dbf_eco4,timed_endpoints,16459
-kestrel_dbf_eco4,wire_length_um,2.16896e+06
+kestrel_dbf_eco4,wire_length_um,2.1688e+06

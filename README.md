@@ -2,35 +2,35 @@
 
 Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It delays each beam by 0 to 3 whole frames in SRAM and rotates every subband by a per-beam linear phase ramp with a per-subband trim, at four samples per cycle (480 Msamples/s at 120 MHz). It is hardened as one flat macro, `kestrel_dbf`, in IHP SG13G2 with eight two-port SRAMs, and four instances stack in a column between the analysis and synthesis banks.
 
-![release 1.4: the fix's wires (black) through the flag registers' row beside the APB registers, over Metal2 to Metal4 and their fill](runs/18-patch.png)
+![release 1.4: the fix's wires (black) through the flag registers' row beside the APB registers, over Metal2 to Metal4 and their fill](runs/21-patch.png)
 
-Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. One `make signoff` from an empty build folder builds all five releases (run 20, 3 h 53 min): release 1.4 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.3 (release 1.3 with the release bars too), and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. One `make signoff` from an empty build folder builds all five releases (run 21, 4 h 15 min, memory peak 34.0 GB): release 1.4 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.3 (release 1.3 with the release bars too), and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 72 spares in 25 clusters, and 569 registers now lie beyond 130 um of a complete cluster (the farthest at 341.9 um). With its fill joined to VSS its tightest setup slack at slow is +0.079 ns, on its register read path, so the spares have no reach under fill. These two misses stand in `signoff/pending`. `make signoff` peaked at 42.9 GB of the machine's 47 in run 20, with the own scripts of all five releases building their simulations at once; the change that bounds those builds has not been run. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
+Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With its fill joined to VSS its tightest setup slack at slow is +0.096 ns, on its register read path, so the spares have no reach under fill. These two misses stand in `signoff/pending`, and `make signoff` fails on them alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13, 16 and 18 made releases 1.0 to 1.4, and the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 19 rebuilt all five releases from an empty build folder with one `make signoff` and gave every recorded figure again, with release 1.3's and release 1.4's databases byte for byte as runs 16 and 18 made them.
+Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, and run 21 made release 1.4 again with its spares chosen for reach; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.361 ns; release 1.4: +0.337 ns, from `u_apb_if.ack_flag` into a clock gate's enable, and +0.75 ns on the new flags | runs 09, 11, 13 and 16, sign-off slack; run 20, `make fill-timing`; run 18, sign-off slack and flow extraction | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.045; release 1.4: +0.050, and +0.21 ns on its new scan links in shift mode) | runs 09, 11, 13, 16 and 18, sign-off slack; run 20, `make fill-timing` | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.312 ns; release 1.4: 2.272 ns) | runs 09, 11, 13 and 18, `make clock-tree` with extracted parasitics; run 20, `make fill-timing` | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.315 slow; release 1.4: 0.303 slow, 0.164 typical, 0.130 fast) | runs 09, 11, 13 and 18, `make clock-tree`; run 20, `make fill-timing` | met |
-| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over (release 1.4: 49.0 ps, 0 of 3,009) | runs 09, 11, 13 and 18, sign-off clocks | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.361 ns; release 1.4: +0.335 ns, from `u_apb_if.ack_flag` into a clock gate's enable, +0.655 ns on the new flags and +0.485 ns on the read data registers, and with its fill joined to VSS +0.096 ns | runs 09, 11, 13 and 16, sign-off slack; run 21, `make fill-timing`; run 21, sign-off slack and `make eco4-fill-timing` | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.045; release 1.4: +0.050, +0.210 ns on its new scan links in shift mode, and +0.046 with its fill joined to VSS) | runs 09, 11, 13, 16 and 21, sign-off slack; run 21, `make fill-timing` and `make eco4-fill-timing` | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.312 ns; release 1.4: 2.272 ns, and 2.309 ns with its fill joined to VSS) | runs 09, 11, 13 and 21, `make clock-tree` with extracted parasitics; run 21, `make fill-timing` and `make eco4-fill-timing` | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.315 slow; release 1.4: 0.305 slow, 0.166 typical, 0.131 fast, and 0.315 slow with its fill joined to VSS) | runs 09, 11, 13 and 21, `make clock-tree`; run 21, `make fill-timing` and `make eco4-fill-timing` | met |
+| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over (release 1.4: 49.0 ps, 0 of 3,009) | runs 09, 11, 13 and 21, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
-| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical; release 1.4: 2.084 mW against 45.052 mW) | runs 11 and 18, `make idle-power` with extracted parasitics | met |
-| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW); release 1.4: 0.066% and 0.071%, 85.42 mW | runs 11, 13 and 18, sign-off ir, fed at the assumed TopMetal2 crossings | met |
-| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Release 1.4: the same against the sign-off's timing. Against the timing with the fill joined to VSS, 0 of 622 over for releases 1.3 and 1.4, the largest 0.158 and 0.153 ns at `scan_out[1]` at slow, since the fill keeps off the long port nets (run 19, before that guard: 13 and 11 arcs over, up to 0.362 ns) | run 11, `make liberty-check`; runs 18 to 20, `make liberty-check`; run 20, `make eco3-liberty-fill` and `make eco4-liberty-fill` | met |
-| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11, 13 and 18, sign-off gatesim | met |
+| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical; release 1.4: 2.084 mW against 45.053 mW) | runs 11 and 21, `make idle-power` with extracted parasitics | met |
+| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW); release 1.4: 0.066% and 0.071%, 85.42 mW | runs 11, 13 and 21, sign-off ir, fed at the assumed TopMetal2 crossings | met |
+| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Release 1.4: the same against the sign-off's timing. Against the timing with the fill joined to VSS, 0 of 622 over for releases 1.3 and 1.4, the largest 0.158 and 0.157 ns at `scan_out[1]` at slow, since the fill keeps off the long port nets (run 19, before that guard: 13 and 11 arcs over, up to 0.362 ns) | run 11, `make liberty-check`; runs 18 to 21, `make liberty-check`; run 21, `make eco3-liberty-fill` and `make eco4-liberty-fill` | met |
+| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11, 13 and 21, sign-off gatesim | met |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
-| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps; 28,981 for release 1.4's copy); release 1.2 places 39,399 cells with its 1,515 spares, which release 1.4 keeps, 72 of them now in use | runs 09, 11, 13 and 18, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the GDS of releases 1.3 and 1.4 meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15, 16 and 18, sign-off drc and lvs, density runs | met, density on releases 1.3 and 1.4 |
-| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.2 and 1.3: three SRAM input nets at 221.4 to 232.7 against 200; release 1.4: none, and the port net `bist_b_addr[0]` at 201.3 | run 17 (probe), run 18, `make antenna-strict` | met on release 1.4 |
-| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 131.4 um. Release 1.4 uses 72 spares in 25 clusters, and 569 of its 3,048 registers, latches and clock gates lie beyond 130 um of the 76 complete clusters left, the farthest at 341.9 um | run 13, `make spare-reach`; run 16, `make fill-timing`; run 18, `make spare-reach` | met for releases 1.2 and 1.3; missed by release 1.4, listed in `signoff/pending` |
+| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps; 28,981 for release 1.4's copy); release 1.2 places 39,399 cells with its 1,515 spares, which release 1.4 keeps, 77 of them now in use | runs 09, 11, 13 and 21, sign-off size | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the GDS of releases 1.3 and 1.4 meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15, 16 and 21, sign-off drc and lvs, density runs | met, density on releases 1.3 and 1.4 |
+| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.2 and 1.3: three SRAM input nets at 221.4 to 232.7 against 200; release 1.4: none, and the port net `bist_b_addr[0]` at 201.3 | run 17 (probe), runs 18 and 21, `make antenna-strict` | met on release 1.4 |
+| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 130.8 um. Release 1.4 uses 77 spares in 21 clusters, and 210 of its 3,048 registers, latches and clock gates lie beyond 130 um of the 80 complete clusters left, the farthest at 305.5 um | run 13, `make spare-reach`; run 21, `make fill-timing` and `make spare-reach` | met for releases 1.2 and 1.3; missed by release 1.4, listed in `signoff/pending` |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
@@ -51,7 +51,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
-| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 and 1.4 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one for release 1.4), and so do the own scripts' simulation builds (two slots, not yet run in a make signoff). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 and 20 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20) |
+| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 and 1.4 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one for release 1.4), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 21 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20) |
 | `make density`, `make eco2-density`, `make eco3-density`, `make eco4-density` | the kit's density rules on the GDS of releases 1.1 to 1.4 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco4-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`) |
