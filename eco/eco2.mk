@@ -112,8 +112,9 @@ $(ECO2)/final/layout.png: $(ECO2)/final/final.odb eco/picture.tcl
 # Every register within the reach of a complete, tied cluster, on release 1.2's final database
 spare-reach:
 	mkdir -p $(SPARE_CHECKS)
-	FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(SPARE_BUILD)/final/final.odb $(OPENROAD) scripts/spare_reach.tcl \
-		> $(SPARE_CHECKS)/spare_reach.log 2>&1 || { grep "^spare-reach" $(SPARE_CHECKS)/spare_reach.log | tail -15; exit 1; }
+	FLOW_CONFIG=$(ECO2_CONFIG) SPARE_DB=$(SPARE_BUILD)/final/final.odb SPARE_BEYOND=$(SPARE_CHECKS)/spare_reach_beyond.txt \
+		$(OPENROAD) scripts/spare_reach.tcl \
+		> $(SPARE_CHECKS)/spare_reach.log 2>&1 || { grep "^spare-reach" $(SPARE_CHECKS)/spare_reach.log | tail -16; exit 1; }
 	grep "^spare-reach" $(SPARE_CHECKS)/spare_reach.log
 
 # The same database with the east region's clusters left out must fail.

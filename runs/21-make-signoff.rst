@@ -68,7 +68,7 @@ The own scripts of releases 1.0 to 1.3 passed, release 1.3's timing with fill am
 Release 1.4's step ended with exit 2, on its two listed misses:
 
 * Passed: scan shift (chain 5 with 424 flops, every chain shifts), the clock tree, idle power (2.084 mW against 45.053 mW, 4.6%), the Liberty views against the sign-off's timing (largest difference 0.032 ns) and against the timing with fill (0 of 622 beyond, the largest 0.157 ns at ``scan_out[1]`` at slow), view-sta, and the stricter antenna deck (only the port net ``bist_b_addr[0]`` at 201.3), which failed on release 1.3's GDS as it must.
-* ``make spare-reach`` failed: 210 of the 3,048 registers, latches and clock gates lie beyond 130 um of the 80 complete clusters, the farthest ``u_trim_table.trim_written`` at 305.5 um.
+* ``make spare-reach`` failed: 210 of the 3,048 registers, latches and clock gates lie beyond 130 um of the 80 complete clusters, the farthest ``u_trim_table.trim_written`` at 305.5 um. 34 lie beyond 250 um, 51 from 200 to 250 um, 66 from 150 to 200 um and 59 from 130 to 150 um; by unit, 45 in ``u_out_stage``, 43 in ``u_apb_if``, 36 in ``u_ramp``, 35 in ``u_trim_table``, 26 in the rotators, 19 in ``u_beam_regs``, and the rest are clock gates, one input register and three of the flags. The check printed the first ten alone; after the run it was given ``SPARE_BEYOND``, which lists every register beyond with its distance and nearest complete cluster, and ``make spare-reach`` with it on run 21's database wrote ``runs/21-spare-reach-beyond.txt``.
 * ``make eco4-fill-timing`` failed on the reach alone. With the fill joined to VSS every timing, slew and clock tree check passes: setup +0.096 ns at slow (+0.335 ns without fill by the same extraction), hold +0.046 ns at fast, clk_core insertion 2.309 ns and skew 0.315 ns at slow. The tightest setup path runs from ``u_apb_if.core_address[3]`` to ``core_rdata[12]``, through release 1.3's register read mux and the fix's mux2 before the data register: +0.485 ns without fill, +0.096 ns with, the fill's 0.39 ns spread over its 14 cells, the most on ``_29454_`` (a nand3 of the smallest size driving 0.124 pF without fill and 0.132 pF with, +0.089 ns). Release 1.3's guard took the nets of paths under 0.8 ns of setup slack in release 1.2, and this path had more until the fix's mux was put in it; the fix's fill regeneration keeps its changes within 15 um of the fix's wires, so these nets keep release 1.3's fill. With +0.096 ns a fix's new wire has no reach (0.0 um against 305.5).
 
 Time

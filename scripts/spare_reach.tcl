@@ -1,10 +1,12 @@
 # Spare cells of a final database: every cluster complete and tied, and every register within the reach
 # of a complete cluster (doc/floorplan.rst, section Spare cells)
 # SPARE_DB is the database, FLOW_CONFIG the settings with the spare mix and reach. SPARE_DROP names a
-# region (glob) whose clusters are left out, which must make the check fail.
+# region (glob) whose clusters are left out, which must make the check fail. SPARE_BEYOND, if set, names
+# a file that lists every register beyond the reach with its distance, the farthest first.
 source $::env(FLOW_CONFIG)
 set database [expr {[info exists ::env(SPARE_DB)] ? $::env(SPARE_DB) : "$build_dir/final/final.odb"}]
 set drop [expr {[info exists ::env(SPARE_DROP)] ? $::env(SPARE_DROP) : ""}]
+set beyond_file [expr {[info exists ::env(SPARE_BEYOND)] ? $::env(SPARE_BEYOND) : ""}]
 set failures 0
 proc fail {message} {
     global failures
@@ -157,6 +159,7 @@ foreach cluster $complete {
 set worst 0
 set worst_register ""
 set beyond 0
+set beyond_list {}
 set within {}
 foreach register $registers {
     lassign [centre $register] x y
@@ -175,10 +178,23 @@ foreach register $registers {
     if {$best > $worst} { set worst $best; set worst_register [$register getName]; set worst_cluster $best_cluster }
     if {$best > $spare_reach} {
         incr beyond
+        lappend beyond_list [list [$register getName] $best $best_cluster]
         if {$beyond <= 10} { fail [format "%s lies %.1f um from the nearest complete cluster (%s), over the reach of %.1f um" [$register getName] $best $best_cluster $spare_reach] }
     }
 }
 if {$beyond > 10} { fail "[expr {$beyond - 10}] more registers lie beyond the reach" }
+if {$beyond_file ne ""} {
+    set file [open $beyond_file w]
+    puts $file "# Written by scripts/spare_reach.tcl from $database: each register, latch and clock gate"
+    puts $file "# beyond the reach of [format %.1f $spare_reach] um, its distance in um to the nearest complete cluster and"
+    puts $file "# that cluster, the farthest first; $beyond of [llength $registers]"
+    foreach entry [lsort -real -decreasing -index 1 $beyond_list] {
+        lassign $entry name distance cluster
+        puts $file [format "%s %.1f %s" $name $distance $cluster]
+    }
+    close $file
+    puts "spare-reach: $beyond registers beyond the reach listed in $beyond_file"
+}
 puts [format "spare-reach: %d registers, the farthest %s at %.1f um from cluster %s, reach %.1f um" \
     [llength $registers] $worst_register $worst $worst_cluster $spare_reach]
 if {$failures} {
