@@ -1,7 +1,7 @@
 Run 21: release 1.4's spares chosen for reach, and all five releases in one make signoff
 =========================================================================================
 
-Run 21 is one ``make signoff SIGNOFF_FLAGS=--record`` at 5a5cab4, in a clean clone with an empty build folder, on all 15 cores, from 07:12:25 to 11:27:44 (4 h 15 min). It built releases 1.0 to 1.4 as one chain and ran every sign-off, density, release-bar and own-script step beside it, as in runs 19 and 20. Beside it ran the last trial of the change below (release 1.4's stage, own scripts and sign-off on a copy of run 20's build, 07:20 to 08:15) and one CI run of 5a5cab4 (08:33 to 08:53, passed). An earlier start at c69ce86 (06:33) was stopped at 07:12, before its chain had finished release 1.0, for the wire fault found below.
+Run 21 is one ``make signoff SIGNOFF_FLAGS=--record`` at 5a5cab4, in a clean clone with an empty build folder, on all 15 cores, from 07:12:25 to 11:27:44 (4 h 15 min). It built releases 1.0 to 1.4 as one chain and ran every sign-off, density, release-bar and own-script step beside it, as in runs 19 and 20. Beside it ran the last trial of the change below (release 1.4's stage, own scripts and sign-off on a copy of run 20's build, 07:20 to 08:15) and one CI run of 5a5cab4 (08:33 to 08:53, passed). After it, CI of 9915dc4, which carries this record and the reach list below, passed (14:54 to 15:07). An earlier start at c69ce86 (06:33) was stopped at 07:12, before its chain had finished release 1.0, for the wire fault found below.
 
 What changed: the spares that release 1.4 takes
 -----------------------------------------------
