@@ -42,8 +42,11 @@ timing, sign-off                setup +0.335 ns at slow, from ``u_apb_if.ack_fla
                                 enable (release 1.3: +0.363 ns on an SRAM read); hold +0.050 ns at fast
 new paths (sign-off parasitics) flags' D pins +0.66 to +1.00 ns of setup at slow (lanes 3, 2, 1 and 0:
                                 +0.848, +0.745, +0.655 and +1.004; run 20: +0.796, +0.752, +1.009 and
-                                +1.278), read data registers +0.485 ns and more; the eight new scan
-                                links +0.210 to +0.356 ns of hold at fast in shift mode
+                                +1.278), read data registers +0.485 to +1.106 ns, the eight new scan
+                                links +6.60 ns and more; at fast, hold +0.364 to +0.429 ns at the flags,
+                                +0.310 to +0.411 ns at the read data registers and +0.210 to +0.356 ns
+                                on the scan links, the same in both modes; in shift mode setup +32.1 ns
+                                and more
 clock tree                      4 sinks added on the free-running clock's register leaves, clk_core
                                 insertion 2.272 ns and skew 0.305 ns at slow (release 1.3: 2.270 and
                                 0.301), clock-pin slew 49.0 ps at typical, port skew 0.160 ns at slow

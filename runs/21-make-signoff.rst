@@ -52,7 +52,7 @@ Release 1.4 in run 21:
 
 * frozen: no cell added, removed, resized or moved, 186 rerouted nets against the goal of 186, the clock tree but for the four flags held, 9 items;
 * setup +0.335 ns at slow, from ``u_apb_if.ack_flag`` into a clock gate's enable; hold +0.050 ns at fast;
-* the flags' D pins at slow by the sign-off's parasitics: lanes 3, 2, 1 and 0 at +0.848, +0.745, +0.655 and +1.004 ns (run 20: +0.796, +0.752, +1.009 and +1.278); ``core_rdata[15:12]`` D pins at +1.106, +0.873, +0.790 and +0.485 ns; in shift mode at fast, the eight scan links into and out of the flags at +0.210 to +0.356 ns of hold (read with the flow's STA on the hand-off SPEF by a scratch script, outside make);
+* the flags' D pins at slow by the sign-off's parasitics: lanes 3, 2, 1 and 0 at +0.848, +0.745, +0.655 and +1.004 ns (run 20: +0.796, +0.752, +1.009 and +1.278); ``core_rdata[15:12]`` D pins at +1.106, +0.873, +0.790 and +0.485 ns; hold at fast, the same in the functional and the shift mode: the flags' D pins +0.364 to +0.429 ns, the read data registers +0.310 to +0.411 ns and the eight scan links into and out of the flags +0.210 to +0.356 ns; setup at slow in shift mode +32.1 ns and more on all of them, and on the scan links in the functional mode +6.60 ns and more (read with the flow's STA on the sign-off's parasitics by a scratch script, outside make);
 * clk_core insertion 2.272 ns and skew 0.305 ns at slow (``make clock-tree``);
 * equivalence: 3,009 registers and 203 outputs proved; IR drop 0.066% on VDD and 0.071% on VSS, 85.42 mW; clock-pin slew 49.0 ps; port skew 0.160 ns;
 * fill: 436,530 metal shapes made again within 15 um of the fix's wires, Metal2 at 35.30% by the stage's estimate, the active fill equal to release 1.3's;
