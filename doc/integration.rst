@@ -132,7 +132,7 @@ Release 1.2 carries 101 clusters of spare cells, so that a later fix can change 
 
 A metal-only fix is expected to go as follows. Pick the nearest cluster with the needed kind from the file, by the register or net that the fix touches. Every register of the macro lies within 130 um (Manhattan, centre to centre) of every cell of some cluster, and a fix that puts one spare gate ahead of a register's input within that distance adds at most 0.36 ns at slow, the tightest setup margin of the macro. Disconnect the spare's inputs from its tie nets, connect them and its output to the fix's nets, and leave the tie cells in place for the inputs that stay tied. A spare register keeps its tie on RESET_B until the fix needs the reset; its clock pin then joins the clk_core leaf net of the registers it works with, and its SCD and SCE pins can join a chain in metal. Route only the changed nets, and hold the base layers with a ``[frozen]`` check on ``base_layers``. The timing, power and views then come from the new database, as for release 1.2.
 
-Release 1.4 used the file in this way for the saturation flags (Kestrel-DBF releases, section Release 1.4). ``eco/release_1_4.tcl`` reads release 1.3's spare cell file and picks every spare by query: for each lane the free cluster nearest to the rotator's clip nets, which the net finder gives with their drivers' places, and which makes the lane's whole clip term, four clusters beside the free-running clock's register leaves for the flags, given to the lanes so that the runs from the rotators are short, and repeaters every 300 um or less on the way between them. Because a cluster with one spare in use no longer counts toward the reach of a later fix, the repeaters follow the path that leaves the fewest registers beyond 130 um of a complete cluster, among those whose estimated delay lies within 0.25 ns of the fastest. The fix uses 77 spares in 21 clusters: 4 registers, 17 buffers, 11 and2, 9 nor2, 8 mux2, 8 inverters, 8 and4, 7 or2, 4 nand2 and one nor4. A tie net that gives every input to the fix keeps its tie cell and no wire. Only the fix's nets are routed, with every other net held as special wiring in a scratch session (``eco/hold_nets.py``, ``eco/route_patch.tcl``), and a held net that the router cannot keep clear of is freed and routed again in the next round (8 in run 21). Release 1.4's spare cell file marks the 77 spares as used, and 80 complete clusters are left for a later fix. ``make spare-reach`` gives the reach over them: 210 of the 3,048 registers, latches and clock gates lie beyond 130 um of a complete cluster, the farthest at 305.5 um (run 21), so a later fix near those registers must allow for the longer wire or take a spare from a cluster already in use. ``make spare-reach`` lists them with their distances in ``build/checks/eco4/spare_reach_beyond.txt`` (run 21's list: ``runs/21-spare-reach-beyond.txt``).
+Release 1.4 used the file in this way for the saturation flags (Kestrel-DBF releases, section Release 1.4). ``eco/release_1_4.tcl`` reads release 1.3's spare cell file and picks every spare by query: for each lane the free cluster nearest to the rotator's clip nets, which the net finder gives with their drivers' places, and which makes the lane's whole clip term, four clusters beside the free-running clock's register leaves for the flags, given to the lanes so that the runs from the rotators are short, and repeaters every 300 um or less on the way between them. Because a cluster with one spare in use no longer counts toward the reach of a later fix, the repeaters follow the path that leaves the fewest registers beyond 130 um of a complete cluster, among those whose estimated delay lies within 0.25 ns of the fastest. The fix uses 77 spares in 21 clusters: 4 registers, 17 buffers, 11 and2, 9 nor2, 8 mux2, 8 inverters, 8 and4, 7 or2, 4 nand2 and one nor4. A tie net that gives every input to the fix keeps its tie cell and no wire. Only the fix's nets are routed, with every other net held as special wiring in a scratch session (``eco/hold_nets.py``, ``eco/route_patch.tcl``), and a held net that the router cannot keep clear of is freed and routed again in the next round (8 in run 21). Release 1.4's spare cell file marks the 77 spares as used, and 80 complete clusters are left for a later fix. ``make spare-reach`` gives the reach over them: 210 of the 3,048 registers, latches and clock gates lie beyond 130 um of a complete cluster, the farthest at 305.5 um (run 21), so a later fix near those registers must allow for the longer wire or take a spare from a cluster already in use. Their own margins mostly allow the longer wire: with the added delay t(d) of the physical plan (section Spare cells) at each register's distance to its nearest complete cluster, against that register's worst setup slack at slow, 209 of the 210 keep a positive margin by the sign-off's parasitics, all but ``u_apb_if.core_rdata[12]`` (+0.485 ns against 0.540 ns at 232.6 um), and 206 with the fill joined to VSS, where ``core_rdata[12]`` and ``[13]``, lane 1's flag and ``u_ramp.g_lane[3].ramp[19]`` fall short (read by a scratch script outside make on the final database of runs 21 and 22). ``make spare-reach`` lists them with their distances in ``build/checks/eco4/spare_reach_beyond.txt`` (run 21's list: ``runs/21-spare-reach-beyond.txt``).
 
 Power
 -----

@@ -71,12 +71,12 @@ The GDS, the netlist, the SPEF and Liberty views, the scan chain file and the sp
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Release 1.4 uses 77 spares in 21 of the 101 clusters, and a cluster with one spare in use no longer counts as complete. 210 of the 3,048 registers, latches and clock gates now lie beyond 130 um of a complete cluster, the farthest (``u_trim_table.trim_written``) at 305.5 um (run 21). The limit stays, and the miss stands in ``signoff/pending`` (``eco4-spare-reach``). Until run 20 the stage took the nearest free buffer for each repeater and a second cluster's mux for each imaginary low term, and used 72 spares in 25 clusters, which left 569 registers beyond, the farthest at 341.9 um. Any fix that uses a spare takes its cluster out of the count, so the reach of 130 um cannot hold for every register after one.
+* Release 1.4 uses 77 spares in 21 of the 101 clusters, and a cluster with one spare in use no longer counts as complete. 210 of the 3,048 registers, latches and clock gates now lie beyond 130 um of a complete cluster, the farthest (``u_trim_table.trim_written``) at 305.5 um (run 21). The limit stays, and the miss stands in ``signoff/pending`` (``eco4-spare-reach``). Until run 20 the stage took the nearest free buffer for each repeater and a second cluster's mux for each imaginary low term, and used 72 spares in 25 clusters, which left 569 registers beyond, the farthest at 341.9 um. Any fix that uses a spare takes its cluster out of the count, so the reach of 130 um cannot hold for every register after one. The reach rests on the macro's tightest setup margin; against each register's own margin, a one-gate fix from its nearest complete cluster would keep setup at slow at 209 of the 210 by the sign-off's parasitics, all but ``u_apb_if.core_rdata[12]``, and at 206 with the fill joined to VSS (integration notes, section Spare cells; a scratch reading on runs 21 and 22).
 * With release 1.4's fill joined to VSS, every timing, slew and clock tree check passes, but the tightest setup slack at slow is +0.096 ns (run 21; +0.079 ns in run 20), from ``u_apb_if.core_address[3]`` to ``core_rdata[12]`` through the fix's read mux (+0.485 ns without fill). The fill takes 0.39 ns from that path on release 1.3's nets of the register read mux, which had too much slack in release 1.2 to be guarded: release 1.3's guard took the nets of paths under 0.8 ns of setup slack. The fix's fill regeneration changes the fill only within 15 um of the fix's wires, so these nets keep release 1.3's fill. That leaves a later fix no reach under fill (``eco4-fill-timing``).
 * Since run 20 the fill keeps off the long port nets (release 1.3, below), and the Liberty views lie within 2% of the period of the timing with the fill joined to VSS on all 622 arcs (``make eco4-liberty-fill``). In runs 18 and 19, before that guard, 11 arcs missed, by up to 0.329 ns at ``scan_out[0]``.
 * The worst setup path of the sign-off moved from +0.363 to +0.335 ns, from ``u_apb_if.ack_flag`` into a clock gate's enable, since lane 3's flag now takes that register's output as its scan input.
 * The fix's nets take the fill's wide guard, not the physical plan's 10 um on every layer, which would have taken about 6% of each layer.
-* One ``make signoff`` from an empty build folder built all five releases in run 21 in 4 h 15 min (run 19: 4 h 31 min; run 20: 3 h 53 min) and gave every verdict above. Its memory peaked at 34.0 GB of the machine's 47, where it peaked at 41.8 GB in run 19 and 42.9 GB in run 20, before the own scripts' simulation builds took slots of a pool of two. That pool makes the own scripts end later: release 1.4's ended 8 minutes after the last slotted run.
+* One ``make signoff`` from an empty build folder built all five releases in run 21 in 4 h 15 min (run 19: 4 h 31 min; run 20: 3 h 53 min) and gave every verdict above; run 22 did it again at the release's last commit in 4 h 32 min, with every final DEF and netlist, verdict and recorded figure equal and memory at 30.6 GB at most. The two early slots go to whichever waiting run looks first, so the order of the sign-off and density runs, and with it the run's length, moves from run to run: in run 22 release 1.3's sign-off took its slot last, and its release-bar run ended the run. Its memory peaked at 34.0 GB of the machine's 47, where it peaked at 41.8 GB in run 19 and 42.9 GB in run 20, before the own scripts' simulation builds took slots of a pool of two. That pool makes the own scripts end later: release 1.4's ended 8 minutes after the last slotted run.
 * ``eco/net_match.py`` finds its nets by simulation alone; the sign-off's equivalence check proves the result.
 * Every open item of release 1.3 above still holds, apart from the three antenna nets.
 

@@ -4,13 +4,13 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![release 1.4: the fix's wires (black) through the flag registers' row beside the APB registers, over Metal2 to Metal4 and their fill](runs/21-patch.png)
 
-Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. One `make signoff` from an empty build folder builds all five releases (run 21, 4 h 15 min, memory peak 34.0 GB): release 1.4 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.3 (release 1.3 with the release bars too), and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. One `make signoff` from an empty build folder builds all five releases (run 22 at the release's last commit, 4 h 32 min, memory peak 30.6 GB; run 21, 4 h 15 min): release 1.4 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.3 (release 1.3 with the release bars too), and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
 Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With its fill joined to VSS its tightest setup slack at slow is +0.096 ns, on its register read path, so the spares have no reach under fill. These two misses stand in `signoff/pending`, and `make signoff` fails on them alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, and run 21 made release 1.4 again with its spares chosen for reach; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's.
+Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, and run 21 made release 1.4 again with its spares chosen for reach; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's. Run 22 did the same at the release's last commit and gave every final DEF and netlist, verdict and recorded figure of run 21 again.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
@@ -51,7 +51,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
-| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 and 1.4 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one for release 1.4), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 21 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20) |
+| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 and 1.4 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one for release 1.4), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20) |
 | `make density`, `make eco2-density`, `make eco3-density`, `make eco4-density` | the kit's density rules on the GDS of releases 1.1 to 1.4 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco4-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`) |
