@@ -1,7 +1,7 @@
 Run 22: all five releases again from an empty build folder, at the release's last commit
 =======================================================================================
 
-Run 22 is one ``make signoff SIGNOFF_FLAGS=--record`` at f1fa289, in a clean clone with an empty build folder, at ``nice -n 5`` on all 15 cores, from 15:58:02 to 20:30:17 (4 h 32 min). Since run 21 (5a5cab4) the build's inputs changed in the spare reach check alone, which now writes every register beyond the reach to a list (``SPARE_BEYOND``); the rest are records and documents. Beside it ran only the scratch readings of the spares' reach below, single OpenROAD sessions on two threads.
+Run 22 is one ``make signoff SIGNOFF_FLAGS=--record`` at f1fa289, in a clean clone with an empty build folder, at ``nice -n 5`` on all 15 cores, from 15:58:02 to 20:30:17 (4 h 32 min). Since run 21 (5a5cab4) the build's inputs changed in the spare reach check alone, which now writes every register beyond the reach to a list (``SPARE_BEYOND``); the rest are records and documents. Beside it ran only the scratch readings of the spares' reach below, single OpenROAD sessions on two threads. After it, CI of f142366, which carries this record, passed with an empty HOME (20:32 to 20:46).
 
 Results
 -------
@@ -53,7 +53,7 @@ milestone                           run 20         run 21         run 22
 =================================== ============== ============== ==============
 release 1.0 final database          1 h 14 min     1 h 15 min     1 h 10 min
 release 1.1 final database          1 h 21 min     1 h 23 min     1 h 17 min
-release 1.2 final database          1 h 43 min     1 h 43 min     1 h 41 min
+release 1.2 final database          1 h 43 min     1 h 43 min     1 h 40 min
 release 1.3 GDS                     1 h 51 min     1 h 52 min     1 h 50 min
 release 1.4 GDS, end of the chain   2 h 08 min     2 h 12 min     2 h 12 min
 release 1.4 release-bar run ended   3 h 43 min     4 h 04 min     4 h 02 min
