@@ -64,7 +64,7 @@ reason = "held address, data and direction load only while no request is open an
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_if.core_rdata", "u_apb_if.core_error"]
-reason = "read data and error are loaded by the core before it raises the acknowledge and held while it is high, so pclk takes them only on the synchronized acknowledge"
+reason = "read data and error are loaded by the core before it raises the acknowledge, and pclk takes them only on the synchronized acknowledge. A core reset clears them, also while that acknowledge is on its way to pclk, and the transfer then ends without pslverr and with zero data. This RTL has that fault, which release 1.5 mends by taking the reset off both"
 
 [[crossing]]
 scheme = "reset"
