@@ -265,11 +265,12 @@ SIGNOFF_EARLY_SLOTS := 2
 SIGNOFF_LATE_SLOTS := 1
 SIGNOFF_BUILD_SLOTS := 2
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_LATE := eco4-signoff eco4-density eco4-release eco4-own-scripts eco4-view-sta
+SIGNOFF_LATE := eco4-signoff eco4-density eco4-release eco4-own-scripts eco4-view-sta \
+	eco5-signoff eco5-density eco5-release eco5-own-scripts eco5-view-sta
 SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
 	own-scripts view-sta eco1-own-scripts eco1-view-sta eco2-own-scripts eco2-view-sta eco3-own-scripts eco3-view-sta
 SIGNOFF_HEAVY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
-	eco4-signoff eco4-density eco4-release
+	eco4-signoff eco4-density eco4-release eco5-signoff eco5-density eco5-release
 SIGNOFF_STEPS := $(SIGNOFF_LATE) $(SIGNOFF_EARLY)
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -288,7 +289,7 @@ signoff:
 	done; exit $$status
 
 # The chain comes first.
-signoff-steps: eco4-final eco2-pictures eco3-pictures eco4-pictures $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
+signoff-steps: eco5-final eco2-pictures eco3-pictures eco4-pictures $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%)
 
 $(SIGNOFF_STEPS:%=$(SIGNOFF_STATUS)/%):
 	$(if $(dry_run),,echo "start $$(date +%T)" > $@.time;) \
@@ -303,32 +304,38 @@ $(SIGNOFF_STATUS)/eco1-signoff: eco1-final eco1-synth
 $(SIGNOFF_STATUS)/eco2-signoff: eco2-final eco1-synth
 $(SIGNOFF_STATUS)/eco3-signoff: eco3-final eco1-synth
 $(SIGNOFF_STATUS)/eco4-signoff: eco4-final eco4-synth
+$(SIGNOFF_STATUS)/eco5-signoff: eco5-final eco5-synth
 $(SIGNOFF_STATUS)/density: eco1-final eco1-src
 $(SIGNOFF_STATUS)/eco2-density: eco2-final eco1-src
 $(SIGNOFF_STATUS)/eco3-density: eco3-final eco1-src
 $(SIGNOFF_STATUS)/eco4-density: eco4-final eco4-src
+$(SIGNOFF_STATUS)/eco5-density: eco5-final eco5-src
 $(SIGNOFF_STATUS)/own-scripts: views
 $(SIGNOFF_STATUS)/eco1-own-scripts: eco1-views eco1-src
 $(SIGNOFF_STATUS)/eco2-own-scripts: eco2-views eco1-src
 $(SIGNOFF_STATUS)/eco3-own-scripts: eco3-views eco1-src
 $(SIGNOFF_STATUS)/eco4-own-scripts: eco4-views eco4-src
+$(SIGNOFF_STATUS)/eco5-own-scripts: eco5-views eco5-src
 $(SIGNOFF_STATUS)/view-sta: $(SIGNOFF_STATUS)/full-signoff views
 $(SIGNOFF_STATUS)/eco1-view-sta: $(SIGNOFF_STATUS)/eco1-signoff eco1-views
 $(SIGNOFF_STATUS)/eco2-view-sta: $(SIGNOFF_STATUS)/eco2-signoff eco2-views
 $(SIGNOFF_STATUS)/eco3-view-sta: $(SIGNOFF_STATUS)/eco3-signoff eco3-views
 $(SIGNOFF_STATUS)/eco4-view-sta: $(SIGNOFF_STATUS)/eco4-signoff eco4-views
+$(SIGNOFF_STATUS)/eco5-view-sta: $(SIGNOFF_STATUS)/eco5-signoff eco5-views
 $(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts \
-	$(SIGNOFF_STATUS)/eco3-own-scripts: | eco4-final
+	$(SIGNOFF_STATUS)/eco3-own-scripts $(SIGNOFF_STATUS)/eco4-own-scripts: | eco5-final
 
 # A release-bar run compares the figures with the rows that the release's sign-off run writes.
 $(SIGNOFF_STATUS)/eco3-release: eco3-final eco1-synth | $(SIGNOFF_STATUS)/eco3-signoff
 $(SIGNOFF_STATUS)/eco4-release: eco4-final eco4-synth | $(SIGNOFF_STATUS)/eco4-signoff
+$(SIGNOFF_STATUS)/eco5-release: eco5-final eco5-synth | $(SIGNOFF_STATUS)/eco5-signoff
 
 # Release 1.4's density run waits for its sign-off run, so that the one slot goes to the sign-off first.
 $(SIGNOFF_STATUS)/eco4-density: | $(SIGNOFF_STATUS)/eco4-signoff
+$(SIGNOFF_STATUS)/eco5-density: | $(SIGNOFF_STATUS)/eco5-signoff
 
 # The test command: what CI runs on every landing
-test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci eco4-ci \
+test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci eco4-ci eco5-ci \
 	net-match-cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	signoff validate signoff/kestrel_dbf_eco2.toml
@@ -337,9 +344,12 @@ test ci: model-test vectors-check rom-check four-state array-sim check-floorplan
 	signoff validate signoff/kestrel_dbf_eco3_density.toml
 	signoff validate signoff/kestrel_dbf_eco4.toml
 	signoff validate signoff/kestrel_dbf_eco4_density.toml
+	signoff validate signoff/kestrel_dbf_eco5.toml
+	signoff validate signoff/kestrel_dbf_eco5_density.toml
 
 -include scripts/checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco4.mk
+include eco/eco5.mk
