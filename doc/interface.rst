@@ -74,13 +74,13 @@ There are no pins on the south edge, so instances stack. The supply pins are the
 APB transfers
 -------------
 
-The front end is an APB3 slave on pclk. An access waits with ``apb_pready`` low while it is carried into clk_core by a four-phase request and acknowledge and executed there. In the testbench runs a transfer took at most 8 pclk cycles from its setup phase (run 08), and software must not rely on a particular count. Accesses execute in clk_core in the order in which they complete on APB.
+The front end is an APB3 slave on pclk. An access waits with ``apb_pready`` low while it is carried into clk_core by a four-phase request and acknowledge and executed there. At 120 MHz and 50 MHz a transfer ends at most 9 pclk edges after the edge that samples its setup phase, and software must not rely on a particular count. The longest case is a trim read that follows another transfer with no idle cycle, because the front end first waits for the previous acknowledge to drop and a trim read takes two more clk_core cycles. Accesses execute in clk_core in the order in which they complete on APB.
 
 A transfer ends with ``apb_pslverr`` high, no effect and read data zero in these cases:
 
 * the address is not in the register map below,
 * it is a trim access while STATUS.BIST_ACTIVE is set,
-* the core is in reset, as seen through a two-flop synchronizer of ``core_rst_n`` on pclk.
+* the core is in reset, as seen through a two-flop synchronizer of ``core_rst_n`` on pclk (a write under way is then executed once or not at all, see Ordering and collisions).
 
 Reserved bits read as zero and ignore writes. A write to STATUS ends without error and changes nothing but the SATURATED flags that it clears. A write returns zero read data.
 
@@ -224,11 +224,11 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - Beats on the port while the core is in reset are ignored. Beats in the pipeline are lost without an output beat, and ``m_axis_*`` go to zero at once. The buffer words being written around the assertion are not defined.
      - ``test=resets``, ``test=malformed``
    * - ``core_rst_n`` and an APB access
-     - The access ends with pslverr. A write under way is executed once or not at all, never at another address.
-     - ``test=resets``, each pclk cycle of a write
+     - A transfer whose acknowledge the front end takes at the second pclk edge after assertion or earlier ends with the core's answer, so a read returns the data that the register held and a refused access ends with pslverr. Every other transfer ends with pslverr and zero read data. A write under way is executed once or not at all, never at another address.
+     - ``test=resets``, each pclk cycle of a write, and reads of CTRL and of an unmapped address and a refused trim write with ``core_rst_n`` falling at each sixth of a pclk period across the transfer
    * - ``presetn`` and an APB access
      - The front end drops the transfer without pready. The core executes an access whose request it has seen exactly once, so a cut write leaves either the old or the new value.
-     - ``test=resets``, each pclk cycle of a write
+     - ``test=resets``, each pclk cycle of a write, and reads of CTRL and of an unmapped address and a refused trim write with ``core_rst_n`` falling at each sixth of a pclk period across the transfer
    * - ``presetn`` and traffic
      - The stream is not disturbed.
      - ``test=resets``
@@ -236,14 +236,14 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - Each domain behaves as under its own reset alone.
      - ``test=resets``
    * - ``core_rst_n`` during BIST
-     - The BIST window ends at once. Every MEN and BIST_MEN pin falls with the reset, and the BIST_EN pins fall at the first clk_core edge after it, so the SRAMs' rule on MEN around a BIST_EN change holds. The SRAMs keep the words written before a reset that follows an edge with no access. Release 1.0 drops the BIST_EN pins with the reset, and the rule is broken when a BIST access reached an SRAM at the last edge before the reset.
+     - The BIST window ends at once. Every MEN and BIST_MEN pin falls with the reset, and the BIST_EN pins fall at the first clk_core edge after it, so the SRAMs' rule on MEN around a BIST_EN change holds. The SRAMs keep every word that BIST wrote before the reset. Release 1.0 drops the BIST_EN pins with the reset, and the rule is broken when a BIST access reached an SRAM at the last edge before the reset.
      - ``test=bist``, with a BIST write at the last edge before the reset (fails on release 1.0)
    * - ``core_rst_n`` during BIST with ``bist_en`` held high
-     - The reset ends the window at once, as in the row above, and a new window opens as the core leaves reset. Its cycle ``k`` is the first cycle in which the core would accept a sof beat, so beats stay ignored, STATUS reads 0x10 (BIST_ACTIVE alone) and BIST accesses take effect from cycle ``k + 2``. When no BIST access reached an SRAM at the last edge before the reset, the SRAMs keep their words and BIST reads in the new window return them.
+     - The reset ends the window at once, as in the row above, and a new window opens as the core leaves reset. Its cycle ``k`` is the first cycle in which the core would accept a sof beat, so beats stay ignored, STATUS reads 0x10 (BIST_ACTIVE alone) and BIST accesses take effect from cycle ``k + 2``. The SRAMs keep every word that BIST wrote before the reset, and BIST reads in the new window return them.
      - ``test=bist``, with a sof beat in every cycle around the reset and BIST writes in cycles ``k`` to ``k + 2``
    * - beat in the first cycles after ``core_rst_n`` rises
      - Beats in the two cycles that end at the core's release edges are ignored, and a sof beat after them is accepted.
      - ``test=resets``
    * - APB access right after a reset ends
-     - After ``presetn`` the front end takes an access phase from the third pclk edge after release, or from the second with ``test_mode`` high. An access that finds the core in reset gets pready and pslverr at the edge that takes its access phase. After ``core_rst_n`` accesses end with pslverr until the second pclk edge after release.
+     - After ``presetn`` the front end takes an access phase from the third pclk edge after release, or from the second with ``test_mode`` high. An access that finds the core in reset gets pready and pslverr at the edge that takes its access phase. After ``core_rst_n`` an access phase taken at the second pclk edge after release or earlier ends with pslverr, and a later one is executed.
      - ``test=resets``

@@ -32,11 +32,11 @@ Alignment buffer
 
 Each lane has a 512 x 32 two-port SRAM holding four frames (slots). The word address is ``{slot[1:0], beam[2:0], group[3:0]}``. Bits 11 to 0 of a word hold I, bits 23 to 12 hold Q, and bits 31 to 24 are written as zero.
 
-The write slot ``ws`` is a two-bit counter. It advances by one at every accepted sof beat, and the sof beat itself is written into the new slot. A beat with delay ``d`` reads slot ``ws - d`` modulo 4.
+The write slot ``ws`` is a two-bit counter. It advances by one at every accepted sof beat, and the sof beat itself is written into the new slot. A beat with delay ``d`` of 1 to 3 reads slot ``ws - d`` modulo 4.
 
 A slot is valid when every one of its 128 words (all beams and groups) has been written since the slot was last opened. The block keeps a 128-bit written mask for the open slot. When a sof beat opens the next slot, the slot being closed becomes valid if its mask is full, and the slot being opened becomes invalid. A read from a slot that is not valid gives zero samples. A missing beat therefore blanks its whole slot, for every beam, while that slot is read.
 
-A beat with ``d = 0`` does not read port B. It is written on port A as a write-through, and port A's read data (the beat's own samples) is used. Both ports act at the beat's own E2 edge, and within one beat the two slots differ by ``d``, so the two ports of a buffer SRAM never address one word at one edge.
+A beat with ``d = 0`` does not read port B. It is written on port A as a write-through, and port A's read data (the beat's own samples) is used, whatever the open slot's validity. Both ports act at the beat's own E2 edge, and within one beat the two slots differ by ``d``, so the two ports of a buffer SRAM never address one word at one edge.
 
 Phase
 ~~~~~
@@ -166,7 +166,7 @@ clk_core 8.33 ns         40 ns           data path, beam registers, SRAMs, BIST 
 pclk     20 ns           40 ns           APB front end
 ======== =============== =============== ==========================================================
 
-Setup uncertainty is 0.25 ns and hold uncertainty 50 ps on both clocks. The two clocks are asynchronous. Every crossing is a two-flop synchronizer, or held data under a synchronized four-phase request and acknowledge.
+Setup uncertainty is 0.25 ns and hold uncertainty 50 ps on both clocks. The two clocks are asynchronous. Either clock may run below its rated frequency, in any ratio, and pclk may stop between APB transfers. Every crossing is a two-flop synchronizer, or held data under a synchronized four-phase request and acknowledge.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -227,16 +227,16 @@ Resets
      - what the other side sees
    * - ``core_rst_n``
      - Every core register returns to its reset value. Settings and accumulators are zero, beams are disabled, slots are invalid, the trim half is 0, and the stream and trims are unsynchronized. Beats in the pipeline are lost, and the outputs go to zero at once. SRAM contents are kept but unused until rewritten, except the buffer words that were being written when the reset came, which are not defined.
-     - APB accesses end with ``apb_pslverr`` from the second pclk edge after assertion until the second pclk edge after release. An open transfer ends at once with pslverr, and its write is executed once or not at all.
+     - The front end sees the reset two pclk edges after its assertion and two after its release. From the third pclk edge after assertion to the second after release it raises ``apb_pready`` with ``apb_pslverr``, at the third edge for a transfer already under way and otherwise at the edge that takes the access phase. A transfer whose acknowledge was already on its way can end earlier with the core's answer (Kestrel-DBF interface, section Ordering and collisions).
    * - ``presetn``
      - The APB front end goes idle with ``apb_pready`` low and its request dropped. The held address and data registers have no reset.
      - The core finishes an access whose request it has already seen, exactly once, at the held address. The stream is not disturbed.
 
 The core leaves reset at the second clk_core rising edge after ``core_rst_n`` rises. Beats on the port in the two cycles that end at those two edges are ignored, and a sof beat in the next cycle is accepted. The APB front end leaves reset at the second pclk rising edge after ``presetn`` rises, so a transfer whose setup phase is at the first edge has its access phase taken at the third.
 
-Each reset must be held low for at least 4 pclk cycles (80 ns, about 10 clk_core cycles), with both clocks running. That covers the front end seeing the core reset and dropping its request, and the core finishing any access already under way, so neither domain sees a stale request after its reset.
+Each reset must be held low for at least 4 pclk cycles (80 ns, about 10 clk_core cycles), with both clocks running. That covers the front end seeing the core reset and dropping its request, and the core finishing any access already under way, so neither domain sees a stale request after its reset. With either clock below its rated frequency, each reset must be held low for at least 4 pclk cycles and at least 10 clk_core cycles.
 
-With ``test_mode`` high both reset synchronizers are bypassed, so each domain leaves reset as its reset input rises. The core runs from the first clk_core edge after ``core_rst_n`` rises, so a sof beat on the port in the cycle in which it rises is accepted. The APB front end runs from the first pclk rising edge after ``presetn`` rises, so a transfer whose setup phase is at that edge has its access phase taken at the next one. The front end's own two-flop synchronizer of ``core_rst_n`` is not bypassed, so after a core reset accesses end with ``apb_pslverr`` until the second pclk edge after release, whatever the level of ``test_mode``.
+With ``test_mode`` high both reset synchronizers are bypassed, so each domain leaves reset as its reset input rises. The core runs from the first clk_core edge after ``core_rst_n`` rises, so a sof beat on the port in the cycle in which it rises is accepted. The APB front end runs from the first pclk rising edge after ``presetn`` rises, so a transfer whose setup phase is at that edge has its access phase taken at the next one. The front end's two-flop synchronizer of ``core_rst_n`` is not bypassed, so the pclk edges at which accesses end with ``apb_pslverr`` around a core reset do not depend on ``test_mode``.
 
 BIST
 ----
@@ -246,15 +246,16 @@ The chip's BIST controller drives the north-edge ``bist_*`` bus on clk_core. ``b
 Every ``bist_*`` input is registered. The registered ``bist_en`` is delayed once more and drives the BIST_EN pins of all eight SRAMs. Every SRAM holds ``MEN`` and ``BIST_MEN`` low at the last edge before and the first edge after its BIST_EN pin changes, as the SRAM datasheet requires. A core reset clears every ``MEN`` and ``BIST_MEN`` at once, and the BIST_EN pins fall at the first clk_core edge after ``core_rst_n`` falls, so the rule also holds when a reset ends a BIST window. Release 1.0 drops the BIST_EN pins with the reset itself, which breaks the rule when a BIST access reached an SRAM at the last edge before the reset. In port terms, with ``bist_en`` first high in cycle ``k`` and first low again in cycle ``x``:
 
 * A BIST access on the port in cycle ``m`` reaches the SRAM at the end of cycle ``m + 1``. Accesses in cycles ``k`` and ``k + 1`` are dropped, and the first one that takes effect is in cycle ``k + 2``.
-* Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect.
+* Read data is captured at the edge after the SRAM read and registered again at the port, so it is on ``bist_a_dout`` or ``bist_b_dout`` in cycle ``m + 4``. It holds until the next read on that port takes effect, and a core reset sets it to zero.
 * Accesses in cycle ``x - 1`` and earlier take effect, and one in cycle ``x`` is dropped.
+* The other ``bist_*`` inputs are ignored outside cycles ``k + 2`` to ``x - 1``, and ``bist_a_men`` or ``bist_b_men`` without a write or read enable makes no access.
 
-Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is still written and read normally. STATUS.BIST_ACTIVE is set in cycles ``k + 1`` to ``x + 2``. BIST makes every buffer slot invalid and clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN. A STATUS read executed from cycle ``k + 2`` on shows these bits clear, and they stay clear until a sof beat, a flip or a trim write sets them again. BIST keeps TRIM_HALF, the SATURATED flags and a pending commit. A trim access over APB while BIST_ACTIVE is set ends with ``apb_pslverr`` and has no effect. Other APB accesses are executed as usual.
+Input beats on the port from cycle ``k`` to cycle ``x + 1`` are ignored, and a beat in cycle ``k - 1`` is still written and read normally. STATUS.BIST_ACTIVE is set in cycles ``k + 1`` to ``x + 2``. BIST makes every buffer slot invalid and clears STREAM_SYNC, TRIM_VALID and TRIM_WRITTEN. A STATUS read executed from cycle ``k + 2`` on shows these bits clear, and they stay clear until a sof beat, a flip or a trim write sets them again. BIST keeps TRIM_HALF, the SATURATED flags, a pending commit, the beam settings, the accumulators and the OFFSET marks. A trim access over APB while BIST_ACTIVE is set ends with ``apb_pslverr`` and has no effect. Other APB accesses are executed as usual.
 
 Start after reset or BIST
 -------------------------
 
-After a core reset and after BIST, beats are ignored until the first sof beat. An ignored beat is neither written nor passed to the output. STATUS.STREAM_SYNC shows that the first sof has been seen. A beat is also ignored while the core is in reset and during the BIST window (see BIST).
+After a core reset and after BIST, beats are ignored until the first sof beat. An ignored beat is neither written nor passed to the output. STATUS.STREAM_SYNC shows that the first sof has been seen. It is set at that beat's E2 edge, together with the slot step. A beat is also ignored while the core is in reset and during the BIST window (see BIST).
 
 Reset and BIST make all four slots invalid, and the slot that the first sof beat after them closes does not become valid, whatever its mask holds. Reset sets the write slot to 0, and BIST leaves it as it is.
 
