@@ -62,22 +62,27 @@ ECO5_CHECKS := build/checks/eco5
 eco5-final: $(ECO5)/final/final.gds
 eco5-views: $(ECO5)/views/kestrel_dbf_pins.txt
 
-# The fix's connections, then its nets routed with every other net held, as for release 1.4
+# The fix's connections, then its nets routed with every other net held, as for release 1.4. A held net
+# that the router cannot keep clear of is routed again too, for up to three rounds, and listed.
 $(ECO5)/patch/routed.def: $(ECO4)/final/final.odb \
 		$(call eco5_stamp,patch_layout,eco/release_1_5.tcl eco/hold_nets.py eco/route_patch.tcl $(ECO5_CONFIG) $(ECO4_CONFIG) eco/config_1_3.tcl eco/config_1_2.tcl)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	touch $(@D)/freed_nets.txt
-	FLOW_CONFIG=$(ECO5_CONFIG) ECO5_OUT=$(@D) $(OPENROAD) eco/release_1_5.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	grep "^eco5:" $(@D)/eco.log | grep -v RESET_B
-	python3 eco/hold_nets.py split $(@D)/patched.def $(@D)/changed_nets.txt $(@D)/scratch.def --tech-lef $(TECH_LEF)
-	FLOW_CONFIG=$(ECO5_CONFIG) PATCH_OUT=$(@D) PATCH_SCRATCH_DEF=$(@D)/scratch.def PATCH_ROUTED_DEF=$@.new \
-		$(OPENROAD) eco/route_patch.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
-	grep "^route-patch:" $(@D)/route.log
-	python3 eco/hold_nets.py held $(@D)/drc.rpt $(@D)/changed_nets.txt > $(@D)/freed_nets.txt
-	! { [ -s $(@D)/drc.rpt ] && grep -q "violation type" $(@D)/drc.rpt; } \
-		|| { echo "eco5: routing of the fix ends with violations, see $(@D)/drc.rpt"; cat $(@D)/freed_nets.txt; exit 1; }
-	mv $@.new $@
+	for round in 1 2 3; do \
+		FLOW_CONFIG=$(ECO5_CONFIG) ECO5_OUT=$(@D) ECO5_FREE=$(@D)/freed_nets.txt $(OPENROAD) eco/release_1_5.tcl > $(@D)/eco.log 2>&1 \
+			|| { tail -20 $(@D)/eco.log; exit 1; }; \
+		grep "^eco5:" $(@D)/eco.log | grep -v RESET_B; \
+		python3 eco/hold_nets.py split $(@D)/patched.def $(@D)/changed_nets.txt $(@D)/scratch.def --tech-lef $(TECH_LEF) || exit 1; \
+		FLOW_CONFIG=$(ECO5_CONFIG) PATCH_OUT=$(@D) PATCH_SCRATCH_DEF=$(@D)/scratch.def PATCH_ROUTED_DEF=$(@D)/routed.def.new \
+			$(OPENROAD) eco/route_patch.tcl > $(@D)/route_$$round.log 2>&1 || { tail -20 $(@D)/route_$$round.log; exit 1; }; \
+		grep "^route-patch:" $(@D)/route_$$round.log; \
+		python3 eco/hold_nets.py held $(@D)/drc.rpt $(@D)/changed_nets.txt >> $(@D)/freed_nets.txt || exit 1; \
+		[ -s $(@D)/drc.rpt ] && grep -q "violation type" $(@D)/drc.rpt || { mv $@.new $@; break; }; \
+		echo "eco5: round $$round ends with $$(grep -c 'violation type' $(@D)/drc.rpt) router violations"; \
+	done
+	test -f $@ || { echo "eco5: routing of the fix ends with violations after three rounds, see $(@D)/drc.rpt"; exit 1; }
+	cat $(@D)/freed_nets.txt
 
 # The routed nets put back into the patched DEF, without the old fill, and read into a database by
 # release 1.4's final step, which release 1.5 uses unchanged. The spares in use are release 1.4's.

@@ -84,6 +84,16 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     puts [format "eco5: %s RESET_B from %s to %s, %.1f um" [$inst getName] [$old getName] [$tie getName] [um $gap]]
 }
 
+# held nets that an earlier round's router could not keep clear of are routed again
+set file [open $::env(ECO5_FREE)]
+foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco5: no net $name" }
+    mark $net
+}
+close $file
+
 # A reset net that the fix leaves without a load keeps its buffer's output and no wire.
 set emptied 0
 foreach name [dict keys $changed] {
