@@ -19,8 +19,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["TopVia1"]
 reason = "release 1.5 takes the core reset off the APB read data and error registers in metal alone, by joining their reset pins to tie-high nets"
 
-# The rerouted nets are the core reset nets that give up the 21 pins and the tie-high nets that take
-# them (NETS_REROUTED, from the stage's changed_nets.txt), and one for the fill.
+# Derived from the stage's lists (changed_nets.txt), as run on release 1.4's database: no cell is added,
+# removed, resized or moved. The rerouted nets are the 20 that the stage changes (7 nets of the core
+# reset's tree that give up the 21 reset pins, one of them all 8 of its loads, 11 tie-high nets that
+# take them and 2 held nets that the router moved in its second round), and one for the fill.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 21
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
