@@ -212,9 +212,9 @@ eco2-density: eco2-final eco1-src
 # has no priorities: when a job ends, it may hand the free job to any step that is ready, ahead of the
 # chain's next stage (in run 16 the release 1.3 database waited 26 minutes for one, for a stage of 12
 # seconds). So make runs more jobs than the steps that can be ready beside the chain, and the CPU is
-# shared by priority instead: the chain and release 1.4's steps run at normal priority, and the steps of
-# releases 1.0 to 1.3 at nice $(SIGNOFF_NICE), so that they take the cores that those leave idle. The
-# own scripts of releases 1.0 to 1.3 wait for the chain's end as well.
+# shared by priority instead: the chain and the steps of releases 1.4 and 1.5 run at normal priority,
+# and the steps of releases 1.0 to 1.3 at nice $(SIGNOFF_NICE), so that they take the cores that those
+# leave idle. The own scripts of releases 1.0 to 1.4 wait for the chain's end as well.
 #
 # Memory: each sign-off, density or release-bar run takes up to about 12 GB in its drc check (four
 # KLayout lanes and the run itself); in run 17 seven of them overlapped and left 2 GB of the 47 free.
@@ -231,6 +231,9 @@ eco2-density: eco2-final eco1-src
 # itself at 22:01) and added nothing to the run's time. Run 20 ran it: release 1.4's last run ended
 # 10 minutes before the run did (3 h 53 min), but the memory peaked at 42.9 GB all the same, with three
 # slotted runs and the own scripts of all five releases (below).
+# Release 1.5's runs share release 1.4's late slot, so the six late runs follow one another. That has
+# not run under make signoff. In run 23, which ran make signoff for releases 1.0 to 1.4, release 1.5's
+# sign-off, release-bar and density runs took 18, 12 and 16 minutes in a second build folder.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the

@@ -167,3 +167,29 @@ Release 1.4 adds the saturation flags as a metal-only change through the spare c
      - A routed net read back from DEF is ordered into a tree by the database, which left one net in two pieces where four wires met at one point, and the extraction then loses part of it.
      - The splice joins each pair of a net's collinear wires that meet end to end, and the sign-off's parasitics must find every loaded net whole.
      - sign-off parasitics of release 1.4, run 21; failed on ``spare_channel_upper_east_03_low0`` in a trial of c69ce86, before the join
+
+Cases of release 1.5
+--------------------
+
+Release 1.5 takes the core reset off the APB bridge's read data and error registers, as a metal-only change on release 1.4's layout (Kestrel-DBF releases, section Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - id
+     - case
+     - rule
+     - covered by
+   * - G1
+     - ``core_rst_n`` falls while the core's acknowledge of a read or of a refused access is on its way to pclk. The front end sees the acknowledge before the reset and returns the read data and error, which the reset cleared in releases 1.0 to 1.4, so the transfer ended with zero data and no pslverr.
+     - The read data and error registers have no reset, so the transfer ends with the core's answer or, once the front end sees the reset, with pslverr and zero data.
+     - ``test=resets``, the core reset sweep across a read of CTRL, a read of 0x00C and a trim write in BIST, on the RTL and both netlists (run 23); ``make eco5-resetcut-bad``, which fails on release 1.4's bridge
+   * - G2
+     - After power-up the read data registers hold unknown values until the first access.
+     - The front end copies them only on an acknowledge, and the core raises that only after it has loaded them, so no control output is unknown after reset.
+     - ``make eco5-four-state`` (run 23)
+   * - G3
+     - Each of the 21 registers leaves the core reset's buffer tree, and one buffer of that tree fed only those registers.
+     - The reset pins join the nearest tie-high nets of registers that have no reset, within the fanout limit of 8. The buffer keeps its input and drives nothing, since removing it would change a base layer.
+     - sign-off structure, electrical and frozen checks of release 1.5 (run 23)

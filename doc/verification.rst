@@ -123,6 +123,31 @@ bench on release 1.1's RTL       fails in the saturation cases ("SATURATED reads
 
 The one mutant that survives is release 1.0's (see Known weaknesses). Six further mutant draws (seeds 2 to 7) caught every mutant in the flag logic, and their survivors all lie in release 1.0 and 1.1 logic.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5's patch (``eco/release_1_5.patch``, on release 1.4's patched copy) takes the core reset off the bridge's read data and error registers and adds a sweep of core resets across an APB transfer to the testbench. The sweep runs at the end of ``test=resets``, so that the bench keeps its twelve runs, and alone as ``test=resetcut``. It starts a read of CTRL with SYNC_READY set, a read of the unmapped address 0x00C and a trim write inside a BIST window, and drops ``core_rst_n`` for 80 ns at each sixth of a pclk period from the edge that samples the setup phase to ten pclk periods later, 60 trials of each kind. A read of CTRL must end with pslverr and zero data or without pslverr and 0x00000002, and the other two with pslverr. Each kind must have trials that the reset cuts and trials that end before it, and the run streams two frames and reads every register afterwards.
+
+================================ ============================================================ =====
+check (release 1.5)              result                                                       run
+================================ ============================================================ =====
+bench on the patched RTL         12 of 12 runs pass (16 of 16 items)                          23
+the sweep in ``test=resets``     34 CTRL reads cut by the reset, 21 with pslverr and 13 with  23
+                                 the register's value; 30 unmapped reads and 30 trim writes
+                                 cut, all with pslverr; the same on both netlists from each
+                                 of the four start states
+``tests/test_model.py``          195 checks pass, as for release 1.4                          23
+coverage                         100% of lines (615) and branches (440)                       23
+mutants, all modules             30 of 30 caught, 3 more proved equivalent                    23
+mutants, control logic           19 of 20 caught, release 1.0's survivor                      23
+netlist simulation               12 runs on each netlist pass from four start states          23
+four-state simulation            passes on the patched RTL, fails with reset skipped          23
+                                 (``make eco5-four-state``)
+the sweep on release 1.4's RTL   fails 12 of 60 trials of each kind, every one ending         23
+                                 without pslverr and with zero data (``make
+                                 eco5-resetcut-bad``)
+================================ ============================================================ =====
+
 The power and drop figures are estimates. The SRAM power comes from the kit's typical Liberty only, whose SRAM power tables are scalar and give no leakage, and the activity comes from a simulation without cell delays, so glitch power is left out. The drop is fed at the assumed TopMetal2 crossings that the integration notes give.
 
 Own scripts
@@ -279,6 +304,8 @@ The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,15
 The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck finds three nets into SRAM inputs of releases 1.2 and 1.3 at cumulative ratios of 221.4, 229.7 and 232.7 against 200 (the integration notes, section Antennas). Release 1.4 mends them, and ``make antenna-strict`` now runs that copy on release 1.4's GDS. It tells which pin of an SRAM a marked gate belongs to only by the nearest pins, so it names candidates there.
 
 Release 1.4's bench leaves some points open. Its sweep of a STATUS write across the commit edge finds that edge from a CTRL write, so it assumes that STATUS and CTRL writes with the same timing execute on the same clock edge, which holds in the bridge but which the specification does not state. In the random runs a flag goes unchecked for a while after a clear that overlaps traffic, and its first read is taken as its value. A STATUS read now passes when each flag bit fits the value at the start or at the end of the read, where the whole word used to fit one of them. The "no effect" of a STATUS write while the core is in reset cannot be seen, because the reset clears the flags anyway, so only the pslverr is checked.
+
+The core reset sweep of release 1.5 tests the acknowledge's crossing in about two pclk periods of each sweep. The reset comes after pready in its last 24 trials of a kind, and every trial in its first 18 ends with the front end's own pslverr. The clocks are asynchronous, so the transfer's length moves by a clk_core cycle from trial to trial, and a trial's cut point with it. At the port the front end's pslverr and the core's own refusal of an unmapped address or a trim access in BIST look the same, so the sweep shows that pslverr is never lost there, not which side gave it. Releases 1.0 to 1.4 pass their own benches with the fault, since their ``test=resets`` cut only writes.
 
 The SRAM wrappers' own pin checks (``bist_en_seen`` and ``access_seen``) have no reset. From some random start states they fire at 4 ns (run 05). They are simulation checks only and are not in the netlist, and they were left as they are because the RTL is frozen.
 

@@ -203,3 +203,14 @@ eco5-own-scripts: eco5-views eco5-src
 	$(call eco5_own)
 eco5-view-sta: eco5-views
 	$(MAKE) view-sta $(ECO5_CHECK_VARS)
+
+# A picture of the read data registers beside the APB registers, with the fix's wires in black over
+# Metal2 to Metal4 and the fill made again around them
+ECO5_PICTURE_WINDOW := 1030 915 1120 995
+.PHONY: eco5-pictures
+eco5-pictures: $(ECO5)/final/patch.png
+
+$(ECO5)/final/patch.png: $(ECO5)/final/final.gds eco/fill_picture.py eco/fix_boxes.py
+	python3 eco/fix_boxes.py $(ECO5)/final/final.def $(ECO5)/patch/changed_nets.txt $(@D)/fix_boxes.txt --tech-lef $(TECH_LEF)
+	klayout -b -r eco/fill_picture.py -rd gds_in=$< -rd png_out=$@ -rd window="$(ECO5_PICTURE_WINDOW)" -rd layers=Metal4 \
+		-rd highlight=$(@D)/fix_boxes.txt > $(@D)/patch_picture.log 2>&1 || { tail -10 $(@D)/patch_picture.log; exit 1; }

@@ -99,3 +99,23 @@ kestrel_dbf_eco4,setup_slack_ns,0.334764
 kestrel_dbf_eco4,synth_cells,28981
 kestrel_dbf_eco4,timed_endpoints,16459
 kestrel_dbf_eco4,wire_length_um,2.1688e+06
+kestrel_dbf_eco5,bench_cycles,8081
+kestrel_dbf_eco5,bench_idle_end_ns,31803.9
+kestrel_dbf_eco5,bench_idle_start_ns,11811.9
+kestrel_dbf_eco5,bench_latency_cycles,8
+kestrel_dbf_eco5,bench_throughput_msps,480.19
+kestrel_dbf_eco5,bench_workload_end_ns,64736.6
+kestrel_dbf_eco5,bench_workload_start_ns,23161.6
+kestrel_dbf_eco5,cell_area_um2,568956
+kestrel_dbf_eco5,core_area_um2,2.30049e+06
+kestrel_dbf_eco5,die_area_um2,2.34342e+06
+kestrel_dbf_eco5,excepted_endpoints,2764
+kestrel_dbf_eco5,exceptions,16
+kestrel_dbf_eco5,hold_slack_ns,0.049243
+kestrel_dbf_eco5,max_delays_ns,68.33
+kestrel_dbf_eco5,period_ns,8.33
+kestrel_dbf_eco5,power_mw,85.4206
+kestrel_dbf_eco5,setup_slack_ns,0.333065
+kestrel_dbf_eco5,synth_cells,28921
+kestrel_dbf_eco5,timed_endpoints,16418
+kestrel_dbf_eco5,wire_length_um,2.16871e+06
