@@ -228,7 +228,7 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - ``test=resets``, each pclk cycle of a write, and reads of CTRL and of an unmapped address and a refused trim write with ``core_rst_n`` falling at each sixth of a pclk period across the transfer
    * - ``presetn`` and an APB access
      - The front end drops the transfer without pready. The core executes an access whose request it has seen exactly once, so a cut write leaves either the old or the new value.
-     - ``test=resets``, each pclk cycle of a write, and reads of CTRL and of an unmapped address and a refused trim write with ``core_rst_n`` falling at each sixth of a pclk period across the transfer
+     - ``test=resets``, each pclk cycle of a write
    * - ``presetn`` and traffic
      - The stream is not disturbed.
      - ``test=resets``

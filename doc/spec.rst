@@ -227,7 +227,7 @@ Resets
      - what the other side sees
    * - ``core_rst_n``
      - Every core register returns to its reset value. Settings and accumulators are zero, beams are disabled, slots are invalid, the trim half is 0, and the stream and trims are unsynchronized. Beats in the pipeline are lost, and the outputs go to zero at once. SRAM contents are kept but unused until rewritten, except the buffer words that were being written when the reset came, which are not defined.
-     - The front end sees the reset two pclk edges after its assertion and two after its release. From the third pclk edge after assertion to the second after release it raises ``apb_pready`` with ``apb_pslverr``, at the third edge for a transfer already under way and otherwise at the edge that takes the access phase. A transfer whose acknowledge was already on its way can end earlier with the core's answer (Kestrel-DBF interface, section Ordering and collisions).
+     - The front end sees the reset two pclk edges after its assertion and two after its release. From the third pclk edge after assertion to the second after release it raises ``apb_pready`` with ``apb_pslverr``. A transfer already in its access phase gets them at the third edge, or at the fourth when the front end still waits for the previous transfer's acknowledge to drop, and any other at the edge that takes its access phase. A transfer whose acknowledge was already on its way can end earlier with the core's answer (Kestrel-DBF interface, section Ordering and collisions).
    * - ``presetn``
      - The APB front end goes idle with ``apb_pready`` low and its request dropped. The held address and data registers have no reset.
      - The core finishes an access whose request it has already seen, exactly once, at the held address. The stream is not disturbed.
