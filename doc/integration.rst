@@ -45,7 +45,7 @@ Release 1.3 carries its own fill on Activ and on Metal1 to TopMetal1 inside the 
 
 The chip must not add fill inside the outline on Activ, GatPoly or Metal1 to TopMetal1. The LEF abstract blocks those metal layers over the whole outline, so a fill step that reads it leaves them alone. The chip fills TopMetal2 over the macro as it likes, since the macro has no TopMetal2 and its global density is the chip's (25% to 70%). Outside the outline the chip fills as usual. The macro's fill keeps its layer's keep-off from the die edge (0.43 um on Metal2, 0.5 um on Metal1 and Metal3 to Metal5, 3.0 um on TopMetal1, 1.5 um on Activ), so the chip's shapes at the edge meet the kit's spacing to fill.
 
-The hand-off SPEF and Liberty views of release 1.3 are release 1.2's and leave the fill out, because the extraction of the sign-off and of the views reads no fill from the database. ``make fill-timing`` bounds what the fill adds by timing the macro with its fill joined to VSS. In run 20 the bound takes the tightest setup slack at slow from 0.363 to 0.361 ns and the hold slack at fast from 0.050 to 0.045 ns, and the clk_core insertion at slow from 2.270 to 2.312 ns with its skew from 0.301 to 0.315 ns. Since run 20 the fill also keeps off every net of 200 um or more between a port and its register (Kestrel-DBF physical plan, section Fill), and every arc of the Liberty views of releases 1.3 and 1.4 lies within 2% of the period (0.167 ns) of the timing with the fill joined to VSS (``make eco3-liberty-fill``, ``make eco4-liberty-fill``), as it does of the sign-off's timing. The views are early against the filled layout on every arc that differs most: the clock insertion by up to 0.039 ns at slow, and the outputs by up to 0.158 ns (release 1.3) and 0.153 ns (release 1.4), both at ``scan_out[1]`` at slow. The chip should keep that margin where it times those ports or balances four instances against the views' insertion. In run 19, before the port guard, 13 of release 1.3's 622 arcs and 11 of release 1.4's lay beyond the bound, by up to 0.362 ns at ``scan_out[0]``.
+The hand-off SPEF and Liberty views of release 1.3 are release 1.2's and leave the fill out, because the extraction of the sign-off and of the views reads no fill from the database. ``make fill-timing`` bounds what the fill adds by timing the macro with its fill joined to VSS. In run 20 the bound takes the tightest setup slack at slow from 0.363 to 0.361 ns and the hold slack at fast from 0.050 to 0.045 ns, and the clk_core insertion at slow from 2.270 to 2.312 ns with its skew from 0.301 to 0.315 ns. Since run 20 the fill also keeps off every net of 200 um or more between a port and its register (Kestrel-DBF physical plan, section Fill), and every arc of the Liberty views of releases 1.3 to 1.5 lies within 2% of the period (0.167 ns) of the timing with the fill joined to VSS (``make eco3-liberty-fill``, ``make eco4-liberty-fill``, ``make eco5-liberty-fill``), as it does of the sign-off's timing. The views are early against the filled layout on every arc that differs most: the clock insertion by up to 0.039 ns at slow, and the outputs by up to 0.158 ns (release 1.3) and 0.157 ns (releases 1.4 and 1.5), all at ``scan_out[1]`` at slow (run 23). The chip should keep that margin where it times those ports or balances four instances against the views' insertion. In run 19, before the port guard, 13 of release 1.3's 622 arcs and 11 of release 1.4's lay beyond the bound, by up to 0.362 ns at ``scan_out[0]``.
 
 Clocks
 ------
@@ -103,6 +103,8 @@ Resets
 
 ``core_rst_n`` and ``presetn`` may be asserted at any time and released at any time, in either order. Each must be held low for at least 4 pclk cycles with both clocks running. The core ignores input beats in the two clk_core cycles after ``core_rst_n`` rises and then waits for a sof beat, so the four instances can come out of reset at different times and still align on the first common sof.
 
+An APB transfer that a core reset cuts ends with pslverr and zero read data, or with the core's own answer when its acknowledge was already on its way (Kestrel-DBF interface, section Ordering and collisions). In releases 1.0 to 1.4 such a transfer can end without pslverr and with zero read data, so the chip's software must not trust an APB access that overlaps a core reset of those releases (Kestrel-DBF releases, section Release 1.5).
+
 Frame sync
 ----------
 
@@ -133,6 +135,8 @@ Release 1.2 carries 101 clusters of spare cells, so that a later fix can change 
 A metal-only fix is expected to go as follows. Pick the nearest cluster with the needed kind from the file, by the register or net that the fix touches. Every register of the macro lies within 130 um (Manhattan, centre to centre) of every cell of some cluster, and a fix that puts one spare gate ahead of a register's input within that distance adds at most 0.36 ns at slow, the tightest setup margin of the macro. Disconnect the spare's inputs from its tie nets, connect them and its output to the fix's nets, and leave the tie cells in place for the inputs that stay tied. A spare register keeps its tie on RESET_B until the fix needs the reset; its clock pin then joins the clk_core leaf net of the registers it works with, and its SCD and SCE pins can join a chain in metal. Route only the changed nets, and hold the base layers with a ``[frozen]`` check on ``base_layers``. The timing, power and views then come from the new database, as for release 1.2.
 
 Release 1.4 used the file in this way for the saturation flags (Kestrel-DBF releases, section Release 1.4). ``eco/release_1_4.tcl`` reads release 1.3's spare cell file and picks every spare by query: for each lane the free cluster nearest to the rotator's clip nets, which the net finder gives with their drivers' places, and which makes the lane's whole clip term, four clusters beside the free-running clock's register leaves for the flags, given to the lanes so that the runs from the rotators are short, and repeaters every 300 um or less on the way between them. Because a cluster with one spare in use no longer counts toward the reach of a later fix, the repeaters follow the path that leaves the fewest registers beyond 130 um of a complete cluster, among those whose estimated delay lies within 0.25 ns of the fastest. The fix uses 77 spares in 21 clusters: 4 registers, 17 buffers, 11 and2, 9 nor2, 8 mux2, 8 inverters, 8 and4, 7 or2, 4 nand2 and one nor4. A tie net that gives every input to the fix keeps its tie cell and no wire. Only the fix's nets are routed, with every other net held as special wiring in a scratch session (``eco/hold_nets.py``, ``eco/route_patch.tcl``), and a held net that the router cannot keep clear of is freed and routed again in the next round (8 in run 21). Release 1.4's spare cell file marks the 77 spares as used, and 80 complete clusters are left for a later fix. ``make spare-reach`` gives the reach over them: 210 of the 3,048 registers, latches and clock gates lie beyond 130 um of a complete cluster, the farthest at 305.5 um (run 21), so a later fix near those registers must allow for the longer wire or take a spare from a cluster already in use. Their own margins mostly allow the longer wire: with the added delay t(d) of the physical plan (section Spare cells) at each register's distance to its nearest complete cluster, against that register's worst setup slack at slow, 209 of the 210 keep a positive margin by the sign-off's parasitics, all but ``u_apb_if.core_rdata[12]`` (+0.485 ns against 0.540 ns at 232.6 um), and 206 with the fill joined to VSS, where ``core_rdata[12]`` and ``[13]``, lane 1's flag and ``u_ramp.g_lane[3].ramp[19]`` fall short (read by a scratch script outside make on the final database of runs 21 and 22). ``make spare-reach`` lists them with their distances in ``build/checks/eco4/spare_reach_beyond.txt`` (run 21's list: ``runs/21-spare-reach-beyond.txt``).
+
+Release 1.5 uses no spare: its change moves 21 reset pins to tie-high nets of registers that have no reset, and its spare cell file equals release 1.4's, with the same reach (Kestrel-DBF releases, section Release 1.5).
 
 Power
 -----

@@ -1,7 +1,64 @@
 Kestrel-DBF releases
 ====================
 
-Release 1.4 is the current hand-off. It adds one function, per-lane saturation flags, as a metal-only change through release 1.2's spare cells on release 1.3's routed layout. Release 1.3 adds fill to release 1.2's layout and changes no cell, net or function. Release 1.2 adds spare cells to release 1.1's layout and changes no function. Release 1.1 changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+Release 1.5 is the current hand-off. It mends one fault of the APB bridge as a metal-only change on release 1.4's routed layout. Release 1.4 adds one function, per-lane saturation flags, as a metal-only change through release 1.2's spare cells on release 1.3's routed layout. Release 1.3 adds fill to release 1.2's layout and changes no cell, net or function. Release 1.2 adds spare cells to release 1.1's layout and changes no function. Release 1.1 changes one rule of the specification and mends one fault that release 1.0.1's testbench found, as a functional ECO on release 1.0's final database. Release 1.0.1 was not made, and release 1.0 stands as the start of the ECO.
+
+Release 1.5
+-----------
+
+In releases 1.0 to 1.4 the core reset clears the bridge's read data and error registers (``u_apb_if.core_rdata`` and ``core_error``), which the front end copies to ``apb_prdata`` and ``apb_pslverr`` when the core's acknowledge arrives. When ``core_rst_n`` falls while that acknowledge is already on its way through the pclk synchronizer, the front end sees the acknowledge before it sees the reset, and the transfer ends without pslverr and with zero data. Software then reads 0 from CTRL or STATUS as valid data, and takes an unmapped access or a trim access refused during BIST as a success. Release 1.5 leaves both registers without reset, so such a transfer ends with the core's answer (the Kestrel-DBF interface, section Ordering and collisions). No edge of the front end moves.
+
+The RTL and bench changes are one patch on release 1.4's patched sources (``eco/release_1_5.patch``, applied by ``make eco5-src``). The testbench gains the core reset sweep of ``test=resets`` (Kestrel-DBF verification, section Release 1.5). ``eco/release_1_5.tcl`` makes the change on release 1.4's final database by connections alone. The 21 registers (``core_rdata[19:0]``, since bits 31 to 20 are constant, and ``core_error``) have their RESET_B pins moved from the core reset's buffer tree to the nearest tie-high net of a register that has no reset, at most 21.7 um away, with no tie net over the fanout limit of 8. No spare is used, so the spares' reach is release 1.4's. One buffer of the core reset's tree fed only read data registers, and it keeps its input and drives nothing. The nets are routed with every other net held and the fill is made again around them, as for release 1.4 (below). In the second routing round two held nets that the router could not keep clear of were routed again.
+
+The sign-off configuration ``signoff/kestrel_dbf_eco5.toml`` takes release 1.5's patched RTL and its synthesis netlist. Its frozen check starts from release 1.4's final database and holds ports, pins, pin order, outline, clock tree, placement, base layers and TopVia1. Its goals allow no cell added, removed, resized or moved, and 21 rerouted nets, derived from the stage's list as run on release 1.4's database: the 20 nets that the stage changes (7 nets of the core reset's tree, 11 tie-high nets and the 2 held nets) and one for the fill.
+
+ECO
+~~~
+
+Run 23 made release 1.5 in a second build folder, on a release 1.4 whose final DEF and netlist equal those of run 23's ``make signoff`` byte for byte (its GDS differs only in the time stamps of its cells). The figures are from that run:
+
+=============================== =========================================================================
+item                            result
+=============================== =========================================================================
+cells                           none added, removed, resized or moved (frozen check, 8 items)
+nets                            21 rerouted against the derived 21
+masks                           Metal1 to Metal5 and Via1 to Via4 change with the rerouted nets, and
+                                TopMetal1 with its fill; the base layers and TopVia1 do not
+fill                            Metal1 to TopMetal1 made again within 15 um of the changed wires (717
+                                shapes removed, 588 added, 435,813 as in release 1.4), the active fill as
+                                in release 1.4; Metal2 at 35.29% by the stage's estimate
+density rules                   OPEN on TopMetal2's global density alone, its row in
+                                ``signoff/pending``; every other global and window rule passes
+equivalence                     3,009 registers, their resets among them, and 203 outputs of the final
+                                netlist proved equal to the patched RTL's synthesis
+timing, sign-off                setup +0.333 ns at slow, from ``u_apb_if.ack_flag`` into a clock gate's
+                                enable (release 1.4: +0.335 ns on the same path); hold +0.049 ns at fast
+clock tree                      unchanged (frozen check); clk_core insertion 2.273 ns and skew 0.306 ns
+                                at slow, 0.131 ns at fast (release 1.4: 2.272 and 0.305), clock-pin
+                                slew 49.0 ps at typical
+drop, power                     VDD 0.066%, VSS 0.071%, 85.42 mW on the workload (estimate, SRAMs at
+                                typical only)
+bench on the final netlist      24 of 24 runs of the sign-off's netlist simulation pass, with the
+                                core reset sweep in ``test=resets``
+sign-off verdict                SIGNOFF PASS, 29 checks passed; with the release bars 30
+own scripts                     scan shift (3,009 flops in 8 chains), clock tree, idle power (4.6%),
+                                the Liberty views against the sign-off's timing and against the timing
+                                with fill, view-sta and the stricter antenna deck pass; the spares'
+                                reach and the timing with fill miss (below)
+=============================== =========================================================================
+
+What the chip must update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS, the netlist, the SPEF and Liberty views, from ``make eco5-final eco5-views``. The masks that change are Metal1 to Metal5 and Via1 to Via4, and TopMetal1, whose fill changes next to the rerouted nets: ten in all. Every base layer and TopVia1 stay as in release 1.4. The pins, the pin order, the outline, the port timing budgets, the clock tree, the scan chains and the spare cell file are release 1.4's. Software sees no change other than the mend: the register map and every APB timing stay as they are.
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Releases 1.0 to 1.4 carry the fault. Their sign-off runs pass on their own benches, whose ``test=resets`` cuts only writes, and their configurations say so in the reason of the read data crossing. The sweep fails on release 1.4's bridge (``make eco5-resetcut-bad``).
+* The spares' reach and the timing with fill are release 1.4's misses, since the fix uses no spare and changes no register's data path: 210 registers beyond 130 um of a complete cluster, and no reach under fill (``eco5-spare-reach`` and ``eco5-fill-timing`` in ``signoff/pending``).
+* One ``make signoff`` from an empty build folder has not built all six releases. Run 23 ran ``make signoff`` for releases 1.0 to 1.4 and then release 1.5's stages, sign-off, density, release-bar and own scripts in a second build folder (the record of run 23).
+* Every open item of release 1.4 below still holds.
 
 Release 1.4
 -----------

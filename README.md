@@ -2,35 +2,35 @@
 
 Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It delays each beam by 0 to 3 whole frames in SRAM and rotates every subband by a per-beam linear phase ramp with a per-subband trim, at four samples per cycle (480 Msamples/s at 120 MHz). It is hardened as one flat macro, `kestrel_dbf`, in IHP SG13G2 with eight two-port SRAMs, and four instances stack in a column between the analysis and synthesis banks.
 
-![release 1.4: the fix's wires (black) through the flag registers' row beside the APB registers, over Metal2 to Metal4 and their fill](runs/21-patch.png)
+![release 1.5: the read data registers beside the APB registers, with the rerouted reset and tie-high nets (black) over Metal2 to Metal4 and their fill](runs/23-patch.png)
 
-Release 1.4 is the current hand-off. It adds STATUS.SATURATED, one sticky flag per rotator lane that software clears by writing one, as a metal-only change through the spare cells on release 1.3's routed layout: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the fix, TopMetal1 for its fill). The same change routes again three SRAM input nets that broke a stricter reading of the kit's antenna rule, and makes the metal fill again around its new wires. One `make signoff` from an empty build folder builds all five releases (run 22 at the release's last commit, 4 h 32 min, memory peak 30.6 GB; run 21, 4 h 15 min): release 1.4 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.3 (release 1.3 with the release bars too), and release 1.0 stays OPEN on the bench case that release 1.1 mends. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.5 is the current hand-off. It mends a fault of the APB bridge that releases 1.0 to 1.4 carry: a core reset cleared the read data and error that the core holds for pclk, so a transfer whose acknowledge was already on its way ended without pslverr and with zero data. The two registers now have no reset, made as a metal-only change on release 1.4's routed layout, in which 21 reset pins move from the core reset's tree to tie-high nets: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the rerouted nets, TopMetal1 for its fill). Release 1.4 added STATUS.SATURATED through the spare cells, and release 1.3 the metal fill. Release 1.5 gives SIGNOFF PASS, with the release bars too (run 23). Run 23 also ran `make signoff` for releases 1.0 to 1.4 with their configurations as they stand: releases 1.1 to 1.4 give SIGNOFF PASS (releases 1.3 and 1.4 with the release bars too), release 1.0 stays OPEN on the bench case that release 1.1 mends, and the density runs of releases 1.1 to 1.4 stay open on their rows of `signoff/pending`. One `make signoff` from an empty build folder that builds all six releases has not been run (run 23 built release 1.5 in a second build folder). `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing` and `make eco4-fill-timing` stand in (section Tools). Release 1.4 uses 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With its fill joined to VSS its tightest setup slack at slow is +0.096 ns, on its register read path, so the spares have no reach under fill. These two misses stand in `signoff/pending`, and `make signoff` fails on them alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
+Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` stand in (section Tools). Release 1.4 used 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With the fill of release 1.5 joined to VSS its tightest setup slack at slow is +0.100 ns, so the spares have no reach under fill. These two misses of release 1.4 stand for release 1.5 too, in `signoff/pending`, and `make signoff` fails on them alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, and run 21 made release 1.4 again with its spares chosen for reach; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's. Run 22 did the same at the release's last commit and gave every final DEF and netlist, verdict and recorded figure of run 21 again.
+Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, run 21 made release 1.4 again with its spares chosen for reach, and run 23 made release 1.5; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's. Run 22 did the same at release 1.4's last commit and gave every final DEF and netlist, verdict and recorded figure of run 21 again, and run 23 gave every recorded figure of releases 1.0 to 1.4 again. Release 1.5's figures follow release 1.4's.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
-| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.361 ns; release 1.4: +0.335 ns, from `u_apb_if.ack_flag` into a clock gate's enable, +0.655 ns on the new flags and +0.485 ns on the read data registers, and with its fill joined to VSS +0.096 ns | runs 09, 11, 13 and 16, sign-off slack; run 21, `make fill-timing`; run 21, sign-off slack and `make eco4-fill-timing` | met |
-| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.045; release 1.4: +0.050, +0.210 ns on its new scan links in shift mode, and +0.046 with its fill joined to VSS) | runs 09, 11, 13, 16 and 21, sign-off slack; run 21, `make fill-timing` and `make eco4-fill-timing` | met |
-| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.312 ns; release 1.4: 2.272 ns, and 2.309 ns with its fill joined to VSS) | runs 09, 11, 13 and 21, `make clock-tree` with extracted parasitics; run 21, `make fill-timing` and `make eco4-fill-timing` | met |
-| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.315 slow; release 1.4: 0.305 slow, 0.166 typical, 0.131 fast, and 0.315 slow with its fill joined to VSS) | runs 09, 11, 13 and 21, `make clock-tree`; run 21, `make fill-timing` and `make eco4-fill-timing` | met |
-| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over (release 1.4: 49.0 ps, 0 of 3,009) | runs 09, 11, 13 and 21, sign-off clocks | met |
+| 120 MHz, setup met at slow in every mode | +0.363 ns, on an SRAM read into its capture register; release 1.3 with its fill joined to VSS: +0.361 ns; release 1.4: +0.335 ns, from `u_apb_if.ack_flag` into a clock gate's enable, +0.655 ns on the new flags and +0.485 ns on the read data registers, and with its fill joined to VSS +0.096 ns; release 1.5: +0.333 ns on the same path as release 1.4, and with its fill joined to VSS +0.100 ns | runs 09, 11, 13 and 16, sign-off slack; run 21, `make fill-timing`; run 21, sign-off slack and `make eco4-fill-timing`; run 23, sign-off slack and `make eco5-fill-timing` | met |
+| hold met at slow and fast in every mode | +0.051 ns at fast (release 1.2: +0.050; release 1.3 with its fill joined to VSS: +0.045; release 1.4: +0.050, +0.210 ns on its new scan links in shift mode, and +0.046 with its fill joined to VSS; release 1.5: +0.049, and +0.046 with its fill joined to VSS) | runs 09, 11, 13, 16, 21 and 23, sign-off slack; runs 21 and 23, `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` | met |
+| clk_core insertion delay at most 2.7 ns at slow | 2.270 ns (release 1.3 with its fill joined to VSS: 2.312 ns; release 1.4: 2.272 ns, and 2.309 ns with its fill joined to VSS; release 1.5: 2.273 ns, and 2.309 ns with its fill joined to VSS) | runs 09, 11, 13, 21 and 23, `make clock-tree` with extracted parasitics; runs 21 and 23, `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` | met |
+| clk_core skew at most 0.6 ns, SRAM clock pins included | 0.301 ns at slow, 0.163 typical, 0.131 fast (release 1.2: 0.130 fast; release 1.3 with its fill joined to VSS: 0.315 slow; release 1.4: 0.305 slow, 0.166 typical, 0.131 fast, and 0.315 slow with its fill joined to VSS; release 1.5: 0.306 slow, 0.131 fast, and 0.315 slow with its fill joined to VSS) | runs 09, 11, 13, 21 and 23, `make clock-tree`; runs 21 and 23, `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` | met |
+| clock-pin slew at most 150 ps at typical | 49.2 ps, 0 of 3,005 pins over (releases 1.4 and 1.5: 49.0 ps, 0 of 3,009) | runs 09, 11, 13, 21 and 23, sign-off clocks | met |
 | latency at most 9 cycles plus the frame delay, equal in every instance | 8 cycles in every run; equal over four instances | bench, `make array-sim` | met |
 | throughput 480 Msamples/s | 480.19 | runs 09 and 11, bench `test=workload` | met |
-| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical; release 1.4: 2.084 mW against 45.053 mW) | runs 11 and 21, `make idle-power` with extracted parasitics | met |
-| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW); release 1.4: 0.066% and 0.071%, 85.42 mW | runs 11, 13 and 21, sign-off ir, fed at the assumed TopMetal2 crossings | met |
-| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Release 1.4: the same against the sign-off's timing. Against the timing with the fill joined to VSS, 0 of 622 over for releases 1.3 and 1.4, the largest 0.158 and 0.157 ns at `scan_out[1]` at slow, since the fill keeps off the long port nets (run 19, before that guard: 13 and 11 arcs over, up to 0.362 ns) | run 11, `make liberty-check`; runs 18 to 21, `make liberty-check`; run 21, `make eco3-liberty-fill` and `make eco4-liberty-fill` | met |
-| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11, 13 and 21, sign-off gatesim | met |
+| idle standard-cell power at most 15% of full load | 4.6% (2.051 mW idle against 44.959 mW, standard cells at typical; release 1.4: 2.084 mW against 45.053 mW; release 1.5: 2.085 mW against 45.053 mW) | runs 11, 21 and 23, `make idle-power` with extracted parasitics | met |
+| static IR drop within 3% per rail | 0.066% on VDD (0.79 mV), 0.076% on VSS (0.91 mV), 85.33 mW on the workload (estimate: SRAM power from typical Liberty only); release 1.2: 0.066% on VDD, 0.070% on VSS (0.85 mV), 85.33 mW with the spares' leakage (+0.24 uW); releases 1.4 and 1.5: 0.066% and 0.071%, 85.42 mW | runs 11, 13, 21 and 23, sign-off ir, fed at the assumed TopMetal2 crossings | met |
+| Liberty views within 2% of the period of the macro's STA, clock tree paths included | 0 of 622 arcs over at each corner, worst 0.032 ns at slow (bound 0.167 ns); the clock tree paths within 0.1 ps. Releases 1.4 and 1.5: the same against the sign-off's timing. Against the timing with the fill joined to VSS, 0 of 622 over for releases 1.3 to 1.5, the largest 0.158, 0.157 and 0.157 ns at `scan_out[1]` at slow, since the fill keeps off the long port nets (run 19, before that guard: 13 and 11 arcs over, up to 0.362 ns) | run 11, `make liberty-check`; runs 18 to 21, `make liberty-check`; run 21, `make eco3-liberty-fill` and `make eco4-liberty-fill`; run 23, `make eco5-liberty-fill` | met |
+| netlist simulation of every bench run on both netlists | 24 of 24 (12 bench runs on each netlist) | runs 11, 13, 21 and 23, sign-off gatesim | met |
 | 53% starting utilization, 1.3:1 | 53.0%, core 1728.96 x 1330.56 um | run 09 floorplan | met |
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
-| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps; 28,981 for release 1.4's copy); release 1.2 places 39,399 cells with its 1,515 spares, which release 1.4 keeps, 77 of them now in use | runs 09, 11, 13 and 21, sign-off size | met |
-| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the GDS of releases 1.3 and 1.4 meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15, 16 and 21, sign-off drc and lvs, density runs | met, density on releases 1.3 and 1.4 |
-| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.2 and 1.3: three SRAM input nets at 221.4 to 232.7 against 200; release 1.4: none, and the port net `bist_b_addr[0]` at 201.3 | run 17 (probe), runs 18 and 21, `make antenna-strict` | met on release 1.4 |
-| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 130.8 um. Release 1.4 uses 77 spares in 21 clusters, and 210 of its 3,048 registers, latches and clock gates lie beyond 130 um of the 80 complete clusters left, the farthest at 305.5 um | run 13, `make spare-reach`; run 21, `make fill-timing` and `make spare-reach` | met for releases 1.2 and 1.3; missed by release 1.4, listed in `signoff/pending` |
+| about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps; 28,981 for release 1.4's copy; 28,921 for release 1.5's); release 1.2 places 39,399 cells with its 1,515 spares, which releases 1.4 and 1.5 keep, 77 of them now in use | runs 09, 11, 13, 21 and 23, sign-off size | met |
+| DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the GDS of releases 1.3 to 1.5 meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15, 16, 21 and 23, sign-off drc and lvs, density runs | met, density on releases 1.3 to 1.5 |
+| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.2 and 1.3: three SRAM input nets at 221.4 to 232.7 against 200; releases 1.4 and 1.5: none, and the port net `bist_b_addr[0]` at 201.3 | run 17 (probe), runs 18, 21 and 23, `make antenna-strict` and `make eco5-antenna-strict` | met on releases 1.4 and 1.5 |
+| spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 130.8 um. Release 1.4 uses 77 spares in 21 clusters, and 210 of its 3,048 registers, latches and clock gates lie beyond 130 um of the 80 complete clusters left, the farthest at 305.5 um, and release 1.5, which uses no spare, keeps those figures | run 13, `make spare-reach`; runs 21 and 23, `make fill-timing` and `make spare-reach` | met for releases 1.2 and 1.3; missed by releases 1.4 and 1.5, listed in `signoff/pending` |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
 
@@ -40,7 +40,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. It does the same for release 1.4's patch, and runs the net finder's own cases (`make net-match-cases`). For releases 1.2 to 1.4 it reads the sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. It does the same for the patches of releases 1.4 and 1.5, runs the four-state simulation on release 1.5's RTL, requires the bench's core reset sweep to fail on release 1.4's bridge (`make eco5-resetcut-bad`), and runs the net finder's own cases (`make net-match-cases`). For releases 1.2 to 1.5 it reads the sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
@@ -51,10 +51,11 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco2-final`, `eco2-views`, `eco2-pictures` | release 1.2: spare cells on release 1.1's final database, its final database, GDS and views (with the spare cell file `kestrel_dbf_spares.txt`, and the LEF abstract with its pins' antenna values from `flow/lef_antenna.py`) under `build/kestrel_dbf_eco2/`, and its layout picture with the spares highlighted |
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
-| `make signoff` | all five releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 and 1.4 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one for release 1.4), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20) |
-| `make density`, `make eco2-density`, `make eco3-density`, `make eco4-density` | the kit's density rules on the GDS of releases 1.1 to 1.4 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
+| `make eco5-final`, `eco5-views`, `eco5-pictures` | release 1.5: the read data registers' reset pins moved to tie-high nets on release 1.4's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco5/`, and a picture of the rerouted nets |
+| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20). Release 1.5's steps joined it after run 23 and have not run under it |
+| `make density`, `make eco2-density` to `make eco5-density` | the kit's density rules on the GDS of releases 1.1 to 1.5 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco4-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`) |
+| `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco5-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`); release 1.5's runs the same on its own database (`make eco5-antenna-strict`, `make eco5-fill-timing`, `make eco5-liberty-fill`), and `make eco5-resetcut-bad` requires its bench's core reset sweep to fail on release 1.4's bridge |
 | `make power-sources` | the drop analysis's feed points, from the power grid database |
 | `make pictures`, `make drop-maps` | the final layout with the supply grid hidden and the clock nets alone; the drop maps of the last sign-off run |
 
@@ -64,7 +65,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in `$FLOW_HOME`.
 
-Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. One item needs that. The sign-off's extraction reads no fill from the database, so its timing leaves the fill of releases 1.3 and 1.4 out, and `make fill-timing` and `make eco4-fill-timing` time the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts a database's fill as one rerouted net beside the nets, so each release's goal counts it (`make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line). The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
+Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. One item needs that. The sign-off's extraction reads no fill from the database, so its timing leaves the fill of releases 1.3 to 1.5 out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` time the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts a database's fill as one rerouted net beside the nets, so each release's goal counts it (`make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line). The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
 
 ## Documents
 
@@ -76,5 +77,5 @@ Where the sign-off command cannot serve this design, the item stays open in `sig
 | `doc/design_review.rst` | faults found in the plan, their fixes and the runs that cover them |
 | `doc/verification.rst` | the model, the testbench runs and the own scripts, with results |
 | `doc/integration.rst` | what the chip needs to place four instances: pins, pitch, clocks, port timing, resets, BIST, scan, spare cells, power and the views |
-| `doc/release.rst` | releases 1.4, 1.3, 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
+| `doc/release.rst` | releases 1.5, 1.4, 1.3, 1.2, 1.1, 1.0.1 (not made) and 1.0: changes, sign-off verdicts, views and open items |
 | `runs/` | one table of flow runs and a record of each run that decided something |
