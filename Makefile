@@ -231,9 +231,9 @@ eco2-density: eco2-final eco1-src
 # itself at 22:01) and added nothing to the run's time. Run 20 ran it: release 1.4's last run ended
 # 10 minutes before the run did (3 h 53 min), but the memory peaked at 42.9 GB all the same, with three
 # slotted runs and the own scripts of all five releases (below).
-# Release 1.5's runs share release 1.4's late slot, so the six late runs follow one another. That has
-# not run under make signoff. In run 23, which ran make signoff for releases 1.0 to 1.4, release 1.5's
-# sign-off, release-bar and density runs took 18, 12 and 16 minutes in a second build folder.
+# Release 1.5's runs share release 1.4's late slot, so the six late runs follow one another. In run 24
+# they ran from 16:37 to 18:35 without a gap and ended the run (3 h 13 min), with memory at 30.6 GB at
+# most.
 #
 # The flow stages run 8 threads (flow/config.tcl), one stage after another. Sign-off and density runs
 # get -j 4, and the own scripts build their simulations with 4. build/signoff/status/load.txt keeps the

@@ -15,7 +15,7 @@ The sign-off configuration ``signoff/kestrel_dbf_eco5.toml`` takes release 1.5's
 ECO
 ~~~
 
-Run 23 made release 1.5 in a second build folder, on a release 1.4 whose final DEF and netlist equal those of run 23's ``make signoff`` byte for byte (its GDS differs only in the time stamps of its cells). The figures are from that run:
+Run 23 made release 1.5 in a second build folder, on a release 1.4 whose final DEF and netlist equal those of run 23's ``make signoff`` byte for byte (its GDS differs only in the time stamps of its cells). Run 24 built all six releases again with one ``make signoff`` from an empty build folder, in 3 h 13 min, and gave every final DEF and netlist of run 23, every verdict and every recorded figure again. The figures are from run 23:
 
 =============================== =========================================================================
 item                            result
@@ -57,7 +57,7 @@ Open items of release 1.5
 
 * Releases 1.0 to 1.4 carry the fault. Their sign-off runs pass on their own benches, whose ``test=resets`` cuts only writes, and their configurations say so in the reason of the read data crossing. The sweep fails on release 1.4's bridge (``make eco5-resetcut-bad``).
 * The spares' reach and the timing with fill are release 1.4's misses, since the fix uses no spare and changes no register's data path: 210 registers beyond 130 um of a complete cluster, and no reach under fill (``eco5-spare-reach`` and ``eco5-fill-timing`` in ``signoff/pending``).
-* One ``make signoff`` from an empty build folder has not built all six releases. Run 23 ran ``make signoff`` for releases 1.0 to 1.4 and then release 1.5's stages, sign-off, density, release-bar and own scripts in a second build folder (the record of run 23).
+* Releases 1.4 and 1.5 share one slot for their sign-off, release-bar and density runs, so in run 24 those six runs followed one another for two hours and ended the run, while memory stayed at 30.6 GB at most. A second slot for them has not been tried.
 * Every open item of release 1.4 below still holds.
 
 Release 1.4

@@ -4,13 +4,13 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 ![release 1.5: the read data registers beside the APB registers, with the rerouted reset and tie-high nets (black) over Metal2 to Metal4 and their fill](runs/23-patch.png)
 
-Release 1.5 is the current hand-off. It mends a fault of the APB bridge that releases 1.0 to 1.4 carry: a core reset cleared the read data and error that the core holds for pclk, so a transfer whose acknowledge was already on its way ended without pslverr and with zero data. The two registers now have no reset, made as a metal-only change on release 1.4's routed layout, in which 21 reset pins move from the core reset's tree to tie-high nets: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the rerouted nets, TopMetal1 for its fill). Release 1.4 added STATUS.SATURATED through the spare cells, and release 1.3 the metal fill. Release 1.5 gives SIGNOFF PASS, with the release bars too (run 23). Run 23 also ran `make signoff` for releases 1.0 to 1.4 with their configurations as they stand: releases 1.1 to 1.4 give SIGNOFF PASS (releases 1.3 and 1.4 with the release bars too), release 1.0 stays OPEN on the bench case that release 1.1 mends, and the density runs of releases 1.1 to 1.4 stay open on their rows of `signoff/pending`. One `make signoff` from an empty build folder that builds all six releases has not been run (run 23 built release 1.5 in a second build folder). `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
+Release 1.5 is the current hand-off. It mends a fault of the APB bridge that releases 1.0 to 1.4 carry: a core reset cleared the read data and error that the core holds for pclk, so a transfer whose acknowledge was already on its way ended without pslverr and with zero data. The two registers now have no reset, made as a metal-only change on release 1.4's routed layout, in which 21 reset pins move from the core reset's tree to tie-high nets: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the rerouted nets, TopMetal1 for its fill). Release 1.4 added STATUS.SATURATED through the spare cells, and release 1.3 the metal fill. One `make signoff` from an empty build folder builds all six releases (run 24, 3 h 13 min, memory peak 30.6 GB): release 1.5 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.4 (releases 1.3 and 1.4 with the release bars too), release 1.0 stays OPEN on the bench case that release 1.1 mends, and the density runs of releases 1.1 to 1.5 stay open on their rows of `signoff/pending`. Run 23 made release 1.5 first, and run 24 gave every final DEF and netlist of run 23 again. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
 Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` stand in (section Tools). Release 1.4 used 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With the fill of release 1.5 joined to VSS its tightest setup slack at slow is +0.100 ns, so the spares have no reach under fill. These two misses of release 1.4 stand for release 1.5 too, in `signoff/pending`, and `make signoff` fails on them alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
-Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, run 21 made release 1.4 again with its spares chosen for reach, and run 23 made release 1.5; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's. Run 22 did the same at release 1.4's last commit and gave every final DEF and netlist, verdict and recorded figure of run 21 again, and run 23 gave every recorded figure of releases 1.0 to 1.4 again. Release 1.5's figures follow release 1.4's.
+Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0 to 1.3, run 18 made release 1.4, run 21 made release 1.4 again with its spares chosen for reach, and run 23 made release 1.5; the records are in `runs/`). Where a later run kept a figure, the runs are named together, and a later release's own figure follows where it differs. Release 1.3's database is release 1.2's with fill shapes, so the sign-off's figures of release 1.2 are release 1.3's, and its figures with fill come from `make fill-timing`. Run 21 rebuilt all five releases from an empty build folder with one `make signoff`; its databases of releases 1.0 to 1.3 are run 20's byte for byte, which gave the recorded figures of runs 09 to 16 again, and release 1.4's figures are run 21's. Run 22 did the same at release 1.4's last commit and gave every final DEF and netlist, verdict and recorded figure of run 21 again, and run 23 gave every recorded figure of releases 1.0 to 1.4 again. Release 1.5's figures follow release 1.4's. Run 24 built all six releases with one `make signoff` and gave every final DEF and netlist of run 23 and every recorded figure again.
 
 | target (specification) | measured | where | status |
 |---|---|---|---|
@@ -52,7 +52,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
 | `make eco5-final`, `eco5-views`, `eco5-pictures` | release 1.5: the read data registers' reset pins moved to tie-high nets on release 1.4's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco5/`, and a picture of the rerouted nets |
-| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20). Release 1.5's steps joined it after run 23 and have not run under it |
+| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20), and in run 24 on those of releases 1.4 and 1.5 alone, on the same two misses |
 | `make density`, `make eco2-density` to `make eco5-density` | the kit's density rules on the GDS of releases 1.1 to 1.5 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco5-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`); release 1.5's runs the same on its own database (`make eco5-antenna-strict`, `make eco5-fill-timing`, `make eco5-liberty-fill`), and `make eco5-resetcut-bad` requires its bench's core reset sweep to fail on release 1.4's bridge |
