@@ -15,7 +15,7 @@ Time
 ----
 
 =================================== ============== ==============
-milestone                           run 16         run 17
+step reached                        run 16         run 17
 =================================== ============== ==============
 release 1.0 final database          1 h 32 min     1 h 29 min
 release 1.1 final database          1 h 44 min     1 h 38 min

@@ -15,7 +15,7 @@ Time
 ----
 
 =================================== ============== ==============
-milestone                           run 17         run 19
+step reached                        run 17         run 19
 =================================== ============== ==============
 release 1.0 final database          1 h 29 min     1 h 15 min
 release 1.1 final database          1 h 38 min     1 h 21 min

@@ -49,7 +49,7 @@ Time
 ----
 
 =================================== ============== ==============
-milestone                           run 19         run 20
+step reached                        run 19         run 20
 =================================== ============== ==============
 release 1.0 final database          1 h 15 min     1 h 14 min
 release 1.1 final database          1 h 21 min     1 h 21 min

@@ -75,7 +75,7 @@ Time
 ----
 
 =================================== ============== ============== ==============
-milestone                           run 19         run 20         run 21
+step reached                        run 19         run 20         run 21
 =================================== ============== ============== ==============
 release 1.0 final database          1 h 15 min     1 h 14 min     1 h 15 min
 release 1.1 final database          1 h 21 min     1 h 21 min     1 h 23 min

@@ -49,7 +49,7 @@ Time
 ----
 
 =================================== ============== ============== ==============
-milestone                           run 20         run 21         run 22
+step reached                        run 20         run 21         run 22
 =================================== ============== ============== ==============
 release 1.0 final database          1 h 14 min     1 h 15 min     1 h 10 min
 release 1.1 final database          1 h 21 min     1 h 23 min     1 h 17 min

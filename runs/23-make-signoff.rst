@@ -58,7 +58,7 @@ Time and memory
 ---------------
 
 =================================== ============== ==============
-milestone                           run 22         run 23
+step reached                        run 22         run 23
 =================================== ============== ==============
 release 1.0 final database          1 h 10 min     38 min
 release 1.1 final database          1 h 17 min     42 min

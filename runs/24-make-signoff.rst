@@ -34,7 +34,7 @@ Time and memory
 ---------------
 
 =================================== ============== ==============
-milestone                           run 23         run 24
+step reached                        run 23         run 24
 =================================== ============== ==============
 release 1.0 final database          38 min         44 min
 release 1.1 final database          42 min         48 min
