@@ -1,5 +1,5 @@
 Run 22: all five releases again from an empty build folder, at the release's last commit
-=======================================================================================
+========================================================================================
 
 Run 22 is one ``make signoff SIGNOFF_FLAGS=--record`` at f1fa289, in a clean clone with an empty build folder, at ``nice -n 5`` on all 15 cores, from 15:58:02 to 20:30:17 (4 h 32 min). Since run 21 (5a5cab4) the build's inputs changed in the spare reach check alone, which now writes every register beyond the reach to a list (``SPARE_BEYOND``); the rest are records and documents. Beside it ran only the scratch readings of the spares' reach below, single OpenROAD sessions on two threads. After it, CI of f142366, which carries this record, passed with an empty HOME (20:32 to 20:46).
 
