@@ -1,5 +1,5 @@
 Run 15: antenna values in release 1.2's LEF abstract, and the density rules on its GDS
-=====================================================================================
+======================================================================================
 
 Run 15 worked on run 14's build folder of release 1.2 at commit d367c51 and changed no database. It rebuilt release 1.2's views with a new step that gives the LEF abstract's signal pins their antenna values, ran release 1.2's own scripts on the rebuilt views, and ran the kit's density rules on release 1.2's GDS, which runs 13 and 14 had left out.
 
