@@ -19,18 +19,18 @@ The step's lines on run 14's database::
 
 The nets behind the pins, counted on the same database:
 
-=============================================== ===== ================
-cells on the pin's net inside the macro          pins  gate or diffusion
-=============================================== ===== ================
-output buffer ``sg13g2_buf_1``                   211   0.7086 um2
-hold delay cell ``sg13g2_dlygate4sd3_1``         133   0.1092 um2
-the same with two antenna diodes                 1     0.1092 um2, 4.0308 um2 of diffusion
-input buffer ``sg13g2_buf_1``                    73    0.1807 um2
-the same with one antenna diode                  2     0.1807 um2, 2.0154 um2 of diffusion
+================================================ ===== ================
+cells on the pin's net inside the macro           pins  gate or diffusion
+================================================ ===== ================
+output buffer ``sg13g2_buf_1``                    211   0.7086 um2
+hold delay cell ``sg13g2_dlygate4sd3_1``          133   0.1092 um2
+the same with two antenna diodes                  1     0.1092 um2, 4.0308 um2 of diffusion
+input buffer ``sg13g2_buf_1``                     73    0.1807 um2
+the same with one antenna diode                   2     0.1807 um2, 2.0154 um2 of diffusion
 clock buffers ``sg13g2_buf_16`` (clk_core, pclk) 2     1.4508 and 2.9016 um2
-``test_mode``: a mux2, a nand2b and a nor2       1     0.8905 um2
-no cell (unread inputs)                          14    none
-=============================================== ===== ================
+``test_mode``: a mux2, a nand2b and a nor2        1     0.8905 um2
+no cell (unread inputs)                           14    none
+================================================ ===== ================
 
 Under the kit's cumulative ratio of 200 for a net without a diode, 0.1092 um2 of gate allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, less the metal that the LEF gives on the pin's layer inside the macro. The integration notes now say this, and that the chip places the diodes that its wires need.
 
