@@ -1,7 +1,7 @@
 Run 24: all six releases from an empty build folder
 ====================================================
 
-Run 24 is one ``make signoff SIGNOFF_FLAGS=--record`` at 9bd7289, in a clean clone with an empty build folder, at ``nice -n 5`` on all 15 cores, from 15:21:41 to 18:35:03 (3 h 13 min). It is the first run in which ``make signoff`` builds and judges release 1.5 beside releases 1.0 to 1.4. CI of 9bd7289 ran beside it from 15:21:48 to 15:32:44 and passed with an empty HOME.
+Run 24 is one ``make signoff SIGNOFF_FLAGS=--record`` at 9bd7289, in a clean clone with an empty build folder, at ``nice -n 5`` on all 15 cores, from 15:21:41 to 18:35:03 (3 h 13 min). It is the first run in which ``make signoff`` builds and judges release 1.5 beside releases 1.0 to 1.4. CI of 9bd7289 ran beside it from 15:21:48 to 15:32:44 and passed with an empty HOME. After it, CI of 8ddc8ba, which carries this record, passed with an empty HOME (18:36 to 18:47).
 
 Results
 -------
