@@ -271,7 +271,8 @@ SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LATE := eco4-signoff eco4-density eco4-release eco4-own-scripts eco4-view-sta \
 	eco5-signoff eco5-density eco5-release eco5-own-scripts eco5-view-sta
 SIGNOFF_EARLY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
-	own-scripts view-sta eco1-own-scripts eco1-view-sta eco2-own-scripts eco2-view-sta eco3-own-scripts eco3-view-sta
+	own-scripts view-sta eco1-own-scripts eco1-view-sta eco2-own-scripts eco2-view-sta eco3-own-scripts eco3-view-sta \
+	antenna-strict-1.0 antenna-strict-1.1 antenna-strict-1.2 antenna-strict-1.3
 SIGNOFF_HEAVY := full-signoff eco1-signoff eco2-signoff eco3-signoff density eco2-density eco3-density eco3-release \
 	eco4-signoff eco4-density eco4-release eco5-signoff eco5-density eco5-release
 SIGNOFF_STEPS := $(SIGNOFF_LATE) $(SIGNOFF_EARLY)
@@ -319,6 +320,10 @@ $(SIGNOFF_STATUS)/eco2-own-scripts: eco2-views eco1-src
 $(SIGNOFF_STATUS)/eco3-own-scripts: eco3-views eco1-src
 $(SIGNOFF_STATUS)/eco4-own-scripts: eco4-views eco4-src
 $(SIGNOFF_STATUS)/eco5-own-scripts: eco5-views eco5-src
+$(SIGNOFF_STATUS)/antenna-strict-1.0: final
+$(SIGNOFF_STATUS)/antenna-strict-1.1: eco1-final
+$(SIGNOFF_STATUS)/antenna-strict-1.2: eco2-final
+$(SIGNOFF_STATUS)/antenna-strict-1.3: eco3-final
 $(SIGNOFF_STATUS)/view-sta: $(SIGNOFF_STATUS)/full-signoff views
 $(SIGNOFF_STATUS)/eco1-view-sta: $(SIGNOFF_STATUS)/eco1-signoff eco1-views
 $(SIGNOFF_STATUS)/eco2-view-sta: $(SIGNOFF_STATUS)/eco2-signoff eco2-views
@@ -326,7 +331,8 @@ $(SIGNOFF_STATUS)/eco3-view-sta: $(SIGNOFF_STATUS)/eco3-signoff eco3-views
 $(SIGNOFF_STATUS)/eco4-view-sta: $(SIGNOFF_STATUS)/eco4-signoff eco4-views
 $(SIGNOFF_STATUS)/eco5-view-sta: $(SIGNOFF_STATUS)/eco5-signoff eco5-views
 $(SIGNOFF_STATUS)/own-scripts $(SIGNOFF_STATUS)/eco1-own-scripts $(SIGNOFF_STATUS)/eco2-own-scripts \
-	$(SIGNOFF_STATUS)/eco3-own-scripts $(SIGNOFF_STATUS)/eco4-own-scripts: | eco5-final
+	$(SIGNOFF_STATUS)/eco3-own-scripts $(SIGNOFF_STATUS)/eco4-own-scripts $(SIGNOFF_STATUS)/antenna-strict-1.0 \
+	$(SIGNOFF_STATUS)/antenna-strict-1.1 $(SIGNOFF_STATUS)/antenna-strict-1.2 $(SIGNOFF_STATUS)/antenna-strict-1.3: | eco5-final
 
 # A release-bar run compares the figures with the rows that the release's sign-off run writes.
 $(SIGNOFF_STATUS)/eco3-release: eco3-final eco1-synth | $(SIGNOFF_STATUS)/eco3-signoff
@@ -340,7 +346,7 @@ $(SIGNOFF_STATUS)/eco5-density: | $(SIGNOFF_STATUS)/eco5-signoff
 # The test command: what CI runs on every landing
 test ci: model-test vectors-check rom-check four-state array-sim check-floorplan-bad check-constraints-bad ci-flow eco1-ci eco4-ci eco5-ci \
 	net-match-cases
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci -j 8
 	signoff validate signoff/kestrel_dbf_eco2.toml
 	signoff validate signoff/kestrel_dbf_eco2_density.toml
 	signoff validate signoff/kestrel_dbf_eco3.toml

@@ -144,9 +144,9 @@ Release 1.4 adds the saturation flags as a metal-only change through the spare c
      - The write ends with ``apb_pslverr`` and has no effect, and the reset clears every flag.
      - ``test=apb``, saturation cases
    * - F5
-     - Three SRAM input nets of release 1.3 break the stricter antenna deck (ratios 221.4 to 232.7 against 200).
+     - Three SRAM input nets of releases 1.0 to 1.3 break the stricter antenna deck (ratios 221.4 to 232.7 against 200).
      - Release 1.4 routes them again in metal, with jumpers where the router's check asks for them, and no gate inside the macro may break that deck.
-     - ``make antenna-strict`` on release 1.4's GDS, ``make antenna-strict-bad`` on release 1.3's, runs 18 and 21
+     - ``make antenna-strict`` on release 1.4's GDS, ``make antenna-strict-bad`` on release 1.3's, runs 18 and 21; ``make antenna-strict-1.0`` to ``make antenna-strict-1.3`` on the GDS of releases 1.0 to 1.3, run 25, each failing with its miss listed
    * - F6
      - The fix's new and rerouted wires cross release 1.3's metal fill.
      - The fill is made again by release 1.3's script, and may differ from release 1.3's only within 15 um of a changed wire. The active fill must not change.

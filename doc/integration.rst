@@ -36,7 +36,7 @@ Release 1.2's LEF abstract gives each signal pin the antenna values of the net t
 
 In run 15, 134 inputs drive one delay cell of the hold repair (0.1092 um2 of gate) and 75 one buffer (0.1807 um2). ``clk_core``, ``pclk`` and ``test_mode`` have 1.4508, 2.9016 and 0.8905 um2. Three inputs (``s_axis_tuser[0]``, ``[2]`` and ``[3]``) also carry antenna diodes inside the macro, and the 14 inputs that no cell reads have no gate. Each of the 211 outputs is driven by a buffer with 0.7086 um2 of diffusion. Under the kit's cumulative ratio of 200 for a net without a diode, a gate of 0.1092 um2 allows about 21.8 um2 of metal, about 110 um of a 0.2 um wide wire, and a gate of 0.1807 um2 about 180 um, less the metal on the pin's layer that the LEF gives inside the macro. A longer chip wire into such a pin needs a diode beside the pin, which an antenna repair that reads these values can place. In a test top level with one instance and two Metal3 nets into macro inputs (``make lef-antenna-top``, run 15), OpenROAD's ``check_antennas`` finds the 400.4 um net at a cumulative ratio of 732.78 against 200, from the chip's wire and the pin's gate area alone, and passes the 20.4 um net. With release 1.1's kind of abstract, which has no antenna values, it finds neither. No antenna check of a real chip has been run with the values.
 
-The sign-off's antenna check reads the routed database and passes on every release. As a probe, the kit's own antenna deck and a stricter copy of it were run once on release 1.3's GDS of run 16 (record of run 17). In the stricter copy, made as ``signoff help closing`` gives it, a diffusion protects a gate only where a layer up to the one being etched joins them. The kit's deck marks one net, the input ``bist_b_addr[0]``, at a cumulative ratio of 201.3 against 200. Inside the macro that net joins only the gate of a hold delay cell, and its driver is the chip's. The stricter copy marks the same net and three nets at SRAM inputs, at 221.4 and 232.7 on lane 1's alignment buffer SRAM (``A_BIST_DIN[5]`` and ``A_BIST_ADDR[4]``) and at 229.7 on lane 1's trim table SRAM (``B_ADDR[0]``). On those nets the SRAM's own metal behind the pin counts, and the driver joins only on Metal4 or a higher layer. OpenROAD's ``check_antennas`` does not add the metal that an SRAM's LEF gives behind a pin. At lane 1's ``A_ADDR[5]``, for example, it reports a Metal2 ratio of 26, while the SRAM's LEF gives that pin 13.27 um2 of Metal2, a ratio of 66 by itself. The same notes let a ratio of up to 220 stand under the stricter reading, which 229.7 and 232.7 exceed. A diode would be a base-layer change, so release 1.4 mends the three nets in metal. It routes them again with the fix's nets, globally on Metal4 and Metal5, and the stricter copy then finds none of them over the ratio. ``make antenna-strict`` runs the stricter copy on every build of release 1.4's GDS and fails on any gate inside the macro over the ratio. In run 18 it marks only ``bist_b_addr[0]`` (201.3), whose driver is the chip's, and ``make antenna-strict-bad`` shows it failing on release 1.3's GDS with the three SRAM nets. The chip's wire into ``bist_b_addr[0]`` must be protected within the chip, for example by a diode beside the pin.
+The sign-off's antenna check reads the routed database and passes on every release, but it reads each SRAM as its abstract. As a probe, the kit's own antenna deck and a stricter copy of it were run once on release 1.3's GDS of run 16 (record of run 17). In the stricter copy, made as ``signoff help closing`` gives it, a diffusion protects a gate only where a layer up to the one being etched joins them. The kit's deck marks one net, the input ``bist_b_addr[0]``, at a cumulative ratio of 201.3 against 200. Inside the macro that net joins only the gate of a hold delay cell, and its driver is the chip's. The stricter copy marks the same net and three nets at SRAM inputs, at 221.4 and 232.7 on lane 1's alignment buffer SRAM (``A_BIST_DIN[5]`` and ``A_BIST_ADDR[4]``) and at 229.7 on lane 1's trim table SRAM (``B_ADDR[0]``). On those nets the SRAM's own metal behind the pin counts, and the driver joins only on Metal4 or a higher layer. OpenROAD's ``check_antennas`` does not add the metal that an SRAM's LEF gives behind a pin. At lane 1's ``A_ADDR[5]``, for example, it reports a Metal2 ratio of 26, while the SRAM's LEF gives that pin 13.27 um2 of Metal2, a ratio of 66 by itself. The same notes let a ratio of up to 220 stand under the stricter reading, which 229.7 and 232.7 exceed. A diode would be a base-layer change, so release 1.4 mends the three nets in metal. It routes them again with the fix's nets, globally on Metal4 and Metal5, and the stricter copy then finds none of them over the ratio. ``make antenna-strict`` runs the stricter copy on every build of release 1.4's GDS and fails on any gate inside the macro over the ratio. In run 18 it marks only ``bist_b_addr[0]`` (201.3), whose driver is the chip's, and ``make antenna-strict-bad`` shows it failing on release 1.3's GDS with the three SRAM nets. The chip's wire into ``bist_b_addr[0]`` must be protected within the chip, for example by a diode beside the pin. Releases 1.0 to 1.3 share the routes of the three SRAM nets, and ``make antenna-strict-1.0`` to ``make antenna-strict-1.3`` find them with the same ratios in each of their GDS files (run 25, listed in ``signoff/pending``), so a chip that uses one of those releases carries the three faults; release 1.4 or 1.5 has none.
 
 Fill
 ----

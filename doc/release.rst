@@ -200,7 +200,7 @@ Open items of release 1.3
 * The added capacitance is bounded, not extracted as floating fill, since no extraction here models floating metal.
 * One ``make signoff`` from an empty build folder took 3 h 41 min for four releases in run 17, and 4 h 31 min and 3 h 53 min for five in runs 19 and 20 (release 1.4, above).
 * The Liberty views are release 1.2's, without fill. Against the timing with the fill joined to VSS they are early by up to 0.158 ns on an output arc and 0.039 ns on the clock insertion at slow (run 20), within the 2% bound; the chip should keep that margin (the integration notes, section Fill). Before run 20's port guard they missed on 13 arcs, by up to 0.362 ns (run 19).
-* Under a stricter reading of the kit's antenna rule, three nets into SRAM inputs reach cumulative ratios of 221.4 to 232.7 against 200 inside release 1.3's GDS, where the sign-off's antenna check passes (a probe, the integration notes, section Antennas).
+* Under a stricter reading of the kit's antenna rule, three nets into SRAM inputs reach cumulative ratios of 221.4 to 232.7 against 200 inside release 1.3's GDS, where the sign-off's antenna check passes (the probe of run 17 and ``make antenna-strict-1.3`` in run 25; the integration notes, section Antennas). The miss stands in ``signoff/pending``, and release 1.4 mends it.
 * Every open item of release 1.2 below still holds, apart from the fill.
 
 Release 1.2
@@ -259,6 +259,7 @@ Open items of release 1.2
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers, as in release 1.1.
 * One mutant survives the testbench, and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
 * The power and the static drop are estimates, as in the earlier releases.
+* Three nets into SRAM inputs break the stricter antenna deck at 221.4 to 232.7 against 200, as in releases 1.0 and 1.1, where the sign-off's antenna check passes (``make antenna-strict-1.2``, run 25; listed in ``signoff/pending``, mended in release 1.4).
 * Run 15 added the LEF antenna step (in ``make eco2-views``) and ``make eco2-density`` to ``make signoff`` on run 14's build. Run 16 then ran both from an empty build folder, with release 1.2's verdicts of run 14.
 
 Release 1.1
@@ -311,6 +312,7 @@ Open items of release 1.1
 * The LEF abstract carries no antenna values, as release 1.0's, so an antenna check of the chip that reads it counts no gate behind the macro's inputs. Release 1.2's abstract has them.
 * The comparison of the final netlist with the RTL rests on random cycles for the 380 rotator product registers. The comparison with the synthesized netlist is a full proof.
 * The power and the static drop are estimates, as in release 1.0.
+* Three nets into SRAM inputs break the stricter antenna deck at 221.4 to 232.7 against 200, as in release 1.0, where the sign-off's antenna check passes (``make antenna-strict-1.1``, run 25; listed in ``signoff/pending``, mended in release 1.4).
 
 Release 1.0.1 (not made)
 ------------------------
@@ -395,6 +397,8 @@ At release 1.0 no sign-off item was open and ``signoff/pending`` had no row. The
 * The drop assumes the chip's TopMetal2 lines every 100 um as the integration notes give them. A wider pitch must be analysed again.
 * The column pitch of 1,465.68 um rests on an estimate of the routing channel for the 227 north-edge nets.
 * Two mutants survived the testbench at release 1.0 (one since run 12), and the SRAM wrappers' simulation-only pin checks have no reset (Kestrel-DBF verification, section Known weaknesses).
+
+The GDS breaks the kit's antenna rule on three nets into lane 1's SRAM inputs, ``A_BIST_DIN[5]`` and ``A_BIST_ADDR[4]`` of the alignment buffer SRAM at cumulative ratios of 221.4 and 232.7 and ``B_ADDR[0]`` of the trim table SRAM at 229.7, against 200. The sign-off's antenna check reads the SRAMs as abstracts and passes. A stricter copy of the kit's antenna deck shows them (``make antenna-strict-1.0``, run 25; listed in ``signoff/pending``). Releases 1.1 to 1.3 keep the three routes, and release 1.4 routes them again.
 
 Run 10 then added ``test=bist``, which fails on the frozen RTL, so release 1.0's own sign-off has ended SIGNOFF OPEN since then, on that case and on the coverage check that it stops (the two rows of ``kestrel_dbf`` in ``signoff/pending``). Runs 12 and 14 rebuilt release 1.0 with run 09's figures and that verdict. Release 1.1 mends the fault.
 

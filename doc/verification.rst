@@ -29,7 +29,8 @@ run                              what it covers
 ``test=apb``                     reset values, read-back, reserved bits, unmapped addresses, enables
 ``test=resets``                  each reset alone and both together in traffic and in each pclk cycle
                                  of a transfer, minimum length, access right after release, frame_sync
-                                 in reset, release of either reset with test_mode low and high (R5, R7)
+                                 in reset, release of either reset with test_mode low and high, presetn
+                                 across the clk_core edge at which the core sees a write (R5, R7)
 ``test=bist``                    BIST entry, access to all eight memories, exit in traffic, slots and
                                  trims after BIST, trim access during BIST, frame_sync and STATUS in
                                  the window, port A write and port B read of one word, core reset in
@@ -48,6 +49,8 @@ The bench was also seen to fail on planted faults in copies of the RTL (an outpu
 The bench cannot see the clk_core edge at which an APB access executes, so ``test=commits`` moves a sof beat one cycle at a time across the access instead. With a commit pending, a CTRL write of ARM and SYNC_READY leaves SYNC_READY set and no commit pending only when it executes on the commit edge, and that offset is taken as the commit edge for the BEAM_ENABLE, trim and ARM sweeps that follow. This assumes that every register and trim access executes at the same point of its transfer. Where the order is free, the bench keeps a second copy of its model with the access ahead of the sof beat and requires every output beat to fit one copy. Each sweep must see both orders, and none may go back to the earlier order as the sof beat comes later. These checks were seen to fail on planted faults in copies of the RTL: a commit that clears SYNC_READY over a CTRL write, a BEAM_ENABLE write forwarded into the commit on its edge, a trim access addressed by the old half (the trim SRAM wrapper assertion fires), a frame_sync armed in the cycle after a commit, frame_sync ignored during BIST, a STATUS that shows SLOT_VALID inside the window, a port A write dropped when port B reads the same word, SYNC_READY kept through a core reset and reset synchronizers that ignore ``test_mode``.
 
 Four more cases have sections in existing runs, each with a count on its run's ``collisions:`` line. ``test=commits`` sweeps a sof beat across a write of ARM alone with no commit pending, and the write on the commit edge must leave the commit to the next sof beat. ``test=bist`` resets the core while ``bist_en`` stays high, with a sof beat in every cycle around the reset, and checks STATUS, three BIST writes from the new window's first cycle on and a read of every word written before the reset. It also compares TRIM_HALF before and after each BIST window of the frame_sync cases and requires both halves among them. ``test=resets`` releases ``presetn`` with ``test_mode`` low and then high while the core is held in reset, so the transfer ends with pslverr at the pclk edge that takes its access phase (the third edge after release, or the second with ``test_mode`` high), and then releases the core under a transfer. These sections were seen to fail on planted faults in copies of the RTL: an ARM write forwarded into the commit of its own edge, a BIST window that opens only when ``bist_en`` rises, BIST enable registers that the core reset does not clear, BIST clearing TRIM_HALF while SYNC_READY is set, an APB reset synchronizer that ignores ``test_mode`` or whose first stage is stuck at 1 (the sign-off's mutant 0), and a front end that takes ``core_rst_n`` without its synchronizer. BIST clearing TRIM_HALF in every window is caught earlier, by the STATUS reads inside and after the first window.
+
+``test=resets`` also cuts 31 writes of a beam's SLOPE with ``presetn``, each started with the front end idle, no beat in the core and no commit pending, so that the access alone opens the bank clock gate. ``presetn`` falls at about each nanosecond from 3 ns before to 28 ns after the pclk edge that takes the access phase. The core has seen the request once a clk_core rising edge follows that pclk edge (the interface notes, section Ordering and collisions), so a cut more than 0.4 ns after that clk_core edge must leave the new value and one more than 0.4 ns before it the old value. Where that clk_core edge comes within 0.4 ns of the pclk edge, the next one decides. The run fails unless some cuts fall before the edge and some in the clk_core cycle after it, and it reads every register afterwards. The section fails on ``tests/cases/core_busy_and.patch``, a bank clock gate whose enable joins the synchronized request and the captured access by AND: the bank clock then stays closed in the cycle that executes a write whose request ``presetn`` has already dropped, and every cut in the clk_core cycle after the edge leaves the old value. The sign-off's faults check plants that patch in a copy of each release, remakes the release's patched sources, and requires ``test=resets`` to fail on it.
 
 ``test=bist`` fails at its last step on the frozen RTL. A core reset comes 0.5 ns after the clk_core edge at which a BIST write reaches buffer lane 2 (130,452.465 ns, clk_core cycle 15661). The BIST_EN pins fall with the reset, and at the next edge the SRAM wrapper assertion finds BIST_MEN high at the last edge before the change, which the SRAM datasheet does not allow. Everything before that step passes.
 
@@ -218,7 +221,7 @@ script                         checks
                                (``make fill-nets-bad``).
 ============================== ========================================================================
 
-The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 to 21 the spares' reach and the timing with fill (on the reach alone) missed, and each stands in ``signoff/pending``. In runs 18 and 19 the views against that timing missed too, and in run 19 those of release 1.3 (13 arcs), on long port nets that the fill did not keep off; since run 20 the fill keeps off them, and both pass. Their failure in run 19 is the Liberty check's failure on a bad input, the fill without that guard. Flat timing across a hierarchy does not apply, because the macro is one level.
+The first four rows run in ``make test`` on every landing. ``make own-signoff`` runs the next five on the final database and its hand-off SPEF, and ``make own-signoff-bad`` shows each of them failing on its bad input. ``make eco2-own-signoff`` runs those five, the next two and ``make lef-antenna-top`` on release 1.2, and its views step runs ``flow/lef_antenna.py``. ``make eco3-own-signoff`` runs the same on release 1.3, without the reroute count, the last two rows with their bad inputs, and since run 19 the Liberty views against release 1.3's timing with fill (``make eco3-liberty-fill``). ``make eco4-own-signoff`` runs the first five on release 1.4, the spares' reach, the stricter antenna deck on its GDS (``make antenna-strict``, which ``make antenna-strict-bad`` shows failing on release 1.3's GDS), its timing with fill and the Liberty views against that timing. In runs 18 to 21 the spares' reach and the timing with fill (on the reach alone) missed, and each stands in ``signoff/pending``. In runs 18 and 19 the views against that timing missed too, and in run 19 those of release 1.3 (13 arcs), on long port nets that the fill did not keep off; since run 20 the fill keeps off them, and both pass. Their failure in run 19 is the Liberty check's failure on a bad input, the fill without that guard. ``make signoff`` also runs the stricter antenna deck on the GDS of releases 1.0 to 1.3 (``make antenna-strict-1.0`` to ``make antenna-strict-1.3``), each of which fails on the three SRAM input nets that release 1.4 routes again; their misses stand in ``signoff/pending``. Flat timing across a hierarchy does not apply, because the macro is one level.
 
 ============================== ========================================================================= =====
 script                         result                                                                    run
@@ -301,7 +304,7 @@ Until run 12 a third mutant survived, ``u_apb_reset.stage1`` stuck at 1, which r
 
 The sign-off's comparison of the final netlist with the RTL proves 2,777 of 3,157 register next states. The other 380 are the product registers of the four rotators, whose multipliers the proof does not finish, and they rest on 64 random runs of 20,000 cycles with no difference (run 12, and the reports of runs 09 and 11). The final netlist is proved equal to the synthesized one in full, and every bench run, with its bit-exact check of every output sample, passes on both netlists.
 
-The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck finds three nets into SRAM inputs of releases 1.2 and 1.3 at cumulative ratios of 221.4, 229.7 and 232.7 against 200 (the integration notes, section Antennas). Release 1.4 mends them, and ``make antenna-strict`` now runs that copy on release 1.4's GDS. It tells which pin of an SRAM a marked gate belongs to only by the nearest pins, so it names candidates there.
+The sign-off's antenna check passes on every release, but it does not add the metal that an SRAM's LEF gives behind a pin. A stricter copy of the kit's antenna deck finds three nets into SRAM inputs of releases 1.0 to 1.3 at cumulative ratios of 221.4, 229.7 and 232.7 against 200 (the integration notes, section Antennas; ``make antenna-strict-1.0`` to ``make antenna-strict-1.3``, run 25). These four misses stand in ``signoff/pending``. Release 1.4 mends them, and ``make antenna-strict`` and ``make eco5-antenna-strict`` run that copy on the GDS of releases 1.4 and 1.5. It tells which pin of an SRAM a marked gate belongs to only by the nearest pins, so it names candidates there.
 
 Release 1.4's bench leaves some points open. Its sweep of a STATUS write across the commit edge finds that edge from a CTRL write, so it assumes that STATUS and CTRL writes with the same timing execute on the same clock edge, which holds in the bridge but which the specification does not state. In the random runs a flag goes unchecked for a while after a clear that overlaps traffic, and its first read is taken as its value. A STATUS read now passes when each flag bit fits the value at the start or at the end of the read, where the whole word used to fit one of them. The "no effect" of a STATUS write while the core is in reset cannot be seen, because the reset clears the flags anyway, so only the pslverr is checked.
 

@@ -120,4 +120,4 @@ eco1-view-sta: eco1-views
 .PHONY: eco1-ci
 eco1-ci: eco1-tests eco1-synth
 	signoff run signoff/kestrel_dbf_eco1.toml --early $(ECO1)/synth/synth.v -j 8
-	signoff run signoff/kestrel_dbf_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco1_ci -j 8
+	signoff run signoff/kestrel_dbf_eco1.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco1_ci -j 8

@@ -40,7 +40,7 @@ eco4-tests: $(ECO4)/src/patched
 # the bench, coverage and mutants on the patched RTL
 eco4-ci: eco4-tests eco4-synth
 	signoff run signoff/kestrel_dbf_eco4.toml --early $(ECO4)/synth/synth.v -j 4
-	signoff run signoff/kestrel_dbf_eco4.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco4_ci -j 4
+	signoff run signoff/kestrel_dbf_eco4.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco4_ci -j 4
 
 # The net finder on its own cases: the right net found and the near misses not, no match on the
 # netlist without it, and a stop on a gate primitive
@@ -207,6 +207,18 @@ antenna-strict: eco4-final
 # Release 1.3's GDS, with the three nets over the ratio, must fail.
 antenna-strict-bad: eco3-final
 	! { $(call antenna_strict,$(ECO3)/final/final.gds,$(ECO4_CHECKS)/antenna_strict_bad,$(ECO3)/final/final.odb); }
+
+# The same deck on the GDS of releases 1.0 to 1.3, which share the routes of the three SRAM input nets
+# that release 1.4 routes again. Each run fails on those nets, and its miss stands in signoff/pending.
+.PHONY: antenna-strict-1.0 antenna-strict-1.1 antenna-strict-1.2 antenna-strict-1.3
+antenna-strict-1.0: final
+	$(call antenna_strict,$(BUILD)/final/final.gds,build/checks/kestrel_dbf/antenna_strict,$(BUILD)/final/final.odb)
+antenna-strict-1.1: eco1-final
+	$(call antenna_strict,$(ECO1)/final/final.gds,$(ECO1_CHECKS)/antenna_strict,$(ECO1)/final/final.odb)
+antenna-strict-1.2: eco2-final
+	$(call antenna_strict,$(ECO2)/final/final.gds,$(ECO2_CHECKS)/antenna_strict,$(ECO2)/final/final.odb)
+antenna-strict-1.3: eco3-final
+	$(call antenna_strict,$(ECO3)/final/final.gds,$(ECO3_CHECKS)/antenna_strict,$(ECO3)/final/final.odb)
 
 # Timing with the fill joined to VSS, as for release 1.3, and the Liberty views against it
 ECO4_FILL_TIMING := $(ECO4_CHECKS)/fill_timing

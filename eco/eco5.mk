@@ -51,7 +51,7 @@ eco5-four-state: $(ECO5)/src/patched
 # release 1.4's RTL
 eco5-ci: eco5-tests eco5-synth eco5-four-state eco5-resetcut-bad
 	signoff run signoff/kestrel_dbf_eco5.toml --early $(ECO5)/synth/synth.v -j 4
-	signoff run signoff/kestrel_dbf_eco5.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco5_ci -j 4
+	signoff run signoff/kestrel_dbf_eco5.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/eco5_ci -j 4
 
 # Layout: the fix on release 1.4's final database, by connections alone
 ECO5_CONFIG := eco/config_1_5.tcl

@@ -127,3 +127,12 @@ from = ["presetn"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
 reason = "asynchronous APB reset, released through the dbf_reset_sync two-flop reset synchronizer u_apb_reset on pclk"
+
+# The bank clock gate's enable with the synchronized request and the captured access joined by AND:
+# the bank clock then stays closed in the cycle that executes a write whose request presetn has
+# already dropped, and the write is lost. test=resets cuts writes with presetn on both sides of the
+# clk_core edge at which the core sees the request.
+[[fault]]
+patch = "tests/cases/core_busy_and.patch"
+build = "make eco4-src"
+fails = "bench:run/test=resets"

@@ -1879,6 +1879,83 @@ class DbfBench;
     apb_check(address);
   endtask
 
+  // presetn falling around the first clk_core edge after the access phase of a write. The request
+  // rises at the pclk edge that takes the access phase, and the core has seen it once a clk_core
+  // rising edge follows that pclk edge, so a cut more than 0.4 ns after that clk_core edge must leave
+  // the new value and one more than 0.4 ns before it the old value. Where that clk_core edge comes
+  // within 0.4 ns of the pclk edge, the next one decides. No beat is in the core and no commit is
+  // pending, so that the access alone opens the bank clock gate.
+  int presetn_cuts_old = 0;
+  int presetn_cuts_new = 0;
+  int presetn_cuts_first_cycle = 0;
+
+  task presetn_cut_write(input real offset_ns);
+    apb_result_t result;
+    apb_result_t readback;
+    logic [11:0] address = beam_reg(random_range(0, 7), SLOPE);
+    logic [31:0] care;
+    logic [31:0] old_value = model.apb_read(address, care);
+    logic [31:0] value = random32() & 32'h000F_FFFF;
+    real access_edge = 0.0;
+    real cut_at = 0.0;
+    real seen_edge;
+    real deciding_edge;
+    bit new_value;
+    if (value == old_value)
+      value = value ^ 32'h1;
+    // the front end takes the access phase at the expected edge only once the previous transfer's
+    // acknowledge has dropped, which takes fewer than eight pclk cycles
+    wait_apb_ready();
+    repeat (8) @(posedge bus.pclk);
+    if (model.commit_pending)
+      fail("presetn cut of a write started with a commit pending");
+    fork
+      apb_transfer(1, address, value, result);
+      begin
+        // apb_transfer drives the setup phase after this falling pclk edge, and the access phase is
+        // taken at the second rising edge after it
+        @(negedge bus.pclk);
+        access_edge = $realtime + 1.5 * pclk_period_ns;
+        cut_at = access_edge + offset_ns;
+        #(cut_at - $realtime);
+        bus.presetn = 1'b0;
+        #80.0;
+        bus.presetn = 1'b1;
+      end
+    join
+    repeat (3) @(posedge bus.pclk);
+    apb_busy = 1;
+    apb_transfer(0, address, '0, readback);
+    apb_busy = 0;
+    if (readback.aborted || readback.error) begin
+      fail($sformatf("read of %03h after a presetn cut of a write ended without data", address));
+      return;
+    end
+    if (!result.aborted)
+      fail($sformatf("write to %03h cut by presetn %0.3f ns after its access phase ended with pready", address, offset_ns));
+    seen_edge = (real'(edges_before(access_edge)) + 0.5) * period_ns;
+    deciding_edge = seen_edge - access_edge > 0.4 ? seen_edge : seen_edge + period_ns;
+    new_value = (readback.rdata & care) === (value & care);
+    if (!new_value && (readback.rdata & care) !== (old_value & care)) begin
+      fail($sformatf("write to %03h cut by presetn left %08h, neither old %08h nor new %08h",
+                     address, readback.rdata, old_value, value));
+    end else if (cut_at > deciding_edge + 0.4) begin
+      presetn_cuts_new++;
+      if (cut_at < deciding_edge + period_ns - 0.4)
+        presetn_cuts_first_cycle++;
+      if (!new_value)
+        fail($sformatf("write to %03h cut by presetn %0.3f ns after the first clk_core edge after its access phase left the old value %08h",
+                       address, cut_at - deciding_edge, readback.rdata));
+    end else if (cut_at < seen_edge - 0.4) begin
+      presetn_cuts_old++;
+      if (new_value)
+        fail($sformatf("write to %03h cut by presetn %0.3f ns before the first clk_core edge after its access phase took effect",
+                       address, seen_edge - cut_at));
+    end
+    if (new_value)
+      model.apb_write(address, value);
+  endtask
+
   task test_resets();
     int transfer_cycles;
     configure_random(1);
@@ -1924,6 +2001,15 @@ class DbfBench;
     for (int step = 0; step < 3; step++)
       reset_in_transfer(1, 1, random_range(0, transfer_cycles));
     idle(20);
+
+    // presetn across the first clk_core edge after a write's access phase, about each nanosecond
+    for (int step = 0; step <= 30; step++)
+      presetn_cut_write(real'(step) - 3.0 + real'(random_range(0, 9)) / 10.0);
+    $display("collisions: %0d writes cut by presetn before the core saw them, %0d after, %0d of those in the clk_core cycle after it saw them",
+             presetn_cuts_old, presetn_cuts_new, presetn_cuts_first_cycle);
+    if (presetn_cuts_old == 0 || presetn_cuts_first_cycle == 0)
+      fail("the presetn cuts missed the clk_core edge at which the core sees a write");
+    check_registers();
 
     // resets from random states with traffic and APB running
     configure_random(1);

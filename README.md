@@ -6,7 +6,7 @@ Kestrel-DBF is the eight-beam subband delay aligner of the gateway modulator. It
 
 Release 1.5 is the current hand-off. It mends a fault of the APB bridge that releases 1.0 to 1.4 carry: a core reset cleared the read data and error that the core holds for pclk, so a transfer whose acknowledge was already on its way ended without pslverr and with zero data. The two registers now have no reset, made as a metal-only change on release 1.4's routed layout, in which 21 reset pins move from the core reset's tree to tie-high nets: no cell is added, moved or resized, every base layer stays, and ten masks change (Metal1 to Metal5 and Via1 to Via4 for the rerouted nets, TopMetal1 for its fill). Release 1.4 added STATUS.SATURATED through the spare cells, and release 1.3 the metal fill. One `make signoff` from an empty build folder builds all six releases (run 24, 3 h 13 min, memory peak 30.6 GB): release 1.5 gives SIGNOFF PASS, with the release bars too, as do releases 1.1 to 1.4 (releases 1.3 and 1.4 with the release bars too), release 1.0 stays OPEN on the bench case that release 1.1 mends, and the density runs of releases 1.1 to 1.5 stay open on their rows of `signoff/pending`. Run 23 made release 1.5 first, and run 24 gave every final DEF and netlist of run 23 again. `doc/release.rst` gives each release's changes, verdicts and views, and what the chip must update.
 
-Open: the sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` stand in (section Tools). Release 1.4 used 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With the fill of release 1.5 joined to VSS its tightest setup slack at slow is +0.100 ns, so the spares have no reach under fill. These two misses of release 1.4 stand for release 1.5 too, in `signoff/pending`, and `make signoff` fails on them alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
+Open: releases 1.0 to 1.3 break the kit's antenna rule on three nets into lane 1's SRAM inputs, at cumulative ratios of 221.4, 229.7 and 232.7 against 200, which the sign-off's antenna check does not see and `make antenna-strict-1.0` to `make antenna-strict-1.3` show. Release 1.4 routes the three nets again, and releases 1.4 and 1.5 pass the same deck (section Tools). The sign-off's extraction reads no fill, so its timing leaves the fill out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` stand in (section Tools). Release 1.4 used 77 spares in 21 clusters, and 210 registers now lie beyond 130 um of a complete cluster (the farthest at 305.5 um). With the fill of release 1.5 joined to VSS its tightest setup slack at slow is +0.100 ns, so the spares have no reach under fill. These two misses of release 1.4 stand for release 1.5 too, in `signoff/pending`, and `make signoff` fails on them and on the four antenna misses alone. No chip-level run has placed four instances with the hand-off views, so the column pitch is an estimate, and the power and drop figures are estimates, because the SRAMs' power comes from their typical Liberty alone (`doc/integration.rst`, sections Open items and Power). The other open points, among them the rotator product registers that the final netlist's proof leaves to random runs, are listed in `doc/release.rst` and `doc/verification.rst` (section Known weaknesses).
 
 ## Targets
 
@@ -29,7 +29,7 @@ Each figure names the run that made it (runs 09, 11, 13 and 16 made releases 1.0
 | die area at most 2,343,500 um2 | 2,343,421 um2 (1741.44 x 1345.68 um) | runs 09, 11 and 13, sign-off goals | met |
 | about 32,000 cells (size check 96,000) | 28,830 synthesized (28,624 for release 1.1's copy, which release 1.2 keeps; 28,981 for release 1.4's copy; 28,921 for release 1.5's); release 1.2 places 39,399 cells with its 1,515 spares, which releases 1.4 and 1.5 keep, 77 of them now in use | runs 09, 11, 13, 21 and 23, sign-off size | met |
 | DRC and LVS clean | no DRC marker, LVS clean (SRAMs as black boxes); the GDS of releases 1.3 to 1.5 meets every density rule of the kit but TopMetal2's global minimum, which is the chip's layer, while those of releases 1.1 and 1.2 have no fill and fail twelve | runs 09, 11, 12, 13, 15, 16, 21 and 23, sign-off drc and lvs, density runs | met, density on releases 1.3 to 1.5 |
-| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.2 and 1.3: three SRAM input nets at 221.4 to 232.7 against 200; releases 1.4 and 1.5: none, and the port net `bist_b_addr[0]` at 201.3 | run 17 (probe), runs 18, 21 and 23, `make antenna-strict` and `make eco5-antenna-strict` | met on releases 1.4 and 1.5 |
+| antenna ratio inside the macro under the stricter reading of the kit's deck (a gate on a port's net is the chip's) | releases 1.0 to 1.3: three SRAM input nets at 221.4, 229.7 and 232.7 against 200, listed in `signoff/pending`; releases 1.4 and 1.5: none, and the port net `bist_b_addr[0]` at 201.3 | run 25, `make antenna-strict-1.0` to `make antenna-strict-1.3`; runs 18, 21 and 23, `make antenna-strict` and `make eco5-antenna-strict` | met on releases 1.4 and 1.5; missed by releases 1.0 to 1.3 |
 | spare cells: every register within the reach of a complete cluster (release 1.2) | 125.2 um against 130 um; 101 clusters, 1,515 cells, 19,975 um2; under release 1.3's fill the reach is 130.8 um. Release 1.4 uses 77 spares in 21 clusters, and 210 of its 3,048 registers, latches and clock gates lie beyond 130 um of the 80 complete clusters left, the farthest at 305.5 um, and release 1.5, which uses no spare, keeps those figures | run 13, `make spare-reach`; runs 21 and 23, `make fill-timing` and `make spare-reach` | met for releases 1.2 and 1.3; missed by releases 1.4 and 1.5, listed in `signoff/pending` |
 
 The clock tree is drawn in `runs/09-clock.png`, and the drop maps of both rails are `runs/09-drop-VDD.png` and `runs/09-drop-VSS.png` (`make drop-maps`). The cells that release 1.1 adds are shown in `runs/11-eco-cells.png`, and one of release 1.2's spare clusters in `runs/13-cluster.png`.
@@ -40,7 +40,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage and mutant checks. For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage and mutants on the patched RTL. It does the same for the patches of releases 1.4 and 1.5, runs the four-state simulation on release 1.5's RTL, requires the bench's core reset sweep to fail on release 1.4's bridge (`make eco5-resetcut-bad`), and runs the net finder's own cases (`make net-match-cases`). For releases 1.2 to 1.5 it reads the sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
+It runs the model and generator checks, the four-state and four-instance simulations, the flow through placement with the floorplan, scan and constraint checks, `signoff run --early` on the placed database, and the sign-off command's lock, design, bench, coverage, mutant and fault checks (the fault check plants `tests/cases/core_busy_and.patch`, which the bench must catch). For release 1.1 it applies the patch to a copy, runs the copy's model and vector checks, synthesizes it, holds the netlist to the constraints with `signoff run --early`, and runs the bench, coverage, mutants and the planted fault on the patched RTL. It does the same for the patches of releases 1.4 and 1.5, runs the four-state simulation on release 1.5's RTL, requires the bench's core reset sweep to fail on release 1.4's bridge (`make eco5-resetcut-bad`), and runs the net finder's own cases (`make net-match-cases`). For releases 1.2 to 1.5 it reads the sign-off and density configurations with `signoff validate`. The command's verdict on release 1.0 is SIGNOFF OPEN, on the two rows of `signoff/pending`.
 
 | target | what it builds or checks |
 |---|---|
@@ -52,7 +52,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
 | `make eco5-final`, `eco5-views`, `eco5-pictures` | release 1.5: the read data registers' reset pins moved to tie-high nets on release 1.4's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco5/`, and a picture of the rerouted nets |
-| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars. The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20), and in run 24 on those of releases 1.4 and 1.5 alone, on the same two misses |
+| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars, and the stricter antenna deck runs on the GDS of releases 1.0 to 1.3 (`make antenna-strict-1.0` to `make antenna-strict-1.3`). The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20), and in run 24 on those of releases 1.4 and 1.5 alone, on the same two misses |
 | `make density`, `make eco2-density` to `make eco5-density` | the kit's density rules on the GDS of releases 1.1 to 1.5 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco5-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`); release 1.5's runs the same on its own database (`make eco5-antenna-strict`, `make eco5-fill-timing`, `make eco5-liberty-fill`), and `make eco5-resetcut-bad` requires its bench's core reset sweep to fail on release 1.4's bridge |
@@ -65,7 +65,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 
 The project needs the machine's `signoff` command (the sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in `$FLOW_HOME`.
 
-Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. One item needs that. The sign-off's extraction reads no fill from the database, so its timing leaves the fill of releases 1.3 to 1.5 out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` time the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts a database's fill as one rerouted net beside the nets, so each release's goal counts it (`make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line). The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
+Where the sign-off command cannot serve this design, the item stays open in `signoff/pending` with a reason that starts with `tool:`, and the project's own smallest check stands in. Two items need that. The sign-off's antenna check reads each SRAM as its abstract, without the metal behind its pins and the gates inside it, so a net into an SRAM input can break the kit's antenna rule in the GDS while the check passes. `make antenna-strict-1.0` to `make antenna-strict-1.3`, `make antenna-strict` (release 1.4) and `make eco5-antenna-strict` stand in: each runs the kit's antenna deck, made stricter as the sign-off's closing notes give it, on its release's GDS, and fails on a gate inside the macro over the ratio. Releases 1.0 to 1.3 fail it on three SRAM input nets, which release 1.4 routes again. The sign-off's extraction reads no fill from the database, so its timing leaves the fill of releases 1.3 to 1.5 out, and `make fill-timing`, `make eco4-fill-timing` and `make eco5-fill-timing` time the macro with its fill joined to VSS in its place. The sign-off's frozen comparison counts a database's fill as one rerouted net beside the nets, so each release's goal counts it (`make fill-nets` shows that release 1.3's nets and supply nets are release 1.2's line for line). The sign-off's netlist simulation did stall on this design until run 05, because of an evaluation fault of its Verilator build, and the testbench now drives APB select and enable from module-level code to avoid it (`runs/05-netlist-simulation.rst`).
 
 ## Documents
 
