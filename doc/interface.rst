@@ -227,8 +227,8 @@ Where two requests meet on one register, memory, edge or reset, the outcome is a
      - A transfer whose acknowledge the front end takes at the second pclk edge after assertion or earlier ends with the core's answer, so a read returns the data that the register held and a refused access ends with pslverr. Every other transfer ends with pslverr and zero read data. A write under way is executed once or not at all, never at another address.
      - ``test=resets``, each pclk cycle of a write, and reads of CTRL and of an unmapped address and a refused trim write with ``core_rst_n`` falling at each sixth of a pclk period across the transfer
    * - ``presetn`` and an APB access
-     - The front end drops the transfer without pready. The core executes an access whose request it has seen exactly once, so a cut write leaves either the old or the new value. The request rises at the pclk edge that takes the access phase, and the core has seen it once a clk_core rising edge follows that pclk edge: a write cut by ``presetn`` after that clk_core edge takes effect, and one cut before it leaves the old value.
-     - ``test=resets``, each pclk cycle of a write, and ``presetn`` falling at about each nanosecond from 3 ns before to 28 ns after the pclk edge that takes a write's access phase
+     - The front end drops the transfer without pready. The core executes an access whose request it has seen exactly once, so a cut write leaves either the old or the new value. The request rises at the pclk edge that takes the access phase, or later while the front end still waits for the previous transfer's acknowledge to drop; at 120 MHz and 50 MHz that wait ends by the fourth pclk edge after the edge at which the previous transfer ended. The core has seen the request once a clk_core rising edge follows the pclk edge at which it rose: a write cut by ``presetn`` after that clk_core edge takes effect, and one cut before it leaves the old value.
+     - ``test=resets``, each pclk cycle of a write, and ``presetn`` falling at about each nanosecond from 3 ns before to 28 ns after the pclk edge that takes the access phase of a write started with the front end idle; no write that follows another transfer within four pclk edges is cut
    * - ``presetn`` and traffic
      - The stream is not disturbed.
      - ``test=resets``

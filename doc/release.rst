@@ -57,7 +57,7 @@ Open items of release 1.5
 
 * Releases 1.0 to 1.4 carry the fault. Their sign-off runs pass on their own benches, whose ``test=resets`` cuts only writes, and their configurations say so in the reason of the read data crossing. The sweep fails on release 1.4's bridge (``make eco5-resetcut-bad``).
 * The spares' reach and the timing with fill are release 1.4's misses, since the fix uses no spare and changes no register's data path: 210 registers beyond 130 um of a complete cluster, and no reach under fill (``eco5-spare-reach`` and ``eco5-fill-timing`` in ``signoff/pending``).
-* Releases 1.4 and 1.5 share one slot for their sign-off, release-bar and density runs, so in run 24 those six runs followed one another for two hours and ended the run, while memory stayed at 30.6 GB at most. A second slot for them has not been tried.
+* Releases 1.4 and 1.5 share one slot for their sign-off, release-bar and density runs, so in run 25 those six runs followed one another for 1 h 50 min and ended the run, while memory stayed at 31,395 MB at most. A second slot for them has not been tried.
 * Every open item of release 1.4 below still holds.
 
 Release 1.4

@@ -230,7 +230,7 @@ Resets
      - The front end sees the reset two pclk edges after its assertion and two after its release. From the third pclk edge after assertion to the second after release it raises ``apb_pready`` with ``apb_pslverr``. A transfer already in its access phase gets them at the third edge, or at the fourth when the front end still waits for the previous transfer's acknowledge to drop, and any other at the edge that takes its access phase. A transfer whose acknowledge was already on its way can end earlier with the core's answer (Kestrel-DBF interface, section Ordering and collisions).
    * - ``presetn``
      - The APB front end goes idle with ``apb_pready`` low and its request dropped. The held address and data registers have no reset.
-     - The core finishes an access whose request it has already seen, exactly once, at the held address. It has seen the request once a clk_core rising edge follows the pclk edge that takes the access phase. The stream is not disturbed.
+     - The core finishes an access whose request it has already seen, exactly once, at the held address. It has seen the request once a clk_core rising edge follows the pclk edge at which the request rises (Kestrel-DBF interface, section Ordering and collisions). The stream is not disturbed.
 
 The core leaves reset at the second clk_core rising edge after ``core_rst_n`` rises. Beats on the port in the two cycles that end at those two edges are ignored, and a sof beat in the next cycle is accepted. The APB front end leaves reset at the second pclk rising edge after ``presetn`` rises, so a transfer whose setup phase is at the first edge has its access phase taken at the third.
 

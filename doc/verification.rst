@@ -50,7 +50,7 @@ The bench cannot see the clk_core edge at which an APB access executes, so ``tes
 
 Four more cases have sections in existing runs, each with a count on its run's ``collisions:`` line. ``test=commits`` sweeps a sof beat across a write of ARM alone with no commit pending, and the write on the commit edge must leave the commit to the next sof beat. ``test=bist`` resets the core while ``bist_en`` stays high, with a sof beat in every cycle around the reset, and checks STATUS, three BIST writes from the new window's first cycle on and a read of every word written before the reset. It also compares TRIM_HALF before and after each BIST window of the frame_sync cases and requires both halves among them. ``test=resets`` releases ``presetn`` with ``test_mode`` low and then high while the core is held in reset, so the transfer ends with pslverr at the pclk edge that takes its access phase (the third edge after release, or the second with ``test_mode`` high), and then releases the core under a transfer. These sections were seen to fail on planted faults in copies of the RTL: an ARM write forwarded into the commit of its own edge, a BIST window that opens only when ``bist_en`` rises, BIST enable registers that the core reset does not clear, BIST clearing TRIM_HALF while SYNC_READY is set, an APB reset synchronizer that ignores ``test_mode`` or whose first stage is stuck at 1 (the sign-off's mutant 0), and a front end that takes ``core_rst_n`` without its synchronizer. BIST clearing TRIM_HALF in every window is caught earlier, by the STATUS reads inside and after the first window.
 
-``test=resets`` also cuts 31 writes of a beam's SLOPE with ``presetn``, each started with the front end idle, no beat in the core and no commit pending, so that the access alone opens the bank clock gate. ``presetn`` falls at about each nanosecond from 3 ns before to 28 ns after the pclk edge that takes the access phase. The core has seen the request once a clk_core rising edge follows that pclk edge (the interface notes, section Ordering and collisions), so a cut more than 0.4 ns after that clk_core edge must leave the new value and one more than 0.4 ns before it the old value. Where that clk_core edge comes within 0.4 ns of the pclk edge, the next one decides. The run fails unless some cuts fall before the edge and some in the clk_core cycle after it, and it reads every register afterwards. The section fails on ``tests/cases/core_busy_and.patch``, a bank clock gate whose enable joins the synchronized request and the captured access by AND: the bank clock then stays closed in the cycle that executes a write whose request ``presetn`` has already dropped, and every cut in the clk_core cycle after the edge leaves the old value. The sign-off's faults check plants that patch in a copy of each release, remakes the release's patched sources, and requires ``test=resets`` to fail on it.
+``test=resets`` also cuts 31 writes of a beam's SLOPE with ``presetn``, each started with the front end idle, no beat in the core and no commit pending, so that the access alone opens the bank clock gate. ``presetn`` falls at about each nanosecond from 3 ns before to 28 ns after the pclk edge that takes the access phase. With the front end idle the request rises at that pclk edge, and the core has seen it at the next clk_core rising edge (the interface notes, section Ordering and collisions), so a cut more than 0.4 ns after that clk_core edge must leave the new value and one more than 0.4 ns before it the old value. Where that clk_core edge comes within 0.4 ns of the pclk edge, the next one decides. The run fails unless some cuts fall before the edge and some in the clk_core cycle after it, and it reads every register afterwards. The section fails on ``tests/cases/core_busy_and.patch``, a bank clock gate whose enable joins the synchronized request and the captured access by AND: the bank clock then stays closed in the cycle that executes a write whose request ``presetn`` has already dropped, and every cut in the clk_core cycle after the edge leaves the old value. The sign-off's faults check plants that patch in a copy of each release, remakes the release's patched sources, and requires ``test=resets`` to fail on it.
 
 ``test=bist`` fails at its last step on the frozen RTL. A core reset comes 0.5 ns after the clk_core edge at which a BIST write reaches buffer lane 2 (130,452.465 ns, clk_core cycle 15661). The BIST_EN pins fall with the reset, and at the next edge the SRAM wrapper assertion finds BIST_MEN high at the last edge before the change, which the SRAM datasheet does not allow. Everything before that step passes.
 
@@ -291,7 +291,8 @@ The testbench on the RTL does not cover these cases:
 * shift mode (``scan_en`` stays 0, since the chains exist only in the netlist), which ``make scan-shift`` covers on the netlist,
 * a STATUS read executed in the first two or the last three cycles of the BIST window, where the bench masks the bits that BIST clears, because it cannot place a read's execution cycle,
 * the port B read data of a BIST read at the word that port A writes in the same cycle, which the SRAM alone defines, and the SRAM pins themselves in that cycle, since the bench does not reach inside the design,
-* a reset shorter than the specified minimum.
+* a reset shorter than the specified minimum,
+* a write cut by ``presetn`` whose request rises after the edge that takes its access phase, because the write follows another transfer within four pclk edges and the front end still waits for that transfer's acknowledge to drop; ``test=resets`` starts each cut write with the front end idle.
 
 Known weaknesses
 ----------------

@@ -1879,12 +1879,12 @@ class DbfBench;
     apb_check(address);
   endtask
 
-  // presetn falling around the first clk_core edge after the access phase of a write. The request
-  // rises at the pclk edge that takes the access phase, and the core has seen it once a clk_core
-  // rising edge follows that pclk edge, so a cut more than 0.4 ns after that clk_core edge must leave
-  // the new value and one more than 0.4 ns before it the old value. Where that clk_core edge comes
-  // within 0.4 ns of the pclk edge, the next one decides. No beat is in the core and no commit is
-  // pending, so that the access alone opens the bank clock gate.
+  // presetn falling around the first clk_core edge after the access phase of a write. With the
+  // front end idle the request rises at the pclk edge that takes the access phase, and the core has
+  // seen it once a clk_core rising edge follows that pclk edge, so a cut more than 0.4 ns after that
+  // clk_core edge must leave the new value and one more than 0.4 ns before it the old value. Where
+  // that clk_core edge comes within 0.4 ns of the pclk edge, the next one decides. No beat is in the
+  // core and no commit is pending, so that the access alone opens the bank clock gate.
   int presetn_cuts_old = 0;
   int presetn_cuts_new = 0;
   int presetn_cuts_first_cycle = 0;

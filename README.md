@@ -52,7 +52,7 @@ It runs the model and generator checks, the four-state and four-instance simulat
 | `make eco3-final`, `eco3-views`, `eco3-pictures` | release 1.3: fill on release 1.2's final database and GDS, its views under `build/kestrel_dbf_eco3/`, and a picture of one region with its fill |
 | `make eco4-final`, `eco4-views`, `eco4-pictures` | release 1.4: the saturation flags from spare cells on release 1.3's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco4/`, and a picture of the fix's wires |
 | `make eco5-final`, `eco5-views`, `eco5-pictures` | release 1.5: the read data registers' reset pins moved to tie-high nets on release 1.4's final database, routed with every other net held, its fill made again, its final database, GDS and views under `build/kestrel_dbf_eco5/`, and a picture of the rerouted nets |
-| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars, and the stricter antenna deck runs on the GDS of releases 1.0 to 1.3 (`make antenna-strict-1.0` to `make antenna-strict-1.3`). The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. In runs 19 to 22 it failed on release 1.4's own scripts alone, on their listed misses (two since run 20), and in run 24 on those of releases 1.4 and 1.5 alone, on the same two misses |
+| `make signoff` | all six releases from a clean checkout. The flow builds them as a chain (release 1.0 to GDS, then each ECO on the previous release's final database), and each release's sign-off run, density run and own scripts run beside it as soon as their inputs exist, with releases 1.3 to 1.5 also under the release bars, and the stricter antenna deck runs on the GDS of releases 1.0 to 1.3 (`make antenna-strict-1.0` to `make antenna-strict-1.3`). The sign-off, density and release-bar runs wait for a slot, which bounds the memory (two for releases 1.0 to 1.3, one shared by releases 1.4 and 1.5), and so do the own scripts' simulation builds (two slots). It lists each step's exit code at the end and fails when one is not 0. A sign-off run that ends OPEN, as release 1.0's does, exits 0, so read each run's verdict. It fails on the listed misses alone: the own scripts of releases 1.4 and 1.5 on their two each, and the four antenna steps of releases 1.0 to 1.3 (run 25) |
 | `make density`, `make eco2-density` to `make eco5-density` | the kit's density rules on the GDS of releases 1.1 to 1.5 (`signoff/kestrel_dbf_eco1_density.toml` and so on) |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make own-tests`, `make own-signoff`, `make eco1-own-signoff` to `make eco5-own-signoff` | the project's own checks (see `doc/verification.rst`); release 1.2's adds the spares' reach (`make spare-reach`), the LEF antenna step's bad input (`make lef-antenna-bad`) and the antenna check of a test top level with the new abstract (`make lef-antenna-top`), release 1.3's the timing with fill (`make fill-timing`), the nets against release 1.2's (`make fill-nets`) and the Liberty views against the timing with fill (`make eco3-liberty-fill`), and release 1.4's (`make eco4-own-signoff`) the stricter antenna deck on its GDS (`make antenna-strict`, and `antenna-strict-bad` on release 1.3's), its timing with fill (`make eco4-fill-timing`) and the Liberty views against that timing (`make eco4-liberty-fill`); release 1.5's runs the same on its own database (`make eco5-antenna-strict`, `make eco5-fill-timing`, `make eco5-liberty-fill`), and `make eco5-resetcut-bad` requires its bench's core reset sweep to fail on release 1.4's bridge |
